@@ -1,0 +1,25 @@
+// Behavioural model of the 256 x 256 single-port RAM macro.
+// A write (ce_in and we_in) replaces the row and leaves rd_out at its last value. A read (ce_in alone) registers the
+// row on rd_out at the edge.
+module fakeram7_256x256 (
+  input  wire         clk,
+  input  wire         ce_in,
+  input  wire         we_in,
+  input  wire [7:0]   addr_in,
+  input  wire [255:0] wd_in,
+  output reg  [255:0] rd_out
+);
+
+  reg [255:0] memory [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end else begin
+        rd_out <= memory[addr_in];
+      end
+    end
+  end
+
+endmodule

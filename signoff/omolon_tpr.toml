@@ -1,0 +1,57 @@
+include = "signoff/omolon_tpr.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/omolon_tpr/base/1_synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["rtl/models/fakeram7_256x256.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in and stitched into 16 chains after global placement"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axil_aresetn"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through a synchronizer in their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axil_aresetn"]
+modes = ["shift"]
+reason = "in shift mode scan_mode bypasses the reset synchronizers to the inactive level"
+
+# POWER
+[power]
+mode = "func"
+macro_mw.fakeregfile_128x64 = 1.2
+macro_mw.fakeram7_64x256 = 2.5
+macro_mw.fakeram7_256x256 = 5.0
