@@ -1,0 +1,149 @@
+OMOLON-TPR integration notes
+============================
+
+OMOLON-TPR sits in the packet pipeline of one 400GbE port, after the match engine and before the egress. It takes
+segments and their descriptor groups on the north edge, sends the rewritten segments on, and maps the
+acknowledgments of the reverse direction. These notes give what the chip around it must do. Port and register
+behaviour is in the ports and registers description, and the rules and budgets in the specification.
+
+Streams
+-------
+
+- The match engine sends one descriptor group for every segment, in segment order, with the segment's tag. Tags are
+  consecutive modulo 256. A segment without sites gets one no-site descriptor. A lost group or a lost segment costs
+  only that segment (flag unpaired) or that group (counter GROUPS_DROPPED).
+- The ingress waits at a segment's first beat until a group head is there. A group that arrives after its segment's
+  first beat stalls fwd_in, so the match engine sends each group no later than its segment.
+- fwd_in_tready falls whenever a segment grows, whenever a beat has more sites than MERGE_UNITS, and whenever
+  fwd_out is held. The upstream must hold its beats, as AXI4-Stream requires.
+- The block does not check the incoming TCP checksum. It computes a fresh one for every rewritable segment, so a
+  segment corrupted before the block leaves with a valid checksum. The pipeline checks checksums upstream where
+  corrupted segments must be dropped.
+
+Rate limits
+-----------
+
+The block carries one 64-byte beat per cycle, 563 Gb/s at 1.10 GHz and 584 Gb/s at 1.14 GHz, while the traffic keeps
+within these limits:
+
+- at most MERGE_UNITS sites start in any beat, and each extra site costs one cycle of input
+- at most one descriptor per cycle on average, which is one site per cycle or one no-site descriptor per segment
+- bursts above that rate of at most 8 sites, which the descriptor queue absorbs
+
+The one-site-per-cycle limit comes from the single-port string store and the one-descriptor-per-cycle port, which the
+required memories fix. It does not improve with MERGE_UNITS. Traffic with two sites in every beat of a long segment
+runs at half rate, 282 Gb/s at 1.10 GHz. Traffic over the limit is slowed through fwd_in_tready and desc_ready, and
+nothing is lost. Segments of one beat each need one descriptor per cycle, which is exactly the limit.
+
+Shrinking segments leave gaps on fwd_out, and growing ones slow fwd_in. A rewritten segment leaves only when it is
+complete, so each new longest segment costs the output its extra length once.
+
+SACK-permitted
+--------------
+
+The packet pipeline must remove the SACK-permitted option (kind 4) from the SYN and the SYN-ACK of every flow that it
+sends for rewriting, for example by overwriting it with two NOP bytes and correcting the checksum. SACK blocks of the
+reverse direction are in rewritten numbering. The reverse stream carries TCP header bytes 8 to 19 only, so the block
+cannot map them, and a sender that used them would retransmit the wrong ranges. Without SACK the sender relies on
+the cumulative acknowledgment, which the block maps.
+
+A flow that was not seen from its SYN is never tracked (its segments carry flow lost), so a flow that negotiated SACK
+before rewriting started is never renumbered.
+
+Pin order file
+--------------
+
+The north pin order is a deliverable for the pipeline's owner, who places the neighbouring logic and its pins to
+match. The pin placement step writes it from the database, one line a pin, with the edge, the position in order, the
+pin name, the layer (M5 or M7) and x in um. The buses run west to east in pipeline order: fwd_in, desc, rev_in,
+rev_out, fwd_out. Byte lane 0 of fwd_in is at the west end, and byte lane 0 of fwd_out at the east end. The pins are
+frozen with the base revision, so the ECO revision has the same file.
+
+The AXI4-Lite, clock, reset, scan and interrupt pins are on the south edge. The supply pins are the ends of the M9
+straps at the north and south edges.
+
+AXI4-Lite clock at the boundary
+-------------------------------
+
+clk_axil is made inside the block by a clock gate on clk and is not a port. The AXI4-Lite ports are sampled and
+driven on its rising edges, which come with every second rising edge of clk. The block gives its phase as
+clkdiv_phase, a core-domain register that is 1 in the core cycle that starts with a rising edge of clk_axil.
+
+The master can take either of two forms:
+
+- Flops on clk with a clock enable equal to the inverse of clkdiv_phase. Such a flop loads at exactly the clk_axil
+  edges, because clkdiv_phase is 0 in the core cycle before each of them.
+- A half-rate clock of its own, made from clk by a gate in the same way and aligned to clkdiv_phase.
+
+Chip timing then treats the AXI4-Lite ports as paths of clk_axil, either by a generated clock with edges 1, 2 and 5
+of clk, or by a setup multicycle of 2 and a hold multicycle of 1 between the enabled flops and the ports. The block
+leaves 50% of the clk_axil period to the outside, 909 ps in the base revision. clkdiv_phase itself is timed against
+clk with 50% of the core period (454.5 ps) outside.
+
+While both resets are asserted, clk_axil stops and clkdiv_phase is 0, and the AXI4-Lite outputs are undefined at
+power-up until clk_axil has run. A master on the enable form would then load in every core cycle. The master must
+therefore start no transfer until clkdiv_phase has toggled after reset, which it can do by sharing axil_aresetn and
+waiting for the first rising edge of clkdiv_phase.
+
+Resets
+------
+
+rst_n and axil_aresetn are asserted asynchronously and released through synchronizers in the block, and the clock
+must run for the internal reset to take effect. Any assertion that reaches the synchronizer gives a full reset,
+which ends four to five edges after the release. The two resets can be asserted and released in any order.
+
+- Power-up. Assert both. Once both are released, commit every string that the match engine can name, since the
+  string store is undefined until then, and write IRQ_ENABLE.
+- Core reset alone. The stream ports are not ready for about 136 cycles after the release, while the tracker is
+  swept (STATUS bit 0). Strings and lengths are kept. IRQ_ENABLE and the counters are cleared, so the host writes
+  IRQ_ENABLE again. Every flow record is empty afterwards, so existing connections carry flow lost until they end and
+  only new connections (from their SYN) are renumbered. An AXI4-Lite write caught by the reset ends with SLVERR and must
+  be repeated.
+- AXI4-Lite reset alone. The datapath, counters and irq run on. The staging buffer and STRING_SELECT are cleared.
+  A commit in flight has written either the whole string or nothing, so it is repeated.
+- The upstream need not stop for a core reset. The ingress finds the next start of segment, and pairing by tag
+  realigns the descriptor stream.
+
+Renumbering
+-----------
+
+Renumbering is exact while at most one rewrite step of a flow is unacknowledged. The host is told on every segment
+and acknowledgment where this may not hold:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Flag
+     - Meaning for the host
+   * - flow lost
+     - The flow is not tracked, or stopped being tracked with this segment (no SYN seen, a site rejected, or the
+       delta out of range). Its later segments go out with offset 0, which is wrong if the flow had been rewritten
+       before.
+   * - stale
+     - The segment lies before the last step point, and either more than one step may be unacknowledged or it is
+       older than any retransmit. Its offset may be off by an earlier step.
+   * - unpaired
+     - The segment was renumbered but not rewritten, because its descriptor group was missing.
+   * - inexact
+     - The acknowledgment lies before the last step point and was mapped down to the safe value. The sender may
+       retransmit a few bytes more than needed.
+   * - untracked
+     - The acknowledgment passed unchanged because the flow is not tracked.
+
+A flow with a step outstanding that loses its record (core reset, overflow, rejected site) cannot be repaired by the
+block. The host then closes or resets the connection.
+
+Changing a string that live flows use breaks exactness without a flag (ports and registers description, section
+String changed while flows use it). To change a string, commit the new one to a free index and direct new sites
+there, and reuse the old index only after the flows that used it have ended.
+
+Counters wrap at 2^32. At one event per cycle they wrap in 3.9 s at 1.10 GHz, so the host reads them more often
+than that.
+
+Power
+-----
+
+The block's supply pins are the ends of its M9 straps on the north and south edges, about 56 for each net on each
+edge. The chip grid must reach all of them. The block's own static drop is held to 3% per rail from those pins, and
+the chip grid's drop up to them is the chip's share.

@@ -1,0 +1,883 @@
+OMOLON-TPR specification
+========================
+
+OMOLON-TPR rewrites TCP payloads for one 400GbE port. IPv4/TCP segments arrive as 64-byte beats, and the match
+engine sends a group of rewrite descriptors for each of them. The block replaces every described byte range with a
+string from its own table, renumbers the flow's sequence numbers so that both hosts stay consistent, recomputes the
+checksums and sends the segment on. A reverse stream of TCP header fields from the other direction has its
+acknowledgment numbers mapped back into the sender's numbering. A 32-bit AXI4-Lite port loads the strings and reads
+the counters.
+
+The ports, the registers and the outcome wherever two requests meet on one resource are given in the ports and
+registers description. The integration notes say what the surrounding chip must do.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Job
+   * - ``tpr_ingress``
+     - Register slice on fwd_in, segment framing, pairing with descriptor groups by tag, IPv4/TCP header parse with a
+       one-beat lookahead, rewritable or pass-through decision.
+   * - ``tpr_desc_queue``
+     - Takes one descriptor per cycle, reads its string and length, queues up to 8 sites with their 64 string bytes.
+   * - ``tpr_strings``
+     - String store (two 64x256 macros, bytes 0 to 31 and 32 to 63 of each string), 64-entry length table, commit
+       from the AXI4-Lite unit.
+   * - ``tpr_merge``
+     - Assigns sites to merge units, keeps the running offset and the residue, holds the input when the residue is
+       full, emits full output beats. Holds the base payload rotator.
+   * - ``tpr_merge_unit``
+     - One site per beat. Payload rotator for the bytes after its site, replacement rotator, byte select.
+       MERGE_UNITS copies.
+   * - ``tpr_checksum``
+     - One's-complement sum of each output beat, accumulated per segment, and the tracker lookup at the segment's
+       last beat.
+   * - ``tpr_tracker``
+     - Flow records in eight 128x64 banks, the read, adjust and write loop, the reset sweep, the read port shared
+       with the reverse path.
+   * - ``tpr_egress``
+     - Egress buffer of four 256x256 macros, per-segment metadata queue, header patch, output register slice.
+   * - ``tpr_reverse``
+     - Acknowledgment adjust and checksum patch on the reverse stream.
+   * - ``tpr_axil``
+     - AXI4-Lite slave in the clk_axil domain. Staging buffer, string select and commit, register reads.
+   * - ``tpr_counters``
+     - Counters, sticky interrupt status, interrupt enable and irq, all in the core domain.
+   * - ``tpr_clock_reset``
+     - clk_axil divider and its clock gate, clkdiv_phase, reset synchronizers, test bypasses.
+
+MERGE_UNITS is the only parameter at the top (1 to 3, default 2). It is fixed from the first synthesis.
+
+Segments
+--------
+
+A segment is one IPv4 packet that starts at byte 0 of its first beat, with no link header. It holds the IPv4
+header (IHL x 4 bytes), the TCP header (data offset x 4 bytes) and the payload. The payload length is
+Lp = IP total length - IHL x 4 - data offset x 4. The IP total length is trusted.
+
+A segment is rewritable when all of the following hold:
+
+- version 4, IHL at least 5, protocol 6
+- MF clear and fragment offset 0
+- TCP data offset at least 5
+- IHL x 4 + data offset x 4 at most the total length
+- total length at most 9,216 bytes
+
+Any other segment is passed through. It leaves with the same bytes, carries the pass-through flag, gets no tracker
+lookup and has its descriptor group paired and discarded. It is read out of the egress buffer without waiting for its
+last beat, so a pass-through segment of any length (a 40 KB TCP segment, for one) never deadlocks the buffer.
+
+A segment whose byte count differs from its IP total length is outside this specification. Its output is undefined,
+but the block does not hang, and the next segment is handled normally.
+
+Pairing
+~~~~~~~
+
+Tags are consecutive modulo 256 in segment order, and the descriptor stream carries the same sequence. Every segment
+has one group, which ends with ``last``. A segment without sites has a group of one no-site descriptor.
+
+When the first beat of a segment reaches the ingress, it waits until a group head is available. It then takes
+d = (group tag - segment tag) mod 256 as a signed 8-bit number:
+
+- If d = 0, the segment is paired and the group's sites are applied.
+- If d < 0, the group is older. It is dropped whole (counter GROUPS_DROPPED) and the next head is compared.
+- If d > 0, the group is newer and stays at the head. The segment passes unpaired. A rewritable unpaired segment is
+  still renumbered (tracker lookup with step 0) and its checksum recomputed, but no site is applied.
+
+After a core reset the ingress drops beats up to the next beat with start of segment set.
+
+Sites and rewrite
+~~~~~~~~~~~~~~~~~
+
+A site is given by its offset from the first payload byte, its matched length and a string index. The sites of a
+group must satisfy these rules, in order:
+
+- the matched length is 1 to 64
+- sites are in offset order and do not overlap (offset at least the previous applied site's offset plus length)
+- offset + length is at most Lp
+- the running step T + (L - length) stays within -1,023 to +1,023, where L is the string's length
+
+The first site that breaks a rule is not applied, and neither is any later site of that segment. The segment gets
+the site-rejected flag, the rest of it passes as it came, and the flow becomes lost. Sites applied before the
+rejected one stay applied.
+
+A site replaces the bytes [payload start + offset, payload start + offset + length) by the first L bytes of its
+string. L is 0 to 64, and a string of length 0 deletes the matched bytes. The segment's step is T = sum of
+(L - length) over its applied sites. The rewrite then changes these fields, and no other:
+
+- IP total length becomes the old length + T, and the IP header checksum is updated incrementally (RFC 1624,
+  Computation of the Internet Checksum via Incremental Update)
+- the sequence number s becomes s + offset, with the offset from the flow tracker
+- the TCP checksum is computed afresh over the rewritten TCP header and payload with the pseudo-header (new TCP
+  length) and the renumbered sequence number.
+
+The incoming TCP checksum is not checked. A segment corrupted upstream therefore leaves with a valid TCP checksum. The
+urgent pointer and all options are left as they are.
+
+Rates
+-----
+
+The merge emits one 64-byte output beat per cycle while the input keeps up, and there is no bubble at segment
+boundaries. The rate rules are:
+
+- A beat with k sites starting in it, k > MERGE_UNITS, holds the input for k - MERGE_UNITS cycles.
+- A segment that grows needs more output beats than input beats, and its input is slowed. A segment that shrinks
+  leaves gaps in the output.
+- The descriptor port takes one descriptor per cycle and the single-port string store reads one string per cycle.
+  Sustained traffic is therefore limited to one site per cycle (one descriptor per cycle, counting the no-site
+  descriptor of a segment without sites).
+- The descriptor queue absorbs bursts of up to 8 sites.
+
+The sustained limit comes from the required memories, not from MERGE_UNITS. A long segment with two sites in every
+beat runs at half rate whatever MERGE_UNITS is.
+
+At one beat per cycle the block carries 512 bits x 1.10 GHz = 563.2 Gb/s, or 583.8 Gb/s at 1.14 GHz. The testbench's
+workload run prints ``FIGURE egress_gbps`` = 512 x fwd_out beats / (cycles x period in ns), counted from the first to
+the last fwd_out beat with fwd_out_tready held at 1. The goal is 563.0 at 909 ps, against 563.26 for a perfect run.
+The margin is therefore 0.046% of the cycles, which is 10 idle cycles in a 22,000-cycle run.
+
+A rewritten segment leaves the egress buffer only when its last beat, checksum and tracker result are in. The output's
+lag behind the input is therefore set by the longest rewritten segment so far. Every rewritten segment that is
+longer than all before it adds the difference in beats once as idle output cycles. Over a run the output loses the
+longest rewritten segment's length minus the first one's, so a workload that starts with its longest segment keeps
+one beat per cycle.
+
+Flow tracker
+------------
+
+The tracker holds one 64-bit record for each of 1,024 flows. Flow f lives in bank f[2:0], row f[9:3].
+
+.. list-table:: Flow record
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Bits
+     - Field
+   * - 63:62
+     - State: 0 empty, 1 tracking, 2 lost, 3 stepped (tracking, and an earlier step may still be unacknowledged)
+   * - 61:51
+     - S, the last step, signed 11 bits
+   * - 50:32
+     - D, the cumulative delta, signed 19 bits
+   * - 31:0
+     - P, the original sequence number at which the last step took effect
+
+Every rewritable segment, paired or unpaired, is looked up once, when its last beat has left the merge. The lookup
+carries:
+
+- s, the original sequence number, and the SYN bit
+- T, the segment's step
+- E, the position just after the last applied site in original numbering (s + SYN + end offset of that site), used
+  only when T is not 0
+- whether a site was rejected
+
+Differences of sequence numbers are taken modulo 2^32 as signed 32-bit numbers, and W = 2^30, the largest TCP
+window. The first row that matches applies.
+
+.. list-table:: Lookup rules
+   :header-rows: 1
+   :widths: 22 12 16 50
+
+   * - Condition
+     - Offset
+     - Flags
+     - Record
+   * - SYN
+     - 0
+     - flow lost if a site was rejected
+     - State tracking (lost if a site was rejected), D = S = T, P = E if T is not 0, else s + 1 + Lp.
+   * - State empty or lost
+     - 0
+     - flow lost
+     - Unchanged. An empty record stays empty until a SYN.
+   * - Site rejected
+     - as the rows below
+     - flow lost, and stale as the rows below
+     - State lost.
+   * - s - P >= 0 and D + T fits in 19 bits
+     - D
+     - none
+     - If T is not 0, S = T, D = D + T, P = E, and the state becomes stepped if the old S is not 0, else tracking.
+       If T = 0 and s - P >= W, P = s and S = 0 with the state unchanged.
+   * - s - P >= 0 and D + T does not fit
+     - D (old)
+     - flow lost
+     - State lost.
+   * - -W < s - P < 0
+     - D - S
+     - stale in state stepped
+     - Unchanged.
+   * - s - P <= -W
+     - D - S
+     - stale
+     - Unchanged.
+
+A retransmit before P never writes the record, so a retransmitted step is never applied twice. P is the point just
+after the last applied site, not the segment's end, so a re-segmented retransmit that starts after the site gets D.
+When s is W or more past P in a segment without a step, P moves up to s, so that P never falls half the sequence space
+behind.
+
+Loop
+~~~~
+
+The read, adjust and write loop takes one cycle. The bank address is registered at edge t, the record arrives from
+the macro, a forwarding mux selects the record written at edge t when the previous lookup had the same flow, and the
+adjust logic registers the new record and its bank write at edge t+1. Back-to-back lookups of one flow in every cycle
+therefore see each other's updates. Pipelining the loop would change these rules, and it is not done. Compares that
+need only s, T and E are made in the stage before.
+
+Read port
+~~~~~~~~~
+
+The forward path owns every bank's write port and reads at most one bank per cycle. Forward lookups have priority on a
+bank's read port. The reverse path reads a bank only in a cycle in which no forward lookup reads that bank. A forward
+lookup that repeats the previous lookup's flow uses the forwarded record and does not read the bank, which leaves the
+port free. The reverse path takes the forwarded record when its flow was written in the same or the previous cycle,
+so every read sees the newest record.
+
+Sweep
+~~~~~
+
+After a core reset all eight banks are written empty in 128 cycles, rows 0 to 127, all banks at once. fwd_in_tready,
+desc_ready and rev_in_ready stay low during the sweep, and STATUS bit 0 is set.
+
+Exactness
+~~~~~~~~~
+
+Renumbering is exact while at most one step of a flow is unacknowledged. A sender retransmits from the first
+unacknowledged byte, which then lies after the point of the step before the last, where D - S is the right offset.
+Acknowledgments fall on segment boundaries, and a site never crosses a segment boundary, so a retransmit does not
+start inside a site.
+
+With two steps unacknowledged, a retransmit from before the earlier point would need D - S minus the earlier step and
+gets D - S. State stepped marks the flows where this can happen. A retransmit before P in that state is flagged stale,
+and a reverse acknowledgment below P + D is flagged inexact. A segment whose record cannot be trusted carries flow
+lost, and one older than any retransmit carries stale.
+
+Model check
+~~~~~~~~~~~
+
+The replay rules and the loop are model-checked in Murphi (``make model``, outside CI). The message model has a 4-bit
+sequence space, so that numbers wrap, with W scaled to a quarter of the space as 2^30 is of 2^32. It has one sender
+with three units in flight, segments of one and two units, sites that replace one unit by none or two, loss,
+duplicates, retransmits and acknowledgments through the reverse rules. It checks that a segment reaches the receiver
+at the number the receiver expects whenever at most one step is unacknowledged, or else is flagged, and that no
+acknowledgment covers undelivered data unless flagged. The pipeline model runs the banks cycle by cycle with the
+one-cycle read, forwarding, the two-entry queue, the read port rule and the sweep, and checks that every read sees the
+newest record, that lookups complete in order, and that nothing deadlocks. What a model leaves out, and each
+counterexample, is recorded with its run, and a counterexample becomes a bench case.
+
+Reverse path
+------------
+
+The reverse stream carries TCP header bytes 8 to 19 and the flow index. The acknowledgment number a is adjusted only
+when ACK is set and the flow is in state tracking or stepped. Differences are modulo 2^32, signed, as above.
+
+.. list-table:: Reverse rules, first matching row applies
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Condition
+     - Acknowledgment out
+     - Flags
+   * - ACK clear
+     - unchanged
+     - none
+   * - State empty or lost
+     - unchanged
+     - untracked
+   * - a - (P + D) >= 0
+     - a - D
+     - none
+   * - a - (P + D) < 0
+     - a - max(D, D - S)
+     - inexact
+
+Below P + D the larger of D and D - S is subtracted, so no acknowledgment ever covers bytes that were not delivered.
+The TCP checksum is patched by RFC 1624 for the change of the 32-bit acknowledgment field. No other field changes.
+SACK blocks travel in the options, outside this stream, and are not renumbered. The packet pipeline must therefore
+remove SACK-permitted from the SYN and SYN-ACK of every flow that it sends for rewriting (integration notes, section
+SACK-permitted).
+
+The path has five stages (input register, bank read request, record, adjust, output register). A header accepted at
+edge t can leave at edge t + 5 at the earliest. Each cycle in which a forward lookup reads the same bank adds one
+cycle.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Stage
+     - Cycles
+     - Notes
+   * - fwd_in register slice
+     - 1
+     - Registered ready.
+   * - Parse
+     - 2
+     - One-beat lookahead, so the payload start is known before beat 0 reaches the merge.
+   * - Merge
+     - 3
+     - Site selection and piece bounds, prefix sums and shift amounts, rotate and write into the residue.
+   * - Checksum
+     - 2
+     - Carry-save sum of 32 words per beat over two stages. Issues the tracker lookup at the last beat.
+   * - Egress write
+     - 1 to 2
+     - Writes on even cycles, up to two beats a write.
+   * - Egress read and patch
+     - 3
+     - Reads on odd cycles, macro read, header patch on the first two beats.
+   * - fwd_out register slice
+     - 1
+     - Registered valid and data.
+   * - Descriptor path
+     - 2 + queue
+     - Input register and string read, then the 8-site queue, running ahead of the beats.
+   * - Tracker lookup
+     - 2 + queue
+     - Two-entry queue, then the one-cycle loop and the registered result.
+   * - Reverse path
+     - 5
+     - As above.
+
+The ingress to checksum stages are 8 beat stages of 588 bits. A pass-through beat thus takes about 14 cycles from fwd_in
+to fwd_out, and a rewritten segment waits in addition for its own last beat. These latencies are not part of the
+port behaviour, apart from the reverse path's.
+
+The merge's residue holds at most 63 + 63 x MERGE_UNITS bytes. The input is taken only while fewer than 64 bytes
+remain after this cycle's output beat, and one beat then adds at most 64 bytes plus 63 for each of its sites
+(189 bytes at MERGE_UNITS = 2). It is kept as a lane-aligned buffer of MERGE_UNITS + 2 words of 64 bytes. A beat with
+k sites is cut into k + 1 payload pieces with their own shifts, so the merge has 2 x MERGE_UNITS + 1 rotators of 64
+byte lanes and 6 levels each.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 8 54
+
+   * - Use
+     - Macro
+     - Count
+     - Organisation
+   * - Tracker banks
+     - fakeregfile_128x64
+     - 8
+     - One read and one write port. Flow f in bank f[2:0], row f[9:3]. A read of the row written at the same edge
+       returns the old record, hence the forwarding.
+   * - String store
+     - fakeram7_64x256
+     - 2
+     - Single port. String i is row i across both macros (bytes 0 to 31, then 32 to 63). A commit writes both
+       halves in one cycle. Lengths are in a 64 x 7-bit register table beside them.
+   * - Egress buffer
+     - fakeram7_256x256
+     - 4
+     - Single port. Beat 2r in macros 0 and 1, beat 2r+1 in macros 2 and 3, each macro pair with its own enable
+       and address. 512 beats (32 KB). Keep, first and last are in the metadata queue, not in the macros.
+
+The egress buffer writes on even cycles and reads on odd cycles, each moving up to two beats, so it sustains one beat
+per cycle each way and a write never meets a read. The step cap bounds a rewritten segment at 9,216 + 1,023 =
+10,239 bytes, which is 160 beats. Three such segments and the beats in flight fit in 512, so the buffer cannot
+deadlock on rewritten segments. When fwd_out is not ready the buffer fills and fwd_in_tready falls early enough that
+every beat in flight finds room.
+
+All three macros have only a typical view (218 ps read, 50 ps setup and hold). They are timed with a 10% derate,
+which gives 240 ps read. Figures that rest on these views are estimates.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 22 54
+
+   * - Clock
+     - Mode
+     - Period
+     - Source
+   * - clk_core
+     - func
+     - 909 ps (1.10 GHz), ECO revision 877 ps (1.14 GHz)
+     - Port clk.
+   * - clk_axil
+     - func
+     - 2 x clk_core
+     - Output of the ICGx1 clock gate in tpr_clock_reset, enabled on alternate core cycles. Generated from clk with
+       ``-edges {1 2 5}``, so it rises with every second core edge and is high for half a core cycle.
+   * - clk_shift
+     - shift
+     - 5 ns (200 MHz)
+     - Port clk. The clk_axil gate passes it, since its test enable is high.
+
+Uncertainty is 25 ps for setup and 8 ps for hold. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF,
+with 5% derates early and late and 10% on the macros.
+
+clk_axil is synchronous and on the same tree as clk_core. Paths between the two domains are timed as ordinary
+single-core-cycle paths, with no synchronizer and no multicycle exception. Counters and sticky status live in the core
+domain and clk_axil only reads them, so no one-cycle core event is lost. A clk_axil strobe into the core (commit,
+write-one-to-clear) is qualified by the divider phase, so it acts once. clkdiv_phase is a core-domain register that is
+1 in the core cycle that starts with a rising edge of clk_axil.
+
+The two modes are func and shift. In func, sign-off holds scan_en and scan_mode at 0 by case analysis, and in shift at
+1. The flow's own SDC leaves both free, because OpenSTA passes no edge through a clock gate whose enable is held at 1,
+and the gated registers would then never be repaired for hold in shift.
+
+Resets
+------
+
+rst_n resets the core domain and axil_aresetn the AXI4-Lite domain. Each passes a two-flop synchronizer (asynchronous
+assertion, synchronous release) and then two plain flops in its own domain, and the second plain flop drives the
+domain's synchronous reset. The internal core reset therefore starts two core edges after rst_n falls and ends four
+to five core edges after it rises. All other flops reset synchronously or not at all, because ASAP7's scan flop has no
+asynchronous reset. In scan_mode the synchronizer outputs are bypassed to the inactive level.
+
+The clk_axil divider is held only while both resets are asserted, so clk_axil keeps running at half rate through a
+reset of either domain alone. While held, the divider closes the gate, so clk_axil stops and clkdiv_phase is 0. The
+hold is taken from the two synchronizer outputs, which assert without a clock, so the divider is defined from the
+first core edge after power-up. The AXI4-Lite synchronizer runs on clk_axil, so with both resets asserted the
+AXI4-Lite domain leaves reset only after the core domain, whatever the order of release.
+
+.. list-table:: What each reset alone does
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - Cleared
+     - Kept
+   * - Core (rst_n)
+     - Datapath, residue, egress buffer contents and metadata, descriptor queue and pairing state, reverse path,
+       tracker (swept empty), counters, IRQ_STATUS, IRQ_ENABLE, irq.
+     - Strings and length table. The AXI4-Lite domain (staging buffer, STRING_SELECT, handshake state).
+   * - AXI4-Lite (axil_aresetn)
+     - AXI4-Lite handshake state, staging buffer, STRING_SELECT index and length.
+     - The whole core domain. The datapath runs on.
+
+During a core reset and the sweep after it, fwd_in_tready, desc_ready and rev_in_ready are low. During the core reset
+fwd_out_tvalid and rev_out_valid are low, and a segment being sent is cut without tlast. The next segment out starts
+with start of segment. AWREADY and ARREADY are low during the core reset (not during the sweep). A write caught by it,
+or a read accepted with it, completes with SLVERR and has no effect. During an AXI4-Lite reset every AXI4-Lite ready
+and valid output is low. The port-level details are in the ports and registers description, section Resets.
+
+Test
+----
+
+Full scan uses the mux-D scan flop SDFH, which has only an inverting output, so chains invert. There are 16 chains,
+scan_in[i] through chain i to scan_out[i], balanced within 5% and stitched by placement after global placement. At
+about 17,400 flops (estimate) a chain holds about 1,090 flops and loads in about 5.5 us at 200 MHz. The four
+synchronizer flops are not scanned, and no chain ends on a synchronizer's first stage. Clock gates are ICGx1 cells
+behind the clock gate wrapper with scan_en or scan_mode on the test enable, so gated registers shift. scan_out is tied
+to 0 in the RTL and scan_in is unused there.
+
+Timing budgets
+--------------
+
+Port budgets
+~~~~~~~~~~~~
+
+The outside share of each port's clock period is fixed by the specification's limits. It counts from the mean
+arrival of the clock at the block's registers, so clock insertion delay does not enter. The inside share is what is
+left after the outside share and the 25 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Ports
+     - Outside share
+     - Outside, 909 ps
+     - Inside, 909 ps
+     - Outside, 877 ps
+     - Inside, 877 ps
+   * - fwd_in_*, fwd_out_*
+     - 40% of clk_core
+     - 363.6 ps
+     - 520.4 ps
+     - 350.8 ps
+     - 501.2 ps
+   * - desc_*
+     - 46% of clk_core
+     - 418.1 ps
+     - 465.9 ps
+     - 403.4 ps
+     - 448.6 ps
+   * - rev_in_*, rev_out_*
+     - 48% of clk_core
+     - 436.3 ps
+     - 447.7 ps
+     - 421.0 ps
+     - 431.0 ps
+   * - axil_* (axil_aresetn too)
+     - 50% of clk_axil
+     - 909.0 ps
+     - 884.0 ps
+     - 877.0 ps
+     - 852.0 ps
+   * - rst_n, irq, clkdiv_phase, scan_*
+     - 50% of clk_core
+     - 454.5 ps
+     - 429.5 ps
+     - 438.5 ps
+     - 413.5 ps
+   * - every port in shift
+     - 40% of clk_shift
+     - 2,000 ps
+     - 2,975 ps
+     - 2,000 ps
+     - 2,975 ps
+
+Every port has a BUFx4 driver and a 5 fF load in both modes. From these budgets:
+
+- Every input goes into a register with no logic ahead of it except the load-enable tree. Every output comes from a
+  register through at most a buffer. A register's clock-to-output at SS is about 80 ps, and the wire to the pin adds
+  about 50 ps, which leaves more than 300 ps on the tightest port (rev_out at 431 ps).
+- No path may run from an input port to an output port. A ready that depended on the next stage's ready would have
+  909 - 2 x 363.6 - 25 = 157 ps, so every ready is registered, and the stream ports are skid buffers.
+- The enable of the fwd_in slice reaches about 600 flops. Four buffer levels and 100 um of wire take about 200 ps of
+  the 520 ps.
+- The port registers' clock arrival must stay within 30 ps of the mean, the kit's bound at sign-off.
+- scan_en is held at 0 in functional sign-off, but in the flow's SDC it is free and carries the functional budget. Its
+  tree to all scan flops then has 429 ps, which a tree of about seven levels can meet. The flow repairs it, and the
+  figure is to be measured at first placement.
+
+Inside budgets
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Path
+     - Budget
+   * - Tracker loop
+     - 877 - 240 (derated read) - 25 (uncertainty) - 55 (derated macro setup) = 557 ps at 877 ps, and 589 ps at
+       909 ps, for the forwarding mux, the 32-bit compare against P, two 19-bit additions, the range checks and the
+       write data.
+   * - Rotator stage
+     - 6 levels of AO22 (about 150 ps at SS) and the wire of the widest level, which spans half a rotator. The shift
+       amount is registered and copied for each 8-lane group to cut its fanout.
+   * - Checksum stage
+     - The 32-word carry-save tree is eight full-adder levels, split over two stages with the end-around carry.
+   * - Logic between flops
+     - About 25 to 30 gate levels at 909 ps.
+   * - Macro inputs
+     - 50 ps hold (55 ps derated) at every corner. About 2,230 macro inputs need 2 to 5 hold buffers each, which go
+       on the address and data branches and never into the tracker loop.
+
+Size
+----
+
+The block is signed off flat. Every unit exchanges 512-bit buses with its neighbours, so a partition edge would cut
+the widest wires.
+
+.. list-table:: Size estimate at MERGE_UNITS = 2 (to be measured at first synthesis)
+   :header-rows: 1
+   :widths: 24 12 12 12 40
+
+   * - Unit
+     - Flops
+     - Other cells
+     - Area (um2)
+     - Basis
+   * - tpr_ingress
+     - 1,800
+     - 2,500
+     - 900
+     - Slice and two parse stages of 588 bits, pairing, header fields.
+   * - tpr_desc_queue
+     - 4,500
+     - 4,500
+     - 2,090
+     - 8 sites of about 550 bits, head selection for the merge units.
+   * - tpr_strings
+     - 450
+     - 300
+     - 190
+     - Length table of 64 x 7 bits and its read.
+   * - tpr_merge
+     - 4,200
+     - 5,000
+     - 2,080
+     - Three beat stages, residue of 4 x 64 bytes, base rotator, shift copies.
+   * - tpr_merge_unit x 2
+     - 200
+     - 13,000
+     - 1,730
+     - Two rotators of about 3,000 AO22 cells each, byte select.
+   * - tpr_checksum
+     - 1,300
+     - 2,000
+     - 770
+     - Two beat stages, adder tree, accumulator, lookup request.
+   * - tpr_tracker
+     - 450
+     - 2,500
+     - 410
+     - Loop registers, queue, sweep, forwarding.
+   * - tpr_egress
+     - 3,000
+     - 3,000
+     - 1,390
+     - Write and read staging, metadata queue, patch, output slice.
+   * - tpr_reverse
+     - 550
+     - 800
+     - 280
+     - Five stages of about 110 bits.
+   * - tpr_axil
+     - 600
+     - 1,200
+     - 340
+     - Staging buffer, select, handshake, read mux.
+   * - tpr_counters
+     - 380
+     - 1,000
+     - 240
+     - Eleven 32-bit counters, interrupt status and enable.
+   * - tpr_clock_reset
+     - 10
+     - 20
+     - 5
+     - Divider, gate, synchronizers.
+   * - Total
+     - 17,440
+     - 35,820
+     - 10,440
+     -
+
+Flops are counted as SDFHx1 (0.3645 um2) and rotator cells as AO22x1 (0.131 um2). After synthesis come the hold
+buffers (4,500 to 11,000 instances, 300 to 800 um2, counted after CTS), about 1,000 clock buffers and the repair
+buffers. That gives about 65,000 placed instances and 11,600 um2 at MERGE_UNITS = 2, about 58,000 at 1 and 72,000
+at 3. The specification's limit is 96,000 cells. The planned 48,000 instances are an estimate that no value of
+MERGE_UNITS reaches by this count. MERGE_UNITS is set at the first synthesis, which reports cells and flops for
+every unit.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The macros take 8 x 280.9 + 2 x 1,556.1 + 4 x 2,793.0 = 16,531 um2 (8.36 x 33.6, 33.25 x 46.8 and 33.25 x 84.0 um
+each). With about 11,000 um2 of standard cells, the starting utilization of 48% gives 57,354 um2. A rectangle with
+the north edge 1.6 times the side is then 302.9 x 189.3 um, a core of about 302 x 189 um. The floorplan step sizes
+it from the synthesized cell area, so the final outline follows the first synthesis. Utilization is kept low because
+the rotators are bound by wires, not by cells. Net of the macros and their halos, the cells fill about 32% of the
+free area at placement.
+
+Data flow
+~~~~~~~~~
+
+The data flow is a U. Beats enter at the north-west, run south through ingress, parse and merge, turn east through
+the checksum into the egress buffer along the south edge, and rise to the egress pins at the north-east.
+
+::
+
+    north pins:  fwd_in (west) | desc | rev_in rev_out | fwd_out (east)
+   +-------------------------------------------------------------------+
+   | S  ingress, parse   | reverse |  tracker: 4 bank pairs, each pair |
+   | T  desc queue       |         |  facing its channel, adjust logic |
+   | R  merge units      +---------+-----------------------------------+
+   |    rotators         |  checksum, metadata  |  egress patch, out   |
+   |                     |  egress buffer: 4 x 256x256 along south     |
+   +-------------------------------------------------------------------+
+    south pins:  axil_*, clk, rst_n, axil_aresetn, irq, clkdiv_phase, scan_*
+
+The letters S, T and R down the west edge mark the string macros. The reverse path sits below its pins, between
+the merge and the tracker row.
+
+Macros
+~~~~~~
+
+Every macro signal pin is on M4 along one edge, at x = 0 in R0. Macros keep R0 or MY. The macros obstruct M1 to M4
+only, so signals cross them on M5 to M7.
+
+- Egress row along the south edge, flush with the south-east corner. Two pairs, each MY then R0 so that the two
+  macros face one channel, and the pairs back to back, halo to halo (4 um). A pair's macros stand 12 um apart, and
+  the row is 4 x 33.25 + 2 x 12 + 4 = 161 um long.
+- Tracker row in the north-east, four MY and R0 pairs with 11 um channels, 8 x 8.36 + 4 x 11 + 3 x 4 = 123 um long.
+  It is centred at 72% of the core width and stands 20 um below the north edge, which leaves a band for the port
+  registers of rev_in, rev_out and fwd_out. The adjust logic sits at its centre, and no bank's pins are more than
+  about 50 um from it.
+- String store against the west edge at mid height, both macros MY so that their pins face east into the descriptor
+  queue, one above the other.
+- Halos are 2 um on every side, and no cell row runs under them. A channel therefore keeps 8 um (egress) or 7 um
+  (tracker) for cells, with a soft blockage that leaves it to the hold buffers. An egress channel needs about
+  190 um2 (532 inputs at up to five HB2 cells of 0.073 um2) out of 670 um2, and a tracker channel about 60 um2 out
+  of 235 um2.
+
+An egress pair brings 1,042 signal pins into its channel. The channel's north mouth offers about 770 tracks on M3, M5
+and M7, and M5 and M7 over the two macros offer about 2,300 more. A tracker pair brings 416 pins to a mouth of about
+700 tracks, and the strings face the logic directly. The floorplan check in CI and the global route of the floorplan
+confirm this.
+
+Pins
+~~~~
+
+Every wide bus is on the north edge, in pipeline order from west to east: fwd_in, desc, rev_in, rev_out, fwd_out.
+Byte lane 0 comes first from the west for fwd_in and first from the east for fwd_out, each lane's eight data bits
+followed by its keep bit. The stream controls sit at the inner end of each stream, towards the descriptor and reverse
+pins. Each bus has its own stretch in proportion to its pin count, with 2 um between buses and 5 um clear at each
+corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Bus
+     - Pins
+     - Stretch
+   * - fwd_in
+     - 598
+     - about 117 um at the west end
+   * - desc
+     - 39
+     - about 8 um
+   * - rev_in, rev_out
+     - 108, 110
+     - about 43 um, beside the west end of the tracker row
+   * - fwd_out
+     - 595
+     - about 117 um at the east end, over the tracker row
+   * - total north
+     - 1,450
+     - 302 um
+
+The pins alternate between M5 and M7. At 725 pins a layer over the 284 um left between corners and gaps, a pin falls
+on about every eighth M5 track and every sixth M7 track. The south edge holds the other 145 pins (AXI4-Lite, clk,
+rst_n, axil_aresetn, irq, clkdiv_phase, scan). The pin order file is written from the database and is a deliverable.
+
+Signals route on M1 to M7. M8 and M9 carry power only.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Layer
+     - Shape
+     - Use
+   * - M1, M2
+     - 0.018 um rails
+     - Follow the cell rows.
+   * - M5
+     - 0.12 um, 5.4 um pitch
+     - Vertical straps over cells and macros, reaching the macros' M4 supply pins.
+   * - M6
+     - 0.288 um, 5.4 um pitch
+     - Horizontal straps.
+   * - M7
+     - 0.544 um, 10.8 um pitch
+     - Vertical straps joining M6 to M8, which are both horizontal. They take about 10% of the M7 tracks.
+   * - M8
+     - 1.6 um, 5.4 um pitch
+     - Horizontal mesh.
+   * - M9
+     - 1.6 um, 5.4 um pitch
+     - Vertical mesh, VDD and VSS 1.1 um apart.
+
+Pitches are per net. The block's supply pins are the last 2 um of its M9 straps at the north and south edges, about
+56 for each net on each edge, where the chip grid joins. The IR check is fed there, not over whole straps. The V6 and
+V8 vias take a cut pitch that meets the spacing rules (0.078 and 0.114 um). The platform gives M8 and M9 no
+resistance, so the flow sets the extraction rules' values (8.4e-3 and 8.9e-3 kohm per um) before its own
+analysis. Sign-off uses the kit's 0.4 ohm a square for M9, 12% more, so the flow's own figure reads about that much
+low.
+
+IR budget
+~~~~~~~~~
+
+The limit is a static drop of 3% per rail, 18.9 mV at 0.63 V. The drop of the chip grid up to the block's pins is the
+chip's own share and comes on top of it.
+
+The load is about 35 mW of macros at 1.14 GHz (8 x 1.2 + 2 x 2.5 + 4 x 5 mW) and an estimated 45 mW of logic,
+127 mA at 0.63 V. The M9 mesh carries it from the two edges over a span of L = 189 um across a width of W = 302 um.
+With 0.4 ohm a square and 29.6% of M9 in each net, the mesh has 1.35 ohm a square. For an even load, fed from both
+edges, the drop in the middle is I x R x L / (8 x W) = 13.3 mV. With the egress row against the south edge and the
+tracker row near the north edge, a one-dimensional model of the actual load gives 12.6 mV (2.0%). The finer layers
+below carry each strap's current less than 11 um, and add under 1 mV.
+
+.. list-table:: Drop per rail
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Part
+     - Estimate
+     - Budget
+   * - M9 mesh, north to south
+     - 12.6 mV
+     - 13.9 mV (2.2%)
+   * - M8 between M9 straps
+     - under 0.1 mV
+     - 0.3 mV
+   * - M8 down to M5 through M7 and M6, macro pins
+     - under 1 mV
+     - 1.9 mV (0.3%)
+   * - M5 to the rails, rails to the cells
+     - under 0.1 mV
+     - 0.6 mV (0.1%)
+   * - Margin for the logic estimate and hot spots
+     -
+     - 2.2 mV (0.35%)
+   * - Total
+     - about 13.5 mV (2.1%)
+     - 18.9 mV (3.0%)
+
+The flow runs analyze_power_grid on the floorplan with these macro powers and the 45 mW spread over the cells,
+fed at the M9 edge pins, and the sign-off ir check judges the routed base with the workload's power.
+
+ECO revision
+------------
+
+The 1.14 GHz revision starts from the routed base database after netlist freeze, with no resynthesis. RTL, macros,
+pins, outline and the clock tree's structure stay frozen, and all rounds together may add, change or move at most
+4,000 instances. Each round is a Tcl script on the database (sizing, Vt swaps, buffers), proved equivalent to the
+frozen netlist and logged in the run table. The ECO signs off at 877 ps under the same limits.
+
+The instance count binds before the SLVT cap does. The base keeps SLVT well under 32% of cells, LVT is free, and every
+routed base run reports how many endpoints would fail at 877 ps and by how much.
+
+Figures to be measured
+----------------------
+
+The following figures are estimates here and are to be measured at first synthesis or by the run named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 28 36
+
+   * - Figure
+     - Estimate
+     - Measured by
+   * - Cells and flops per unit
+     - Size table above
+     - First synthesis (to be measured at first synthesis)
+   * - MERGE_UNITS
+     - 2
+     - First synthesis (to be measured at first synthesis)
+   * - Standard cell area, outline
+     - 11,000 um2, 302 x 189 um
+     - First synthesis and floorplan
+   * - Hold buffers
+     - 4,500 to 11,000
+     - After CTS
+   * - Setup and hold slack
+     - Tracker loop 557 ps of logic at 877 ps
+     - First placement and every routed run
+   * - Logic power
+     - 45 mW at 1.14 GHz
+     - Workload run on the netlist
+   * - IR drop
+     - 2.1% per rail
+     - Power grid analysis on the floorplan, ir check on the routed base
