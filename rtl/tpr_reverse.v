@@ -13,9 +13,9 @@ module tpr_reverse (
     // REVERSE STREAM OUT
     output wire        rev_out_valid,
     input  wire        rev_out_ready,
-    output wire [95:0] rev_out_header,
-    output wire [9:0]  rev_out_flow,
-    output wire [1:0]  rev_out_flags,
+    output reg  [95:0] rev_out_header,
+    output reg  [9:0]  rev_out_flow,
+    output reg  [1:0]  rev_out_flags,
 
     // TRACKER READ PORT
     output wire        reverse_request,
@@ -25,8 +25,176 @@ module tpr_reverse (
     input  wire [63:0] reverse_record,
 
     // COUNTER EVENTS
-    output wire        event_rev_header,
-    output wire        event_rev_inexact
+    output reg         event_rev_header,
+    output reg         event_rev_inexact
 );
+
+    // INPUT STAGE
+    reg        input_valid;
+    reg [95:0] input_header;
+    reg  [9:0] input_flow;
+
+    assign reverse_flow = input_flow;
+    assign rev_in_ready = ~core_reset & ~sweep_busy & (~input_valid | reverse_grant);
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            input_valid <= 1'b0;
+        end else if (rev_in_ready) begin
+            input_valid <= rev_in_valid;
+        end
+        if (rev_in_ready & rev_in_valid) begin
+            input_header <= rev_in_header;
+            input_flow <= rev_in_flow;
+        end
+    end
+
+    // BANK READ AND RECORD STAGES
+    reg        read_valid;
+    reg [95:0] read_header;
+    reg  [9:0] read_flow;
+    reg [95:0] record_header;
+    reg  [9:0] record_flow;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            read_valid <= 1'b0;
+        end else begin
+            read_valid <= reverse_grant;
+        end
+        read_header <= input_header;
+        read_flow <= input_flow;
+        record_header <= read_header;
+        record_flow <= read_flow;
+    end
+
+    // ADJUST
+    wire [31:0] ack = record_header[95:64];
+    wire        ack_flag = record_header[52];
+    wire [1:0]  state = reverse_record[63:62];
+    wire [31:0] last_step = {{21{reverse_record[61]}}, reverse_record[61:51]};
+    wire [31:0] delta = {{13{reverse_record[50]}}, reverse_record[50:32]};
+    wire [31:0] point = reverse_record[31:0];
+
+    wire        tracked = state[0];
+    wire [31:0] ack_distance = ack - point - delta;
+    wire        below = ack_distance[31];
+    wire [31:0] exact_ack = ack - delta;
+    wire [31:0] inexact_ack = ack - delta + last_step;
+    wire        adjust = ack_flag & tracked;
+
+    // Below P + D the larger of D and D - S is taken, which differs from D only for a negative step.
+    wire [31:0] adjusted_ack = (below & last_step[31]) ? inexact_ack : exact_ack;
+
+    wire [17:0] old_ack_sum = {2'b00, ~record_header[31:16]} + {2'b00, ~ack[31:16]} + {2'b00, ~ack[15:0]};
+
+    reg        patch_valid;
+    reg [95:0] patch_header;
+    reg  [9:0] patch_flow;
+    reg  [1:0] patch_flags;
+    reg        patch_adjust;
+    reg [17:0] patch_sum;                // ~checksum + ~old ack, not folded
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            patch_valid <= 1'b0;
+        end else begin
+            patch_valid <= reverse_record_valid;
+        end
+        patch_header <= record_header;
+        if (adjust) begin
+            patch_header[95:64] <= adjusted_ack;
+        end
+        patch_flow <= record_flow;
+        patch_flags <= {ack_flag & ~tracked, adjust & below};
+        patch_adjust <= adjust;
+        patch_sum <= old_ack_sum;
+    end
+
+    // CHECKSUM PATCH
+    wire [18:0] new_ack_sum = {1'b0, patch_sum} + {3'b000, patch_header[95:80]} + {3'b000, patch_header[79:64]};
+    wire [16:0] first_fold = {1'b0, new_ack_sum[15:0]} + {14'd0, new_ack_sum[18:16]};
+    wire [15:0] second_fold = first_fold[15:0] + {15'd0, first_fold[16]};
+
+    reg [95:0] patched_header;
+
+    always @(*) begin
+        patched_header = patch_header;
+        if (patch_adjust) begin
+            patched_header[31:16] = ~second_fold;
+        end
+    end
+
+    // OUTPUT QUEUE
+    // A read is requested only while the output register and its four spare entries can take every header in
+    // flight, so the stages behind the bank read never stall and rev_in_ready does not depend on rev_out_ready.
+    reg  [95:0] spare_header [0:3];
+    reg   [9:0] spare_flow [0:3];
+    reg   [1:0] spare_flags [0:3];
+    reg   [1:0] spare_read;
+    reg   [1:0] spare_write;
+    reg   [2:0] spare_count;
+
+    reg        output_valid;
+
+    // The output register clears one edge into a core reset, so its valid is gated to be low for all of it.
+    assign rev_out_valid = output_valid & ~core_reset;
+
+    wire       out_leave = output_valid & rev_out_ready;
+    wire       out_free = ~output_valid | out_leave;
+    wire       spare_empty = spare_count == 3'd0;
+    wire       spare_push = patch_valid & ~(out_free & spare_empty);
+    wire       spare_pop = out_free & ~spare_empty;
+    wire [2:0] occupancy = {2'b00, read_valid} + {2'b00, reverse_record_valid} + {2'b00, patch_valid}
+                         + {2'b00, output_valid} + spare_count;
+
+    assign reverse_request = input_valid & (occupancy <= 3'd4);
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            output_valid <= 1'b0;
+            spare_read <= 2'd0;
+            spare_write <= 2'd0;
+            spare_count <= 3'd0;
+        end else begin
+            if (out_free) begin
+                output_valid <= patch_valid | ~spare_empty;
+            end
+            if (spare_push) begin
+                spare_write <= spare_write + 2'd1;
+            end
+            if (spare_pop) begin
+                spare_read <= spare_read + 2'd1;
+            end
+            spare_count <= spare_count + {2'b00, spare_push} - {2'b00, spare_pop};
+        end
+
+        if (spare_push) begin
+            spare_header[spare_write] <= patched_header;
+            spare_flow[spare_write] <= patch_flow;
+            spare_flags[spare_write] <= patch_flags;
+        end
+
+        if (spare_pop) begin
+            rev_out_header <= spare_header[spare_read];
+            rev_out_flow <= spare_flow[spare_read];
+            rev_out_flags <= spare_flags[spare_read];
+        end else if (out_free & patch_valid) begin
+            rev_out_header <= patched_header;
+            rev_out_flow <= patch_flow;
+            rev_out_flags <= patch_flags;
+        end
+    end
+
+    // COUNTER EVENTS
+    always @(posedge clk) begin
+        if (core_reset) begin
+            event_rev_header <= 1'b0;
+            event_rev_inexact <= 1'b0;
+        end else begin
+            event_rev_header <= out_leave;
+            event_rev_inexact <= out_leave & rev_out_flags[0];
+        end
+    end
 
 endmodule

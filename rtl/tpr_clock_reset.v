@@ -1,0 +1,82 @@
+// AXI4-Lite clock divider, reset synchronizers and the clkdiv_phase register.
+module tpr_clock_reset (
+  input  wire clk,
+  input  wire rst_n,
+  input  wire axil_aresetn,
+  input  wire scan_en,
+  input  wire scan_mode,
+  output wire clk_axil,
+  output wire clkdiv_phase,
+  output wire core_reset,
+  output wire core_reset_early,   // core_reset now or within two core cycles
+  output wire axil_reset
+);
+
+  wire core_sync_n;
+  wire axil_sync_n;
+
+  reg  divider_reg;
+  reg  clkdiv_phase_reg;
+  reg  core_reset_stage_reg;
+  reg  core_reset_reg;
+  reg  axil_reset_stage_reg;
+  reg  axil_reset_reg;
+
+  // RESET SYNCHRONIZERS
+  tpr_sync u_core_sync (
+    .clk           (clk),
+    .async_reset_n (rst_n),
+    .scan_mode     (scan_mode),
+    .sync_reset_n  (core_sync_n)
+  );
+
+  tpr_sync u_axil_sync (
+    .clk           (clk_axil),
+    .async_reset_n (axil_aresetn),
+    .scan_mode     (scan_mode),
+    .sync_reset_n  (axil_sync_n)
+  );
+
+  // CORE RESET
+  always @(posedge clk) begin
+    core_reset_stage_reg <= ~core_sync_n;
+    core_reset_reg <= core_reset_stage_reg;
+  end
+
+  assign core_reset = core_reset_reg;
+  assign core_reset_early = ~core_sync_n | core_reset_stage_reg | core_reset_reg;
+
+  // AXI4-LITE RESET
+  always @(posedge clk_axil) begin
+    axil_reset_stage_reg <= ~axil_sync_n;
+    axil_reset_reg <= axil_reset_stage_reg;
+  end
+
+  assign axil_reset = axil_reset_reg;
+
+  // DIVIDER
+  // The divider is cleared from the synchronizer outputs rather than the plain flops after them, because the
+  // AXI4-Lite plain flops only clock once clk_axil runs, and at power-up clk_axil depends on this divider.
+  wire divider_reset = ~core_sync_n & ~axil_sync_n;
+
+  always @(posedge clk) begin
+    if (divider_reset) begin
+      divider_reg <= 1'b0;
+      clkdiv_phase_reg <= 1'b0;
+    end else begin
+      divider_reg <= ~divider_reg;
+      clkdiv_phase_reg <= divider_reg;
+    end
+  end
+
+  assign clkdiv_phase = clkdiv_phase_reg;
+
+  // AXI4-LITE CLOCK
+  tpr_clock_gate u_axil_gate (
+    .clk         (clk),
+    .enable      (divider_reg),
+    .test_enable (scan_en | scan_mode),
+    .gated_clock (clk_axil)
+  );
+
+endmodule
