@@ -1,6 +1,6 @@
 // OMOLON-TPR, TCP payload rewrite slice for one 400GbE port.
 module omolon_tpr #(
-  parameter MERGE_UNITS = 2
+  parameter MERGE_UNITS = 1
 ) (
   input  wire         clk,
   input  wire         rst_n,
@@ -75,7 +75,6 @@ module omolon_tpr #(
   // CLOCKS AND RESETS
   wire clk_axil;
   wire core_reset;
-  wire core_reset_early;
   wire axil_reset;
 
   tpr_clock_reset u_clock_reset (
@@ -87,7 +86,6 @@ module omolon_tpr #(
     .clk_axil         (clk_axil),
     .clkdiv_phase     (clkdiv_phase),
     .core_reset       (core_reset),
-    .core_reset_early (core_reset_early),
     .axil_reset       (axil_reset)
   );
 
@@ -120,6 +118,7 @@ module omolon_tpr #(
   wire [6:0]   string_read_length;
   wire [3:0]   queue_write_pointer;
   wire [3:0]   queue_read_pointer;
+  wire [2:0]   queue_release;
   wire [8*47-1:0]  queue_sites;
   wire [8*512-1:0] queue_strings;
   wire         commit_valid;
@@ -186,6 +185,7 @@ module omolon_tpr #(
     .group_pop           (group_pop),
     .queue_write_pointer (queue_write_pointer),
     .queue_read_pointer  (queue_read_pointer),
+    .queue_release       (queue_release),
     .queue_sites         (queue_sites),
     .queue_strings       (queue_strings)
   );
@@ -244,6 +244,7 @@ module omolon_tpr #(
     .fate_pop            (fate_pop),
     .queue_write_pointer (queue_write_pointer),
     .queue_read_pointer  (queue_read_pointer),
+    .queue_release       (queue_release),
     .queue_sites         (queue_sites),
     .queue_strings       (queue_strings),
     .out_valid           (merge_valid),
@@ -455,7 +456,7 @@ module omolon_tpr #(
   ) u_axil (
     .clk_axil               (clk_axil),
     .axil_reset             (axil_reset),
-    .core_reset_early       (core_reset_early),
+    .core_reset             (core_reset),
     .clkdiv_phase           (clkdiv_phase),
     .axil_awaddr            (axil_awaddr),
     .axil_awvalid           (axil_awvalid),

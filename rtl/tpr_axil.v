@@ -4,7 +4,7 @@ module tpr_axil #(
 ) (
   input  wire         clk_axil,
   input  wire         axil_reset,
-  input  wire         core_reset_early,
+  input  wire         core_reset,       // core domain, sampled on clk_axil
   input  wire         clkdiv_phase,
 
   // AXI4-LITE
@@ -67,7 +67,7 @@ module tpr_axil #(
   wire w_accept = axil_wvalid & axil_wready;
   wire b_accept = bvalid_reg & axil_bready;
   wire write_execute = aw_held_reg & w_held_reg;
-  wire write_error = write_hit_reg | core_reset_early;
+  wire write_error = write_hit_reg | core_reset;
   wire write_apply = write_execute & ~write_error;
   wire write_any_strobe = |write_strobe_reg;
 
@@ -96,13 +96,13 @@ module tpr_axil #(
       if (write_execute) begin
         write_hit_reg <= 1'b0;
       end else if (aw_held_next | w_held_next) begin
-        write_hit_reg <= write_hit_reg | core_reset_early;
+        write_hit_reg <= write_hit_reg | core_reset;
       end
 
       // A data beat is still taken in core reset when its address is already held, so the write ends with SLVERR
       // instead of waiting for the reset to end.
-      awready_reg <= ~aw_held_next & ~bvalid_next & ~core_reset_early;
-      wready_reg <= ~w_held_next & ~bvalid_next & (aw_held_next | ~core_reset_early);
+      awready_reg <= ~aw_held_next & ~bvalid_next & ~core_reset;
+      wready_reg <= ~w_held_next & ~bvalid_next & (aw_held_next | ~core_reset);
     end
   end
 
@@ -202,7 +202,7 @@ module tpr_axil #(
   wire ar_accept = axil_arvalid & axil_arready;
   wire ar_held_next = ar_accept;
   wire rvalid_next = ar_held_reg | (rvalid_reg & ~axil_rready);
-  wire read_error = read_hit_reg | core_reset_early;
+  wire read_error = read_hit_reg | core_reset;
 
   always @(*) begin
     local_data = 32'd0;
@@ -233,13 +233,13 @@ module tpr_axil #(
       ar_held_reg <= ar_held_next;
       rvalid_reg <= rvalid_next;
       if (ar_accept) begin
-        read_hit_reg <= core_reset_early;
+        read_hit_reg <= core_reset;
       end
       if (ar_held_reg) begin
         rresp_reg <= read_error ? RESPONSE_SLVERR : RESPONSE_OKAY;
         rdata_reg <= read_error ? 32'd0 : (local_data | register_read_data);
       end
-      arready_reg <= ~ar_held_next & ~rvalid_next & ~core_reset_early;
+      arready_reg <= ~ar_held_next & ~rvalid_next & ~core_reset;
     end
   end
 

@@ -8,7 +8,6 @@ module tpr_clock_reset (
   output wire clk_axil,
   output wire clkdiv_phase,
   output wire core_reset,
-  output wire core_reset_early,   // core_reset now or within two core cycles
   output wire axil_reset
 );
 
@@ -44,7 +43,6 @@ module tpr_clock_reset (
   end
 
   assign core_reset = core_reset_reg;
-  assign core_reset_early = ~core_sync_n | core_reset_stage_reg | core_reset_reg;
 
   // AXI4-LITE RESET
   always @(posedge clk_axil) begin

@@ -29,6 +29,7 @@ module tpr_desc_queue (
     // SITE RING TO THE MERGE
     output wire [3:0]     queue_write_pointer,
     input  wire [3:0]     queue_read_pointer,
+    input  wire [2:0]     queue_release,
     output wire [8*47-1:0]  queue_sites,        // per slot: nosite, last, bad, string length, delta, end, offset
     output wire [8*512-1:0] queue_strings
 );
@@ -46,17 +47,23 @@ module tpr_desc_queue (
     assign desc_ready = input_ready & ~hold_input & ~core_reset;
 
     // SITE RING SPACE
+    // A descriptor is taken only while the ring and the read stage keep a place for it, so its string is read in
+    // the cycle after it is taken and a later commit cannot change it. The read stage holds its string on the
+    // macro outputs while the ring is full.
     reg  [3:0] write_pointer;
     reg        read_valid;                  // descriptor in the string read stage
     wire [3:0] ring_count = write_pointer - queue_read_pointer;
-    wire       slot_free = ({1'b0, ring_count} + {4'd0, read_valid}) < 5'd8;
+    wire       ring_write = read_valid & (ring_count != 4'd8);
+    wire       read_free = ~read_valid | ring_write;
+    wire [4:0] sites_held = {1'b0, ring_count} + {4'd0, read_valid} + {3'd0, skid_count} + {4'd0, accept}
+                          - {2'd0, queue_release};
 
     // STRING READ REQUEST
     wire       head_valid = (skid_count != 2'd0);
     wire       head_nosite = skid_head[28];
-    wire       issue = head_valid & slot_free & (head_nosite | string_read_grant);
+    wire       issue = head_valid & read_free & (head_nosite | string_read_grant);
 
-    assign string_read_valid = head_valid & slot_free & ~head_nosite;
+    assign string_read_valid = head_valid & read_free & ~head_nosite;
     assign string_read_index = skid_head[26:21];
 
     reg [1:0] skid_count_next;
@@ -129,7 +136,7 @@ module tpr_desc_queue (
         if (core_reset) begin
             input_ready <= 1'b0;
         end else begin
-            input_ready <= (skid_count_next != 2'd2) & (group_count_next != 4'd8);
+            input_ready <= (skid_count_next != 2'd2) & (group_count_next != 4'd8) & (sites_held < 5'd9);
         end
     end
 
@@ -142,7 +149,7 @@ module tpr_desc_queue (
     always @(posedge clk) begin
         if (core_reset) begin
             read_valid <= 1'b0;
-        end else begin
+        end else if (read_free) begin
             read_valid <= issue;
         end
     end
@@ -169,16 +176,16 @@ module tpr_desc_queue (
     always @(posedge clk) begin
         if (core_reset) begin
             write_pointer <= 4'd0;
-        end else if (read_valid) begin
+        end else if (ring_write) begin
             write_pointer <= write_pointer + 4'd1;
         end
     end
 
     always @(posedge clk) begin
-        if (read_valid) begin
+        if (ring_write) begin
             ring_site[write_pointer[2:0]] <= site_fields;
         end
-        if (read_valid & ~read_nosite) begin
+        if (ring_write & ~read_nosite) begin
             ring_string[write_pointer[2:0]] <= string_read_data;
         end
     end

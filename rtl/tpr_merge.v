@@ -29,6 +29,7 @@ module tpr_merge #(
     // SITE RING
     input  wire [3:0]     queue_write_pointer,
     output wire [3:0]     queue_read_pointer,
+    output wire [2:0]     queue_release,      // slots freed at this edge
     input  wire [8*47-1:0]  queue_sites,
     input  wire [8*512-1:0] queue_strings,
 
@@ -795,10 +796,10 @@ module tpr_merge #(
                 word_flow[word_index] <= m3_flow;
                 word_passthrough[word_index] <= m3_passthrough;
                 word_ihl[word_index] <= m3_ihl;
+                word_unpaired[word_index] <= m3_unpaired;
             end
             if (m3_write & m3_end_word[word_index]) begin
                 word_count[word_index] <= m3_end_count;
-                word_unpaired[word_index] <= m3_unpaired;
                 word_rejected[word_index] <= m3_rejected;
                 word_rewritable[word_index] <= m3_rewritable;
                 word_syn[word_index] <= m3_syn;
@@ -849,6 +850,7 @@ module tpr_merge #(
     end
 
     assign queue_read_pointer = read_pointer;
+    assign queue_release = m3_write ? m3_pops : 3'd0;
 
     // OUTPUT REGISTER
     reg [511:0] emit_data;

@@ -1,6 +1,6 @@
 // Behavioural model of the 64 x 256 single-port RAM macro.
 // A write (ce_in and we_in) replaces the row and leaves rd_out at its last value. A read (ce_in alone) registers the
-// row on rd_out at the edge. The egress buffer takes read data from rd_out across a following write.
+// row on rd_out at the edge. The descriptor queue keeps a read string on rd_out across later idle and write cycles.
 module fakeram7_64x256 (
   input  wire         clk,
   input  wire         ce_in,
