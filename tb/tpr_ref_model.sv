@@ -266,6 +266,16 @@ package tpr_ref_model_pkg;
     bit     definite;
   endclass
 
+  // Events of one counter. Add through the method: Verilator 5.046 pushes into a copy when a queue in an array
+  // element is changed through a variable index, and the event is lost.
+  class CounterLog;
+    CounterEvent items[$];
+
+    function void add(CounterEvent e);
+      items.push_back(e);
+    endfunction
+  endclass
+
   class LookupEntry;
     flow_record_t record;
     longint       last_in;
@@ -513,7 +523,7 @@ package tpr_ref_model_pkg;
     int             segment_number;
     int             reverse_number;
 
-    CounterEvent    events[COUNTERS][$];
+    CounterLog      events[COUNTERS];
     CounterRead     counter_reads[$];
     StickyRead      sticky_reads[$];
     longint         sticky_clear_start[6];
@@ -563,7 +573,7 @@ package tpr_ref_model_pkg;
       expected.delete();
       reverse_pending.delete();
       for (int c = 0; c < COUNTERS; c++) begin
-        events[c].delete();
+        events[c] = new();
         last_counter_value[c] = 0;
       end
       counter_reads.delete();
@@ -581,7 +591,7 @@ package tpr_ref_model_pkg;
       e.earliest = earliest;
       e.latest = latest;
       e.definite = definite;
-      events[counter].push_back(e);
+      events[counter].add(e);
       return e;
     endfunction
 
@@ -699,8 +709,7 @@ package tpr_ref_model_pkg;
             return;
           distance = int'($signed(8'(groups[0].tag - seg.tag)));
           if (distance < 0) begin
-            void'(add_event(CNT_GROUPS_DROPPED, groups[0].first_cycle, NEVER, 1));
-            pending_drop_events.push_back(events[CNT_GROUPS_DROPPED][$]);
+            pending_drop_events.push_back(add_event(CNT_GROUPS_DROPPED, groups[0].first_cycle, NEVER, 1));
             groups.pop_front();
             continue;
           end
@@ -1057,9 +1066,9 @@ package tpr_ref_model_pkg;
                                  output longint high);
       low = 0;
       high = 0;
-      for (int i = 0; i < events[counter].size(); i++) begin
+      for (int i = 0; i < events[counter].items.size(); i++) begin
         CounterEvent e;
-        e = events[counter][i];
+        e = events[counter].items[i];
         if (e.definite && e.latest < address_cycle)
           low++;
         if (e.earliest <= data_cycle)
@@ -1077,8 +1086,6 @@ package tpr_ref_model_pkg;
         longint high;
         c = counter_reads[i];
         counter_bounds(c.counter, c.address_cycle, c.data_cycle, low, high);
-        $display("DEBUG counter %0d value %0d events %0d low %0d high %0d a %0d d %0d", c.counter, c.value, events[c.counter].size(), low, high, c.address_cycle, c.data_cycle);
-        if (events[c.counter].size() > 0) $display("DEBUG first event %0d %0d %0d", events[c.counter][0].earliest, events[c.counter][0].latest, events[c.counter][0].definite);
         if (longint'(c.value) < low || longint'(c.value) > high)
           fail($sformatf("%s read %0d at cycle %0d, expected %0d%s", names[c.counter], c.value, c.data_cycle, low,
                          (high != low) ? $sformatf(" to %0d", high) : ""));
@@ -1097,9 +1104,9 @@ package tpr_ref_model_pkg;
           bit may;
           must = 0;
           may = 0;
-          for (int k = 0; k < events[sticky_counter[b]].size(); k++) begin
+          for (int k = 0; k < events[sticky_counter[b]].items.size(); k++) begin
             CounterEvent e;
-            e = events[sticky_counter[b]][k];
+            e = events[sticky_counter[b]].items[k];
             if (e.definite && e.earliest > sticky_clear_done[b] && e.latest < s.address_cycle)
               must = 1;
             if (e.latest >= sticky_clear_start[b] && e.earliest <= s.data_cycle)

@@ -324,7 +324,7 @@ package tpr_tb_traffic_pkg;
       bit [15:0] checksum;
       window = 16'(driver_rng.range(1024, 65535));
       checksum = 16'(driver_rng.range(0, 16'hFFFE));
-      r.header = {ack, 4'h5, 4'h0, 2'b00, ack_flag, 1'b1, 4'h0, window, checksum, 16'h0000};
+      r.header = {ack, 4'h5, 4'h0, 2'b00, 1'b0, ack_flag, 1'b1, 3'b000, window, checksum, 16'h0000};
       r.flow = flow;
       revs.push_back(r);
     endfunction
@@ -534,7 +534,8 @@ package tpr_tb_traffic_pkg;
           s = next_segment(h, rng.range(0, 3000));
           add_rate_sites(s, 40, 0, 1100, tokens);
         end
-        if (rng.percent(2))
+        // A segment without a group waits for the next group head, so the last one keeps its group.
+        if (rng.percent(2) && i < count - 1)
           s.group_missing = 1;
         if (rng.percent(2))
           send_lone_group();

@@ -71,6 +71,12 @@ module tpr_tb_verifier
   localparam bit [11:0] REG_STAGING       = 12'h040;
   localparam bit [11:0] REG_COUNTERS      = 12'h100;
 
+  // FLAGS, fwd_out_tuser[15:11] and rev_out_flags
+  localparam bit [4:0] OUT_FLOW_LOST   = 5'b00001;
+  localparam bit [4:0] OUT_STALE       = 5'b00010;
+  localparam bit [4:0] OUT_UNPAIRED    = 5'b00100;
+  localparam bit [1:0] REV_FLAG_INEXACT = 2'b01;
+
   localparam bit [1:0] RESP_OKAY   = 2'b00;
   localparam bit [1:0] RESP_SLVERR = 2'b10;
 
@@ -101,6 +107,7 @@ module tpr_tb_verifier
   int     rev_out_ready_percent;
   bit     fwd_in_paused;
   bit     desc_paused;
+  int     desc_budget;                 // descriptors still to present, or -1 for any number
 
   // RESET TRACKING
   int     core_low_edges;
@@ -132,10 +139,13 @@ module tpr_tb_verifier
   longint      out_tlast_log[$];
   longint      in_first_log[$];
   longint      in_last_log[$];
+  longint      rev_in_log[$];
   longint      in_beat_count;
   longint      out_beat_count;
   longint      out_first_beat_cycle;
   longint      out_last_beat_cycle;
+  longint      out_gap_longest;
+  longint      out_gap_cycle;
   int          rev_latency_max[int];
   int          rev_latency_min[int];
   int          ack_percent;
@@ -152,6 +162,18 @@ module tpr_tb_verifier
   endclass
 
   OutRecord out_log[$];
+
+  class ReverseRecord;
+    int        flow;
+    bit [31:0] ack;
+    bit [1:0]  flags;
+  endclass
+
+  ReverseRecord rev_log[$];
+
+  // First ready edge and first transfer on fwd_in, desc and rev_in after a core reset
+  longint first_ready_cycle[3];
+  longint first_transfer_cycle[3];
 
   // AXI4-LITE MASTER
   typedef struct {
@@ -286,6 +308,11 @@ module tpr_tb_verifier
     rev_out_ready_percent = 100;
     fwd_in_paused = 0;
     desc_paused = 0;
+    desc_budget = -1;
+    for (int i = 0; i < 3; i++) begin
+      first_ready_cycle[i] = -1;
+      first_transfer_cycle[i] = -1;
+    end
     core_low_edges = 0;
     core_high_edges = 0;
     axil_low_edges = 0;
@@ -311,6 +338,8 @@ module tpr_tb_verifier
     out_beat_count = 0;
     out_first_beat_cycle = -1;
     out_last_beat_cycle = -1;
+    out_gap_longest = 0;
+    out_gap_cycle = -1;
     ack_percent = 0;
     rev_valid_cycle = -1;
     rev_stall_cycles = 0;
@@ -365,7 +394,7 @@ module tpr_tb_verifier
     real limit_us;
     limit_us = 150.0;
     #(limit_us * 1000.0);
-    fail_now($sformatf("watchdog: the run passed %0.0f us", limit_us));
+    fail_now($sformatf("watchdog: the run passed %0.0f us: %s", limit_us, model.backlog()));
   end
 
   // PER-CYCLE MONITORS, CHECKS AND DRIVERS
@@ -373,8 +402,10 @@ module tpr_tb_verifier
     if (!finished) begin
       cycle = cycle + 1;
       track_resets();
+      follow_axil_phase();
       if (started) begin
         check_control_outputs();
+        note_commit_data();
         monitor_inputs();
         monitor_fwd_out();
         monitor_rev_out();
@@ -425,6 +456,10 @@ module tpr_tb_verifier
     model.reset_core(cycle);
     irq_enable_mirror = 0;
     core_release_cycle = cycle;
+    for (int i = 0; i < 3; i++) begin
+      first_ready_cycle[i] = -1;
+      first_transfer_cycle[i] = -1;
+    end
     started = 1;
   endfunction
 
@@ -465,6 +500,16 @@ module tpr_tb_verifier
 
   // INPUT HANDSHAKES, fed to the model unless a core reset will flush them
   function automatic void monitor_inputs();
+    bit ready[3];
+    bit transfer[3];
+    ready = '{fwd_in_tready, desc_ready, rev_in_ready};
+    transfer = '{fwd_in_tvalid && fwd_in_tready, desc_valid && desc_ready, rev_in_valid && rev_in_ready};
+    for (int i = 0; i < 3; i++) begin
+      if (rst_n && ready[i] && first_ready_cycle[i] < 0)
+        first_ready_cycle[i] = cycle;
+      if (rst_n && transfer[i] && first_transfer_cycle[i] < 0)
+        first_transfer_cycle[i] = cycle;
+    end
     if (fwd_in_tvalid && fwd_in_tready) begin
       if (rst_n) begin
         model.accept_beat(fwd_in_tdata, fwd_in_tkeep, fwd_in_tlast, fwd_in_tuser, cycle);
@@ -477,8 +522,10 @@ module tpr_tb_verifier
     end
     if (desc_valid && desc_ready && rst_n)
       model.accept_descriptor(desc_offset, desc_length, desc_string, desc_tag, desc_last, desc_nosite, cycle);
-    if (rev_in_valid && rev_in_ready && rst_n)
+    if (rev_in_valid && rev_in_ready && rst_n) begin
       model.accept_reverse(rev_in_header, rev_in_flow, cycle);
+      rev_in_log.push_back(cycle);
+    end
     check_model();
   endfunction
 
@@ -523,6 +570,10 @@ module tpr_tb_verifier
     out_beat_count++;
     if (out_first_beat_cycle < 0)
       out_first_beat_cycle = cycle;
+    if (out_last_beat_cycle >= 0 && cycle - out_last_beat_cycle - 1 > out_gap_longest) begin
+      out_gap_longest = cycle - out_last_beat_cycle - 1;
+      out_gap_cycle = out_last_beat_cycle + 1;
+    end
     out_last_beat_cycle = cycle;
     if (fwd_out_tlast) begin
       if (rst_n || core_low_edges < 4) begin
@@ -551,10 +602,17 @@ module tpr_tb_verifier
     r.flags = flags;
     r.cycle = cycle;
     out_log.push_back(r);
-    if (out_log.size() > 4096)
-      void'(out_log.pop_front());
     if (ack_percent > 0 && driver_rng.percent(ack_percent))
       send_reverse(flow, r.seq + r.syn + r.payload_length, 1);
+  endfunction
+
+  function automatic void note_reverse(int flow, bit [31:0] ack, bit [1:0] flags);
+    ReverseRecord r;
+    r = new();
+    r.flow = flow;
+    r.ack = ack;
+    r.flags = flags;
+    rev_log.push_back(r);
   endfunction
 
   // REVERSE EGRESS
@@ -580,6 +638,7 @@ module tpr_tb_verifier
     if (rst_n || core_low_edges < 4) begin
       model.check_reverse(rev_out_header, rev_out_flow, rev_out_flags, rev_valid_cycle, latency, inexact);
       check_model();
+      note_reverse(rev_out_flow, rev_out_header[95:64], rev_out_flags);
       if (!rev_latency_max.exists(rev_out_flow) || latency > rev_latency_max[rev_out_flow])
         rev_latency_max[rev_out_flow] = latency;
       if (!rev_latency_min.exists(rev_out_flow) || latency < rev_latency_min[rev_out_flow])
@@ -608,7 +667,10 @@ module tpr_tb_verifier
 
     if (desc_presenting && desc_valid && desc_ready)
       desc_presenting = 0;
-    if (!desc_presenting && stim.descs.size() > 0 && !desc_paused && !driver_rng.percent(desc_idle_percent)) begin
+    if (!desc_presenting && stim.descs.size() > 0 && !desc_paused && desc_budget != 0 &&
+        !driver_rng.percent(desc_idle_percent)) begin
+      if (desc_budget > 0)
+        desc_budget--;
       d = stim.descs.pop_front();
       desc_offset <= 14'(d.offset);
       desc_length <= 7'(d.length);
@@ -643,11 +705,8 @@ module tpr_tb_verifier
     return stim.idle() && !fwd_in_presenting && !desc_presenting && !rev_in_presenting;
   endfunction
 
-  // AXI4-LITE MASTER AND CHECKS, on clk_axil edges as clkdiv_phase marks them
-  function automatic void axil_cycle();
-    logic [40:0] outputs_now;
-    bit b_allowed;
-    bit r_allowed;
+  // CLK_AXIL EDGES, as clkdiv_phase marks them
+  function automatic void follow_axil_phase();
     if (axil_phase_known) begin
       if (core_high_edges > 8 && clkdiv_phase != axil_edge)
         fail_now("clkdiv_phase does not mark every second core cycle");
@@ -656,6 +715,31 @@ module tpr_tb_verifier
       axil_edge = !clkdiv_phase;
       axil_phase_known = 1;
     end
+  endfunction
+
+  function automatic bit is_commit(axil_request_t q);
+    return q.write && q.address == REG_STRING_COMMIT && q.strobe != 0 && q.data[0];
+  endfunction
+
+  // The string window opens at the W transfer of a commit, before this edge's descriptor is taken, since a
+  // descriptor on that same edge may get either string.
+  function automatic void note_commit_data();
+    byte_queue_t text;
+    int length;
+    if (!(axil_phase_known && axil_edge && axil_aresetn && write_busy && !write_w_done && axil_wvalid &&
+          axil_wready && is_commit(write_current)))
+      return;
+    length = (select_length_mirror > 64) ? 64 : select_length_mirror;
+    for (int i = 0; i < length; i++)
+      text.push_back(staging_mirror[i]);
+    model.commit_begin(select_index_mirror, text, length);
+  endfunction
+
+  // AXI4-LITE MASTER AND CHECKS, on clk_axil edges
+  function automatic void axil_cycle();
+    logic [40:0] outputs_now;
+    bit b_allowed;
+    bit r_allowed;
     if (!axil_phase_known)
       return;
 
@@ -740,7 +824,6 @@ module tpr_tb_verifier
       if (write_aw_done && write_w_done && !write_carried) begin
         write_carried = 1;
         write_accept_cycle = cycle;
-        write_accepted();
       end
       if (b_allowed && axil_bvalid && axil_bready)
         write_completed(axil_bresp);
@@ -790,17 +873,6 @@ module tpr_tb_verifier
     return last_core_low_cycle >= start - 2 || !rst_n;
   endfunction
 
-  function automatic void write_accepted();
-    if (write_current.address == REG_STRING_COMMIT && write_current.strobe != 0 && write_current.data[0]) begin
-      byte_queue_t text;
-      int length;
-      length = (select_length_mirror > 64) ? 64 : select_length_mirror;
-      for (int i = 0; i < length; i++)
-        text.push_back(staging_mirror[i]);
-      model.commit_begin(select_index_mirror, text, length);
-    end
-  endfunction
-
   function automatic void write_completed(bit [1:0] resp);
     axil_request_t q;
     q = write_current;
@@ -809,7 +881,7 @@ module tpr_tb_verifier
     axil_result_resp[q.id] = resp;
     axil_result_cycle[q.id] = cycle;
     axil_result_address_cycle[q.id] = write_address_cycle;
-    if (q.address == REG_STRING_COMMIT && q.strobe != 0 && q.data[0]) begin
+    if (is_commit(q)) begin
       model.commit_end(resp == RESP_OKAY);
       last_commit_cycle = cycle;
     end
@@ -1091,6 +1163,17 @@ module tpr_tb_verifier
     wait_quiet();
   endtask
 
+  // Inputs that waited through a core reset are taken on the first edge at which their ready is high.
+  function automatic void check_first_transfers();
+    string names[3] = '{"fwd_in", "desc", "rev_in"};
+    for (int i = 0; i < 3; i++)
+      if (first_transfer_cycle[i] < 0 || first_transfer_cycle[i] != first_ready_cycle[i])
+        fail_now($sformatf("%s waited through the core reset but was not taken on its first ready edge", names[i]));
+    $display("[%s] fwd_in, desc and rev_in taken on their first ready edge, %0d, %0d and %0d cycles after rst_n rose",
+             test_name, first_transfer_cycle[0] - core_release_cycle, first_transfer_cycle[1] - core_release_cycle,
+             first_transfer_cycle[2] - core_release_cycle);
+  endfunction
+
   // RESETS
   task automatic power_up();
     rst_n = 1'b0;
@@ -1165,6 +1248,58 @@ module tpr_tb_verifier
                seen, real'(span) / gaps, low, high);
     if (bad)
       fail_now($sformatf("%s: segment spacing outside the rate rules", label));
+  endfunction
+
+  // DIRECTED EXPECTATIONS, worked out from the rules by hand
+  function automatic OutRecord output_since(int first, int flow, int index);
+    int n;
+    n = 0;
+    for (int i = first; i < out_log.size(); i++)
+      if (out_log[i].flow == flow) begin
+        if (n == index)
+          return out_log[i];
+        n++;
+      end
+    return null;
+  endfunction
+
+  function automatic void expect_segment(string label, int first, int flow, int index, bit [31:0] seq,
+                                         int payload_length, bit [4:0] flags);
+    OutRecord r;
+    r = output_since(first, flow, index);
+    if (r == null) begin
+      fail_now($sformatf("%s: flow %0d sent no segment %0d", label, flow, index));
+      return;
+    end
+    if (r.seq != seq || r.payload_length != payload_length || r.flags != flags)
+      fail_now($sformatf("%s: sequence 0x%08h, %0d payload bytes, flags %05b; expected 0x%08h, %0d, %05b", label,
+                         r.seq, r.payload_length, r.flags, seq, payload_length, flags));
+    else
+      $display("[%s] %s: sequence 0x%08h, %0d payload bytes, flags %05b as expected", test_name, label, r.seq,
+               r.payload_length, r.flags);
+  endfunction
+
+  function automatic void expect_reverse(string label, int first, int flow, int index, bit [31:0] ack,
+                                         bit [1:0] flags);
+    ReverseRecord r;
+    int n;
+    r = null;
+    n = 0;
+    for (int i = first; i < rev_log.size() && r == null; i++)
+      if (rev_log[i].flow == flow) begin
+        if (n == index)
+          r = rev_log[i];
+        n++;
+      end
+    if (r == null) begin
+      fail_now($sformatf("%s: flow %0d sent no reverse header %0d", label, flow, index));
+      return;
+    end
+    if (r.ack != ack || r.flags != flags)
+      fail_now($sformatf("%s: acknowledgment 0x%08h, flags %02b; expected 0x%08h, %02b", label, r.ack, r.flags, ack,
+                         flags));
+    else
+      $display("[%s] %s: acknowledgment 0x%08h, flags %02b as expected", test_name, label, r.ack, r.flags);
   endfunction
 
   // WORKLOAD
@@ -1247,6 +1382,8 @@ module tpr_tb_verifier
     gbps = 512.0 * real'(out_beat_count) / (real'(cycles) * period_ns);
     $display("[workload] %0d fwd_out beats in %0d cycles from the first to the last, %0d fwd_in beats, %0d reverse headers",
              out_beat_count, cycles, in_beat_count, model.headers_checked);
+    $display("[workload] %0d idle fwd_out cycles, the longest run %0d cycles from cycle %0d", cycles - out_beat_count,
+             out_gap_longest, out_gap_cycle);
     $display("FIGURE egress_gbps %0.2f", gbps);
     $display("FIGURE workload_start_ns %0.1f", real'(out_first_beat_cycle) * period_ns);
     $display("FIGURE workload_end_ns %0.1f", real'(out_last_beat_cycle) * period_ns);
@@ -1259,10 +1396,13 @@ module tpr_tb_verifier
   task automatic back_to_back_burst(FlowHost host, int reverse_flow, int count, string label);
     int first_in;
     int first_out;
+    int first_reverse;
+    longint lag;
     bit [31:0] base;
     base = rewritten_point(reverse_flow);
     first_in = in_last_log.size();
     first_out = out_tlast_log.size();
+    first_reverse = rev_in_log.size();
     for (int i = 0; i < count; i++) begin
       Segment s;
       int kind;
@@ -1287,6 +1427,13 @@ module tpr_tb_verifier
     check_period(label, first_out, count, 1, 1, 1);
     $display("[back_to_back] %s: reverse latency of flow %0d from %0d to %0d cycles", label, reverse_flow,
              rev_latency_min[reverse_flow], rev_latency_max[reverse_flow]);
+
+    // Both streams start together at one item per cycle, so the reverse path keeps pace when its last header is
+    // taken within a few cycles of the last segment.
+    lag = rev_in_log[first_reverse + count - 1] - in_last_log[first_in + count - 1];
+    $display("[back_to_back] %s: last reverse header taken %0d cycles after the last segment", label, lag);
+    if (lag > 4)
+      fail_now($sformatf("%s: reverse headers fell behind the segments by %0d cycles", label, lag));
   endtask
 
   task automatic test_back_to_back();
@@ -1296,6 +1443,7 @@ module tpr_tb_verifier
     void'(open_stepped_flow(8, rng.next()));
     void'(open_stepped_flow(1, rng.next()));
     wait_quiet();
+    // R2-4 and DR-10: one-beat segments of flow 0 at one per cycle beside reverse headers of flow 8 in every cycle
     back_to_back_burst(host, 8, 300, "flow 0 with reverse headers of flow 8 (same bank)");
     if (rev_latency_max[8] > 6)
       fail_now($sformatf("reverse latency %0d cycles beside a repeated forward flow of the same bank",
@@ -1558,7 +1706,7 @@ module tpr_tb_verifier
     send(next_segment(host, 60));
     wait_quiet();
 
-    // Review case 2: P is just after the last site, so a retransmit from behind the site takes the new delta
+    // DR-6: partial retransmits of a step segment on a stepped flow, from behind its site and from before it
     host = open_stepped_flow(203, rng.next());
     begin
       bit [31:0] x;
@@ -1572,26 +1720,68 @@ module tpr_tb_verifier
     end
     wait_quiet();
 
-    // Review case 1: a second step before the first is acknowledged leaves the flow stepped
-    host = open_flow(204, rng.next());
+    // R2-2: a +10 site that ends 40 bytes into a 100-byte segment sets P there, not at the segment end. A
+    // re-segmented retransmit from behind the site gets the new delta, one from before the site the old.
+    host = open_flow(212, rng.next());
+    wait_quiet();
     begin
       bit [31:0] x;
-      s = next_segment(host, 80);
-      add_replacement(s, 5, 4, 10);
-      send(s);
+      int first;
+      first = out_log.size();
       x = host.next_seq;
-      s = next_segment(host, 80);
-      add_replacement(s, 5, 4, 1);
+      s = next_segment(host, 100);
+      add_replacement(s, 30, 10, 20);
       send(s);
-      send(tcp_segment(host, x, 80, 8'h18));
+      send(tcp_segment(host, x + 60, 40, 8'h18));
+      send(tcp_segment(host, x + 40, 60, 8'h18));
+      send(tcp_segment(host, x + 20, 80, 8'h18));
+      wait_quiet();
+      expect_segment("R2-2 step segment", first, 212, 0, x, 110, 0);
+      expect_segment("R2-2 retransmit from 20 bytes behind the site", first, 212, 1, x + 70, 40, 0);
+      expect_segment("R2-2 retransmit from the end of the site", first, 212, 2, x + 50, 60, 0);
+      expect_segment("R2-2 retransmit from before the site", first, 212, 3, x + 20, 80, 0);
+    end
+
+    // R2-1: a +10 step and then a +5 step before the first is acknowledged (D = 15, S = 5, state stepped). A
+    // retransmit from before P gets D - S and is flagged stale. An acknowledgment below P + D has the larger of D
+    // and D - S taken off and is flagged inexact.
+    host = open_flow(204, rng.next());
+    wait_quiet();
+    begin
+      bit [31:0] x;
+      int first;
+      first = out_log.size();
+      x = host.next_seq;
+      s = next_segment(host, 100);
+      add_replacement(s, 20, 10, 20);
+      send(s);
+      s = next_segment(host, 100);
+      add_replacement(s, 50, 5, 10);
+      send(s);
+      s = tcp_segment(host, x, 100, 8'h18);
+      add_replacement(s, 20, 10, 20);
+      send(s);
+      send(tcp_segment(host, x + 100, 100, 8'h18));
       send(next_segment(host, 40));
       wait_quiet();
-      p = rewritten_point(204);
-      send_reverse(204, p, 1);
-      send_reverse(204, p - 1, 1);
-      send_reverse(204, p + 100, 1);
-      send_reverse(204, p - 50, 0);
+      expect_segment("R2-1 first step", first, 204, 0, x, 110, 0);
+      expect_segment("R2-1 second step", first, 204, 1, x + 110, 105, 0);
+      expect_segment("R2-1 retransmit from before both steps", first, 204, 2, x + 10, 110, OUT_STALE);
+      expect_segment("R2-1 retransmit of the second step segment", first, 204, 3, x + 110, 100, OUT_STALE);
+      expect_segment("R2-1 next new segment", first, 204, 4, x + 215, 40, 0);
+
+      first = rev_log.size();
+      send_reverse(204, x + 170, 1);
+      send_reverse(204, x + 169, 1);
+      send_reverse(204, x + 110, 1);
+      send_reverse(204, x + 400, 1);
+      send_reverse(204, x + 110, 0);
       wait_quiet();
+      expect_reverse("R2-1 acknowledgment at P + D", first, 204, 0, x + 155, 0);
+      expect_reverse("R2-1 acknowledgment one below P + D", first, 204, 1, x + 154, REV_FLAG_INEXACT);
+      expect_reverse("R2-1 acknowledgment of the first segment", first, 204, 2, x + 95, REV_FLAG_INEXACT);
+      expect_reverse("R2-1 acknowledgment past P + D", first, 204, 3, x + 385, 0);
+      expect_reverse("R2-1 header without ACK", first, 204, 4, x + 110, 0);
     end
 
     // DR-6: far ahead moves P up, and what is then left half the space behind is stale
@@ -1768,6 +1958,98 @@ module tpr_tb_verifier
     wait_quiet();
     read_counters();
     wait_quiet();
+
+    // R2-3: groups queued ahead of their segments are flushed by a core reset. Those segments pass unpaired, and
+    // the segment whose group comes after the reset pairs again. All three streams wait through the reset.
+    host = open_flow(501, rng.next());
+    wait_quiet();
+    begin
+      int first;
+      bit [31:0] x;
+      first = out_log.size();
+      x = host.next_seq;
+      fwd_in_paused = 1;
+      for (int k = 0; k < 3; k++) begin
+        s = next_segment(host, 100);
+        add_replacement(s, 10, 4, 8);
+        send(s);
+      end
+      while (stim.descs.size() > 0 || desc_presenting)
+        @(posedge clk);
+      core_reset(8);
+      fwd_in_paused = 0;
+      send(syn_segment(host));
+      s = next_segment(host, 100);
+      add_replacement(s, 10, 4, 8);
+      send(s);
+      send_reverse(501, x, 1);
+      wait_ready();
+      check_first_transfers();
+      wait_quiet();
+      for (int k = 0; k < 3; k++)
+        expect_segment($sformatf("R2-3 segment %0d, its group flushed", k), first, 501, k, x + 32'(100 * k), 100,
+                       OUT_FLOW_LOST | OUT_UNPAIRED);
+      expect_segment("R2-3 SYN, its group after the reset", first, 501, 3, x + 300, 0, 0);
+      expect_segment("R2-3 segment after the SYN", first, 501, 4, x + 301, 104, 0);
+    end
+
+    // R2-3: the group of a segment cut by a core reset comes after the reset. It is older than the next segment,
+    // and it alone is dropped.
+    begin
+      int first;
+      longint beats;
+      bit [31:0] x;
+      bit [31:0] dropped;
+      first = out_log.size();
+      beats = in_beat_count;
+      desc_paused = 1;
+      s = next_segment(host, 3000);
+      add_replacement(s, 10, 4, 8);
+      send(s);
+      while (in_beat_count == beats)
+        @(posedge clk);
+      core_reset(8);
+      x = host.next_seq;
+      send(syn_segment(host));
+      s = next_segment(host, 100);
+      add_replacement(s, 10, 4, 8);
+      send(s);
+      desc_paused = 0;
+      wait_ready();
+      wait_quiet();
+      expect_segment("R2-3 SYN after the cut segment", first, 501, 0, x, 0, 0);
+      expect_segment("R2-3 segment after the SYN", first, 501, 1, x + 1, 104, 0);
+      axil_read(REG_COUNTERS + 12'(4 * CNT_GROUPS_DROPPED), dropped);
+      if (dropped != 1)
+        fail_now($sformatf("R2-3: GROUPS_DROPPED reads %0d after the reset, expected 1", dropped));
+    end
+
+    // A group whose first descriptor was taken before a core reset keeps the other two, and its segment, which
+    // comes after the reset, pairs with them.
+    wait_quiet();
+    begin
+      int first;
+      bit [31:0] x;
+      first = out_log.size();
+      x = host.next_seq;
+      fwd_in_paused = 1;
+      desc_paused = 1;
+      s = next_segment(host, 100);
+      add_replacement(s, 10, 4, 8);
+      add_replacement(s, 40, 4, 2);
+      add_replacement(s, 70, 4, 16);
+      send(s);
+      desc_budget = 1;
+      desc_paused = 0;
+      while (desc_budget != 0 || desc_presenting)
+        @(posedge clk);
+      core_reset(8);
+      desc_budget = -1;
+      fwd_in_paused = 0;
+      wait_ready();
+      wait_quiet();
+      expect_segment("Group cut by the reset, its last two sites applied", first, 501, 0, x, 110, OUT_FLOW_LOST);
+    end
 
     // DR-5: AW taken, then core reset, then W: the write ends with SLVERR and has no effect
     load_string(9, rng.bytes(9), 9);
@@ -2091,10 +2373,12 @@ module tpr_tb_verifier
         wait_cycles(rng.range(50, 600));
         core_reset(rng.range(3, 20));
         wait_ready();
-        wait_quiet();
+
+        // A segment whose group the reset flushed waits for the next group head, so traffic goes on here.
         foreach (hosts[i])
-          if (rng.percent(70))
+          if (i == 0 || rng.percent(70))
             send(syn_segment(hosts[i]));
+        wait_quiet();
       end else if (rng.percent(30)) begin
         wait_cycles(rng.range(50, 600));
         axil_reset(rng.range(3, 20));
