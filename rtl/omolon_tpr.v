@@ -76,6 +76,7 @@ module omolon_tpr #(
   wire clk_axil;
   wire core_reset;
   wire axil_reset;
+  wire test_enable;
 
   tpr_clock_reset u_clock_reset (
     .clk              (clk),
@@ -86,7 +87,8 @@ module omolon_tpr #(
     .clk_axil         (clk_axil),
     .clkdiv_phase     (clkdiv_phase),
     .core_reset       (core_reset),
-    .axil_reset       (axil_reset)
+    .axil_reset       (axil_reset),
+    .test_enable      (test_enable)
   );
 
   // FRONT
@@ -133,6 +135,7 @@ module omolon_tpr #(
     .clk                 (clk),
     .core_reset          (core_reset),
     .hold_input          (sweep_busy),
+    .test_enable         (test_enable),
     .fwd_in_tdata        (fwd_in_tdata),
     .fwd_in_tkeep        (fwd_in_tkeep),
     .fwd_in_tlast        (fwd_in_tlast),
@@ -167,6 +170,7 @@ module omolon_tpr #(
     .clk                 (clk),
     .core_reset          (core_reset),
     .hold_input          (sweep_busy),
+    .test_enable         (test_enable),
     .desc_valid          (desc_valid),
     .desc_ready          (desc_ready),
     .desc_offset         (desc_offset),
@@ -192,6 +196,7 @@ module omolon_tpr #(
 
   tpr_strings u_strings (
     .clk                (clk),
+    .test_enable        (test_enable),
     .commit_valid       (commit_valid),
     .commit_index       (commit_index),
     .commit_length      (commit_length),
@@ -206,7 +211,7 @@ module omolon_tpr #(
   wire         merge_valid;
   wire         merge_ready;
   wire [511:0] merge_data;
-  wire [63:0]  merge_keep;
+  wire [6:0]   merge_count;
   wire         merge_first;
   wire         merge_last;
   wire [9:0]   merge_flow;
@@ -225,6 +230,7 @@ module omolon_tpr #(
   ) u_merge (
     .clk                 (clk),
     .core_reset          (core_reset),
+    .test_enable         (test_enable),
     .beat_valid          (beat_valid),
     .beat_ready          (beat_ready),
     .beat_data           (beat_data),
@@ -250,7 +256,7 @@ module omolon_tpr #(
     .out_valid           (merge_valid),
     .out_ready           (merge_ready),
     .out_data            (merge_data),
-    .out_keep            (merge_keep),
+    .out_count           (merge_count),
     .out_first           (merge_first),
     .out_last            (merge_last),
     .out_flow            (merge_flow),
@@ -278,7 +284,7 @@ module omolon_tpr #(
   wire         summed_valid;
   wire         summed_ready;
   wire [511:0] summed_data;
-  wire [63:0]  summed_keep;
+  wire [6:0]   summed_count;
   wire         summed_first;
   wire         summed_last;
   wire [9:0]   summed_flow;
@@ -296,10 +302,11 @@ module omolon_tpr #(
   tpr_checksum u_checksum (
     .clk             (clk),
     .core_reset      (core_reset),
+    .test_enable     (test_enable),
     .in_valid        (merge_valid),
     .in_ready        (merge_ready),
     .in_data         (merge_data),
-    .in_keep         (merge_keep),
+    .in_count        (merge_count),
     .in_first        (merge_first),
     .in_last         (merge_last),
     .in_flow         (merge_flow),
@@ -323,7 +330,7 @@ module omolon_tpr #(
     .out_valid       (summed_valid),
     .out_ready       (summed_ready),
     .out_data        (summed_data),
-    .out_keep        (summed_keep),
+    .out_count       (summed_count),
     .out_first       (summed_first),
     .out_last        (summed_last),
     .out_flow        (summed_flow),
@@ -378,6 +385,7 @@ module omolon_tpr #(
   tpr_reverse u_reverse (
     .clk                  (clk),
     .core_reset           (core_reset),
+    .test_enable          (test_enable),
     .sweep_busy           (sweep_busy),
     .rev_in_valid         (rev_in_valid),
     .rev_in_ready         (rev_in_ready),
@@ -408,10 +416,11 @@ module omolon_tpr #(
   tpr_egress u_egress (
     .clk                 (clk),
     .core_reset          (core_reset),
+    .test_enable         (test_enable),
     .in_valid            (summed_valid),
     .in_ready            (summed_ready),
     .in_data             (summed_data),
-    .in_keep             (summed_keep),
+    .in_count            (summed_count),
     .in_first            (summed_first),
     .in_last             (summed_last),
     .in_flow             (summed_flow),
@@ -458,6 +467,7 @@ module omolon_tpr #(
     .axil_reset             (axil_reset),
     .core_reset             (core_reset),
     .clkdiv_phase           (clkdiv_phase),
+    .test_enable            (test_enable),
     .axil_awaddr            (axil_awaddr),
     .axil_awvalid           (axil_awvalid),
     .axil_awready           (axil_awready),

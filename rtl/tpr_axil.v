@@ -6,6 +6,7 @@ module tpr_axil #(
   input  wire         axil_reset,
   input  wire         core_reset,       // core domain, sampled on clk_axil
   input  wire         clkdiv_phase,
+  input  wire         test_enable,
 
   // AXI4-LITE
   input  wire [11:0]  axil_awaddr,
@@ -122,7 +123,7 @@ module tpr_axil #(
   assign axil_bresp = bresp_reg;
 
   // STAGING BUFFER AND STRING SELECT
-  reg  [31:0] staging_reg [0:15];
+  wire [511:0] staging;
   reg  [5:0]  select_index_reg;
   reg  [6:0]  select_length_reg;
   reg         commit_request_reg;
@@ -132,22 +133,37 @@ module tpr_axil #(
   wire [6:0] length_written = write_data_reg[14:8];
   wire [6:0] length_limited = (length_written > 7'd64) ? 7'd64 : length_written;
 
-  integer word;
+  // One clock gate per staging byte, opened by its strobe or by the reset.
+  genvar staging_word;
+  genvar lane;
+  generate
+    for (staging_word = 0; staging_word < 16; staging_word = staging_word + 1) begin : staging_words
+      for (lane = 0; lane < 4; lane = lane + 1) begin : lanes
+        wire      byte_write = staging_write & (write_address_reg[3:0] == staging_word) & write_strobe_reg[lane];
+        wire      byte_clock;
+        reg [7:0] byte_value;
+
+        tpr_clock_gate u_byte_gate (
+          .clk         (clk_axil),
+          .enable      (axil_reset | byte_write),
+          .test_enable (test_enable),
+          .gated_clock (byte_clock)
+        );
+
+        always @(posedge byte_clock) begin
+          byte_value <= axil_reset ? 8'd0 : write_data_reg[8*lane +: 8];
+        end
+
+        assign staging[32*staging_word + 8*lane +: 8] = byte_value;
+      end
+    end
+  endgenerate
 
   always @(posedge clk_axil) begin
     if (axil_reset) begin
-      for (word = 0; word < 16; word = word + 1) begin
-        staging_reg[word] <= 32'd0;
-      end
       select_index_reg <= 6'd0;
       select_length_reg <= 7'd0;
     end else begin
-      if (staging_write) begin
-        if (write_strobe_reg[0]) staging_reg[write_address_reg[3:0]][7:0] <= write_data_reg[7:0];
-        if (write_strobe_reg[1]) staging_reg[write_address_reg[3:0]][15:8] <= write_data_reg[15:8];
-        if (write_strobe_reg[2]) staging_reg[write_address_reg[3:0]][23:16] <= write_data_reg[23:16];
-        if (write_strobe_reg[3]) staging_reg[write_address_reg[3:0]][31:24] <= write_data_reg[31:24];
-      end
       if (write_apply & write_any_strobe & (write_address_reg == ADDRESS_STRING_SELECT)) begin
         select_index_reg <= write_data_reg[5:0];
         select_length_reg <= length_limited;
@@ -173,12 +189,7 @@ module tpr_axil #(
   assign commit_index = select_index_reg;
   assign commit_length = select_length_reg;
 
-  genvar g;
-  generate
-    for (g = 0; g < 16; g = g + 1) begin : commit_word
-      assign commit_data[32*g+31:32*g] = staging_reg[g];
-    end
-  endgenerate
+  assign commit_data = staging;
 
   assign register_write_valid = register_write_request_reg & clkdiv_phase;
   assign register_write_address = write_address_reg;
@@ -217,7 +228,7 @@ module tpr_axil #(
       local_data[14:8] = select_length_reg;
     end
     if (read_address_reg[9:4] == 6'h01) begin
-      local_data = staging_reg[read_address_reg[3:0]];
+      local_data = staging[32*read_address_reg[3:0] +: 32];
     end
   end
 

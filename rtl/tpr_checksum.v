@@ -2,12 +2,13 @@
 module tpr_checksum (
   input  wire         clk,
   input  wire         core_reset,
+  input  wire         test_enable,
 
   // BEATS FROM THE MERGE
   input  wire         in_valid,
   output wire         in_ready,
   input  wire [511:0] in_data,
-  input  wire [63:0]  in_keep,
+  input  wire [6:0]   in_count,         // bytes in the beat, 1 to 64
   input  wire         in_first,
   input  wire         in_last,
   input  wire [9:0]   in_flow,
@@ -35,7 +36,7 @@ module tpr_checksum (
   output wire         out_valid,
   input  wire         out_ready,
   output wire [511:0] out_data,
-  output wire [63:0]  out_keep,
+  output wire [6:0]   out_count,
   output wire         out_first,
   output wire         out_last,
   output wire [9:0]   out_flow,
@@ -139,11 +140,18 @@ module tpr_checksum (
     end
   end
 
-  always @(posedge clk) begin
-    if (in_accept & in_first) begin
-      length_hold_reg <= beat_length;
-      ip_checksum_hold_reg <= beat_ip_checksum;
-    end
+  wire hold_clock;
+
+  tpr_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (in_accept & in_first),
+    .test_enable (test_enable),
+    .gated_clock (hold_clock)
+  );
+
+  always @(posedge hold_clock) begin
+    length_hold_reg <= beat_length;
+    ip_checksum_hold_reg <= beat_ip_checksum;
   end
 
   wire [15:0] segment_length = in_first ? beat_length : length_hold_reg;
@@ -172,7 +180,7 @@ module tpr_checksum (
       wire checksum1 = checksum_word[WORD1] && LOW_HALF;
       wire masked = (in_first & (ip_header | sequence0 | checksum0)) | (second_beat_reg & (sequence1 | checksum1));
 
-      assign byte_used[lane] = in_keep[lane] & ~masked;
+      assign byte_used[lane] = (in_count > lane) & ~masked;
     end
   endgenerate
 
@@ -219,7 +227,7 @@ module tpr_checksum (
 
   // STAGE 1
   reg [511:0]                 stage1_data_reg;
-  reg [63:0]                  stage1_keep_reg;
+  reg [6:0]                   stage1_count_reg;
   reg                         stage1_first_reg;
   reg                         stage1_last_reg;
   reg [9:0]                   stage1_flow_reg;
@@ -235,25 +243,32 @@ module tpr_checksum (
   reg [16*FIRST_OUTPUTS-1:0]  stage1_sum_reg;
   reg [15:0]                  stage1_pseudo_reg;
 
-  always @(posedge clk) begin
-    if (stage1_free & in_accept) begin
-      stage1_data_reg <= in_data;
-      stage1_keep_reg <= in_keep;
-      stage1_first_reg <= in_first;
-      stage1_last_reg <= in_last;
-      stage1_flow_reg <= in_flow;
-      stage1_passthrough_reg <= in_passthrough;
-      stage1_ihl_reg <= in_ihl;
-      stage1_unpaired_reg <= in_unpaired;
-      stage1_rejected_reg <= in_rejected;
-      stage1_rewritable_reg <= in_rewritable;
-      stage1_seq_reg <= in_seq;
-      stage1_step_reg <= in_step;
-      stage1_length_reg <= segment_length;
-      stage1_ip_checksum_reg <= segment_ip_checksum;
-      stage1_sum_reg <= first_sum;
-      stage1_pseudo_reg <= in_last ? pseudo_word : 16'd0;
-    end
+  wire stage1_clock;
+
+  tpr_clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (stage1_free & in_accept),
+    .test_enable (test_enable),
+    .gated_clock (stage1_clock)
+  );
+
+  always @(posedge stage1_clock) begin
+    stage1_data_reg <= in_data;
+    stage1_count_reg <= in_count;
+    stage1_first_reg <= in_first;
+    stage1_last_reg <= in_last;
+    stage1_flow_reg <= in_flow;
+    stage1_passthrough_reg <= in_passthrough;
+    stage1_ihl_reg <= in_ihl;
+    stage1_unpaired_reg <= in_unpaired;
+    stage1_rejected_reg <= in_rejected;
+    stage1_rewritable_reg <= in_rewritable;
+    stage1_seq_reg <= in_seq;
+    stage1_step_reg <= in_step;
+    stage1_length_reg <= segment_length;
+    stage1_ip_checksum_reg <= segment_ip_checksum;
+    stage1_sum_reg <= first_sum;
+    stage1_pseudo_reg <= in_last ? pseudo_word : 16'd0;
   end
 
   // SECOND COMPRESSOR TREE AND ACCUMULATOR
@@ -293,7 +308,7 @@ module tpr_checksum (
 
   // STAGE 2
   reg [511:0] stage2_data_reg;
-  reg [63:0]  stage2_keep_reg;
+  reg [6:0]   stage2_count_reg;
   reg         stage2_first_reg;
   reg         stage2_last_reg;
   reg [9:0]   stage2_flow_reg;
@@ -307,29 +322,36 @@ module tpr_checksum (
   reg [15:0]  stage2_length_reg;
   reg [15:0]  stage2_ip_checksum_reg;
 
-  always @(posedge clk) begin
-    if (stage1_advance) begin
-      stage2_data_reg <= stage1_data_reg;
-      stage2_keep_reg <= stage1_keep_reg;
-      stage2_first_reg <= stage1_first_reg;
-      stage2_last_reg <= stage1_last_reg;
-      stage2_flow_reg <= stage1_flow_reg;
-      stage2_passthrough_reg <= stage1_passthrough_reg;
-      stage2_ihl_reg <= stage1_ihl_reg;
-      stage2_unpaired_reg <= stage1_unpaired_reg;
-      stage2_rejected_reg <= stage1_rejected_reg;
-      stage2_rewritable_reg <= stage1_rewritable_reg;
-      stage2_seq_reg <= stage1_seq_reg;
-      stage2_step_reg <= stage1_step_reg;
-      stage2_length_reg <= stage1_length_reg;
-      stage2_ip_checksum_reg <= stage1_ip_checksum_reg;
-      sum_reg <= beat_total;
-    end
+  wire stage2_clock;
+
+  tpr_clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (stage1_advance),
+    .test_enable (test_enable),
+    .gated_clock (stage2_clock)
+  );
+
+  always @(posedge stage2_clock) begin
+    stage2_data_reg <= stage1_data_reg;
+    stage2_count_reg <= stage1_count_reg;
+    stage2_first_reg <= stage1_first_reg;
+    stage2_last_reg <= stage1_last_reg;
+    stage2_flow_reg <= stage1_flow_reg;
+    stage2_passthrough_reg <= stage1_passthrough_reg;
+    stage2_ihl_reg <= stage1_ihl_reg;
+    stage2_unpaired_reg <= stage1_unpaired_reg;
+    stage2_rejected_reg <= stage1_rejected_reg;
+    stage2_rewritable_reg <= stage1_rewritable_reg;
+    stage2_seq_reg <= stage1_seq_reg;
+    stage2_step_reg <= stage1_step_reg;
+    stage2_length_reg <= stage1_length_reg;
+    stage2_ip_checksum_reg <= stage1_ip_checksum_reg;
+    sum_reg <= beat_total;
   end
 
   assign out_valid = stage2_valid_reg;
   assign out_data = stage2_data_reg;
-  assign out_keep = stage2_keep_reg;
+  assign out_count = stage2_count_reg;
   assign out_first = stage2_first_reg;
   assign out_last = stage2_last_reg;
   assign out_flow = stage2_flow_reg;

@@ -8,7 +8,8 @@ module tpr_clock_reset (
   output wire clk_axil,
   output wire clkdiv_phase,
   output wire core_reset,
-  output wire axil_reset
+  output wire axil_reset,
+  output wire test_enable       // opens every clock gate in test
 );
 
   wire core_sync_n;
@@ -70,10 +71,12 @@ module tpr_clock_reset (
   assign clkdiv_phase = clkdiv_phase_reg;
 
   // AXI4-LITE CLOCK
+  assign test_enable = scan_en | scan_mode;
+
   tpr_clock_gate u_axil_gate (
     .clk         (clk),
     .enable      (divider_reg),
-    .test_enable (scan_en | scan_mode),
+    .test_enable (test_enable),
     .gated_clock (clk_axil)
   );
 

@@ -3,6 +3,7 @@ module tpr_desc_queue (
     input  wire           clk,
     input  wire           core_reset,
     input  wire           hold_input,
+    input  wire           test_enable,
 
     // DESCRIPTOR INPUT
     input  wire           desc_valid,
@@ -170,9 +171,6 @@ module tpr_desc_queue (
     wire        site_bad = (read_length == 7'd0) | (read_length > 7'd64);
     wire [46:0] site_fields = {read_nosite, read_last, site_bad, string_length, site_delta, site_end, read_offset};
 
-    reg [46:0]  ring_site [0:7];
-    reg [511:0] ring_string [0:7];
-
     always @(posedge clk) begin
         if (core_reset) begin
             write_pointer <= 4'd0;
@@ -181,23 +179,43 @@ module tpr_desc_queue (
         end
     end
 
-    always @(posedge clk) begin
-        if (ring_write) begin
-            ring_site[write_pointer[2:0]] <= site_fields;
-        end
-        if (ring_write & ~read_nosite) begin
-            ring_string[write_pointer[2:0]] <= string_read_data;
-        end
-    end
-
     assign queue_write_pointer = write_pointer;
 
+    // Each slot has its own clock gates, so the 4,500 ring flops need no hold multiplexers.
     genvar s;
 
     generate
         for (s = 0; s < 8; s = s + 1) begin : slot
-            assign queue_sites[47*s +: 47] = ring_site[s];
-            assign queue_strings[512*s +: 512] = ring_string[s];
+            wire        slot_write = ring_write & (write_pointer[2:0] == s);
+            wire        site_clock;
+            wire        string_clock;
+            reg [46:0]  site;
+            reg [511:0] string_bytes;
+
+            tpr_clock_gate u_site_gate (
+                .clk         (clk),
+                .enable      (slot_write),
+                .test_enable (test_enable),
+                .gated_clock (site_clock)
+            );
+
+            tpr_clock_gate u_string_gate (
+                .clk         (clk),
+                .enable      (slot_write & ~read_nosite),
+                .test_enable (test_enable),
+                .gated_clock (string_clock)
+            );
+
+            always @(posedge site_clock) begin
+                site <= site_fields;
+            end
+
+            always @(posedge string_clock) begin
+                string_bytes <= string_read_data;
+            end
+
+            assign queue_sites[47*s +: 47] = site;
+            assign queue_strings[512*s +: 512] = string_bytes;
         end
     endgenerate
 

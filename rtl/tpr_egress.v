@@ -2,12 +2,13 @@
 module tpr_egress (
   input  wire         clk,
   input  wire         core_reset,
+  input  wire         test_enable,
 
   // BEATS FROM THE CHECKSUM
   input  wire         in_valid,
   output wire         in_ready,
   input  wire [511:0] in_data,
-  input  wire [63:0]  in_keep,
+  input  wire [6:0]   in_count,         // bytes in the beat, 1 to 64
   input  wire         in_first,
   input  wire         in_last,
   input  wire [9:0]   in_flow,
@@ -112,41 +113,27 @@ module tpr_egress (
   assign in_ready = in_ready_reg;
 
   // ENTRY FIELDS
-  reg [ENTRIES*10-1:0] entry_flow;
-  reg [ENTRIES-1:0]    entry_passthrough;
-  reg [ENTRIES*4-1:0]  entry_ihl;
-  reg [ENTRIES-1:0]    entry_complete;
-  reg [ENTRIES-1:0]    entry_ready;
-  reg [ENTRIES*10-1:0] entry_last_pointer;
-  reg [ENTRIES*6-1:0]  entry_last_count;    // bytes in the last beat minus one
-  reg [ENTRIES-1:0]    entry_unpaired;
-  reg [ENTRIES-1:0]    entry_rejected;
-  reg [ENTRIES-1:0]    entry_rewritable;
-  reg [ENTRIES-1:0]    entry_lost;
-  reg [ENTRIES-1:0]    entry_stale;
-  reg [ENTRIES*32-1:0] entry_seq;           // received, then renumbered
-  reg [ENTRIES*11-1:0] entry_step;
-  reg [ENTRIES*16-1:0] entry_length;        // received, then patched
-  reg [ENTRIES*16-1:0] entry_ip_checksum;   // received, then patched
-  reg [ENTRIES*16-1:0] entry_sum;           // partial sum, then the TCP checksum
+  wire [ENTRIES*10-1:0] entry_flow;
+  wire [ENTRIES-1:0]    entry_passthrough;
+  wire [ENTRIES*4-1:0]  entry_ihl;
+  reg  [ENTRIES-1:0]    entry_complete;
+  reg  [ENTRIES-1:0]    entry_ready;
+  wire [ENTRIES*10-1:0] entry_last_pointer;
+  wire [ENTRIES*6-1:0]  entry_last_count;    // bytes in the last beat minus one
+  wire [ENTRIES-1:0]    entry_unpaired;
+  reg  [ENTRIES-1:0]    entry_rejected;
+  wire [ENTRIES-1:0]    entry_rewritable;
+  reg  [ENTRIES-1:0]    entry_lost;
+  reg  [ENTRIES-1:0]    entry_stale;
+  wire [ENTRIES*32-1:0] entry_seq;           // received, then renumbered
+  wire [ENTRIES*11-1:0] entry_step;
+  wire [ENTRIES*16-1:0] entry_length;        // received, then patched
+  wire [ENTRIES*16-1:0] entry_ip_checksum;   // received, then patched
+  wire [ENTRIES*16-1:0] entry_sum;           // partial sum, then the TCP checksum
 
   // LAST BEAT BYTE COUNT
-  // Keep is contiguous from byte 0, so the count is read off the thermometer code.
-  wire [64:0] keep_extended = {1'b0, in_keep};
-  reg  [5:0]  keep_count;
-  integer bit_index;
-  integer run;
-
-  always @(*) begin
-    keep_count = 6'd0;
-    for (bit_index = 0; bit_index < 6; bit_index = bit_index + 1) begin
-      for (run = 1; run < (64 >> bit_index); run = run + 2) begin
-        if (keep_extended[run << bit_index] & ~keep_extended[(run + 1) << bit_index]) begin
-          keep_count[bit_index] = 1'b1;
-        end
-      end
-    end
-  end
+  wire [6:0] count_less_one = in_count - 7'd1;
+  wire [5:0] last_count = count_less_one[5:0];
 
   // WRITE SIDE
   wire [4:0] allocate_index = allocate_pointer_reg;
@@ -163,18 +150,25 @@ module tpr_egress (
     end
   end
 
-  always @(posedge clk) begin
-    if (read_phase & in_accept) begin
-      hold_data_reg <= in_data;
-    end
+  wire hold_clock;
+
+  tpr_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (read_phase & in_accept),
+    .test_enable (test_enable),
+    .gated_clock (hold_clock)
+  );
+
+  always @(posedge hold_clock) begin
+    hold_data_reg <= in_data;
   end
 
   // RESULT QUEUE
   // Results come in lookup order without backpressure. At most the segments in the checksum stages and one at the
   // egress input can have a result waiting, so four places suffice.
-  reg [4*34-1:0] result_queue;
-  reg [2:0]      result_write_reg;
-  reg [2:0]      result_read_reg;
+  wire [4*34-1:0] result_queue;
+  reg  [2:0]      result_write_reg;
+  reg  [2:0]      result_read_reg;
 
   wire result_available = (result_write_reg != result_read_reg);
   wire [33:0] result_head = result_queue[34*result_read_reg[1:0] +: 34];
@@ -213,23 +207,45 @@ module tpr_egress (
     end
   end
 
-  always @(posedge clk) begin
-    if (result_valid) begin
-      result_queue[34*result_write_reg[1:0] +: 34] <= {result_stale, result_lost, result_offset};
-    end
-  end
+  genvar place;
+  generate
+    for (place = 0; place < 4; place = place + 1) begin : result_places
+      wire       result_clock;
+      reg [33:0] result;
 
-  always @(posedge clk) begin
-    if (finalize_issue) begin
-      finalize_entry_reg <= finalize_index;
-      finalize_seq_reg <= entry_seq[32*finalize_index +: 32] + result_head[31:0];
-      finalize_length_reg <= entry_length[16*finalize_index +: 16] + {{5{finalize_step[10]}}, finalize_step};
-      finalize_old_length_reg <= entry_length[16*finalize_index +: 16];
-      finalize_old_checksum_reg <= entry_ip_checksum[16*finalize_index +: 16];
-      finalize_sum_reg <= entry_sum[16*finalize_index +: 16];
-      finalize_lost_reg <= finalize_rewritable & result_head[32];
-      finalize_stale_reg <= finalize_rewritable & result_head[33];
+      tpr_clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (result_valid & (result_write_reg[1:0] == place)),
+        .test_enable (test_enable),
+        .gated_clock (result_clock)
+      );
+
+      always @(posedge result_clock) begin
+        result <= {result_stale, result_lost, result_offset};
+      end
+
+      assign result_queue[34*place +: 34] = result;
     end
+  endgenerate
+
+  wire finalize_clock;
+
+  tpr_clock_gate u_finalize_gate (
+    .clk         (clk),
+    .enable      (finalize_issue),
+    .test_enable (test_enable),
+    .gated_clock (finalize_clock)
+  );
+
+  always @(posedge finalize_clock) begin
+    finalize_entry_reg <= finalize_index;
+    finalize_seq_reg <= entry_seq[32*finalize_index +: 32] + result_head[31:0];
+    finalize_length_reg <= entry_length[16*finalize_index +: 16] + {{5{finalize_step[10]}}, finalize_step};
+    finalize_old_length_reg <= entry_length[16*finalize_index +: 16];
+    finalize_old_checksum_reg <= entry_ip_checksum[16*finalize_index +: 16];
+    finalize_sum_reg <= entry_sum[16*finalize_index +: 16];
+    finalize_lost_reg <= finalize_rewritable & result_head[32];
+    finalize_stale_reg <= finalize_rewritable & result_head[33];
   end
 
   // The IP header checksum follows RFC 1624, HC' = ~(~HC + ~m + m').
@@ -245,10 +261,6 @@ module tpr_egress (
   always @(posedge clk) begin
     for (e = 0; e < ENTRIES; e = e + 1) begin
       if (in_accept & in_first & allocate_select[e]) begin
-        entry_flow[10*e +: 10] <= in_flow;
-        entry_passthrough[e] <= in_passthrough;
-        entry_ihl[4*e +: 4] <= in_ihl;
-        entry_unpaired[e] <= in_unpaired;
         entry_rejected[e] <= 1'b0;
         entry_lost[e] <= 1'b0;
         entry_stale[e] <= 1'b0;
@@ -257,24 +269,12 @@ module tpr_egress (
       end
       if (in_accept & in_last & complete_select[e]) begin
         entry_complete[e] <= 1'b1;
-        entry_last_pointer[10*e +: 10] <= accept_pointer;
-        entry_last_count[6*e +: 6] <= keep_count;
         entry_rejected[e] <= in_rejected;
-        entry_rewritable[e] <= in_rewritable;
-        entry_seq[32*e +: 32] <= in_seq;
-        entry_step[11*e +: 11] <= in_step;
-        entry_length[16*e +: 16] <= in_length;
-        entry_ip_checksum[16*e +: 16] <= in_ip_checksum;
-        entry_sum[16*e +: 16] <= in_sum;
       end
       if (finalize_valid_reg & finalize_select[e]) begin
         entry_ready[e] <= 1'b1;
         entry_lost[e] <= finalize_lost_reg;
         entry_stale[e] <= finalize_stale_reg;
-        entry_seq[32*e +: 32] <= finalize_seq_reg;
-        entry_length[16*e +: 16] <= finalize_length_reg;
-        entry_ip_checksum[16*e +: 16] <= ip_checksum;
-        entry_sum[16*e +: 16] <= tcp_checksum;
       end
       if (core_reset) begin
         entry_complete[e] <= 1'b0;
@@ -282,6 +282,87 @@ module tpr_egress (
       end
     end
   end
+
+  // Wide entry fields sit behind clock gates, three per entry: written at the first beat, at the last beat, and at
+  // the last beat or the finalize, where the finalize wins.
+  genvar entry;
+  generate
+    for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : entries
+      wire start_write = in_accept & in_first & allocate_select[entry];
+      wire end_write = in_accept & in_last & complete_select[entry];
+      wire finalize_write = finalize_valid_reg & finalize_select[entry];
+      wire start_clock;
+      wire end_clock;
+      wire header_clock;
+      reg  [9:0]  flow;
+      reg         passthrough;
+      reg  [3:0]  ihl;
+      reg         unpaired;
+      reg  [9:0]  last_pointer;
+      reg  [5:0]  last_count_reg;
+      reg         rewritable;
+      reg  [10:0] step;
+      reg  [31:0] seq;
+      reg  [15:0] length;
+      reg  [15:0] header_checksum;
+      reg  [15:0] sum;
+
+      tpr_clock_gate u_start_gate (
+        .clk         (clk),
+        .enable      (start_write),
+        .test_enable (test_enable),
+        .gated_clock (start_clock)
+      );
+
+      tpr_clock_gate u_end_gate (
+        .clk         (clk),
+        .enable      (end_write),
+        .test_enable (test_enable),
+        .gated_clock (end_clock)
+      );
+
+      tpr_clock_gate u_header_gate (
+        .clk         (clk),
+        .enable      (end_write | finalize_write),
+        .test_enable (test_enable),
+        .gated_clock (header_clock)
+      );
+
+      always @(posedge start_clock) begin
+        flow <= in_flow;
+        passthrough <= in_passthrough;
+        ihl <= in_ihl;
+        unpaired <= in_unpaired;
+      end
+
+      always @(posedge end_clock) begin
+        last_pointer <= accept_pointer;
+        last_count_reg <= last_count;
+        rewritable <= in_rewritable;
+        step <= in_step;
+      end
+
+      always @(posedge header_clock) begin
+        seq <= finalize_write ? finalize_seq_reg : in_seq;
+        length <= finalize_write ? finalize_length_reg : in_length;
+        header_checksum <= finalize_write ? ip_checksum : in_ip_checksum;
+        sum <= finalize_write ? tcp_checksum : in_sum;
+      end
+
+      assign entry_flow[10*entry +: 10] = flow;
+      assign entry_passthrough[entry] = passthrough;
+      assign entry_ihl[4*entry +: 4] = ihl;
+      assign entry_unpaired[entry] = unpaired;
+      assign entry_last_pointer[10*entry +: 10] = last_pointer;
+      assign entry_last_count[6*entry +: 6] = last_count_reg;
+      assign entry_rewritable[entry] = rewritable;
+      assign entry_step[11*entry +: 11] = step;
+      assign entry_seq[32*entry +: 32] = seq;
+      assign entry_length[16*entry +: 16] = length;
+      assign entry_ip_checksum[16*entry +: 16] = header_checksum;
+      assign entry_sum[16*entry +: 16] = sum;
+    end
+  endgenerate
 
   // READ SCHEDULE
   // Each pair's read data stays on its macro outputs until the pair is read again, so the two beats read in an
@@ -508,12 +589,19 @@ module tpr_egress (
     end
   end
 
-  always @(posedge clk) begin
-    if (output_take) begin
-      output_data_reg <= patched_beat;
-      output_keep_reg <= output_is_last ? last_keep : {64{1'b1}};
-      output_user_reg <= {output_flags, output_first, entry_flow[10*output_index +: 10]};
-    end
+  wire output_clock;
+
+  tpr_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_take),
+    .test_enable (test_enable),
+    .gated_clock (output_clock)
+  );
+
+  always @(posedge output_clock) begin
+    output_data_reg <= patched_beat;
+    output_keep_reg <= output_is_last ? last_keep : {64{1'b1}};
+    output_user_reg <= {output_flags, output_first, entry_flow[10*output_index +: 10]};
   end
 
   always @(posedge clk) begin

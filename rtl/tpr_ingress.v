@@ -3,6 +3,7 @@ module tpr_ingress (
     input  wire         clk,
     input  wire         core_reset,
     input  wire         hold_input,
+    input  wire         test_enable,
 
     // FORWARD INPUT
     input  wire [511:0] fwd_in_tdata,
@@ -84,15 +85,22 @@ module tpr_ingress (
         end
     end
 
-    always @(posedge clk) begin
-        if (take) begin
-            input_data <= fwd_in_tdata;
-            input_keep <= fwd_in_tkeep;
-            input_first <= expect_start | dropping;
-            input_last <= fwd_in_tlast;
-            input_flow <= fwd_in_tuser[9:0];
-            input_tag <= fwd_in_tuser[17:10];
-        end
+    wire input_clock;
+
+    tpr_clock_gate u_input_gate (
+        .clk         (clk),
+        .enable      (take),
+        .test_enable (test_enable),
+        .gated_clock (input_clock)
+    );
+
+    always @(posedge input_clock) begin
+        input_data <= fwd_in_tdata;
+        input_keep <= fwd_in_tkeep;
+        input_first <= expect_start | dropping;
+        input_last <= fwd_in_tlast;
+        input_flow <= fwd_in_tuser[9:0];
+        input_tag <= fwd_in_tuser[17:10];
     end
 
     // BYTE COUNT
@@ -162,14 +170,26 @@ module tpr_ingress (
         end
     end
 
+    wire parse_clock;
+
+    tpr_clock_gate u_parse_gate (
+        .clk         (clk),
+        .enable      (input_moves),
+        .test_enable (test_enable),
+        .gated_clock (parse_clock)
+    );
+
+    always @(posedge parse_clock) begin
+        parse_data <= input_data;
+        parse_count <= input_count;
+        parse_first <= input_first;
+        parse_last <= input_last;
+        parse_flow <= input_flow;
+        parse_tag <= input_tag;
+    end
+
     always @(posedge clk) begin
         if (input_moves) begin
-            parse_data <= input_data;
-            parse_count <= input_count;
-            parse_first <= input_first;
-            parse_last <= input_last;
-            parse_flow <= input_flow;
-            parse_tag <= input_tag;
             pair_done <= 1'b0;
         end else if (match_now | newer_now) begin
             pair_done <= 1'b1;
@@ -199,14 +219,12 @@ module tpr_ingress (
     reg        long_header;                 // the TCP header reaches past the first beat
     reg [15:5] tcp_select;
 
-    always @(posedge clk) begin
-        if (input_moves) begin
-            ihl <= input_ihl;
-            after_ip <= {1'b0, input_total} - {11'd0, input_ihl, 2'b00};
-            ip_ok <= input_ip_ok;
-            long_header <= (input_ihl >= 4'd13);
-            tcp_select <= input_tcp_select;
-        end
+    always @(posedge parse_clock) begin
+        ihl <= input_ihl;
+        after_ip <= {1'b0, input_total} - {11'd0, input_ihl, 2'b00};
+        ip_ok <= input_ip_ok;
+        long_header <= (input_ihl >= 4'd13);
+        tcp_select <= input_tcp_select;
     end
 
     // TCP FIELDS
@@ -248,19 +266,27 @@ module tpr_ingress (
     // long pass-through segments.
     wire [15:0] next_offset = (~segment_offset[15] & segment_offset[14]) ? segment_offset : segment_offset + 16'd64;
 
+    wire segment_clock;
+
+    tpr_clock_gate u_segment_gate (
+        .clk         (clk),
+        .enable      (parse_moves & parse_first),
+        .test_enable (test_enable),
+        .gated_clock (segment_clock)
+    );
+
+    always @(posedge segment_clock) begin
+        segment_paired <= paired;
+        segment_rewritable <= rewritable;
+        segment_payload_length <= payload_length[13:0];
+        segment_seq <= tcp_seq;
+        segment_syn <= tcp_syn;
+        segment_ihl <= ihl;
+    end
+
     always @(posedge clk) begin
         if (parse_moves) begin
-            if (parse_first) begin
-                segment_paired <= paired;
-                segment_rewritable <= rewritable;
-                segment_payload_length <= payload_length[13:0];
-                segment_seq <= tcp_seq;
-                segment_syn <= tcp_syn;
-                segment_ihl <= ihl;
-                segment_offset <= first_offset;
-            end else begin
-                segment_offset <= next_offset;
-            end
+            segment_offset <= parse_first ? first_offset : next_offset;
         end
     end
 
@@ -296,13 +322,29 @@ module tpr_ingress (
         end
     end
 
-    always @(posedge clk) begin
-        if (parse_moves & ~write_select) begin
-            entry0 <= entry_in;
-        end
-        if (parse_moves & write_select) begin
-            entry1 <= entry_in;
-        end
+    wire entry0_clock;
+    wire entry1_clock;
+
+    tpr_clock_gate u_entry0_gate (
+        .clk         (clk),
+        .enable      (parse_moves & ~write_select),
+        .test_enable (test_enable),
+        .gated_clock (entry0_clock)
+    );
+
+    tpr_clock_gate u_entry1_gate (
+        .clk         (clk),
+        .enable      (parse_moves & write_select),
+        .test_enable (test_enable),
+        .gated_clock (entry1_clock)
+    );
+
+    always @(posedge entry0_clock) begin
+        entry0 <= entry_in;
+    end
+
+    always @(posedge entry1_clock) begin
+        entry1 <= entry_in;
     end
 
     wire [ENTRY_BITS-1:0] entry_out = read_select ? entry1 : entry0;

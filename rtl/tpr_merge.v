@@ -4,6 +4,7 @@ module tpr_merge #(
 ) (
     input  wire           clk,
     input  wire           core_reset,
+    input  wire           test_enable,
 
     // BEATS FROM THE INGRESS
     input  wire           beat_valid,
@@ -37,7 +38,7 @@ module tpr_merge #(
     output reg            out_valid,
     input  wire           out_ready,
     output reg  [511:0]   out_data,
-    output reg  [63:0]    out_keep,
+    output reg  [6:0]     out_count,          // bytes in the beat, 1 to 64
     output reg            out_first,
     output reg            out_last,
     output reg  [9:0]     out_flow,
@@ -521,36 +522,43 @@ module tpr_merge #(
         end
     end
 
-    always @(posedge clk) begin : stage_two_fields
+    wire m2_clock;
+
+    tpr_clock_gate u_m2_gate (
+        .clk         (clk),
+        .enable      (m2_free),
+        .test_enable (test_enable),
+        .gated_clock (m2_clock)
+    );
+
+    always @(posedge m2_clock) begin : stage_two_fields
         integer unit_index;
-        if (m2_free) begin
-            m2_bytes <= bytes_pass;
-            m2_segment_end <= bytes_pass & final_pass & beat_last;
-            m2_first <= bytes_pass & current_first_pending;
-            m2_data <= beat_data;
-            m2_pops <= pops;
-            m2_base_shift <= base_shift;
-            m2_base_count <= base_count;
-            for (unit_index = 0; unit_index < UNITS; unit_index = unit_index + 1) begin
-                m2_string_position[unit_index] <= string_position[unit_index];
-                m2_string_count[unit_index] <= string_count[unit_index];
-                m2_piece_position[unit_index] <= piece_position[unit_index];
-                m2_piece_shift[unit_index] <= piece_shift[unit_index];
-                m2_piece_count[unit_index] <= piece_count[unit_index];
-            end
-            m2_total <= pass_total;
-            m2_flow <= beat_flow;
-            m2_passthrough <= ~beat_rewritable;
-            m2_ihl <= beat_ihl;
-            m2_unpaired <= ~beat_paired;
-            m2_rejected <= current_rejected | reject_here;
-            m2_rewritable <= beat_rewritable;
-            m2_syn <= beat_syn;
-            m2_seq <= beat_seq;
-            m2_step <= step_next;
-            m2_last_end <= last_end_next;
-            m2_payload_length <= beat_payload_length;
+        m2_bytes <= bytes_pass;
+        m2_segment_end <= bytes_pass & final_pass & beat_last;
+        m2_first <= bytes_pass & current_first_pending;
+        m2_data <= beat_data;
+        m2_pops <= pops;
+        m2_base_shift <= base_shift;
+        m2_base_count <= base_count;
+        for (unit_index = 0; unit_index < UNITS; unit_index = unit_index + 1) begin
+            m2_string_position[unit_index] <= string_position[unit_index];
+            m2_string_count[unit_index] <= string_count[unit_index];
+            m2_piece_position[unit_index] <= piece_position[unit_index];
+            m2_piece_shift[unit_index] <= piece_shift[unit_index];
+            m2_piece_count[unit_index] <= piece_count[unit_index];
         end
+        m2_total <= pass_total;
+        m2_flow <= beat_flow;
+        m2_passthrough <= ~beat_rewritable;
+        m2_ihl <= beat_ihl;
+        m2_unpaired <= ~beat_paired;
+        m2_rejected <= current_rejected | reject_here;
+        m2_rewritable <= beat_rewritable;
+        m2_syn <= beat_syn;
+        m2_seq <= beat_seq;
+        m2_step <= step_next;
+        m2_last_end <= last_end_next;
+        m2_payload_length <= beat_payload_length;
     end
 
     assign m2_free = ~m2_valid | m3_free;
@@ -658,29 +666,36 @@ module tpr_merge #(
         end
     end
 
-    always @(posedge clk) begin
-        if (m3_free) begin
-            m3_bytes <= m2_bytes;
-            m3_segment_end <= m2_segment_end;
-            m3_pops <= m2_pops;
-            m3_data <= m2_data;
-            m3_occupancy_step <= m2_bytes ? occupancy_step : 10'd0;
-            m3_adds_bytes <= m2_bytes & (occupancy_step != 10'd0);
-            m3_started_words <= m2_bytes ? started_words : {NWORDS{1'b0}};
-            m3_first_word <= m2_first ? write_word : {NWORDS{1'b0}};
-            m3_end_word <= m2_segment_end ? end_word : {NWORDS{1'b0}};
-            m3_end_count <= end_count;
-            m3_flow <= m2_flow;
-            m3_passthrough <= m2_passthrough;
-            m3_ihl <= m2_ihl;
-            m3_unpaired <= m2_unpaired;
-            m3_rejected <= m2_rejected;
-            m3_rewritable <= m2_rewritable;
-            m3_syn <= m2_syn;
-            m3_seq <= m2_seq;
-            m3_step <= m2_step;
-            m3_point <= point;
-        end
+    wire m3_clock;
+
+    tpr_clock_gate u_m3_gate (
+        .clk         (clk),
+        .enable      (m3_free),
+        .test_enable (test_enable),
+        .gated_clock (m3_clock)
+    );
+
+    always @(posedge m3_clock) begin
+        m3_bytes <= m2_bytes;
+        m3_segment_end <= m2_segment_end;
+        m3_pops <= m2_pops;
+        m3_data <= m2_data;
+        m3_occupancy_step <= m2_bytes ? occupancy_step : 10'd0;
+        m3_adds_bytes <= m2_bytes & (occupancy_step != 10'd0);
+        m3_started_words <= m2_bytes ? started_words : {NWORDS{1'b0}};
+        m3_first_word <= m2_first ? write_word : {NWORDS{1'b0}};
+        m3_end_word <= m2_segment_end ? end_word : {NWORDS{1'b0}};
+        m3_end_count <= end_count;
+        m3_flow <= m2_flow;
+        m3_passthrough <= m2_passthrough;
+        m3_ihl <= m2_ihl;
+        m3_unpaired <= m2_unpaired;
+        m3_rejected <= m2_rejected;
+        m3_rewritable <= m2_rewritable;
+        m3_syn <= m2_syn;
+        m3_seq <= m2_seq;
+        m3_step <= m2_step;
+        m3_point <= point;
     end
 
     // BASE PIECE
@@ -735,7 +750,7 @@ module tpr_merge #(
     // RESIDUE
     // NWORDS words of 64 byte lanes. Pieces of one pass cover consecutive bytes, so every
     // byte written in a cycle has exactly one source.
-    reg  [511:0]          residue [0:NWORDS-1];
+    wire [NWORDS*512-1:0] residue;
     reg  [NWORDS*64-1:0]  byte_enable;
     reg  [NWORDS*512-1:0] byte_data;
 
@@ -758,14 +773,25 @@ module tpr_merge #(
     genvar w;
     genvar l;
 
+    // One clock gate per residue byte replaces the byte's hold multiplexers.
     generate
         for (w = 0; w < NWORDS; w = w + 1) begin : word
             for (l = 0; l < 64; l = l + 1) begin : lane
-                always @(posedge clk) begin
-                    if (m3_write & byte_enable[64*w + l]) begin
-                        residue[w][8*l +: 8] <= byte_data[512*w + 8*l +: 8];
-                    end
+                wire      byte_clock;
+                reg [7:0] residue_byte;
+
+                tpr_clock_gate u_byte_gate (
+                    .clk         (clk),
+                    .enable      (m3_write & byte_enable[64*w + l]),
+                    .test_enable (test_enable),
+                    .gated_clock (byte_clock)
+                );
+
+                always @(posedge byte_clock) begin
+                    residue_byte <= byte_data[512*w + 8*l +: 8];
                 end
+
+                assign residue[512*w + 8*l +: 8] = residue_byte;
             end
         end
     endgenerate
@@ -867,7 +893,6 @@ module tpr_merge #(
     reg [31:0]  emit_seq;
     reg [10:0]  emit_step;
     reg [31:0]  emit_point;
-    reg [63:0]  emit_keep;
 
     always @* begin : emit_select
         integer word_index;
@@ -888,7 +913,7 @@ module tpr_merge #(
         emit_point = 32'd0;
         for (word_index = 0; word_index < NWORDS; word_index = word_index + 1) begin
             if (read_word[word_index]) begin
-                emit_data = emit_data | residue[word_index];
+                emit_data = emit_data | residue[512*word_index +: 512];
                 emit_first = emit_first | word_first[word_index];
                 emit_last = emit_last | word_last[word_index];
                 emit_count = emit_count | word_count[word_index];
@@ -903,9 +928,6 @@ module tpr_merge #(
                 emit_step = emit_step | word_step[word_index];
                 emit_point = emit_point | word_point[word_index];
             end
-        end
-        for (lane_index = 0; lane_index < 64; lane_index = lane_index + 1) begin
-            emit_keep[lane_index] = ~emit_last | (lane_index < emit_count);
         end
     end
 
@@ -925,21 +947,28 @@ module tpr_merge #(
         end
     end
 
-    always @(posedge clk) begin
-        if (emit) begin
-            out_data <= emit_data;
-            out_keep <= emit_keep;
-            out_flow <= emit_flow;
-            out_passthrough <= emit_passthrough;
-            out_ihl <= emit_ihl;
-            out_unpaired <= emit_unpaired;
-            out_rejected <= emit_rejected;
-            out_rewritable <= emit_rewritable;
-            out_syn <= emit_syn;
-            out_seq <= emit_seq;
-            out_step <= emit_step;
-            out_point <= emit_point;
-        end
+    wire out_clock;
+
+    tpr_clock_gate u_out_gate (
+        .clk         (clk),
+        .enable      (emit),
+        .test_enable (test_enable),
+        .gated_clock (out_clock)
+    );
+
+    always @(posedge out_clock) begin
+        out_data <= emit_data;
+        out_count <= emit_last ? emit_count : 7'd64;
+        out_flow <= emit_flow;
+        out_passthrough <= emit_passthrough;
+        out_ihl <= emit_ihl;
+        out_unpaired <= emit_unpaired;
+        out_rejected <= emit_rejected;
+        out_rewritable <= emit_rewritable;
+        out_syn <= emit_syn;
+        out_seq <= emit_seq;
+        out_step <= emit_step;
+        out_point <= emit_point;
     end
 
 endmodule

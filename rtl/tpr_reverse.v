@@ -2,6 +2,7 @@
 module tpr_reverse (
     input  wire        clk,
     input  wire        core_reset,
+    input  wire        test_enable,
     input  wire        sweep_busy,
 
     // REVERSE STREAM IN
@@ -37,16 +38,26 @@ module tpr_reverse (
     assign reverse_flow = input_flow;
     assign rev_in_ready = ~core_reset & ~sweep_busy & (~input_valid | reverse_grant);
 
+    wire input_clock;
+
+    tpr_clock_gate u_input_gate (
+        .clk         (clk),
+        .enable      (rev_in_ready & rev_in_valid),
+        .test_enable (test_enable),
+        .gated_clock (input_clock)
+    );
+
     always @(posedge clk) begin
         if (core_reset) begin
             input_valid <= 1'b0;
         end else if (rev_in_ready) begin
             input_valid <= rev_in_valid;
         end
-        if (rev_in_ready & rev_in_valid) begin
-            input_header <= rev_in_header;
-            input_flow <= rev_in_flow;
-        end
+    end
+
+    always @(posedge input_clock) begin
+        input_header <= rev_in_header;
+        input_flow <= rev_in_flow;
     end
 
     // BANK READ AND RECORD STAGES
@@ -128,9 +139,7 @@ module tpr_reverse (
     // OUTPUT QUEUE
     // A read is requested only while the output register and its four spare entries can take every header in
     // flight, so the stages behind the bank read never stall and rev_in_ready does not depend on rev_out_ready.
-    reg  [95:0] spare_header [0:3];
-    reg   [9:0] spare_flow [0:3];
-    reg   [1:0] spare_flags [0:3];
+    wire [4*108-1:0] spare;
     reg   [1:0] spare_read;
     reg   [1:0] spare_write;
     reg   [2:0] spare_count;
@@ -169,20 +178,44 @@ module tpr_reverse (
             spare_count <= spare_count + {2'b00, spare_push} - {2'b00, spare_pop};
         end
 
-        if (spare_push) begin
-            spare_header[spare_write] <= patched_header;
-            spare_flow[spare_write] <= patch_flow;
-            spare_flags[spare_write] <= patch_flags;
-        end
+    end
 
+    genvar place;
+    generate
+        for (place = 0; place < 4; place = place + 1) begin : spare_places
+            wire        spare_clock;
+            reg [107:0] spare_entry;
+
+            tpr_clock_gate u_spare_gate (
+                .clk         (clk),
+                .enable      (spare_push & (spare_write == place)),
+                .test_enable (test_enable),
+                .gated_clock (spare_clock)
+            );
+
+            always @(posedge spare_clock) begin
+                spare_entry <= {patch_flags, patch_flow, patched_header};
+            end
+
+            assign spare[108*place +: 108] = spare_entry;
+        end
+    endgenerate
+
+    wire output_load = spare_pop | (out_free & patch_valid);
+    wire output_clock;
+
+    tpr_clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (output_load),
+        .test_enable (test_enable),
+        .gated_clock (output_clock)
+    );
+
+    always @(posedge output_clock) begin
         if (spare_pop) begin
-            rev_out_header <= spare_header[spare_read];
-            rev_out_flow <= spare_flow[spare_read];
-            rev_out_flags <= spare_flags[spare_read];
-        end else if (out_free & patch_valid) begin
-            rev_out_header <= patched_header;
-            rev_out_flow <= patch_flow;
-            rev_out_flags <= patch_flags;
+            {rev_out_flags, rev_out_flow, rev_out_header} <= spare[108*spare_read +: 108];
+        end else begin
+            {rev_out_flags, rev_out_flow, rev_out_header} <= {patch_flags, patch_flow, patched_header};
         end
     end
 

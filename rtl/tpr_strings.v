@@ -1,6 +1,7 @@
 // String store: two 64 x 256 macros, the length table and the commit port.
 module tpr_strings (
     input  wire         clk,
+    input  wire         test_enable,
 
     // COMMIT FROM THE AXI4-LITE UNIT
     input  wire         commit_valid,
@@ -43,18 +44,33 @@ module tpr_strings (
     );
 
     // LENGTH TABLE
-    reg  [6:0] length_table [0:63];
-    wire [6:0] commit_length_limited = commit_length[6] ? 7'd64 : commit_length;
+    wire [64*7-1:0] length_table;
+    wire [6:0]      commit_length_limited = commit_length[6] ? 7'd64 : commit_length;
 
-    always @(posedge clk) begin
-        if (commit_valid) begin
-            length_table[commit_index] <= commit_length_limited;
+    genvar row;
+    generate
+        for (row = 0; row < 64; row = row + 1) begin : length_rows
+            wire      row_clock;
+            reg [6:0] length;
+
+            tpr_clock_gate u_row_gate (
+                .clk         (clk),
+                .enable      (commit_valid & (commit_index == row)),
+                .test_enable (test_enable),
+                .gated_clock (row_clock)
+            );
+
+            always @(posedge row_clock) begin
+                length <= commit_length_limited;
+            end
+
+            assign length_table[7*row +: 7] = length;
         end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         if (string_read_valid & ~commit_valid) begin
-            string_read_length <= length_table[string_read_index];
+            string_read_length <= length_table[7*string_read_index +: 7];
         end
     end
 
