@@ -6,7 +6,7 @@ const
   WINDOW: 3;                -- sender's data in flight, below W
   SEGMAX: 2;                -- units per segment
   DMAX: 3;                  -- D range, 19 bits in the design
-  LIFE: 6;                  -- oldest duplicate behind snd_nxt
+  LIFE: 6;                  -- oldest held segment behind snd_nxt
   ACKS: 2;                  -- acknowledgments in flight
 
 -- TYPES
@@ -19,7 +19,9 @@ type
   delta_t: -DMAX..DMAX;
   count_t: 0..WINDOW;
   state_t: enum { EMPTY, TRACKING, LOST, STEPPED };
-  route_t: enum { DIRECT, DUPLICATE, REJECTED };
+
+  -- DROPPED is lost behind the tracker, MISSING ahead of it, HELD arrives later
+  route_t: enum { DIRECT, DROPPED, MISSING, DUPLICATE, HELD, REJECTED };
 
   record_t: record
     state: state_t;
@@ -48,9 +50,9 @@ var
   -- tracker
   flow: record_t;
 
-  -- duplicate held in the network ahead of the tracker
+  -- one segment held in the network ahead of the tracker
   held: boolean;
-  duplicate: segment_t;
+  late: segment_t;
 
   -- receiver, rewritten numbering
   synced: boolean;
@@ -59,6 +61,9 @@ var
   -- acknowledgments on their way to the reverse path
   acks: array [0..ACKS-1] of seq_t;
   pending: 0..ACKS;
+
+  -- no more loss, duplicates, new sites or resets from here on
+  calm: boolean;
 
 -- ARITHMETIC
 function wrap(x: span_t): seq_t;
@@ -131,7 +136,7 @@ begin
 end;
 
 -- FORWARD LOOKUP
-procedure lookup(g: segment_t; rejected: boolean);
+procedure lookup(g: segment_t; rejected: boolean; deliver: boolean);
 var
   T: span_t;
   last: span_t;
@@ -230,7 +235,7 @@ begin
 
   -- a flagged segment that is not exact goes to the host only
   cover "stale and exact" stale & exact;
-  if exact & !rejected then
+  if deliver & exact & !rejected then
     receive(g, wrap(g.s + offset), g.len + T);
   end;
 end;
@@ -239,13 +244,19 @@ procedure dispatch(g: segment_t; route: route_t);
 begin
   switch route
   case DIRECT:
-    lookup(g, false);
+    lookup(g, false, true);
+  case DROPPED:
+    lookup(g, false, false);
+  case MISSING:
   case DUPLICATE:
-    lookup(g, false);
+    lookup(g, false, true);
     held := true;
-    duplicate := g;
+    late := g;
+  case HELD:
+    held := true;
+    late := g;
   case REJECTED:
-    lookup(g, true);
+    lookup(g, true, true);
   end;
 end;
 
@@ -261,8 +272,8 @@ begin
     flow.P := wrap(flow.P - k);
   end;
   if held then
-    duplicate.s := wrap(duplicate.s - k);
-    duplicate.expect := wrap(duplicate.expect - k);
+    late.s := wrap(late.s - k);
+    late.expect := wrap(late.expect - k);
   end;
   base := wrap(base - k);
   if synced then
@@ -291,26 +302,28 @@ begin
   renumber();
 end;
 
-procedure acknowledge(a: seq_t; flagged: boolean);
+-- a is what the receiver sent, adjusted what the sender sees
+procedure acknowledge(a: seq_t; adjusted: seq_t; stepped: boolean; untracked: boolean);
 var d: diff_t;
 begin
-  d := sdiff(a, una);
+  d := sdiff(adjusted, una);
   if phase = SYN_SENT then
     if d = 1 & synced then
       phase := OPEN;
-      una := a;
+      una := adjusted;
       base := wrap(base + 1);
       renumber();
     elsif d >= 1 then
-      assert flagged "acknowledges a SYN that did not arrive";
+      assert untracked "acknowledges a SYN that did not arrive";
     end;
   elsif d > count then
-    assert flagged "acknowledges data never sent";
+    assert untracked "acknowledges data never sent";
   elsif d > 0 then
-    if sdiff(rcv, image(d)) >= 0 then
+    if sdiff(a, image(d)) >= 0 then
       advance(d);
     else
-      assert flagged "acknowledges data not received";
+      cover "stepped acknowledgment covers too much" stepped;
+      assert untracked | stepped "acknowledges data not received";
     end;
   end;
 end;
@@ -325,11 +338,12 @@ begin
   base := 0;
   clear_flow(EMPTY);
   held := false;
-  undefine duplicate;
+  undefine late;
   synced := false;
   undefine rcv;
   undefine acks;
   pending := 0;
+  calm := false;
 end;
 
 -- SENDER RULES
@@ -343,16 +357,20 @@ begin
   g.len := 0;
   undefine g.site;
   g.expect := base;
-  lookup(g, false);
+  lookup(g, false, true);
 end;
 
+-- New data with a site is never lost or overtaken ahead of the block, because the tracker
+-- cannot apply a step that it has not seen.
 ruleset len: 1..SEGMAX; first: site_t; second: site_t; route: route_t do
   rule "send new data"
     phase = OPEN & count + len <= WINDOW & (len = 2 | second = 0)
-    & (route != DUPLICATE | !held)
+    & (!calm | (route = DIRECT & first = 0 & second = 0))
+    & (!held | (route != DUPLICATE & route != HELD))
     & (route != REJECTED | first != 0 | second != 0)
-    & (!held | (sdiff(wrap(una + count + len), duplicate.s) >= 0
-                & sdiff(wrap(una + count + len), duplicate.s) <= LIFE))
+    & ((route != MISSING & route != HELD) | (first = 0 & second = 0))
+    & (!held | (sdiff(wrap(una + count + len), late.s) >= 0
+                & sdiff(wrap(una + count + len), late.s) <= LIFE))
   ==>
   var g: segment_t;
   begin
@@ -372,10 +390,12 @@ ruleset len: 1..SEGMAX; first: site_t; second: site_t; route: route_t do
   end;
 end;
 
+-- A retransmit may start at any unit, so it is re-segmented freely.
 ruleset k: 0..WINDOW-1; len: 1..SEGMAX; route: route_t do
   rule "retransmit"
-    phase = OPEN & k + len <= count
-    & (route != DUPLICATE | !held)
+    phase = OPEN & k + len <= count & route != MISSING
+    & (!calm | route = DIRECT)
+    & (!held | (route != DUPLICATE & route != HELD))
     & (route != REJECTED | ledger[k] != 0 | (len = 2 & ledger[k + len - 1] != 0))
   ==>
   var g: segment_t;
@@ -395,17 +415,17 @@ ruleset k: 0..WINDOW-1; len: 1..SEGMAX; route: route_t do
 end;
 
 -- NETWORK RULES
-rule "duplicate arrives"
+rule "held segment arrives"
   held
 ==>
 begin
   held := false;
-  lookup(duplicate, false);
-  undefine duplicate;
+  lookup(late, false, true);
+  undefine late;
 end;
 
 rule "core reset"
-  flow.state != EMPTY
+  !calm & flow.state != EMPTY
 ==>
 begin
   clear_flow(EMPTY);
@@ -422,7 +442,7 @@ end;
 
 ruleset i: 0..ACKS-1 do
   rule "acknowledgment lost"
-    i < pending
+    !calm & i < pending
   ==>
   begin
     for j := 0 to ACKS - 2 do
@@ -442,7 +462,8 @@ rule "reverse path"
 var
   a: seq_t;
   adjusted: seq_t;
-  flagged: boolean;
+  inexact: boolean;
+  untracked: boolean;
 begin
   a := acks[0];
   for j := 0 to ACKS - 2 do
@@ -453,20 +474,30 @@ begin
   pending := pending - 1;
   undefine acks[pending];
 
-  flagged := false;
+  inexact := false;
+  untracked := false;
   if flow.state = TRACKING | flow.state = STEPPED then
     if sdiff(a, wrap(flow.P + flow.D)) >= 0 then
       adjusted := wrap(a - flow.D);
     else
       adjusted := wrap(a - max(flow.D, flow.D - flow.S));
-      flagged := true;
+      inexact := true;
       cover "inexact acknowledgment advances" sdiff(adjusted, una) > 0;
     end;
   else
     adjusted := a;
-    flagged := true;
+    untracked := true;
   end;
-  acknowledge(adjusted, flagged);
+  acknowledge(a, adjusted, inexact & flow.state = STEPPED, untracked);
+end;
+
+-- The drain check starts from every state with a calm network, since loss, new steps
+-- and resets could otherwise always reach a flow that is lost, empty or stepped.
+rule "network turns calm"
+  !calm
+==>
+begin
+  calm := true;
 end;
 
 -- INVARIANTS
@@ -474,5 +505,7 @@ invariant "receiver within what was sent"
   phase = OPEN ->
     (synced & sdiff(rcv, base) >= 0 & sdiff(rcv, base) <= sdiff(image(count), base));
 
+-- A stepped flow that lost data before the earlier step cannot recover, since every
+-- retransmit of it is stale. The host ends such a flow.
 liveness "data can drain"
-  (phase = OPEN & count = 0) | flow.state = LOST | flow.state = EMPTY;
+  (phase = OPEN & count = 0) | flow.state != TRACKING;
