@@ -107,7 +107,7 @@ which ends four to five edges after the release. The two resets can be asserted 
 Renumbering
 -----------
 
-Renumbering is exact while at most one rewrite step of a flow is unacknowledged. The host is told on every segment
+Renumbering is exact while at most one rewrite site of a flow is unacknowledged. The host is told on every segment
 and acknowledgment where this may not hold:
 
 .. list-table::
@@ -121,18 +121,33 @@ and acknowledgment where this may not hold:
        delta out of range). Its later segments go out with offset 0, which is wrong if the flow had been rewritten
        before.
    * - stale
-     - The segment lies before the last step point, and either more than one step may be unacknowledged or it is
-       older than any retransmit. Its offset may be off by an earlier step.
+     - The segment lies before the last step point, and either the flow is stepped or the segment is older than any
+       retransmit. Its offset may miss an earlier step. A flow stays stepped after its steps are acknowledged, so a
+       stale segment can still be exact.
    * - unpaired
      - The segment was renumbered but not rewritten, because its descriptor group was missing.
    * - inexact
-     - The acknowledgment lies before the last step point and was mapped down to the safe value. The sender may
-       retransmit a few bytes more than needed.
+     - The acknowledgment lies before the last step point. In a tracking flow it was mapped down so that it covers
+       only delivered bytes. In a stepped flow it can cover bytes that never arrived. The flag does not tell the two
+       apart, so the host holds every inexact acknowledgment back from the sender.
    * - untracked
      - The acknowledgment passed unchanged because the flow is not tracked.
 
 A flow with a step outstanding that loses its record (core reset, overflow, rejected site) cannot be repaired by the
-block. The host then closes or resets the connection.
+block. The host then closes or resets the connection. Three more cases are beyond the block:
+
+- A flow becomes stepped when a segment brings a step while the record still holds an earlier one, or when one
+  segment has more than one site. It stays stepped until a SYN, or until a segment without a step comes 2^30 bytes
+  or more past the last step point. An inexact acknowledgment of such a flow can cover bytes lost behind the block,
+  which is why the host holds it.
+- A stepped flow that lost data from before its earlier step never recovers. Every retransmit of that data is flagged
+  stale with an offset that misses the earlier step. When the retransmits of one stretch of a flow keep arriving
+  stale, the host ends the flow.
+- A segment with a site that is lost or overtaken before it reaches the block leaves every later segment of its flow
+  numbered without that step, and nothing is flagged. The packet pipeline must therefore bring every segment that
+  carries a site to the block ahead of all later data of its flow, whether the network or the pipeline reordered
+  them, and must drop none of these segments ahead of the block. Segments without sites may come late or be lost,
+  and retransmits, duplicates and losses behind the block are handled by the rules above.
 
 Changing a string that live flows use breaks exactness without a flag (ports and registers description, section
 String changed while flows use it). To change a string, commit the new one to a free index and direct new sites

@@ -159,25 +159,27 @@ The tracker holds one 64-bit record for each of 1,024 flows. Flow f lives in ban
    * - Bits
      - Field
    * - 63:62
-     - State: 0 empty, 1 tracking, 2 lost, 3 stepped (tracking, and an earlier step may still be unacknowledged)
+     - State: 0 empty, 1 tracking, 2 lost, 3 stepped (tracking, but a retransmit before P may need a step that the
+       record no longer holds)
    * - 61:51
      - S, the last step, signed 11 bits
    * - 50:32
      - D, the cumulative delta, signed 19 bits
    * - 31:0
-     - P, the original sequence number at which the last step took effect
+     - P, the original sequence number just after the last applied site of the last step, from which D applies
 
 Every rewritable segment, paired or unpaired, is looked up once, when its last beat has left the merge. The lookup
 carries:
 
 - s, the original sequence number, and the SYN bit
 - T, the segment's step
-- E, the position just after the last applied site in original numbering (s + SYN + end offset of that site), used
-  only when T is not 0
+- whether more than one site was applied
+- E, the position just after the last applied site in original numbering (s + SYN + end offset of that site)
 - whether a site was rejected
 
-Differences of sequence numbers are taken modulo 2^32 as signed 32-bit numbers, and W = 2^30, the largest TCP
-window. The first row that matches applies.
+A segment makes a step when T is not 0 or when more than one site was applied, and E is used only for such a
+segment. Differences of sequence numbers are taken modulo 2^32 as signed 32-bit numbers, and W = 2^30, the largest
+TCP window. The first row that matches applies.
 
 .. list-table:: Lookup rules
    :header-rows: 1
@@ -190,7 +192,8 @@ window. The first row that matches applies.
    * - SYN
      - 0
      - flow lost if a site was rejected
-     - State tracking (lost if a site was rejected), D = S = T, P = E if T is not 0, else s + 1 + Lp.
+     - State stepped if more than one site was applied, else tracking, and lost if a site was rejected. D = S = T.
+       P = E if the segment makes a step, else s + 1 + Lp.
    * - State empty or lost
      - 0
      - flow lost
@@ -202,8 +205,9 @@ window. The first row that matches applies.
    * - s - P >= 0 and D + T fits in 19 bits
      - D
      - none
-     - If T is not 0, S = T, D = D + T, P = E, and the state becomes stepped if the old S is not 0, else tracking.
-       If T = 0 and s - P >= W, P = s and S = 0 with the state unchanged.
+     - If the segment makes a step, S = T, D = D + T and P = E. The state becomes stepped if it was stepped, if the
+       old S is not 0 or if more than one site was applied, and stays tracking otherwise. Without a step and with
+       s - P >= W, P = s, S = 0 and the state becomes tracking.
    * - s - P >= 0 and D + T does not fit
      - D (old)
      - flow lost
@@ -220,7 +224,13 @@ window. The first row that matches applies.
 A retransmit before P never writes the record, so a retransmitted step is never applied twice. P is the point just
 after the last applied site, not the segment's end, so a re-segmented retransmit that starts after the site gets D.
 When s is W or more past P in a segment without a step, P moves up to s, so that P never falls half the sequence space
-behind.
+behind. Every byte before P has then been acknowledged, since the sender's window is at most W, so the move also
+returns a stepped flow to tracking.
+
+A segment with more than one applied site is a step even when its sites cancel to T = 0. A retransmit that starts
+between two of its sites needs the steps of the sites before it, which the record does not hold, so the flow becomes
+stepped. Such a step can leave S = 0, and S alone then no longer shows that an earlier step may be outstanding. A
+stepped flow therefore stays stepped through later steps until a SYN or the move of P.
 
 Loop
 ~~~~
@@ -237,8 +247,12 @@ Read port
 The forward path owns every bank's write port and reads at most one bank per cycle. Forward lookups have priority on a
 bank's read port. The reverse path reads a bank only in a cycle in which no forward lookup reads that bank. A forward
 lookup that repeats the previous lookup's flow uses the forwarded record and does not read the bank, which leaves the
-port free. The reverse path takes the forwarded record when its flow was written in the same or the previous cycle,
-so every read sees the newest record.
+port free. Forward lookups never wait, so there is no queue in front of the loop.
+
+A reverse read must see the record as it stands at the edge that captures the read data. It takes the loop's new
+record when the lookup in the loop at that edge has its flow, and the forwarded record when the newest lookup past
+the input stage at its read edge had its flow. Otherwise it takes the bank's read data. Dropping either of the first
+two sources gives an old record.
 
 Sweep
 ~~~~~
@@ -246,31 +260,114 @@ Sweep
 After a core reset all eight banks are written empty in 128 cycles, rows 0 to 127, all banks at once. fwd_in_tready,
 desc_ready and rev_in_ready stay low during the sweep, and STATUS bit 0 is set.
 
+The forwarded record belongs to the newest lookup however old it is, so the core reset also marks it invalid.
+Otherwise the first lookup after the sweep that repeats the last flow before the reset would take the old record
+instead of the empty one.
+
 Exactness
 ~~~~~~~~~
 
-Renumbering is exact while at most one step of a flow is unacknowledged. A sender retransmits from the first
-unacknowledged byte, which then lies after the point of the step before the last, where D - S is the right offset.
+Renumbering is exact while at most one site of a flow is unacknowledged. A sender retransmits from the first
+unacknowledged byte, which then lies after every site but the last, where D - S or D is the right offset.
 Acknowledgments fall on segment boundaries, and a site never crosses a segment boundary, so a retransmit does not
 start inside a site.
 
-With two steps unacknowledged, a retransmit from before the earlier point would need D - S minus the earlier step and
-gets D - S. State stepped marks the flows where this can happen. A retransmit before P in that state is flagged stale,
-and a reverse acknowledgment below P + D is flagged inexact. A segment whose record cannot be trusted carries flow
-lost, and one older than any retransmit carries stale.
+With two sites unacknowledged a retransmit can miss a step, in one of two ways:
+
+- The sites are in two segments. A retransmit from before the earlier point needs D - S minus the earlier step and
+  gets D - S.
+- The sites are in one segment. A re-segmented retransmit that starts between them needs the steps of the sites
+  before it and gets D - S.
+
+State stepped marks the flows where either can happen. A retransmit before P in that state is flagged stale, and a
+reverse acknowledgment below P + D is flagged inexact. The state is kept after the earlier steps are acknowledged, so
+a stale segment may still be exact. A segment whose record cannot be trusted carries flow lost, and one older than
+any retransmit carries stale.
+
+The block cannot repair three cases:
+
+- In state stepped an acknowledgment below P + D can cover data that never arrived. With a segment A lost behind the
+  block and steps of -10 in the two segments after it, the receiver's acknowledgment of A's start is mapped with
+  D - S and lands 10 bytes past A's start. It carries inexact, and the host must hold it back from the sender.
+- A stepped flow that lost data from before its earlier step does not recover. Every retransmit of that data gets
+  D - S, which misses the earlier step, and is flagged stale, so the host has to end the flow.
+- A segment with a site that is lost or overtaken before it reaches the block leaves every later segment of its
+  flow numbered without that step, and unflagged. The tracker cannot see a step that it never looked up, so a
+  segment with a site must reach the block ahead of all later data of its flow (integration notes, section
+  Renumbering).
 
 Model check
 ~~~~~~~~~~~
 
 The replay rules and the loop are model-checked in Murphi (``make model``, outside CI). The message model has a 4-bit
 sequence space, so that numbers wrap, with W scaled to a quarter of the space as 2^30 is of 2^32. It has one sender
-with three units in flight, segments of one and two units, sites that replace one unit by none or two, loss,
-duplicates, retransmits and acknowledgments through the reverse rules. It checks that a segment reaches the receiver
-at the number the receiver expects whenever at most one step is unacknowledged, or else is flagged, and that no
-acknowledgment covers undelivered data unless flagged. The pipeline model runs the banks cycle by cycle with the
-one-cycle read, forwarding, the two-entry queue, the read port rule and the sweep, and checks that every read sees the
-newest record, that lookups complete in order, and that nothing deadlocks. What a model leaves out, and each
-counterexample, is recorded with its run, and a counterexample becomes a bench case.
+with three units in flight, segments of one and two units, sites that replace one unit by none or two, loss behind
+and ahead of the block, duplicates, late delivery, retransmits that start at any unit, lost acknowledgments, rejected
+sites and core resets. It checks that a segment reaches the receiver at the number the receiver expects unless it is
+flagged, and always while at most one site is unacknowledged, that no acknowledgment covers undelivered data unless
+the flow is untracked or stepped, and that a tracking flow can always drain.
+
+The pipeline model has two banks of two rows and three flows, two of them in one bank. It runs the input stage, the
+one-cycle loop, the forwarded record, the read port rule, the reverse stages with their output queue and the sweep,
+cycle by cycle. It checks that every lookup and reverse read sees the newest record, that a bank takes at most one
+read and one write per edge, that lookups complete and headers leave in order, none lost or doubled, and that the
+reverse path always drains.
+
+The models leave out:
+
+- a second flow in the message model, and the record contents and lookup rules in the pipeline model
+- payload on the SYN, and the SYN-ACK direction
+- sites on segments lost or overtaken ahead of the block, which break the numbering for good (section Exactness)
+- string changes while a flow uses the string
+- a core reset with reverse headers in flight, since a reset always reaches the drained state and would hide a
+  deadlock
+- the reverse latency, which the testbench measures
+
+The lookup and reverse rules given here hold what the models found. The message model has no payload on the SYN, so
+we extend the step rule to it ourselves, and a SYN with several sites also makes the flow stepped. Each
+counterexample is a directed case of the testbench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 12 24
+
+   * - Counterexample
+     - Rule that covers it
+     - Run
+     - Case (flow opened at 1000)
+   * - Retransmit starting between two sites of one segment
+     - Several sites make a step, even at T = 0, and the flow stepped
+     - tracker
+     - Two +5 sites at offsets 10 and 60 of segment 1001, then a +5 and a -5 (P = 1070). The retransmit from 1041
+       leaves at 1041, stale.
+   * - Later one-site step after a step of several sites
+     - Stepped is kept through later steps
+     - tracker
+     - As above, then a -5 site on segment 1101. The retransmit from 1041 is still stale.
+   * - Acknowledgment in state stepped covering lost data
+     - Inexact, held by the host
+     - tracker
+     - Segment 1001 lost, -10 sites on 1101 and 1201 (D = -20, S = -10, P = 1211). Acknowledgment 1001 leaves as
+       1011, inexact.
+   * - Stepped flow with data lost before the earlier step
+     - Every retransmit of it is stale
+     - tracker
+     - From the case above, each retransmit of 1001 leaves at 991, stale.
+   * - Forwarded record kept over a core reset
+     - The reset marks the forwarded record invalid
+     - core_reset
+     - A SYN is the last lookup before the reset. The first lookup after the sweep, a data segment of the same flow,
+       carries flow lost with offset 0.
+   * - Reverse read of a record written at its read or capture edge
+     - Loop record and forwarded record as sources
+     - back_to_back
+     - One-beat segments of a stepping flow mixed with a second flow of its bank, with a reverse header of the
+       stepping flow in every cycle.
+   * - Reverse header lost while rev_out_ready is low
+     - Read granted with at most four headers behind, four queued entries
+     - backpressure
+     - rev_in_valid in every cycle with rev_out_ready low for 20 cycles. rev_in_ready falls, and every header leaves
+       once, in order.
 
 Reverse path
 ------------
@@ -298,7 +395,9 @@ when ACK is set and the flow is in state tracking or stepped. Differences are mo
      - a - max(D, D - S)
      - inexact
 
-Below P + D the larger of D and D - S is subtracted, so no acknowledgment ever covers bytes that were not delivered.
+Below P + D the larger of D and D - S is subtracted. In state tracking the result never covers bytes that were not
+delivered. In state stepped it can (section Exactness). The flags do not show the state, so the host must hold back
+every inexact acknowledgment (integration notes, section Renumbering).
 The TCP checksum is patched by RFC 1624 for the change of the 32-bit acknowledgment field. No other field changes.
 SACK blocks travel in the options, outside this stream, and are not renumbered. The packet pipeline must therefore
 remove SACK-permitted from the SYN and SYN-ACK of every flow that it sends for rewriting (integration notes, section
@@ -307,6 +406,11 @@ SACK-permitted).
 The path has five stages (input register, bank read request, record, adjust, output register). A header accepted at
 edge t can leave at edge t + 5 at the earliest. Each cycle in which a forward lookup reads the same bank adds one
 cycle.
+
+Every ready is registered, so rev_out_ready cannot stall the stages behind the bank read. Four entries queue behind
+the output register instead, and a header in the input stage is granted its bank read only while at most four
+headers are in the read, record, adjust and output stages and the queue. The five headers that can then be behind the
+input stage always find room. While a header waits in the input stage for its grant, rev_in_ready is low.
 
 Pipeline
 --------
@@ -343,8 +447,8 @@ Pipeline
      - 2 + queue
      - Input register and string read, then the 8-site queue, running ahead of the beats.
    * - Tracker lookup
-     - 2 + queue
-     - Two-entry queue, then the one-cycle loop and the registered result.
+     - 2
+     - Input register, then the one-cycle loop and the registered result. A lookup never waits.
    * - Reverse path
      - 5
      - As above.
@@ -623,7 +727,7 @@ the widest wires.
      - 450
      - 2,500
      - 410
-     - Loop registers, queue, sweep, forwarding.
+     - Input and loop registers, sweep, forwarding.
    * - tpr_egress
      - 3,000
      - 3,000

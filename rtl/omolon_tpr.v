@@ -223,6 +223,7 @@ module omolon_tpr #(
   wire         merge_syn;
   wire [31:0]  merge_seq;
   wire [10:0]  merge_step;
+  wire         merge_several;
   wire [31:0]  merge_point;
 
   tpr_merge #(
@@ -268,6 +269,7 @@ module omolon_tpr #(
     .out_syn             (merge_syn),
     .out_seq             (merge_seq),
     .out_step            (merge_step),
+    .out_several         (merge_several),
     .out_point           (merge_point),
     .event_sites_applied (event_sites_applied)
   );
@@ -279,6 +281,7 @@ module omolon_tpr #(
   wire [31:0]  lookup_seq;
   wire         lookup_syn;
   wire [10:0]  lookup_step;
+  wire         lookup_several;
   wire [31:0]  lookup_point;
   wire         lookup_rejected;
   wire         summed_valid;
@@ -318,6 +321,7 @@ module omolon_tpr #(
     .in_syn          (merge_syn),
     .in_seq          (merge_seq),
     .in_step         (merge_step),
+    .in_several      (merge_several),
     .in_point        (merge_point),
     .lookup_valid    (lookup_valid),
     .lookup_ready    (lookup_ready),
@@ -325,6 +329,7 @@ module omolon_tpr #(
     .lookup_seq      (lookup_seq),
     .lookup_syn      (lookup_syn),
     .lookup_step     (lookup_step),
+    .lookup_several  (lookup_several),
     .lookup_point    (lookup_point),
     .lookup_rejected (lookup_rejected),
     .out_valid       (summed_valid),
@@ -369,6 +374,7 @@ module omolon_tpr #(
     .lookup_seq           (lookup_seq),
     .lookup_syn           (lookup_syn),
     .lookup_step          (lookup_step),
+    .lookup_several       (lookup_several),
     .lookup_point         (lookup_point),
     .lookup_rejected      (lookup_rejected),
     .result_valid         (result_valid),

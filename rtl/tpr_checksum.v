@@ -20,6 +20,7 @@ module tpr_checksum (
   input  wire         in_syn,
   input  wire [31:0]  in_seq,
   input  wire [10:0]  in_step,
+  input  wire         in_several,       // with in_last
   input  wire [31:0]  in_point,
 
   // TRACKER LOOKUP
@@ -29,6 +30,7 @@ module tpr_checksum (
   output wire [31:0]  lookup_seq,
   output wire         lookup_syn,
   output wire [10:0]  lookup_step,
+  output wire         lookup_several,
   output wire [31:0]  lookup_point,
   output wire         lookup_rejected,
 
@@ -121,6 +123,7 @@ module tpr_checksum (
   assign lookup_seq = in_seq;
   assign lookup_syn = in_syn;
   assign lookup_step = in_step;
+  assign lookup_several = in_several;
   assign lookup_point = in_point;
   assign lookup_rejected = in_rejected;
 

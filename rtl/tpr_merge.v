@@ -50,6 +50,7 @@ module tpr_merge #(
     output reg            out_syn,
     output reg  [31:0]    out_seq,
     output reg  [10:0]    out_step,
+    output reg            out_several,        // more than one site applied
     output reg  [31:0]    out_point,
 
     // EVENTS
@@ -133,6 +134,7 @@ module tpr_merge #(
     reg [14:0] next_offset;                 // lowest payload offset a site may start at
     reg [10:0] step;
     reg [14:0] last_end;
+    reg        several;                     // more than one site applied so far
     reg        rejected;
 
     // CANDIDATE SITES
@@ -172,6 +174,7 @@ module tpr_merge #(
     reg [14:0] current_next_offset;
     reg [10:0] current_step;
     reg [14:0] current_last_end;
+    reg        current_several;
     reg        current_rejected;
     reg        current_own_done;
     reg        current_first_pending;
@@ -215,6 +218,7 @@ module tpr_merge #(
     reg [14:0] next_offset_next;
     reg [10:0] step_next;
     reg [14:0] last_end_next;
+    reg        several_next;
 
     reg [6:0]  base_count;
     reg [5:0]  base_shift;
@@ -249,6 +253,7 @@ module tpr_merge #(
         current_next_offset = segment_start ? 15'd0 : next_offset;
         current_step = segment_start ? 11'd0 : step;
         current_last_end = segment_start ? 15'd0 : last_end;
+        current_several = segment_start ? 1'b0 : several;
         current_rejected = segment_start ? 1'b0 : rejected;
         current_own_done = segment_start ? ~beat_paired : own_done;
         current_first_pending = segment_start | first_pending;
@@ -384,6 +389,10 @@ module tpr_merge #(
                 last_end_next = site_end[i];
             end
         end
+
+        // Sites apply in order, so applied[1] means two in this pass. An earlier site leaves last_end above 0.
+        several_next = current_several | applied[1] | (applied[0] & (current_last_end != 15'd0));
+
         if (final_pass) begin
             cursor_next = (held_cursor > 8'd64) ? held_cursor[6:0] - 7'd64 : 7'd0;
             if (~beat_offset[15] & ({1'b0, beat_offset[14:0]} > {1'b0, held_offset})) begin
@@ -469,6 +478,7 @@ module tpr_merge #(
             next_offset <= next_offset_next;
             step <= step_next;
             last_end <= last_end_next;
+            several <= several_next;
             rejected <= current_rejected | reject_here;
         end
     end
@@ -512,6 +522,7 @@ module tpr_merge #(
     reg [31:0]  m2_seq;
     reg [10:0]  m2_step;
     reg [14:0]  m2_last_end;
+    reg         m2_several;
     reg [13:0]  m2_payload_length;
 
     always @(posedge clk) begin
@@ -558,6 +569,7 @@ module tpr_merge #(
         m2_seq <= beat_seq;
         m2_step <= step_next;
         m2_last_end <= last_end_next;
+        m2_several <= several_next;
         m2_payload_length <= beat_payload_length;
     end
 
@@ -603,7 +615,7 @@ module tpr_merge #(
     end
 
     wire [31:0] point = m2_seq + {31'd0, m2_syn}
-                      + ((m2_step != 11'd0) ? {17'd0, m2_last_end} : {18'd0, m2_payload_length});
+                      + (((m2_step != 11'd0) | m2_several) ? {17'd0, m2_last_end} : {18'd0, m2_payload_length});
 
     // PIECE PLACEMENT
     reg  [NWORDS-1:0] string_word [0:UNITS-1];
@@ -651,6 +663,7 @@ module tpr_merge #(
     reg              m3_syn;
     reg [31:0]       m3_seq;
     reg [10:0]       m3_step;
+    reg              m3_several;
     reg [31:0]       m3_point;
 
     // Ring slots of the strings in the pass entering stage 3
@@ -695,6 +708,7 @@ module tpr_merge #(
         m3_syn <= m2_syn;
         m3_seq <= m2_seq;
         m3_step <= m2_step;
+        m3_several <= m2_several;
         m3_point <= point;
     end
 
@@ -809,6 +823,7 @@ module tpr_merge #(
     reg        word_syn [0:NWORDS-1];
     reg [31:0] word_seq [0:NWORDS-1];
     reg [10:0] word_step [0:NWORDS-1];
+    reg        word_several [0:NWORDS-1];
     reg [31:0] word_point [0:NWORDS-1];
 
     always @(posedge clk) begin : word_fields
@@ -831,6 +846,7 @@ module tpr_merge #(
                 word_syn[word_index] <= m3_syn;
                 word_seq[word_index] <= m3_seq;
                 word_step[word_index] <= m3_step;
+                word_several[word_index] <= m3_several;
                 word_point[word_index] <= m3_point;
             end
         end
@@ -892,6 +908,7 @@ module tpr_merge #(
     reg         emit_syn;
     reg [31:0]  emit_seq;
     reg [10:0]  emit_step;
+    reg         emit_several;
     reg [31:0]  emit_point;
 
     always @* begin : emit_select
@@ -910,6 +927,7 @@ module tpr_merge #(
         emit_syn = 1'b0;
         emit_seq = 32'd0;
         emit_step = 11'd0;
+        emit_several = 1'b0;
         emit_point = 32'd0;
         for (word_index = 0; word_index < NWORDS; word_index = word_index + 1) begin
             if (read_word[word_index]) begin
@@ -926,6 +944,7 @@ module tpr_merge #(
                 emit_syn = emit_syn | word_syn[word_index];
                 emit_seq = emit_seq | word_seq[word_index];
                 emit_step = emit_step | word_step[word_index];
+                emit_several = emit_several | word_several[word_index];
                 emit_point = emit_point | word_point[word_index];
             end
         end
@@ -968,6 +987,7 @@ module tpr_merge #(
         out_syn <= emit_syn;
         out_seq <= emit_seq;
         out_step <= emit_step;
+        out_several <= emit_several;
         out_point <= emit_point;
     end
 

@@ -11,6 +11,7 @@ module tpr_tracker (
     input  wire [31:0] lookup_seq,
     input  wire        lookup_syn,
     input  wire [10:0] lookup_step,
+    input  wire        lookup_several,     // more than one site applied
     input  wire [31:0] lookup_point,
     input  wire        lookup_rejected,
 
@@ -61,6 +62,7 @@ module tpr_tracker (
     reg [31:0] input_seq;
     reg        input_syn;
     reg [10:0] input_step;
+    reg        input_several;
     reg [31:0] input_point;
     reg        input_rejected;
     reg        input_repeat;             // same flow as the lookup ahead of it
@@ -93,6 +95,7 @@ module tpr_tracker (
             input_seq <= lookup_seq;
             input_syn <= lookup_syn;
             input_step <= lookup_step;
+            input_several <= lookup_several;
             input_point <= lookup_point;
             input_rejected <= lookup_rejected;
         end
@@ -105,6 +108,8 @@ module tpr_tracker (
     reg        loop_syn;
     reg        loop_rejected;
     reg        loop_step_nonzero;
+    reg        loop_several;
+    reg        loop_makes_step;          // T not 0, or several sites
     reg [10:0] loop_step;
     reg [31:0] loop_point;
     reg        loop_forward;             // take the record written at this cycle's start
@@ -125,6 +130,8 @@ module tpr_tracker (
         loop_syn <= input_syn;
         loop_rejected <= input_rejected;
         loop_step_nonzero <= |input_step;
+        loop_several <= input_several;
+        loop_makes_step <= (|input_step) | input_several;
         loop_step <= input_step;
         loop_point <= input_point;
     end
@@ -225,8 +232,8 @@ module tpr_tracker (
     wire last_step_nonzero = |last_step;
     wire open_flow = ~loop_syn & tracked;
     wire take_lost = open_flow & (loop_rejected | (loop_step_nonzero & ahead & delta_overflow));
-    wire take_step = open_flow & ~loop_rejected & loop_step_nonzero & ahead & ~delta_overflow;
-    wire take_move = open_flow & ~loop_rejected & ~loop_step_nonzero & far_ahead;
+    wire take_step = open_flow & ~loop_rejected & loop_makes_step & ahead & ~delta_overflow;
+    wire take_move = open_flow & ~loop_rejected & ~loop_makes_step & far_ahead;
 
     reg [1:0]  next_state;
     reg [10:0] next_last_step;
@@ -234,12 +241,15 @@ module tpr_tracker (
     reg [31:0] next_point;
 
     always @(*) begin
+        // Stepped is left only by a SYN or by P moving up, since a step of several sites can leave S at 0.
         if (loop_syn) begin
-            next_state = loop_rejected ? STATE_LOST : STATE_TRACKING;
+            next_state = loop_rejected ? STATE_LOST : (loop_several ? STATE_STEPPED : STATE_TRACKING);
         end else if (take_lost) begin
             next_state = STATE_LOST;
         end else if (take_step) begin
-            next_state = last_step_nonzero ? STATE_STEPPED : STATE_TRACKING;
+            next_state = (last_step_nonzero | (state == STATE_STEPPED) | loop_several) ? STATE_STEPPED : STATE_TRACKING;
+        end else if (take_move) begin
+            next_state = STATE_TRACKING;
         end else begin
             next_state = state;
         end

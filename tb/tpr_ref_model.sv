@@ -399,8 +399,10 @@ package tpr_ref_model_pkg;
     string        rule;
   endclass
 
-  function automatic TrackerResult track(flow_record_t r, bit [31:0] s, bit syn, int step, bit [31:0] e,
-                                         bit rejected, int payload_length);
+  // Several applied sites make a step even at T = 0, and the flow stepped, since a retransmit that starts between
+  // them cannot be renumbered exactly. Only a SYN or the move of P leaves that state.
+  function automatic TrackerResult track(flow_record_t r, bit [31:0] s, bit syn, int step, bit several_sites,
+                                         bit [31:0] e, bit rejected, int payload_length);
     TrackerResult t;
     int distance;
     t = new();
@@ -410,11 +412,11 @@ package tpr_ref_model_pkg;
     t.next = r;
     distance = signed32(s - r.point);
     if (syn) begin
-      t.rule = "SYN restart";
-      t.next.state = STATE_TRACKING;
+      t.rule = several_sites ? "SYN restart with several sites" : "SYN restart";
+      t.next.state = several_sites ? STATE_STEPPED : STATE_TRACKING;
       t.next.step = step;
       t.next.delta = step;
-      t.next.point = (step != 0) ? e : s + 1 + payload_length;
+      t.next.point = (step != 0 || several_sites) ? e : s + 1 + payload_length;
       if (rejected) begin
         t.next.state = STATE_LOST;
         t.lost = 1;
@@ -429,7 +431,7 @@ package tpr_ref_model_pkg;
     end
     if (distance >= 0) begin
       t.offset = r.delta;
-      if (step != 0) begin
+      if (step != 0 || several_sites) begin
         int delta;
         delta = r.delta + step;
         if (delta > DELTA_MAX || delta < DELTA_MIN) begin
@@ -437,14 +439,15 @@ package tpr_ref_model_pkg;
           t.next.state = STATE_LOST;
           t.lost = 1;
         end else begin
-          t.rule = "step";
-          t.next.state = (r.step != 0) ? STATE_STEPPED : STATE_TRACKING;
+          t.rule = several_sites ? "step of several sites" : "step";
+          t.next.state = (r.step != 0 || r.state == STATE_STEPPED || several_sites) ? STATE_STEPPED : STATE_TRACKING;
           t.next.step = step;
           t.next.delta = delta;
           t.next.point = e;
         end
       end else if (distance >= 32'h4000_0000) begin
         t.rule = "far ahead, point moves";
+        t.next.state = STATE_TRACKING;
         t.next.point = s;
         t.next.step = 0;
       end else begin
@@ -774,7 +777,7 @@ package tpr_ref_model_pkg;
           bit [31:0] e;
           w = rewrite_payload(seg.data, h, sites, choice);
           e = h.seq + h.syn + w.end_offset;
-          t = track(prior, h.seq, h.syn, w.step, e, w.rejected, h.payload_length);
+          t = track(prior, h.seq, h.syn, w.step, w.applied > 1, e, w.rejected, h.payload_length);
           a = new();
           a.data = build_rewritten(seg.data, h, w, t.offset);
           a.flags = 0;

@@ -1436,12 +1436,76 @@ module tpr_tb_verifier
       fail_now($sformatf("%s: reverse headers fell behind the segments by %0d cycles", label, lag));
   endtask
 
+  // PB2: one-beat segments of a stepping flow mixed with another flow of its bank, and a reverse header of the
+  // stepping flow in every cycle. Every step is positive, so that D rises with each record and each mapped
+  // acknowledgment shows which record it used. The acknowledgments spread over the whole burst, because the reverse
+  // path falls behind the segments.
+  task automatic interleaved_burst(FlowHost stepping, FlowHost other, int count);
+    int first_in;
+    int first_out;
+    int first_reverse;
+    int inexact;
+    int steps;
+    flow_record_t r;
+    bit [31:0] low;
+    bit [31:0] high;
+    int delta;
+    string label;
+    label = $sformatf("PB2, flow %0d with steps mixed with flow %0d, reverse headers of flow %0d", stepping.flow,
+                      other.flow, stepping.flow);
+    r = model.record_of(stepping.flow);
+    delta = r.delta;
+    low = r.point + delta;
+    steps = 0;
+    first_in = in_last_log.size();
+    first_out = out_tlast_log.size();
+    first_reverse = rev_log.size();
+    for (int i = 0; i < count; i++) begin
+      Segment s;
+      int length;
+      if (rng.percent(60)) begin
+        length = rng.range(5, 7);
+        s = next_segment(stepping, 20);
+        add_replacement(s, 4, 4, length);
+        delta += length - 4;
+        steps++;
+      end else begin
+        s = next_segment(other, 20);
+        if (rng.percent(50))
+          add_replacement(s, 4, 4, rng.range(1, 7));
+      end
+      send(s);
+    end
+    high = stepping.next_seq - 12 + delta;
+    for (int i = 0; i < count; i++)
+      send_reverse(stepping.flow, low - 20 + 32'(rng.range(0, int'(high - low) + 40)), 1);
+    rev_latency_max.delete();
+    rev_latency_min.delete();
+    wait_quiet();
+    for (int i = first_in + 3; i < first_in + count; i++)
+      if (in_last_log[i] - in_last_log[i - 1] != 1)
+        fail_now($sformatf("%s: one-beat segment %0d taken %0d cycles after the previous one", label, i - first_in,
+                           in_last_log[i] - in_last_log[i - 1]));
+    check_period(label, first_out, count, 1, 1, 1);
+    inexact = 0;
+    for (int i = first_reverse; i < rev_log.size(); i++)
+      if (rev_log[i].flags[0])
+        inexact++;
+    $display("[back_to_back] %s: %0d steps, %0d of %0d acknowledgments below P + D, reverse latency from %0d to %0d cycles",
+             label, steps, inexact, rev_log.size() - first_reverse, rev_latency_min[stepping.flow],
+             rev_latency_max[stepping.flow]);
+  endtask
+
   task automatic test_back_to_back();
     FlowHost host;
+    FlowHost stepping;
+    FlowHost other;
     load_table('{1, 2, 3, 4, 5, 6, 7, 8});
     host = open_flow(0, rng.next());
     void'(open_stepped_flow(8, rng.next()));
     void'(open_stepped_flow(1, rng.next()));
+    stepping = open_stepped_flow(16, rng.next());
+    other = open_stepped_flow(24, rng.next());
     wait_quiet();
     // R2-4 and DR-10: one-beat segments of flow 0 at one per cycle beside reverse headers of flow 8 in every cycle
     back_to_back_burst(host, 8, 300, "flow 0 with reverse headers of flow 8 (same bank)");
@@ -1452,6 +1516,7 @@ module tpr_tb_verifier
     if (rev_latency_max[1] != 5 || rev_latency_min[1] != 5)
       fail_now($sformatf("reverse latency %0d to %0d cycles without contention, 5 expected", rev_latency_min[1],
                          rev_latency_max[1]));
+    interleaved_burst(stepping, other, 300);
     finish_test();
   endtask
 
@@ -1684,7 +1749,7 @@ module tpr_tb_verifier
     SegmentBuilder b;
     bit [31:0] p;
     flow_record_t r;
-    load_table('{0, 1, 2, 3, 4, 5, 8, 10, 12, 20, 63});
+    load_table('{0, 1, 2, 3, 4, 5, 8, 9, 10, 12, 20, 63});
 
     // DR-11: a flow that never sent SYN passes flagged, and its record stays empty
     host = new(200, rng.next());
@@ -1889,6 +1954,126 @@ module tpr_tb_verifier
       fail_now("bench error: the D overflow case did not reach the lost state");
     send_reverse(211, 32'h0000_1000, 1);
     $display("[tracker] D overflow after 260 steps of +1,008: flow lost");
+
+    // MODEL CASES
+    // Each flow opens with a SYN at 1000, so P starts at 1001. A +5 site replaces 4 bytes by 9, a -5 site 9 by 4.
+    begin
+      int first;
+      int first_reverse;
+
+      // BC1: two +5 sites in one segment make the flow stepped
+      first = out_log.size();
+      host = new(220, 32'd1000);
+      send(syn_segment(host));
+      s = next_segment(host, 100);
+      add_replacement(s, 10, 4, 9);
+      add_replacement(s, 60, 4, 9);
+      send(s);
+      s = tcp_segment(host, 32'd1041, 60, 8'h18);
+      add_replacement(s, 20, 4, 9);
+      send(s);
+      wait_quiet();
+      expect_segment("BC1 segment with two +5 sites", first, 220, 1, 32'd1001, 110, 0);
+      expect_segment("BC1 retransmit from between the sites", first, 220, 2, 32'd1041, 65, OUT_STALE);
+
+      // BC2: a +5 and a -5 site, so T = 0, still make a step with P = 1070
+      first = out_log.size();
+      first_reverse = rev_log.size();
+      host = new(221, 32'd1000);
+      send(syn_segment(host));
+      s = next_segment(host, 100);
+      add_replacement(s, 10, 4, 9);
+      add_replacement(s, 60, 9, 4);
+      send(s);
+      wait_quiet();
+      send_reverse(221, 32'd1069, 1);
+      send_reverse(221, 32'd1070, 1);
+      s = tcp_segment(host, 32'd1041, 60, 8'h18);
+      add_replacement(s, 20, 9, 4);
+      send(s);
+      wait_quiet();
+      expect_segment("BC2 segment with a +5 and a -5 site", first, 221, 1, 32'd1001, 100, 0);
+      expect_reverse("BC2 acknowledgment one below P = 1070", first_reverse, 221, 0, 32'd1069, REV_FLAG_INEXACT);
+      expect_reverse("BC2 acknowledgment at P = 1070", first_reverse, 221, 1, 32'd1070, 0);
+      expect_segment("BC2 retransmit from between the sites", first, 221, 2, 32'd1041, 55, OUT_STALE);
+
+      // BC3: a later one-site step leaves the flow stepped
+      first = out_log.size();
+      host = new(222, 32'd1000);
+      send(syn_segment(host));
+      s = next_segment(host, 100);
+      add_replacement(s, 10, 4, 9);
+      add_replacement(s, 60, 9, 4);
+      send(s);
+      s = next_segment(host, 100);
+      add_replacement(s, 0, 9, 4);
+      send(s);
+      s = tcp_segment(host, 32'd1041, 60, 8'h18);
+      add_replacement(s, 20, 9, 4);
+      send(s);
+      wait_quiet();
+      expect_segment("BC3 segment with a +5 and a -5 site", first, 222, 1, 32'd1001, 100, 0);
+      expect_segment("BC3 segment with one -5 site", first, 222, 2, 32'd1101, 95, 0);
+      expect_segment("BC3 retransmit from between the first two sites", first, 222, 3, 32'd1041, 55, OUT_STALE);
+
+      // BC4: A is lost behind the block, B and C each carry a -10 site
+      first = out_log.size();
+      first_reverse = rev_log.size();
+      host = new(223, 32'd1000);
+      send(syn_segment(host));
+      send(next_segment(host, 100));
+      for (int k = 0; k < 2; k++) begin
+        s = next_segment(host, 100);
+        add_replacement(s, 0, 10, 0);
+        send(s);
+      end
+      wait_quiet();
+      send_reverse(223, 32'd1001, 1);
+      wait_quiet();
+      expect_segment("BC4 segment A, no site", first, 223, 1, 32'd1001, 100, 0);
+      expect_segment("BC4 segment B, -10 site", first, 223, 2, 32'd1101, 90, 0);
+      expect_segment("BC4 segment C, -10 site", first, 223, 3, 32'd1191, 90, 0);
+      expect_reverse("BC4 acknowledgment of A's start", first_reverse, 223, 0, 32'd1011, REV_FLAG_INEXACT);
+
+      // BC5: every retransmit of A is stale
+      for (int k = 0; k < 3; k++) begin
+        send(tcp_segment(host, 32'd1001, 100, 8'h18));
+        wait_quiet();
+      end
+      for (int k = 0; k < 3; k++)
+        expect_segment($sformatf("BC5 retransmit %0d of A", k + 1), first, 223, 4 + k, 32'd991, 100, OUT_STALE);
+
+      // A segment W past P moves P up and returns the stepped flow to tracking, so a retransmit just before the new
+      // P is not stale. S is then 0, and both get D = -20.
+      first = out_log.size();
+      send(tcp_segment(host, 32'd1211 + 32'h4000_0000 + 32'd100, 100, 8'h18));
+      send(tcp_segment(host, 32'd1211 + 32'h4000_0000 + 32'd50, 40, 8'h18));
+      wait_quiet();
+      expect_segment("P moves up from state stepped", first, 223, 0, 32'd1191 + 32'h4000_0000 + 32'd100, 100, 0);
+      expect_segment("Retransmit before the moved P", first, 223, 1, 32'd1191 + 32'h4000_0000 + 32'd50, 40, 0);
+
+      // A SYN with data and two sites starts stepped, with P after its second site
+      first = out_log.size();
+      first_reverse = rev_log.size();
+      host = new(224, 32'd1000);
+      s = tcp_segment(host, 32'd1000, 100, 8'h02);
+      add_replacement(s, 10, 4, 9);
+      add_replacement(s, 60, 9, 4);
+      host.next_seq = 32'd1101;
+      send(s);
+      wait_quiet();
+      send_reverse(224, 32'd1069, 1);
+      send_reverse(224, 32'd1070, 1);
+      s = tcp_segment(host, 32'd1041, 60, 8'h18);
+      add_replacement(s, 20, 9, 4);
+      send(s);
+      wait_quiet();
+      expect_segment("SYN with a +5 and a -5 site", first, 224, 0, 32'd1000, 100, 0);
+      expect_reverse("SYN step, acknowledgment one below P = 1070", first_reverse, 224, 0, 32'd1069,
+                     REV_FLAG_INEXACT);
+      expect_reverse("SYN step, acknowledgment at P = 1070", first_reverse, 224, 1, 32'd1070, 0);
+      expect_segment("SYN step, retransmit from between the sites", first, 224, 1, 32'd1041, 55, OUT_STALE);
+    end
     finish_test();
   endtask
 
@@ -2110,6 +2295,26 @@ module tpr_tb_verifier
     foreach (hosts[i])
       send(syn_segment(hosts[i]));
     queue_mixed_traffic(hosts, 20, 30);
+    wait_quiet();
+
+    // PB1: the last lookup before a core reset is a SYN with a +5 site, and the first after the sweep is a data
+    // segment of the same flow. The forwarded record must not survive the reset.
+    begin
+      int first;
+      first = out_log.size();
+      host = new(502, 32'd1000);
+      s = tcp_segment(host, host.next_seq, 30, 8'h02);
+      add_replacement(s, 10, 4, 9);
+      host.next_seq += 31;
+      send(s);
+      wait_quiet();
+      core_reset(8);
+      wait_ready();
+      send(next_segment(host, 50));
+      wait_quiet();
+      expect_segment("PB1 SYN before the core reset", first, 502, 0, 32'd1000, 35, 0);
+      expect_segment("PB1 first segment after the sweep", first, 502, 1, 32'd1031, 50, OUT_FLOW_LOST);
+    end
     finish_test();
   endtask
 
@@ -2193,6 +2398,36 @@ module tpr_tb_verifier
     wait_quiet();
     fwd_out_ready_percent = 100;
     rev_out_ready_percent = 100;
+
+    // PB3: rev_out held off for 20 cycles while a header is offered in every cycle
+    rev_in_idle_percent = 0;
+    wait_quiet();
+    begin
+      int first;
+      int refused;
+      int taken;
+      first = model.headers_checked;
+      rev_stall_cycles = 20;
+      for (int i = 0; i < 40; i++)
+        send_reverse(hosts[i % 4].flow, rewritten_point(hosts[i % 4].flow) + 32'(rng.range(-20, 20)), 1);
+      @(posedge clk);
+      refused = 0;
+      taken = 0;
+      repeat (20) begin
+        @(posedge clk);
+        if (rev_in_valid && !rev_in_ready)
+          refused++;
+        if (rev_in_valid && rev_in_ready)
+          taken++;
+      end
+      wait_quiet();
+      $display("[backpressure] PB3: rev_out held off for 20 cycles, rev_in took %0d headers and refused %0d cycles",
+               taken, refused);
+      if (refused == 0)
+        fail_now("PB3: rev_in_ready stayed high while rev_out was held off for 20 cycles");
+      if (model.headers_checked - first != 40)
+        fail_now($sformatf("PB3: %0d of 40 headers left on rev_out", model.headers_checked - first));
+    end
     finish_test();
   endtask
 
