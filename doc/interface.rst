@@ -16,7 +16,9 @@ Conventions
   payload unchanged, until the transfer. Valid never waits for ready. Ready may rise and fall at any time. The block
   keeps these rules on its outputs and relies on them at its inputs.
 - Multi-bit header fields are in network order, the first byte on the wire in the highest bits.
-- An output marked registered comes straight from a flop in the core domain.
+- An output marked registered comes from a flop in the core domain, through at most one gate with the core reset or
+  the tracker sweep flag, which are flops as well. fwd_in_tready and rev_in_ready are formed in the cycle by logic
+  from core-domain flops. No output depends on an input port within a cycle.
 
 Ports
 -----
@@ -103,7 +105,8 @@ Forward ingress
    * - fwd_in_tready
      - out
      - 1
-     - Registered.
+     - Logic from core-domain flops, not registered. Low during a core reset and the sweep, and while the input
+       register holds a beat that cannot move on (below).
 
 .. list-table:: fwd_in_tuser
    :header-rows: 1
@@ -121,6 +124,10 @@ Forward ingress
 A segment is one IPv4 packet from byte 0 of its first beat, with no link header, and takes ceil(total length / 64)
 beats. Only the last beat may have tkeep other than all ones, and its ones are contiguous from bit 0. The flow index
 and tag must be equal on every beat of a segment. The block takes them from the first beat.
+
+fwd_in_tready falls while the input register holds a beat that cannot move into the parse stage. This happens when
+the merge holds its input (specification, section Rates), when the egress buffer has no room, and when the first beat
+of a segment waits for a descriptor group head (specification, section Pairing).
 
 Descriptors
 ~~~~~~~~~~~
@@ -140,7 +147,8 @@ Descriptors
    * - desc_ready
      - out
      - 1
-     - Registered. At most one descriptor is taken per cycle.
+     - Registered. At most one descriptor is taken per cycle. Low during a core reset and the sweep, and while the
+       descriptor queue is full.
    * - desc_offset
      - in
      - 14
@@ -248,7 +256,8 @@ Reverse stream
    * - rev_in_ready
      - out
      - 1
-     - Registered. Low while the input stage is full.
+     - Logic from core-domain flops, not registered. Low during a core reset and the sweep, and while a header waits
+       in the input stage for its bank read (below).
    * - rev_in_header
      - in
      - 96
@@ -309,6 +318,12 @@ Reverse stream
 Headers leave in the order in which they were accepted, one for each. A header accepted at edge t can leave at edge
 t + 5 at the earliest. This is the latency without contention. Each cycle in which a forward lookup reads the same
 tracker bank adds one cycle (section Tracker banks below).
+
+A header in the input stage waits for its bank read while a forward lookup reads the same bank, and while five
+headers are behind it in the read, record, adjust and output stages and the queue of four behind the output register.
+rev_in_ready is low while it waits, so it also falls when rev_out is held. With rev_out_ready low the block holds at
+most six headers, one in the input stage and five behind it, and takes no further header until one has left on
+rev_out.
 
 AXI4-Lite
 ~~~~~~~~~

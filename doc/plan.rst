@@ -51,7 +51,7 @@ Units
    * - ``tpr_clock_reset``
      - clk_axil divider and its clock gate, clkdiv_phase, reset synchronizers, test bypasses.
 
-MERGE_UNITS is the only parameter at the top (1 to 3, default 2). It is fixed from the first synthesis.
+MERGE_UNITS is the only parameter at the top (1 to 3). The first synthesis set it to 1 (see Size).
 
 Segments
 --------
@@ -488,7 +488,8 @@ Memories
      - fakeram7_256x256
      - 4
      - Single port. Beat 2r in macros 0 and 1, beat 2r+1 in macros 2 and 3, each macro pair with its own enable
-       and address. 512 beats (32 KB). Keep, first and last are in the metadata queue, not in the macros.
+       and address. 512 beats (32 KB). The byte count of the last beat, first and last are in the metadata queue, not in
+       the macros.
 
 The egress buffer writes on even cycles and reads on odd cycles, each moving up to two beats, so it sustains one beat
 per cycle each way and a write never meets a read. The step cap bounds a rewritten segment at 9,216 + 1,023 =
@@ -577,11 +578,22 @@ Test
 ----
 
 Full scan uses the mux-D scan flop SDFH, which has only an inverting output, so chains invert. There are 16 chains,
-scan_in[i] through chain i to scan_out[i], balanced within 5% and stitched by placement after global placement. At
-about 17,400 flops (estimate) a chain holds about 1,090 flops and loads in about 5.5 us at 200 MHz. The four
-synchronizer flops are not scanned, and no chain ends on a synchronizer's first stage. Clock gates are ICGx1 cells
-behind the clock gate wrapper with scan_en or scan_mode on the test enable, so gated registers shift. scan_out is tied
-to 0 in the RTL and scan_in is unused there.
+scan_in[i] through chain i to scan_out[i], balanced within 5% and stitched by placement after global placement.
+Synthesis counts 18,726 flops (run S3), so a chain holds about 1,170 flops and loads in about 5.9 us at 200 MHz. The
+four synchronizer flops are not scanned, and no chain ends on a synchronizer's first stage. scan_out is tied to 0 in
+the RTL and scan_in is unused there.
+
+The kit's flop has no enable, so the wide registers that load only on an enable are clocked through clock gates
+instead of holding their value through a multiplexer:
+
+- There are 408 such gates, and one more makes clk_axil. Each is an ICGx1 cell behind the clock gate wrapper, with
+  the register's load enable on its enable input.
+- The test enable of every register gate is scan_en. In shift every gate is open, so the gated registers shift on
+  every clock edge like the rest of their chains. In capture the gates follow their enables, so capture tests them.
+- The clk_axil gate takes scan_en or scan_mode, so that in scan_mode clk_axil runs at the core rate and both domains
+  capture on every test clock.
+- The clock tree is built from clk through the gates. Each gate's enable must meet the gate's setup check, and a port
+  register behind a gate must keep its clock arrival within the port-skew bound. The placement runs time both.
 
 Timing budgets
 --------------
@@ -646,7 +658,9 @@ Every port has a BUFx4 driver and a 5 fF load in both modes. From these budgets:
   register through at most a buffer. A register's clock-to-output at SS is about 80 ps, and the wire to the pin adds
   about 50 ps, which leaves more than 300 ps on the tightest port (rev_out at 431 ps).
 - No path may run from an input port to an output port. A ready that depended on the next stage's ready would have
-  909 - 2 x 363.6 - 25 = 157 ps, so every ready is registered, and the stream ports are skid buffers.
+  909 - 2 x 363.6 - 25 = 157 ps, so no ready depends on the next stage's ready, and the stream ports are skid
+  buffers. fwd_in_tready and rev_in_ready are formed in the cycle from core-domain flops (see the ports
+  description), and their output budgets are checked by the placement and sign-off timing runs.
 - The enable of the fwd_in slice reaches about 600 flops. Four buffer levels and 100 um of wire take about 200 ps of
   the 520 ps.
 - The port registers' clock arrival must stay within 30 ps of the mean, the kit's bound at sign-off.
@@ -684,87 +698,106 @@ Size
 The block is signed off flat. Every unit exchanges 512-bit buses with its neighbours, so a partition edge would cut
 the widest wires.
 
-.. list-table:: Size estimate at MERGE_UNITS = 2 (to be measured at first synthesis)
+MERGE_UNITS is 1. We synthesized the block with ORFS's Yosys script at the slow corner, keeping the hierarchy, first at
+MERGE_UNITS = 2 (run S1) and then at 1 (run S2). Each merge unit costs about 26,000 cells, most of them in its two
+rotators of about 6,400 cells each, and MERGE_UNITS = 1 gives the count nearest the planned 48,000 instances. A beat
+with one site then keeps full rate, and every further site in a beat costs a cycle (section Rates).
+
+The kit's only flop that synthesis may use has no enable, so every load-enabled register became a flop, an inverter
+and two cells of hold multiplexer. Run S3 clocks the wide load-enabled registers through clock gates (section Test)
+and carries a 7-bit byte count from the merge to the egress in place of the 64-bit keep. This takes the block from
+131,267 to 96,439 cells.
+
+.. list-table:: Synthesized cells per unit
    :header-rows: 1
-   :widths: 24 12 12 12 40
+   :widths: 28 18 18 18 18
 
    * - Unit
-     - Flops
-     - Other cells
-     - Area (um2)
-     - Basis
-   * - tpr_ingress
-     - 1,800
-     - 2,500
-     - 900
-     - Slice and two parse stages of 588 bits, pairing, header fields.
-   * - tpr_desc_queue
-     - 4,500
-     - 4,500
-     - 2,090
-     - 8 sites of about 550 bits, head selection for the merge units.
-   * - tpr_strings
-     - 450
-     - 300
-     - 190
-     - Length table of 64 x 7 bits and its read.
-   * - tpr_merge
-     - 4,200
-     - 5,000
-     - 2,080
-     - Three beat stages, residue of 4 x 64 bytes, base rotator, shift copies.
-   * - tpr_merge_unit x 2
-     - 200
-     - 13,000
-     - 1,730
-     - Two rotators of about 3,000 AO22 cells each, byte select.
-   * - tpr_checksum
-     - 1,300
-     - 2,000
-     - 770
-     - Two beat stages, adder tree, accumulator, lookup request.
-   * - tpr_tracker
-     - 450
-     - 2,500
-     - 410
-     - Input and loop registers, sweep, forwarding.
+     - S1, MERGE_UNITS = 2
+     - S2, MERGE_UNITS = 1
+     - S3, clock gates
+     - S3 flops
+   * - tpr_merge with its merge units
+     - 73,841
+     - 48,000
+     - 39,107
+     - 3,947
    * - tpr_egress
-     - 3,000
-     - 3,000
-     - 1,390
-     - Write and read staging, metadata queue, patch, output slice.
+     - 27,520
+     - 27,520
+     - 21,527
+     - 3,437
+   * - tpr_desc_queue
+     - 19,839
+     - 19,842
+     - 9,914
+     - 4,630
+   * - tpr_ingress
+     - 10,804
+     - 10,804
+     - 6,568
+     - 2,465
+   * - tpr_checksum
+     - 8,264
+     - 8,264
+     - 5,741
+     - 1,373
    * - tpr_reverse
-     - 550
-     - 800
-     - 280
-     - Five stages of about 110 bits.
+     - 5,328
+     - 5,287
+     - 4,078
+     - 998
+   * - tpr_tracker
+     - 3,203
+     - 3,203
+     - 3,275
+     - 376
    * - tpr_axil
-     - 600
-     - 1,200
-     - 340
-     - Staging buffer, select, handshake, read mux.
+     - 3,738
+     - 3,730
+     - 2,629
+     - 627
    * - tpr_counters
-     - 380
-     - 1,000
-     - 240
-     - Eleven 32-bit counters, interrupt status and enable.
-   * - tpr_clock_reset
+     - 2,145
+     - 2,036
+     - 2,036
+     - 408
+   * - tpr_strings
+     - 2,530
+     - 2,530
+     - 1,513
+     - 455
+   * - tpr_clock_reset and the top level
+     - 53
+     - 51
+     - 51
      - 10
-     - 20
-     - 5
-     - Divider, gate, synchronizers.
    * - Total
-     - 17,440
-     - 35,820
-     - 10,440
+     - 157,265
+     - 131,267
+     - 96,439
+     - 18,726
+   * - Standard-cell area (um2)
+     - 19,029
+     - 15,963
+     - 12,800
+     -
+   * - SLVT share
+     - 30.8%
+     - 24.6%
+     - 27.1%
      -
 
-Flops are counted as SDFHx1 (0.3645 um2) and rotator cells as AO22x1 (0.131 um2). After synthesis come the hold
-buffers (4,500 to 11,000 instances, 300 to 800 um2, counted after CTS), about 1,000 clock buffers and the repair
-buffers. That gives about 65,000 placed instances and 11,600 um2 at MERGE_UNITS = 2, about 58,000 at 1 and 72,000
-at 3. The specification's limit is 96,000 cells. The planned 48,000 instances are an estimate that no value of
-MERGE_UNITS reaches by this count. MERGE_UNITS is set at the first synthesis, which reports cells and flops for
-every unit.
+The estimate before synthesis took 3,000 cells per rotator and about 17,400 flops. Synthesis maps each of a
+rotator's 3,072 two-way byte-lane selects to about two cells, which gives about 6,400 cells a rotator, and counts
+18,726 flops. About 15,000 inverters remain, roughly one for each flop whose output leaves its module, because
+synthesis that keeps the hierarchy cannot absorb them.
+
+The specification's limit is 144,000 synthesized cells (1.5 times its 96,000 planned cells), and S3 is well inside it.
+Even so, S3 alone is twice the planned 48,000 placed instances. After synthesis the flow swaps in the scan flops and
+adds hold buffers on about 2,230 macro inputs (4,500 to 11,000 instances by estimate, counted after CTS), clock
+buffers, taps and repair buffers. The placed instance count follows from the placement runs and is kept in the run
+table.
 
 Floorplan
 ---------
@@ -775,9 +808,11 @@ Outline
 The macros take 8 x 280.9 + 2 x 1,556.1 + 4 x 2,793.0 = 16,531 um2 (8.36 x 33.6, 33.25 x 46.8 and 33.25 x 84.0 um
 each). With about 11,000 um2 of standard cells, the starting utilization of 48% gives 57,354 um2. A rectangle with
 the north edge 1.6 times the side is then 302.9 x 189.3 um, a core of about 302 x 189 um. The floorplan step sizes
-it from the synthesized cell area, so the final outline follows the first synthesis. Utilization is kept low because
-the rotators are bound by wires, not by cells. Net of the macros and their halos, the cells fill about 32% of the
-free area at placement.
+it from the synthesized cell area, so the final outline follows the synthesis. Run S3 has 12,800 um2 of standard
+cells, which by the same rule gives about 61,100 um2 and a core of about 312 x 195 um. The pin and power grid figures
+below are worked at 302 x 189 um and grow by about 3% with it. Utilization is kept low because the rotators are
+bound by wires, not by cells. Net of the macros and their halos, the cells fill about 32% of the free area at
+placement.
 
 Data flow
 ~~~~~~~~~
@@ -966,10 +1001,10 @@ The following figures are estimates here and are to be measured at first synthes
      - Measured by
    * - Cells and flops per unit
      - Size table above
-     - First synthesis (to be measured at first synthesis)
+     - Measured in runs S1 to S3 (Size)
    * - MERGE_UNITS
      - 2
-     - First synthesis (to be measured at first synthesis)
+     - Set to 1 from runs S1 and S2 (Size)
    * - Standard cell area, outline
      - 11,000 um2, 302 x 189 um
      - First synthesis and floorplan

@@ -9,7 +9,7 @@ module tpr_clock_reset (
   output wire clkdiv_phase,
   output wire core_reset,
   output wire axil_reset,
-  output wire test_enable       // opens every clock gate in test
+  output wire test_enable       // opens the register gates in shift
 );
 
   wire core_sync_n;
@@ -70,13 +70,16 @@ module tpr_clock_reset (
 
   assign clkdiv_phase = clkdiv_phase_reg;
 
-  // AXI4-LITE CLOCK
-  assign test_enable = scan_en | scan_mode;
+  // REGISTER GATES
+  // The register gates open on scan_en alone, so that capture still exercises their enables.
+  assign test_enable = scan_en;
 
+  // AXI4-LITE CLOCK
+  // In scan_mode clk_axil runs at the core rate, so that both domains capture on every test clock.
   tpr_clock_gate u_axil_gate (
     .clk         (clk),
     .enable      (divider_reg),
-    .test_enable (test_enable),
+    .test_enable (scan_en | scan_mode),
     .gated_clock (clk_axil)
   );
 

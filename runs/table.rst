@@ -1,0 +1,54 @@
+Run table
+=========
+
+One row per run that reached a stage. Slack is at the slow corner (SS, 0.63 V, 100 C per the kit's views) with
+the flow's parasitic estimate unless the row says otherwise. Area is standard-cell area without the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 12 8 8 9 8 9 7 11 11
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Period
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - S1
+     - 46db173
+     - synthesis, MERGE_UNITS = 2
+     - 909 ps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 19,029
+     - 157,265
+   * - S2
+     - a473ed7
+     - synthesis, MERGE_UNITS = 1
+     - 909 ps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 15,963
+     - 131,267
+   * - S3
+     - c5b1cf5
+     - synthesis, MERGE_UNITS = 1, 409 clock gates
+     - 909 ps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12,800
+     - 96,439
