@@ -126,8 +126,9 @@ beats. Only the last beat may have tkeep other than all ones, and its ones are c
 and tag must be equal on every beat of a segment. The block takes them from the first beat.
 
 fwd_in_tready falls while the input register holds a beat that cannot move into the parse stage. This happens when
-the merge holds its input (specification, section Rates), when the egress buffer has no room, and when the first beat
-of a segment waits for a descriptor group head (specification, section Pairing).
+the merge holds its input, when the egress buffer has no room for another beat or another segment (specification,
+section Rates, for both), and when the first beat of a segment waits for a descriptor group head (specification,
+section Pairing).
 
 Descriptors
 ~~~~~~~~~~~

@@ -41,7 +41,7 @@ Units
      - Flow records in eight 128x64 banks, the read, adjust and write loop, the reset sweep, the read port shared
        with the reverse path.
    * - ``tpr_egress``
-     - Egress buffer of four 256x256 macros, per-segment metadata queue, header patch, output register slice.
+     - Egress buffer of four 256x256 macros, metadata for 96 segments, header patch, output register slice.
    * - ``tpr_reverse``
      - Acknowledgment adjust and checksum patch on the reverse stream.
    * - ``tpr_axil``
@@ -146,6 +146,23 @@ lag behind the input is therefore set by the longest rewritten segment so far. E
 longer than all before it adds the difference in beats once as idle output cycles. Over a run the output loses the
 longest rewritten segment's length minus the first one's, so a workload that starts with its longest segment keeps
 one beat per cycle.
+
+The egress keeps metadata for 96 segments, each from the arrival of its first beat until its last beat has left the
+buffer macros, and fwd_in_tready falls when 94 are in use. A rewritten segment of L beats starts to leave about 7
+cycles after its last beat arrives, so while it leaves, the segments of the next L + 5 input beats wait behind it. The
+rules are:
+
+- One beat per cycle holds while no L + 6 consecutive input beats touch more than 93 segments, where L is the longest
+  rewritten segment so far, in beats.
+- At the largest L of 160 beats, segments of two beats or more never break this (at most 84 segments in 166 beats).
+  One-beat segments may follow a 160-beat rewritten segment back to back 91 at a time.
+- A run of short segments that breaks it holds fwd_in_tready low until the segment at the output has left. The next
+  rewritten segment then waits that much longer, and the output loses about L + 6 - 93 cycles (73 at L = 160) each
+  time.
+
+An endless run of one-beat segments behind a 160-beat rewritten segment would need 169 entries. An entry costs about
+160 cells (69 bits of flops and their share of the output select), so that depth would add about 19,000 cells to the
+block, while 96 entries add about 7,000 over 16. The workload run needs at most 15.
 
 Flow tracker
 ------------
@@ -438,8 +455,8 @@ Pipeline
      - 1 to 2
      - Writes on even cycles, up to two beats a write.
    * - Egress read and patch
-     - 3
-     - Reads on odd cycles, macro read, header patch on the first two beats.
+     - 4
+     - Reads on odd cycles, macro read, patch stage, header patch on the first two beats.
    * - fwd_out register slice
      - 1
      - Registered valid and data.
@@ -453,7 +470,7 @@ Pipeline
      - 5
      - As above.
 
-The ingress to checksum stages are 8 beat stages of 588 bits. A pass-through beat thus takes about 14 cycles from fwd_in
+The ingress to checksum stages are 8 beat stages of 588 bits. A pass-through beat thus takes about 15 cycles from fwd_in
 to fwd_out, and a rewritten segment waits in addition for its own last beat. These latencies are not part of the
 port behaviour, apart from the reverse path's.
 
@@ -488,8 +505,8 @@ Memories
      - fakeram7_256x256
      - 4
      - Single port. Beat 2r in macros 0 and 1, beat 2r+1 in macros 2 and 3, each macro pair with its own enable
-       and address. 512 beats (32 KB). The byte count of the last beat, first and last are in the metadata queue, not in
-       the macros.
+       and address. 512 beats (32 KB). A last-beat mark for every beat is kept in a register beside them, and the
+       byte count of the last beat in the segment's metadata.
 
 The egress buffer writes on even cycles and reads on odd cycles, each moving up to two beats, so it sustains one beat
 per cycle each way and a write never meets a read. The step cap bounds a rewritten segment at 9,216 + 1,023 =

@@ -292,14 +292,11 @@ module omolon_tpr #(
   wire         summed_last;
   wire [9:0]   summed_flow;
   wire         summed_passthrough;
-  wire [3:0]   summed_ihl;
   wire         summed_unpaired;
   wire         summed_rejected;
   wire         summed_rewritable;
   wire [31:0]  summed_seq;
   wire [10:0]  summed_step;
-  wire [15:0]  summed_length;
-  wire [15:0]  summed_ip_checksum;
   wire [15:0]  summed_sum;
 
   tpr_checksum u_checksum (
@@ -340,14 +337,11 @@ module omolon_tpr #(
     .out_last        (summed_last),
     .out_flow        (summed_flow),
     .out_passthrough (summed_passthrough),
-    .out_ihl         (summed_ihl),
     .out_unpaired    (summed_unpaired),
     .out_rejected    (summed_rejected),
     .out_rewritable  (summed_rewritable),
     .out_seq         (summed_seq),
     .out_step        (summed_step),
-    .out_length      (summed_length),
-    .out_ip_checksum (summed_ip_checksum),
     .out_sum         (summed_sum)
   );
 
@@ -431,14 +425,11 @@ module omolon_tpr #(
     .in_last             (summed_last),
     .in_flow             (summed_flow),
     .in_passthrough      (summed_passthrough),
-    .in_ihl              (summed_ihl),
     .in_unpaired         (summed_unpaired),
     .in_rejected         (summed_rejected),
     .in_rewritable       (summed_rewritable),
     .in_seq              (summed_seq),
     .in_step             (summed_step),
-    .in_length           (summed_length),
-    .in_ip_checksum      (summed_ip_checksum),
     .in_sum              (summed_sum),
     .result_valid        (result_valid),
     .result_offset       (result_offset),

@@ -43,14 +43,11 @@ module tpr_checksum (
   output wire         out_last,
   output wire [9:0]   out_flow,
   output wire         out_passthrough,
-  output wire [3:0]   out_ihl,
   output wire         out_unpaired,     // on every beat
   output wire         out_rejected,     // with out_last
   output wire         out_rewritable,
   output wire [31:0]  out_seq,
   output wire [10:0]  out_step,
-  output wire [15:0]  out_length,       // IP total length as received
-  output wire [15:0]  out_ip_checksum,  // IP header checksum as received
   output wire [15:0]  out_sum           // one's complement sum without the sequence number
 );
 
@@ -130,10 +127,8 @@ module tpr_checksum (
   // BEAT POSITION
   reg second_beat_reg;                  // next beat is the second of its segment
   reg [15:0] length_hold_reg;
-  reg [15:0] ip_checksum_hold_reg;
 
   wire [15:0] beat_length = {in_data[8*2 +: 8], in_data[8*3 +: 8]};
-  wire [15:0] beat_ip_checksum = {in_data[8*10 +: 8], in_data[8*11 +: 8]};
 
   always @(posedge clk) begin
     if (core_reset) begin
@@ -154,11 +149,9 @@ module tpr_checksum (
 
   always @(posedge hold_clock) begin
     length_hold_reg <= beat_length;
-    ip_checksum_hold_reg <= beat_ip_checksum;
   end
 
   wire [15:0] segment_length = in_first ? beat_length : length_hold_reg;
-  wire [15:0] segment_ip_checksum = in_first ? beat_ip_checksum : ip_checksum_hold_reg;
 
   // BYTE MASK
   // Bytes of the IP header other than the addresses, the sequence number and the TCP checksum count as zero.
@@ -235,14 +228,11 @@ module tpr_checksum (
   reg                         stage1_last_reg;
   reg [9:0]                   stage1_flow_reg;
   reg                         stage1_passthrough_reg;
-  reg [3:0]                   stage1_ihl_reg;
   reg                         stage1_unpaired_reg;
   reg                         stage1_rejected_reg;
   reg                         stage1_rewritable_reg;
   reg [31:0]                  stage1_seq_reg;
   reg [10:0]                  stage1_step_reg;
-  reg [15:0]                  stage1_length_reg;
-  reg [15:0]                  stage1_ip_checksum_reg;
   reg [16*FIRST_OUTPUTS-1:0]  stage1_sum_reg;
   reg [15:0]                  stage1_pseudo_reg;
 
@@ -262,14 +252,11 @@ module tpr_checksum (
     stage1_last_reg <= in_last;
     stage1_flow_reg <= in_flow;
     stage1_passthrough_reg <= in_passthrough;
-    stage1_ihl_reg <= in_ihl;
     stage1_unpaired_reg <= in_unpaired;
     stage1_rejected_reg <= in_rejected;
     stage1_rewritable_reg <= in_rewritable;
     stage1_seq_reg <= in_seq;
     stage1_step_reg <= in_step;
-    stage1_length_reg <= segment_length;
-    stage1_ip_checksum_reg <= segment_ip_checksum;
     stage1_sum_reg <= first_sum;
     stage1_pseudo_reg <= in_last ? pseudo_word : 16'd0;
   end
@@ -316,14 +303,11 @@ module tpr_checksum (
   reg         stage2_last_reg;
   reg [9:0]   stage2_flow_reg;
   reg         stage2_passthrough_reg;
-  reg [3:0]   stage2_ihl_reg;
   reg         stage2_unpaired_reg;
   reg         stage2_rejected_reg;
   reg         stage2_rewritable_reg;
   reg [31:0]  stage2_seq_reg;
   reg [10:0]  stage2_step_reg;
-  reg [15:0]  stage2_length_reg;
-  reg [15:0]  stage2_ip_checksum_reg;
 
   wire stage2_clock;
 
@@ -341,14 +325,11 @@ module tpr_checksum (
     stage2_last_reg <= stage1_last_reg;
     stage2_flow_reg <= stage1_flow_reg;
     stage2_passthrough_reg <= stage1_passthrough_reg;
-    stage2_ihl_reg <= stage1_ihl_reg;
     stage2_unpaired_reg <= stage1_unpaired_reg;
     stage2_rejected_reg <= stage1_rejected_reg;
     stage2_rewritable_reg <= stage1_rewritable_reg;
     stage2_seq_reg <= stage1_seq_reg;
     stage2_step_reg <= stage1_step_reg;
-    stage2_length_reg <= stage1_length_reg;
-    stage2_ip_checksum_reg <= stage1_ip_checksum_reg;
     sum_reg <= beat_total;
   end
 
@@ -359,14 +340,11 @@ module tpr_checksum (
   assign out_last = stage2_last_reg;
   assign out_flow = stage2_flow_reg;
   assign out_passthrough = stage2_passthrough_reg;
-  assign out_ihl = stage2_ihl_reg;
   assign out_unpaired = stage2_unpaired_reg;
   assign out_rejected = stage2_rejected_reg;
   assign out_rewritable = stage2_rewritable_reg;
   assign out_seq = stage2_seq_reg;
   assign out_step = stage2_step_reg;
-  assign out_length = stage2_length_reg;
-  assign out_ip_checksum = stage2_ip_checksum_reg;
   assign out_sum = sum_reg;
 
 endmodule

@@ -1,5 +1,7 @@
 // Egress buffer with per-segment metadata, header patch and the fwd_out register slice.
-module tpr_egress (
+module tpr_egress #(
+  parameter ENTRIES = 96                 // segments in the buffer at once
+) (
   input  wire         clk,
   input  wire         core_reset,
   input  wire         test_enable,
@@ -13,14 +15,11 @@ module tpr_egress (
   input  wire         in_last,
   input  wire [9:0]   in_flow,
   input  wire         in_passthrough,
-  input  wire [3:0]   in_ihl,
   input  wire         in_unpaired,      // on every beat
   input  wire         in_rejected,      // with in_last
   input  wire         in_rewritable,
   input  wire [31:0]  in_seq,
   input  wire [10:0]  in_step,
-  input  wire [15:0]  in_length,
-  input  wire [15:0]  in_ip_checksum,
   input  wire [15:0]  in_sum,
 
   // TRACKER RESULTS
@@ -46,9 +45,14 @@ module tpr_egress (
   output wire         event_site_rejected
 );
 
-  localparam ENTRIES = 16;
+  localparam INDEX_BITS = $clog2(ENTRIES);
+  localparam ENTRY_BITS = INDEX_BITS + 1;
+  localparam [INDEX_BITS:0] ENTRY_COUNT = ENTRIES;
+  localparam RECORD_BITS = 69;               // output fields of one entry
+  localparam PENDING = 4;                    // segments between their last beat and their finalize
   localparam [9:0] BUFFER_LIMIT = 10'd509;   // beats in use before in_ready falls
-  localparam [4:0] ENTRY_LIMIT = 5'd13;      // entries in use before in_ready falls
+  localparam [ENTRY_BITS-1:0] ENTRY_LIMIT = ENTRIES - 3;     // entries in use before in_ready falls
+  localparam [ENTRY_BITS-1:0] PENDING_LIMIT = PENDING - 2;   // pending places in use before in_ready falls
   localparam [9:0] FORCE_LEVEL = 10'd384;    // beats of one open segment that release it unpatched
 
   // ONE'S COMPLEMENT HELPERS
@@ -75,6 +79,30 @@ module tpr_egress (
     end
   endfunction
 
+  // Entry pointers count segments modulo at least twice the entry count, and every live entry lies at most ENTRIES
+  // behind the allocate pointer, so an entry is behind a pointer when it is farther from the allocate pointer. The
+  // entry a pointer names is kept beside it as an index modulo ENTRIES.
+  function entry_behind;
+    input [ENTRY_BITS-1:0] entry;
+    input [ENTRY_BITS-1:0] pointer;
+    input [ENTRY_BITS-1:0] newest;
+    begin
+      entry_behind = (newest - entry) > (newest - pointer);
+    end
+  endfunction
+
+  function [INDEX_BITS-1:0] index_step;
+    input [INDEX_BITS-1:0] index;
+    input [1:0]            amount;
+    reg   [INDEX_BITS:0]   sum;
+    reg   [INDEX_BITS:0]   wrapped;
+    begin
+      sum = {1'b0, index} + {{(INDEX_BITS-1){1'b0}}, amount};
+      wrapped = (sum >= ENTRY_COUNT) ? sum - ENTRY_COUNT : sum;
+      index_step = wrapped[INDEX_BITS-1:0];
+    end
+  endfunction
+
   // CYCLE PARITY
   // Even cycles write the buffer and odd cycles read it.
   reg write_phase_reg;
@@ -90,54 +118,35 @@ module tpr_egress (
   wire read_phase = ~write_phase_reg;
 
   // POINTERS
-  reg  [9:0]   write_pointer_reg;         // next beat written to the buffer
-  reg  [9:0]   read_pointer_reg;          // next beat read from the buffer
-  reg  [9:0]   output_pointer_reg;        // next beat loaded into the output register
-  reg  [4:0]   allocate_pointer_reg;      // next free entry
-  reg  [4:0]   read_entry_reg;            // entry of the beat at the read pointer
-  reg  [4:0]   output_entry_reg;          // entry of the beat at the output pointer
-  reg  [4:0]   finalize_pointer_reg;      // next entry to finalize
-  reg  [4:0]   finalized_pointer_reg;     // entries whose finalize has completed
-  reg          hold_valid_reg;
-  reg  [511:0] hold_data_reg;
-  reg          in_ready_reg;
-  reg          force_head_reg;
+  reg  [9:0]            write_pointer_reg;       // next beat written to the buffer
+  reg  [9:0]            read_pointer_reg;        // next beat read from the buffer
+  reg  [9:0]            take_pointer_reg;        // next beat taken from the macro outputs
+  reg  [ENTRY_BITS-1:0] allocate_pointer_reg;    // entry of the next first beat
+  reg  [ENTRY_BITS-1:0] complete_pointer_reg;    // entry of the next last beat
+  reg  [ENTRY_BITS-1:0] finalize_pointer_reg;    // next entry to finalize
+  reg  [ENTRY_BITS-1:0] finalized_pointer_reg;   // entries whose finalize has completed
+  reg  [ENTRY_BITS-1:0] read_entry_reg;          // entry of the beat at the read pointer
+  reg  [ENTRY_BITS-1:0] take_entry_reg;          // entry of the beat at the take pointer
+  reg  [INDEX_BITS-1:0] allocate_index_reg;
+  reg  [INDEX_BITS-1:0] complete_index_reg;
+  reg  [INDEX_BITS-1:0] finalize_index_reg;
+  reg  [INDEX_BITS-1:0] read_index_reg;
+  reg                   hold_valid_reg;
+  reg  [511:0]          hold_data_reg;
+  reg                   in_ready_reg;
+  reg                   force_head_reg;
 
   wire in_accept = in_valid & in_ready_reg;
   wire [9:0] accept_pointer = write_pointer_reg + {9'd0, hold_valid_reg};
   wire [9:0] beats_used = accept_pointer - read_pointer_reg;
-  wire [4:0] entries_by_output = allocate_pointer_reg - output_entry_reg;
-  wire [4:0] entries_by_finalize = allocate_pointer_reg - finalized_pointer_reg;
-  wire [4:0] entries_used = (entries_by_output > entries_by_finalize) ? entries_by_output : entries_by_finalize;
+  wire [ENTRY_BITS-1:0] entries_by_take = allocate_pointer_reg - take_entry_reg;
+  wire [ENTRY_BITS-1:0] entries_by_finalize = allocate_pointer_reg - finalized_pointer_reg;
+  wire [ENTRY_BITS-1:0] entries_used = (entries_by_take > entries_by_finalize) ? entries_by_take : entries_by_finalize;
+  wire [ENTRY_BITS-1:0] pending_used = complete_pointer_reg - finalize_pointer_reg;
 
   assign in_ready = in_ready_reg;
 
-  // ENTRY FIELDS
-  wire [ENTRIES*10-1:0] entry_flow;
-  wire [ENTRIES-1:0]    entry_passthrough;
-  wire [ENTRIES*4-1:0]  entry_ihl;
-  reg  [ENTRIES-1:0]    entry_complete;
-  reg  [ENTRIES-1:0]    entry_ready;
-  wire [ENTRIES*10-1:0] entry_last_pointer;
-  wire [ENTRIES*6-1:0]  entry_last_count;    // bytes in the last beat minus one
-  wire [ENTRIES-1:0]    entry_unpaired;
-  reg  [ENTRIES-1:0]    entry_rejected;
-  wire [ENTRIES-1:0]    entry_rewritable;
-  reg  [ENTRIES-1:0]    entry_lost;
-  reg  [ENTRIES-1:0]    entry_stale;
-  wire [ENTRIES*32-1:0] entry_seq;           // received, then renumbered
-  wire [ENTRIES*11-1:0] entry_step;
-  wire [ENTRIES*16-1:0] entry_length;        // received, then patched
-  wire [ENTRIES*16-1:0] entry_ip_checksum;   // received, then patched
-  wire [ENTRIES*16-1:0] entry_sum;           // partial sum, then the TCP checksum
-
-  // LAST BEAT BYTE COUNT
-  wire [6:0] count_less_one = in_count - 7'd1;
-  wire [5:0] last_count = count_less_one[5:0];
-
   // WRITE SIDE
-  wire [4:0] allocate_index = allocate_pointer_reg;
-  wire [4:0] complete_index = in_first ? allocate_pointer_reg : allocate_pointer_reg - 5'd1;
   wire write_first = write_phase_reg & (hold_valid_reg | in_accept);
   wire write_second = write_phase_reg & hold_valid_reg & in_accept;
   wire [9:0] write_pointer_next = write_pointer_reg + 10'd1;
@@ -163,6 +172,58 @@ module tpr_egress (
     hold_data_reg <= in_data;
   end
 
+  // LAST BEAT MARKS
+  // One bit per buffer beat, so segment ends need no pointer per entry.
+  reg [511:0] beat_last_reg;
+
+  always @(posedge clk) begin
+    if (in_accept) begin
+      beat_last_reg[accept_pointer[8:0]] <= in_last;
+    end
+  end
+
+  // PENDING FINALIZE
+  // Fields needed only from the last beat to the finalize. A tracker result comes one cycle after its segment's last
+  // beat, so back-to-back one-beat segments keep two places in use and never reach the limit.
+  wire [PENDING-1:0]    pending_rewritable;
+  wire [PENDING-1:0]    pending_rejected;
+  wire [PENDING*11-1:0] pending_step;
+  wire [PENDING*32-1:0] pending_seq;
+  wire [PENDING*16-1:0] pending_sum;
+
+  genvar place;
+  generate
+    for (place = 0; place < PENDING; place = place + 1) begin : pending_places
+      wire        pending_clock;
+      reg         rewritable;
+      reg         rejected;
+      reg  [10:0] step;
+      reg  [31:0] seq;
+      reg  [15:0] sum;
+
+      tpr_clock_gate u_pending_gate (
+        .clk         (clk),
+        .enable      (in_accept & in_last & (complete_pointer_reg[1:0] == place)),
+        .test_enable (test_enable),
+        .gated_clock (pending_clock)
+      );
+
+      always @(posedge pending_clock) begin
+        rewritable <= in_rewritable;
+        rejected <= in_rejected;
+        step <= in_step;
+        seq <= in_seq;
+        sum <= in_sum;
+      end
+
+      assign pending_rewritable[place] = rewritable;
+      assign pending_rejected[place] = rejected;
+      assign pending_step[11*place +: 11] = step;
+      assign pending_seq[32*place +: 32] = seq;
+      assign pending_sum[16*place +: 16] = sum;
+    end
+  endgenerate
+
   // RESULT QUEUE
   // Results come in lookup order without backpressure. At most the segments in the checksum stages and one at the
   // egress input can have a result waiting, so four places suffice.
@@ -173,41 +234,6 @@ module tpr_egress (
   wire result_available = (result_write_reg != result_read_reg);
   wire [33:0] result_head = result_queue[34*result_read_reg[1:0] +: 34];
 
-  // FINALIZE
-  reg        finalize_valid_reg;
-  reg [3:0]  finalize_entry_reg;
-  reg [31:0] finalize_seq_reg;
-  reg [15:0] finalize_length_reg;
-  reg [15:0] finalize_old_length_reg;
-  reg [15:0] finalize_old_checksum_reg;
-  reg [15:0] finalize_sum_reg;
-  reg        finalize_lost_reg;
-  reg        finalize_stale_reg;
-
-  wire [3:0] finalize_index = finalize_pointer_reg[3:0];
-  wire finalize_rewritable = entry_rewritable[finalize_index];
-  wire finalize_issue = (finalize_pointer_reg != allocate_pointer_reg) & entry_complete[finalize_index]
-                        & (~finalize_rewritable | result_available);
-  wire result_pop = finalize_issue & finalize_rewritable;
-  wire [10:0] finalize_step = entry_step[11*finalize_index +: 11];
-
-  always @(posedge clk) begin
-    if (core_reset) begin
-      result_write_reg <= 3'd0;
-      result_read_reg <= 3'd0;
-      finalize_valid_reg <= 1'b0;
-    end else begin
-      if (result_valid) begin
-        result_write_reg <= result_write_reg + 3'd1;
-      end
-      if (result_pop) begin
-        result_read_reg <= result_read_reg + 3'd1;
-      end
-      finalize_valid_reg <= finalize_issue;
-    end
-  end
-
-  genvar place;
   generate
     for (place = 0; place < 4; place = place + 1) begin : result_places
       wire       result_clock;
@@ -228,6 +254,52 @@ module tpr_egress (
     end
   endgenerate
 
+  // FINALIZE
+  // The finalize takes two stages, the sequence number addition and then the TCP checksum, whose register feeds
+  // every entry with nothing but wire.
+  reg                   finalize_valid_reg;
+  reg  [INDEX_BITS-1:0] finalize_entry_reg;
+  reg  [31:0]           finalize_seq_reg;
+  reg  [15:0]           finalize_sum_reg;
+  reg  [19:0]           finalize_offset_reg;
+  reg  [10:0]           finalize_step_reg;
+  reg                   finalize_rewritable_reg;
+  reg                   finalize_rejected_reg;
+  reg                   finalize_lost_reg;
+  reg                   finalize_stale_reg;
+  reg                   write_valid_reg;
+  reg  [INDEX_BITS-1:0] write_entry_reg;
+  reg  [15:0]           write_checksum_reg;
+  reg  [19:0]           write_offset_reg;
+  reg  [10:0]           write_step_reg;
+  reg                   write_rewritable_reg;
+  reg                   write_rejected_reg;
+  reg                   write_lost_reg;
+  reg                   write_stale_reg;
+
+  wire [1:0] pending_index = finalize_pointer_reg[1:0];
+  wire finalize_rewritable = pending_rewritable[pending_index];
+  wire finalize_issue = (finalize_pointer_reg != complete_pointer_reg) & (~finalize_rewritable | result_available);
+  wire result_pop = finalize_issue & finalize_rewritable;
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      result_write_reg <= 3'd0;
+      result_read_reg <= 3'd0;
+      finalize_valid_reg <= 1'b0;
+      write_valid_reg <= 1'b0;
+    end else begin
+      if (result_valid) begin
+        result_write_reg <= result_write_reg + 3'd1;
+      end
+      if (result_pop) begin
+        result_read_reg <= result_read_reg + 3'd1;
+      end
+      finalize_valid_reg <= finalize_issue;
+      write_valid_reg <= finalize_valid_reg;
+    end
+  end
+
   wire finalize_clock;
 
   tpr_clock_gate u_finalize_gate (
@@ -237,163 +309,155 @@ module tpr_egress (
     .gated_clock (finalize_clock)
   );
 
+  // The tracker's offset is D or D - S, a signed 20-bit value, so 20 bits are kept for the output.
   always @(posedge finalize_clock) begin
-    finalize_entry_reg <= finalize_index;
-    finalize_seq_reg <= entry_seq[32*finalize_index +: 32] + result_head[31:0];
-    finalize_length_reg <= entry_length[16*finalize_index +: 16] + {{5{finalize_step[10]}}, finalize_step};
-    finalize_old_length_reg <= entry_length[16*finalize_index +: 16];
-    finalize_old_checksum_reg <= entry_ip_checksum[16*finalize_index +: 16];
-    finalize_sum_reg <= entry_sum[16*finalize_index +: 16];
+    finalize_entry_reg <= finalize_index_reg;
+    finalize_seq_reg <= pending_seq[32*pending_index +: 32] + result_head[31:0];
+    finalize_sum_reg <= pending_sum[16*pending_index +: 16];
+    finalize_offset_reg <= result_head[19:0];
+    finalize_step_reg <= pending_step[11*pending_index +: 11];
+    finalize_rewritable_reg <= finalize_rewritable;
+    finalize_rejected_reg <= pending_rejected[pending_index];
     finalize_lost_reg <= finalize_rewritable & result_head[32];
     finalize_stale_reg <= finalize_rewritable & result_head[33];
   end
 
-  // The IP header checksum follows RFC 1624, HC' = ~(~HC + ~m + m').
-  wire [15:0] tcp_checksum = ~ones_sum3(finalize_sum_reg, finalize_seq_reg[31:16], finalize_seq_reg[15:0]);
-  wire [15:0] ip_checksum = ~ones_sum3(~finalize_old_checksum_reg, ~finalize_old_length_reg, finalize_length_reg);
+  wire write_clock;
 
-  // ENTRY UPDATES
-  wire [ENTRIES-1:0] allocate_select = {{(ENTRIES-1){1'b0}}, 1'b1} << allocate_index[3:0];
-  wire [ENTRIES-1:0] complete_select = {{(ENTRIES-1){1'b0}}, 1'b1} << complete_index[3:0];
-  wire [ENTRIES-1:0] finalize_select = {{(ENTRIES-1){1'b0}}, 1'b1} << finalize_entry_reg;
-  integer e;
+  tpr_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (finalize_valid_reg),
+    .test_enable (test_enable),
+    .gated_clock (write_clock)
+  );
 
-  always @(posedge clk) begin
-    for (e = 0; e < ENTRIES; e = e + 1) begin
-      if (in_accept & in_first & allocate_select[e]) begin
-        entry_rejected[e] <= 1'b0;
-        entry_lost[e] <= 1'b0;
-        entry_stale[e] <= 1'b0;
-        entry_complete[e] <= 1'b0;
-        entry_ready[e] <= 1'b0;
-      end
-      if (in_accept & in_last & complete_select[e]) begin
-        entry_complete[e] <= 1'b1;
-        entry_rejected[e] <= in_rejected;
-      end
-      if (finalize_valid_reg & finalize_select[e]) begin
-        entry_ready[e] <= 1'b1;
-        entry_lost[e] <= finalize_lost_reg;
-        entry_stale[e] <= finalize_stale_reg;
-      end
-      if (core_reset) begin
-        entry_complete[e] <= 1'b0;
-        entry_ready[e] <= 1'b0;
-      end
-    end
+  always @(posedge write_clock) begin
+    write_entry_reg <= finalize_entry_reg;
+    write_checksum_reg <= ~ones_sum3(finalize_sum_reg, finalize_seq_reg[31:16], finalize_seq_reg[15:0]);
+    write_offset_reg <= finalize_offset_reg;
+    write_step_reg <= finalize_step_reg;
+    write_rewritable_reg <= finalize_rewritable_reg;
+    write_rejected_reg <= finalize_rejected_reg;
+    write_lost_reg <= finalize_lost_reg;
+    write_stale_reg <= finalize_stale_reg;
   end
 
-  // Wide entry fields sit behind clock gates, three per entry: written at the first beat, at the last beat, and at
-  // the last beat or the finalize, where the finalize wins.
+  // ENTRIES
+  // Each entry is written in three groups behind its own clock gates: at the first beat, at the last beat and at
+  // the finalize. The take reads whole records through a one-hot select, and the read schedule reads only the
+  // pass-through bits.
+  reg  [ENTRIES-1:0]              take_select_reg;     // one-hot entry of the beat at the take pointer
+  wire [ENTRIES-1:0]              entry_passthrough;
+  wire [ENTRIES*RECORD_BITS-1:0]  entry_record;
+
+  wire [6:0] count_less_one = in_count - 7'd1;
+
   genvar entry;
   generate
     for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : entries
-      wire start_write = in_accept & in_first & allocate_select[entry];
-      wire end_write = in_accept & in_last & complete_select[entry];
-      wire finalize_write = finalize_valid_reg & finalize_select[entry];
-      wire start_clock;
-      wire end_clock;
-      wire header_clock;
+      wire        start_clock;
+      wire        end_clock;
+      wire        finalize_write_clock;
       reg  [9:0]  flow;
       reg         passthrough;
-      reg  [3:0]  ihl;
       reg         unpaired;
-      reg  [9:0]  last_pointer;
-      reg  [5:0]  last_count_reg;
-      reg         rewritable;
+      reg  [5:0]  last_count;
+      reg  [19:0] offset;
       reg  [10:0] step;
-      reg  [31:0] seq;
-      reg  [15:0] length;
-      reg  [15:0] header_checksum;
-      reg  [15:0] sum;
+      reg  [15:0] checksum;
+      reg         rewritable;
+      reg         rejected;
+      reg         lost;
+      reg         stale;
 
       tpr_clock_gate u_start_gate (
         .clk         (clk),
-        .enable      (start_write),
+        .enable      (in_accept & in_first & (allocate_index_reg == entry)),
         .test_enable (test_enable),
         .gated_clock (start_clock)
       );
 
       tpr_clock_gate u_end_gate (
         .clk         (clk),
-        .enable      (end_write),
+        .enable      (in_accept & in_last & (complete_index_reg == entry)),
         .test_enable (test_enable),
         .gated_clock (end_clock)
       );
 
-      tpr_clock_gate u_header_gate (
+      tpr_clock_gate u_finalize_gate (
         .clk         (clk),
-        .enable      (end_write | finalize_write),
+        .enable      (write_valid_reg & (write_entry_reg == entry)),
         .test_enable (test_enable),
-        .gated_clock (header_clock)
+        .gated_clock (finalize_write_clock)
       );
 
       always @(posedge start_clock) begin
         flow <= in_flow;
         passthrough <= in_passthrough;
-        ihl <= in_ihl;
         unpaired <= in_unpaired;
       end
 
       always @(posedge end_clock) begin
-        last_pointer <= accept_pointer;
-        last_count_reg <= last_count;
-        rewritable <= in_rewritable;
-        step <= in_step;
+        last_count <= count_less_one[5:0];
       end
 
-      always @(posedge header_clock) begin
-        seq <= finalize_write ? finalize_seq_reg : in_seq;
-        length <= finalize_write ? finalize_length_reg : in_length;
-        header_checksum <= finalize_write ? ip_checksum : in_ip_checksum;
-        sum <= finalize_write ? tcp_checksum : in_sum;
+      always @(posedge finalize_write_clock) begin
+        offset <= write_offset_reg;
+        step <= write_step_reg;
+        checksum <= write_checksum_reg;
+        rewritable <= write_rewritable_reg;
+        rejected <= write_rejected_reg;
+        lost <= write_lost_reg;
+        stale <= write_stale_reg;
       end
 
-      assign entry_flow[10*entry +: 10] = flow;
       assign entry_passthrough[entry] = passthrough;
-      assign entry_ihl[4*entry +: 4] = ihl;
-      assign entry_unpaired[entry] = unpaired;
-      assign entry_last_pointer[10*entry +: 10] = last_pointer;
-      assign entry_last_count[6*entry +: 6] = last_count_reg;
-      assign entry_rewritable[entry] = rewritable;
-      assign entry_step[11*entry +: 11] = step;
-      assign entry_seq[32*entry +: 32] = seq;
-      assign entry_length[16*entry +: 16] = length;
-      assign entry_ip_checksum[16*entry +: 16] = header_checksum;
-      assign entry_sum[16*entry +: 16] = sum;
+      assign entry_record[RECORD_BITS*entry +: RECORD_BITS] = {flow, passthrough, unpaired, last_count, offset, step,
+                                                               checksum, rewritable, rejected, lost, stale};
     end
   endgenerate
+
+  reg [RECORD_BITS-1:0] take_record;
+
+  always @* begin : record_select
+    integer e;
+
+    take_record = {RECORD_BITS{1'b0}};
+    for (e = 0; e < ENTRIES; e = e + 1) begin
+      take_record = take_record | ({RECORD_BITS{take_select_reg[e]}} & entry_record[RECORD_BITS*e +: RECORD_BITS]);
+    end
+  end
 
   // READ SCHEDULE
   // Each pair's read data stays on its macro outputs until the pair is read again, so the two beats read in an
   // odd cycle are taken from there in the next two cycles. A pair is read again only once its beat leaves.
+  reg        patch_valid_reg;
   reg        output_valid_reg;
+  wire [1:0] held_last_marks;            // last marks of the beats held on the two pairs' outputs
 
-  wire [1:0] held_beats = read_pointer_reg[1:0] - output_pointer_reg[1:0];
+  wire [1:0] held_beats = read_pointer_reg[1:0] - take_pointer_reg[1:0];
   wire [9:0] read_pointer_next = read_pointer_reg + 10'd1;
-  wire [4:0] read_entry_next = read_entry_reg + 5'd1;
-  wire [3:0] head_index = read_entry_reg[3:0];
-  wire [3:0] next_index = read_entry_next[3:0];
+  wire [ENTRY_BITS-1:0] read_entry_next = read_entry_reg + 1'b1;
+  wire [INDEX_BITS-1:0] next_index = index_step(read_index_reg, 2'd1);
 
   wire head_allocated = (read_entry_reg != allocate_pointer_reg);
-  wire head_released = head_allocated & (entry_passthrough[head_index] | entry_ready[head_index] | force_head_reg);
-  wire head_complete = entry_complete[head_index];
-  wire [9:0] head_last_pointer = entry_last_pointer[10*head_index +: 10];
-  wire next_released = (read_entry_next != allocate_pointer_reg)
-                       & (entry_passthrough[next_index] | entry_ready[next_index]);
-  wire next_complete = entry_complete[next_index];
-  wire [9:0] next_last_pointer = entry_last_pointer[10*next_index +: 10];
+  wire head_finalized = entry_behind(read_entry_reg, finalized_pointer_reg, allocate_pointer_reg);
+  wire head_released = head_allocated & (entry_passthrough[read_index_reg] | head_finalized | force_head_reg);
+  wire head_complete = (read_entry_reg != complete_pointer_reg);
+  wire next_finalized = entry_behind(read_entry_next, finalized_pointer_reg, allocate_pointer_reg);
+  wire next_released = (read_entry_next != allocate_pointer_reg) & (entry_passthrough[next_index] | next_finalized);
 
+  // A beat is read only once written, and its mark is written with it.
   wire first_written = (read_pointer_reg != write_pointer_reg);
   wire second_written = (read_pointer_next != write_pointer_reg);
-  wire first_is_last = head_complete & (read_pointer_reg == head_last_pointer);
-  wire second_is_last = first_is_last ? (next_complete & (read_pointer_next == next_last_pointer))
-                                      : (head_complete & (read_pointer_next == head_last_pointer));
+  wire first_is_last = beat_last_reg[read_pointer_reg[8:0]];
+  wire second_is_last = beat_last_reg[read_pointer_next[8:0]];
   wire second_released = ~first_is_last | next_released;
 
-  wire output_take = (held_beats != 2'd0) & (~output_valid_reg | fwd_out_tready);
-  wire first_space = (held_beats != 2'd2) | output_take;
-  wire second_space = (held_beats == 2'd0) | ((held_beats == 2'd1) & output_take);
+  wire output_take = patch_valid_reg & (~output_valid_reg | fwd_out_tready);
+  wire beat_take = (held_beats != 2'd0) & (~patch_valid_reg | output_take);
+  wire first_space = (held_beats != 2'd2) | beat_take;
+  wire second_space = (held_beats == 2'd0) | ((held_beats == 2'd1) & beat_take);
 
   wire read_first = read_phase & first_written & head_released & first_space;
   wire read_second = read_first & second_written & second_released & second_space;
@@ -417,6 +481,16 @@ module tpr_egress (
       assign pair_enable[pair] = write_phase_reg ? write_enable : read_enable;
       assign pair_address[pair] = write_phase_reg ? write_address : read_address;
       assign pair_write_data[pair] = (write_lead & hold_valid_reg) ? hold_data_reg : in_data;
+
+      reg held_last;
+
+      always @(posedge clk) begin
+        if (read_enable) begin
+          held_last <= read_lead ? first_is_last : second_is_last;
+        end
+      end
+
+      assign held_last_marks[pair] = held_last;
     end
   endgenerate
 
@@ -465,24 +539,36 @@ module tpr_egress (
     if (core_reset) begin
       write_pointer_reg <= 10'd0;
       read_pointer_reg <= 10'd0;
-      allocate_pointer_reg <= 5'd0;
-      read_entry_reg <= 5'd0;
-      finalize_pointer_reg <= 5'd0;
-      finalized_pointer_reg <= 5'd0;
+      allocate_pointer_reg <= {ENTRY_BITS{1'b0}};
+      complete_pointer_reg <= {ENTRY_BITS{1'b0}};
+      finalize_pointer_reg <= {ENTRY_BITS{1'b0}};
+      finalized_pointer_reg <= {ENTRY_BITS{1'b0}};
+      read_entry_reg <= {ENTRY_BITS{1'b0}};
+      allocate_index_reg <= {INDEX_BITS{1'b0}};
+      complete_index_reg <= {INDEX_BITS{1'b0}};
+      finalize_index_reg <= {INDEX_BITS{1'b0}};
+      read_index_reg <= {INDEX_BITS{1'b0}};
       force_head_reg <= 1'b0;
       in_ready_reg <= 1'b0;
     end else begin
       write_pointer_reg <= write_pointer_reg + {8'd0, beats_written};
       read_pointer_reg <= read_pointer_reg + {8'd0, beats_read};
-      read_entry_reg <= read_entry_reg + {3'd0, segments_read};
+      read_entry_reg <= read_entry_reg + {{(ENTRY_BITS-2){1'b0}}, segments_read};
+      read_index_reg <= index_step(read_index_reg, segments_read);
       if (in_accept & in_first) begin
-        allocate_pointer_reg <= allocate_pointer_reg + 5'd1;
+        allocate_pointer_reg <= allocate_pointer_reg + 1'b1;
+        allocate_index_reg <= index_step(allocate_index_reg, 2'd1);
+      end
+      if (in_accept & in_last) begin
+        complete_pointer_reg <= complete_pointer_reg + 1'b1;
+        complete_index_reg <= index_step(complete_index_reg, 2'd1);
       end
       if (finalize_issue) begin
-        finalize_pointer_reg <= finalize_pointer_reg + 5'd1;
+        finalize_pointer_reg <= finalize_pointer_reg + 1'b1;
+        finalize_index_reg <= index_step(finalize_index_reg, 2'd1);
       end
-      if (finalize_valid_reg) begin
-        finalized_pointer_reg <= finalized_pointer_reg + 5'd1;
+      if (write_valid_reg) begin
+        finalized_pointer_reg <= finalized_pointer_reg + 1'b1;
       end
 
       // A segment that cannot end inside the buffer is outside the specification; it is sent unpatched as its
@@ -493,43 +579,151 @@ module tpr_egress (
         force_head_reg <= 1'b1;
       end
 
-      in_ready_reg <= (beats_used <= BUFFER_LIMIT) & (entries_used <= ENTRY_LIMIT);
+      in_ready_reg <= (beats_used <= BUFFER_LIMIT) & (entries_used <= ENTRY_LIMIT) & (pending_used <= PENDING_LIMIT);
     end
   end
 
-  // OUTPUT CONTEXT
-  reg  [1:0]   output_beat_reg;          // beat of the segment: 0, 1, or 2 for any later beat
+  // TAKE
+  // A beat leaves the macro outputs for the patch stage together with its entry's fields. Flags, the patch decision
+  // and the IHL are taken at the first beat and held for the segment, and fields written at the finalize count only
+  // once it has completed.
+  reg  [1:0]   take_beat_reg;            // beat of the segment: 0, 1, or 2 for any later beat
   reg  [4:0]   segment_flags_reg;
   reg          segment_patch_reg;
-  reg  [511:0] output_data_reg;
-  reg  [63:0]  output_keep_reg;
-  reg          output_last_reg;
-  reg  [15:0]  output_user_reg;
+  reg  [3:0]   segment_ihl_reg;
 
-  wire [3:0]  output_index = output_entry_reg[3:0];
-  wire [511:0] output_beat = output_pointer_reg[0] ? pair_read_data[1] : pair_read_data[0];
-  wire        output_is_last = entry_complete[output_index]
-                               & (output_pointer_reg == entry_last_pointer[10*output_index +: 10]);
-  wire        output_first = (output_beat_reg == 2'd0);
-  wire [5:0]  output_count = entry_last_count[6*output_index +: 6];
-  wire [3:0]  output_ihl = entry_ihl[4*output_index +: 4];
-  wire [15:0] output_length = entry_length[16*output_index +: 16];
-  wire [15:0] output_ip_checksum = entry_ip_checksum[16*output_index +: 16];
-  wire [31:0] output_seq = entry_seq[32*output_index +: 32];
-  wire [15:0] output_tcp_checksum = entry_sum[16*output_index +: 16];
+  wire [511:0] take_data = take_pointer_reg[0] ? pair_read_data[1] : pair_read_data[0];
+  wire         take_is_last = held_last_marks[take_pointer_reg[0]];
+  wire         take_first = (take_beat_reg == 2'd0);
+  wire         take_finalized = entry_behind(take_entry_reg, finalized_pointer_reg, allocate_pointer_reg);
+  wire [9:0]   take_flow;
+  wire         take_passthrough;
+  wire         take_unpaired;
+  wire [5:0]   take_count;
+  wire [19:0]  take_offset;
+  wire [10:0]  take_step;
+  wire [15:0]  take_checksum;
+  wire         take_rewritable;
+  wire         take_rejected;
+  wire         take_lost;
+  wire         take_stale;
 
-  // Flags and the patch decision are taken at the first beat and held for the segment.
-  wire [4:0] entry_flags = {entry_rejected[output_index], entry_passthrough[output_index],
-                            entry_unpaired[output_index], entry_stale[output_index], entry_lost[output_index]};
-  wire entry_patch = entry_ready[output_index] & entry_rewritable[output_index] & ~entry_passthrough[output_index];
-  wire [4:0] output_flags = output_first ? entry_flags : segment_flags_reg;
-  wire output_patch = output_first ? entry_patch : segment_patch_reg;
+  assign {take_flow, take_passthrough, take_unpaired, take_count, take_offset, take_step, take_checksum,
+          take_rewritable, take_rejected, take_lost, take_stale} = take_record;
+
+  wire [4:0] entry_flags = {take_finalized & take_rejected, take_passthrough, take_unpaired,
+                            take_finalized & take_stale, take_finalized & take_lost};
+  wire entry_patch = take_finalized & take_rewritable & ~take_passthrough;
+
+  // RECEIVED HEADER FIELDS
+  // The length, the IP header checksum and the sequence number are patched from the values in the beat itself, so
+  // an entry keeps only the step, the tracker offset and the new TCP checksum. The sequence number is picked and
+  // the length added here, and the rest is done in the patch stage.
+  wire [3:0]  take_ihl = take_first ? take_data[3:0] : segment_ihl_reg;
+  wire [31:0] take_sequence_word = 32'd2 << take_ihl;
+  wire [15:0] take_length = {take_data[8*2 +: 8], take_data[8*3 +: 8]} + {{5{take_step[10]}}, take_step};
+  reg  [31:0] take_seq;
+
+  always @* begin : sequence_select
+    integer w;
+
+    take_seq = 32'd0;
+    for (w = 0; w < 16; w = w + 1) begin
+      take_seq = take_seq
+               | ({32{take_first ? take_sequence_word[w] : take_sequence_word[16 + w]}}
+                  & {take_data[32*w +: 8], take_data[32*w+8 +: 8], take_data[32*w+16 +: 8], take_data[32*w+24 +: 8]});
+    end
+  end
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      take_pointer_reg <= 10'd0;
+      take_entry_reg <= {ENTRY_BITS{1'b0}};
+      take_select_reg <= {{(ENTRIES-1){1'b0}}, 1'b1};
+      take_beat_reg <= 2'd0;
+      segment_flags_reg <= 5'd0;
+      segment_patch_reg <= 1'b0;
+      segment_ihl_reg <= 4'd0;
+    end else if (beat_take) begin
+      take_pointer_reg <= take_pointer_reg + 10'd1;
+      if (take_is_last) begin
+        take_entry_reg <= take_entry_reg + 1'b1;
+        take_select_reg <= {take_select_reg[ENTRIES-2:0], take_select_reg[ENTRIES-1]};
+        take_beat_reg <= 2'd0;
+      end else if (take_beat_reg != 2'd2) begin
+        take_beat_reg <= take_beat_reg + 2'd1;
+      end
+      if (take_first) begin
+        segment_flags_reg <= entry_flags;
+        segment_patch_reg <= entry_patch;
+        segment_ihl_reg <= take_data[3:0];
+      end
+    end
+  end
+
+  // PATCH STAGE
+  // The header arithmetic starts from this register rather than from the macro outputs, whose read takes most of
+  // the cycle.
+  reg  [511:0] patch_data_reg;
+  reg          patch_last_reg;
+  reg  [1:0]   patch_beat_reg;
+  reg  [4:0]   patch_flags_reg;
+  reg          patch_enable_reg;
+  reg  [9:0]   patch_flow_reg;
+  reg  [5:0]   patch_count_reg;
+  reg  [19:0]  patch_offset_reg;
+  reg  [15:0]  patch_checksum_reg;
+  reg  [3:0]   patch_ihl_reg;
+  reg  [31:0]  patch_seq_reg;            // as received
+  reg  [15:0]  patch_length_reg;         // patched
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      patch_valid_reg <= 1'b0;
+    end else if (beat_take) begin
+      patch_valid_reg <= 1'b1;
+    end else if (output_take) begin
+      patch_valid_reg <= 1'b0;
+    end
+  end
+
+  wire patch_clock;
+
+  tpr_clock_gate u_patch_gate (
+    .clk         (clk),
+    .enable      (beat_take),
+    .test_enable (test_enable),
+    .gated_clock (patch_clock)
+  );
+
+  always @(posedge patch_clock) begin
+    patch_data_reg <= take_data;
+    patch_last_reg <= take_is_last;
+    patch_beat_reg <= take_beat_reg;
+    patch_flags_reg <= take_first ? entry_flags : segment_flags_reg;
+    patch_enable_reg <= take_first ? entry_patch : segment_patch_reg;
+    patch_flow_reg <= take_flow;
+    patch_count_reg <= take_count;
+    patch_offset_reg <= take_offset;
+    patch_checksum_reg <= take_checksum;
+    patch_ihl_reg <= take_ihl;
+    patch_seq_reg <= take_seq;
+    patch_length_reg <= take_length;
+  end
+
+  // PATCHED FIELDS
+  // The IP header checksum follows RFC 1624, HC' = ~(~HC + ~m + m').
+  wire        patch_first = (patch_beat_reg == 2'd0);
+  wire [31:0] sequence_word = 32'd2 << patch_ihl_reg;
+  wire [31:0] checksum_word = 32'd16 << patch_ihl_reg;
+  wire [15:0] received_length = {patch_data_reg[8*2 +: 8], patch_data_reg[8*3 +: 8]};
+  wire [15:0] received_ip_checksum = {patch_data_reg[8*10 +: 8], patch_data_reg[8*11 +: 8]};
+  wire [31:0] patched_seq = patch_seq_reg + {{12{patch_offset_reg[19]}}, patch_offset_reg};
+  wire [15:0] patched_ip_checksum = ~ones_sum3(~received_ip_checksum, ~received_length, patch_length_reg);
 
   // HEADER PATCH
-  wire [31:0] sequence_word = 32'd2 << output_ihl;
-  wire [31:0] checksum_word = 32'd16 << output_ihl;
-  wire patch_beat0 = output_patch & (output_beat_reg == 2'd0);
-  wire patch_beat1 = output_patch & (output_beat_reg == 2'd1);
+  wire patch_beat0 = patch_enable_reg & (patch_beat_reg == 2'd0);
+  wire patch_beat1 = patch_enable_reg & (patch_beat_reg == 2'd1);
   wire [511:0] patched_beat;
 
   genvar lane;
@@ -539,10 +733,10 @@ module tpr_egress (
       localparam integer WORD1 = 16 + lane / 4;
       localparam integer BYTE = lane % 4;
 
-      wire [7:0] length_byte = (lane == 2) ? output_length[15:8] : output_length[7:0];
-      wire [7:0] ip_checksum_byte = (lane == 10) ? output_ip_checksum[15:8] : output_ip_checksum[7:0];
-      wire [7:0] seq_byte = output_seq[31-8*BYTE -: 8];
-      wire [7:0] tcp_byte = output_tcp_checksum[15-8*(BYTE%2) -: 8];
+      wire [7:0] length_byte = (lane == 2) ? patch_length_reg[15:8] : patch_length_reg[7:0];
+      wire [7:0] ip_checksum_byte = (lane == 10) ? patched_ip_checksum[15:8] : patched_ip_checksum[7:0];
+      wire [7:0] seq_byte = patched_seq[31-8*BYTE -: 8];
+      wire [7:0] tcp_byte = patch_checksum_reg[15-8*(BYTE%2) -: 8];
 
       wire select_length = patch_beat0 && (lane == 2 || lane == 3);
       wire select_ip_checksum = patch_beat0 && (lane == 10 || lane == 11);
@@ -553,39 +747,28 @@ module tpr_egress (
                                        : select_ip_checksum ? ip_checksum_byte
                                        : select_seq         ? seq_byte
                                        : select_tcp         ? tcp_byte
-                                       : output_beat[8*lane +: 8];
+                                       : patch_data_reg[8*lane +: 8];
     end
   endgenerate
 
   // OUTPUT KEEP
-  wire [63:0] last_keep = ~({{63{1'b1}}, 1'b0} << output_count);
+  wire [63:0] last_keep = ~({{63{1'b1}}, 1'b0} << patch_count_reg);
 
   // OUTPUT REGISTER SLICE
+  reg  [511:0] output_data_reg;
+  reg  [63:0]  output_keep_reg;
+  reg          output_last_reg;
+  reg  [15:0]  output_user_reg;
+
   always @(posedge clk) begin
     if (core_reset) begin
       output_valid_reg <= 1'b0;
-      output_pointer_reg <= 10'd0;
-      output_entry_reg <= 5'd0;
-      output_beat_reg <= 2'd0;
-      segment_flags_reg <= 5'd0;
-      segment_patch_reg <= 1'b0;
-    end else begin
-      if (output_take) begin
-        output_valid_reg <= 1'b1;
-        output_pointer_reg <= output_pointer_reg + 10'd1;
-        if (output_is_last) begin
-          output_entry_reg <= output_entry_reg + 5'd1;
-          output_beat_reg <= 2'd0;
-        end else if (output_beat_reg != 2'd2) begin
-          output_beat_reg <= output_beat_reg + 2'd1;
-        end
-        if (output_first) begin
-          segment_flags_reg <= entry_flags;
-          segment_patch_reg <= entry_patch;
-        end
-      end else if (fwd_out_tready) begin
-        output_valid_reg <= 1'b0;
-      end
+      output_last_reg <= 1'b0;
+    end else if (output_take) begin
+      output_valid_reg <= 1'b1;
+      output_last_reg <= patch_last_reg;
+    end else if (fwd_out_tready) begin
+      output_valid_reg <= 1'b0;
     end
   end
 
@@ -600,16 +783,8 @@ module tpr_egress (
 
   always @(posedge output_clock) begin
     output_data_reg <= patched_beat;
-    output_keep_reg <= output_is_last ? last_keep : {64{1'b1}};
-    output_user_reg <= {output_flags, output_first, entry_flow[10*output_index +: 10]};
-  end
-
-  always @(posedge clk) begin
-    if (core_reset) begin
-      output_last_reg <= 1'b0;
-    end else if (output_take) begin
-      output_last_reg <= output_is_last;
-    end
+    output_keep_reg <= patch_last_reg ? last_keep : {64{1'b1}};
+    output_user_reg <= {patch_flags_reg, patch_first, patch_flow_reg};
   end
 
   assign fwd_out_tdata = output_data_reg;
