@@ -205,6 +205,8 @@ module tpr_tb_verifier
   longint        read_address_cycle;
   bit            axil_edge;
   bit            axil_phase_known;
+  bit            divider_held;           // both resets were asserted, and clkdiv_phase has not risen since
+  int            both_low_edges;
   int            core_low_axil_edges;
   int            axil_low_axil_edges;
   int            axil_high_axil_edges;
@@ -262,9 +264,11 @@ module tpr_tb_verifier
   end
 
   // INPUTS AT TIME ZERO
+  // The resets start high and fall just after time zero, so that the synchronizers see an asserting edge whatever
+  // state the simulator starts them in.
   initial begin
-    rst_n = 1'b0;
-    axil_aresetn = 1'b0;
+    rst_n = 1'b1;
+    axil_aresetn = 1'b1;
     scan_en = 1'b0;
     scan_mode = 1'b0;
     scan_in = '0;
@@ -358,6 +362,8 @@ module tpr_tb_verifier
     read_address_cycle = 0;
     axil_edge = 0;
     axil_phase_known = 0;
+    divider_held = 0;
+    both_low_edges = 0;
     core_low_axil_edges = 0;
     axil_low_axil_edges = 0;
     axil_high_axil_edges = 0;
@@ -706,14 +712,36 @@ module tpr_tb_verifier
   endfunction
 
   // CLK_AXIL EDGES, as clkdiv_phase marks them
+  // The divider runs through a reset of either domain alone. It is held from the first core edge after both resets
+  // are asserted, and runs again once the core synchronizer releases, two or three edges after rst_n rises, whatever
+  // the order of release. clkdiv_phase is then first seen high on the fifth or sixth edge.
   function automatic void follow_axil_phase();
+    if (!rst_n && !axil_aresetn) begin
+      both_low_edges++;
+      if (both_low_edges >= 2 && clkdiv_phase !== 1'b0)
+        fail_now($sformatf("clkdiv_phase is %b %0d core edges after both resets were asserted", clkdiv_phase,
+                           both_low_edges));
+      axil_phase_known = 0;
+      axil_high_axil_edges = 0;
+      divider_held = 1;
+      return;
+    end
+    both_low_edges = 0;
     if (axil_phase_known) begin
-      if (core_high_edges > 8 && clkdiv_phase != axil_edge)
+      if (clkdiv_phase !== axil_edge)
         fail_now("clkdiv_phase does not mark every second core cycle");
       axil_edge = !axil_edge;
-    end else if (started && core_high_edges > 8) begin
-      axil_edge = !clkdiv_phase;
-      axil_phase_known = 1;
+    end else if (divider_held) begin
+      if (clkdiv_phase === 1'b1 && (!rst_n || core_high_edges < 5))
+        fail_now($sformatf("clkdiv_phase rose %0d core edges after rst_n rose, before the divider was released",
+                           rst_n ? core_high_edges : 0));
+      if (clkdiv_phase !== 1'b1 && rst_n && core_high_edges >= 6)
+        fail_now("clkdiv_phase has not risen 6 core edges after both resets ended");
+      if (clkdiv_phase === 1'b1) begin
+        axil_edge = 1'b0;
+        axil_phase_known = 1;
+        divider_held = 0;
+      end
     end
   endfunction
 
@@ -740,16 +768,6 @@ module tpr_tb_verifier
     logic [40:0] outputs_now;
     bit b_allowed;
     bit r_allowed;
-    if (!axil_phase_known)
-      return;
-
-    // AXI4-Lite outputs change only on clk_axil edges, so each edge sees what the core edge before it saw.
-    outputs_now = {axil_awready, axil_wready, axil_bvalid, axil_bresp, axil_arready, axil_rvalid, axil_rresp,
-                   axil_rdata};
-    if (axil_edge && axil_high_edges > 8 && outputs_now != axil_outputs_previous)
-      fail_now("an AXI4-Lite output changed on a core edge that is not a clk_axil edge");
-    axil_outputs_previous = outputs_now;
-
     if (!axil_aresetn) begin
       if (write_busy) begin
         axil_done[write_current.id] = 1;
@@ -769,6 +787,15 @@ module tpr_tb_verifier
       axil_b_hold = 0;
       axil_r_hold = 0;
     end
+    if (!axil_phase_known)
+      return;
+
+    // AXI4-Lite outputs change only on clk_axil edges, so each edge sees what the core edge before it saw.
+    outputs_now = {axil_awready, axil_wready, axil_bvalid, axil_bresp, axil_arready, axil_rvalid, axil_rresp,
+                   axil_rdata};
+    if (axil_edge && axil_high_edges > 8 && outputs_now != axil_outputs_previous)
+      fail_now("an AXI4-Lite output changed on a core edge that is not a clk_axil edge");
+    axil_outputs_previous = outputs_now;
     if (!axil_edge)
       return;
 
@@ -1203,6 +1230,34 @@ module tpr_tb_verifier
     wait_cycles(low_cycles);
     #(period_ns * 0.6);
     axil_aresetn = 1'b1;
+  endtask
+
+  // Both resets, the second asserted while the first is held, and released in the reverse order
+  task automatic both_resets(bit core_first, int gap_cycles, int low_cycles);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    if (core_first)
+      rst_n = 1'b0;
+    else
+      axil_aresetn = 1'b0;
+    wait_cycles(gap_cycles);
+    #(period_ns * 0.6);
+    if (core_first)
+      axil_aresetn = 1'b0;
+    else
+      rst_n = 1'b0;
+    wait_cycles(low_cycles);
+    #(period_ns * 0.3);
+    if (core_first)
+      axil_aresetn = 1'b1;
+    else
+      rst_n = 1'b1;
+    wait_cycles(gap_cycles);
+    #(period_ns * 0.6);
+    if (core_first)
+      rst_n = 1'b1;
+    else
+      axil_aresetn = 1'b1;
   endtask
 
   // Whole segments on fwd_out and the checked headers, then counters and status
@@ -2354,6 +2409,40 @@ module tpr_tb_verifier
     wait_quiet();
     load_string(7, rng.bytes(7), 7);
     queue_mixed_traffic(hosts, 30, 30);
+    wait_quiet();
+
+    // Both resets mid-traffic. With rst_n first, the AXI4-Lite release comes while the core is still in reset, and
+    // the divider must stay held until the core synchronizer releases. With axil_aresetn first, the divider runs
+    // again after the core release while the AXI4-Lite domain is still in reset.
+    for (int order = 0; order < 2; order++) begin
+      longint release_cycle;
+      string first;
+      first = (order == 0) ? "rst_n" : "axil_aresetn";
+      queue_mixed_traffic(hosts, 30, 30);
+      wait_cycles(150);
+      $display("[axil_reset] %s asserted first, then the other, at cycle %0d", first, cycle);
+      void'(axil_issue(0, REG_ID, 0, 0, 0));
+      both_resets(order == 0, 10, 16);
+      release_cycle = cycle;
+      id = axil_issue(0, REG_ID, 0, 0, 0);
+      axil_wait(id);
+      $display("[axil_reset] ID read presented at the last release taken %0d core cycles after it",
+               axil_result_address_cycle[id] - release_cycle);
+      if (axil_result_address_cycle[id] - release_cycle > 19)
+        fail_now("read presented at the end of both resets not taken by the eighth clk_axil edge");
+      axil_check(REG_STRING_SELECT);
+      axil_check(REG_STAGING + 12'd8);
+      axil_check(REG_IRQ_ENABLE);
+      wait_ready();
+      wait_quiet();
+      foreach (hosts[i])
+        send(syn_segment(hosts[i]));
+      queue_mixed_traffic(hosts, 10, 30);
+      wait_quiet();
+    end
+    read_counters();
+    load_string(7, rng.bytes(7), 7);
+    queue_mixed_traffic(hosts, 20, 30);
     finish_test();
   endtask
 
@@ -2427,6 +2516,51 @@ module tpr_tb_verifier
         fail_now("PB3: rev_in_ready stayed high while rev_out was held off for 20 cycles");
       if (model.headers_checked - first != 40)
         fail_now($sformatf("PB3: %0d of 40 headers left on rev_out", model.headers_checked - first));
+    end
+
+    // Older groups behind a full egress. fwd_out is held off until the egress and the descriptor queue are full, with
+    // twelve groups whose segments never come queued ahead of a segment's group. Each is dropped once when that
+    // segment reaches pairing, and the segment pairs with its own group.
+    begin
+      FlowHost host;
+      Segment s;
+      int first;
+      bit [31:0] x;
+      bit [31:0] dropped_before;
+      bit [31:0] dropped_after;
+      int refused;
+      host = open_flow(600, rng.next());
+      wait_quiet();
+      axil_read(REG_COUNTERS + 12'(4 * CNT_GROUPS_DROPPED), dropped_before);
+      first = out_log.size();
+      fwd_out_ready_percent = 0;
+      fwd_in_idle_percent = 0;
+      desc_idle_percent = 0;
+      for (int i = 0; i < 120; i++)
+        send(udp_segment(601 + i % 8, 10));
+      for (int i = 0; i < 12; i++)
+        stim.send_lone_group();
+      x = host.next_seq;
+      s = next_segment(host, 100);
+      add_replacement(s, 10, 4, 8);
+      send(s);
+      refused = 0;
+      repeat (400) begin
+        @(posedge clk);
+        if (desc_valid && !desc_ready)
+          refused++;
+      end
+      if (refused == 0)
+        fail_now("desc_ready stayed high with the egress full and groups waiting");
+      fwd_out_ready_percent = 100;
+      wait_quiet();
+      axil_read(REG_COUNTERS + 12'(4 * CNT_GROUPS_DROPPED), dropped_after);
+      $display("[backpressure] twelve older groups behind a full egress: desc_ready low %0d of 400 cycles, %0d dropped",
+               refused, dropped_after - dropped_before);
+      if (dropped_after - dropped_before != 12)
+        fail_now($sformatf("GROUPS_DROPPED rose by %0d for twelve older groups, expected 12",
+                           dropped_after - dropped_before));
+      expect_segment("Segment behind the dropped groups", first, 600, 0, x, 104, 0);
     end
     finish_test();
   endtask
