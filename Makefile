@@ -1,0 +1,100 @@
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -ec
+
+# FLOW SETTINGS
+# Results repeat exactly only at a fixed thread count.
+NUM_CORES = 6
+BUILD ?= build/flow
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+FLOW_SDC ?= constraints/omolon_tpr.sdc
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+export BUILD_DIR = $(abspath $(BUILD))
+export FLOW_SDC_FILE = $(abspath $(FLOW_SDC))
+export FLOW_DIR = $(CURDIR)/flow
+export NUM_CORES
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD_DIR) FLOW_VARIANT=base \
+	NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(RTL_FILES))" SDC_FILE=$(FLOW_SDC_FILE) \
+	DONT_USE_CELLS="$(DONT_USE)"
+SYNTH_RESULTS = $(BUILD)/results/asap7/omolon_tpr/base
+OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
+
+.PHONY: synth floorplan place ir check-floorplan check-floorplan-broken ci-flow clean-flow
+
+# SYNTHESIS
+synth: $(BUILD)/reports/synth_units.txt
+
+$(SYNTH_RESULTS)/1_synth.odb: $(RTL_FILES) $(FLOW_SDC) flow/config.mk
+	$(ORFS) synth
+
+$(BUILD)/reports/synth_units.txt: $(SYNTH_RESULTS)/1_synth.odb flow/report_units.tcl
+	mkdir -p $(BUILD)/reports $(BUILD)/logs
+	STAGE_DB=$(SYNTH_RESULTS)/1_synth.odb UNIT_REPORT=$@ \
+	  $(OPENROAD) -log $(BUILD)/logs/synth_units.log flow/report_units.tcl
+
+# FLOORPLAN, PINS, POWER GRID
+floorplan: $(BUILD)/pdn.odb
+
+$(BUILD)/floorplan.odb: $(SYNTH_RESULTS)/1_synth.odb flow/setup.tcl flow/floorplan.tcl
+	$(OPENROAD) -log $(BUILD)/logs/floorplan.log flow/floorplan.tcl
+
+$(BUILD)/pins.odb: $(BUILD)/floorplan.odb flow/pins.tcl
+	$(OPENROAD) -log $(BUILD)/logs/pins.log flow/pins.tcl
+
+$(BUILD)/pdn.odb: $(BUILD)/pins.odb flow/pdn.tcl
+	$(OPENROAD) -log $(BUILD)/logs/pdn.log flow/pdn.tcl
+
+# SCAN AND PLACEMENT
+place: $(BUILD)/placed.odb $(BUILD)/reports/placed.png
+
+$(BUILD)/scan.odb: $(BUILD)/pdn.odb flow/scan.tcl
+	$(OPENROAD) -log $(BUILD)/logs/scan.log flow/scan.tcl
+
+$(BUILD)/placed.odb: $(BUILD)/scan.odb flow/place.tcl $(FLOW_SDC)
+	$(OPENROAD) -log $(BUILD)/logs/place.log flow/place.tcl
+
+$(BUILD)/reports/placed.png: $(BUILD)/placed.odb flow/layout_image.py
+	klayout -zz -r flow/layout_image.py -rd def_file=$(BUILD)/placed.def -rd image=$@
+
+# STATIC IR DROP AT FLOORPLAN
+ir: $(BUILD)/reports/ir.txt
+
+$(BUILD)/reports/ir.txt: $(BUILD)/pdn.odb flow/ir.tcl
+	$(OPENROAD) -log $(BUILD)/logs/ir.log flow/ir.tcl
+
+# FLOORPLAN AND SCAN TARGETS
+check-floorplan: $(BUILD)/placed.odb
+	CHECK_DB=$(BUILD)/placed.odb $(OPENROAD) -log $(BUILD)/logs/check_floorplan.log flow/check_floorplan.tcl
+
+# The check must refuse a database with a macro turned to R180.
+check-floorplan-broken: $(BUILD)/placed.odb
+	BROKEN_DB=$(BUILD)/broken.odb $(OPENROAD) -log $(BUILD)/logs/break_floorplan.log flow/break_floorplan.tcl
+	if CHECK_DB=$(BUILD)/broken.odb $(OPENROAD) -log $(BUILD)/logs/check_broken.log flow/check_floorplan.tcl; then \
+	  echo "check_floorplan passed a database with a rotated macro"; exit 1; \
+	else \
+	  echo "check_floorplan refused the rotated macro, as it must"; \
+	fi
+
+ci-flow: check-floorplan check-floorplan-broken
+
+clean-flow:
+	rm -rf $(BUILD)
+
+# VERIFICATION
+SIGNOFF_CONFIG = signoff/omolon_tpr.toml
+SIGNOFF_OUT = $(abspath $(BUILD)/..)/signoff
+
+.PHONY: bench early model ci
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/bench
+
+early: $(BUILD)/placed.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.odb -j $(NUM_CORES) --out $(SIGNOFF_OUT)/early
+
+model:
+	$(MAKE) -C model model
+
+ci: bench ci-flow early

@@ -1,0 +1,304 @@
+read_db $::env(BUILD_DIR)/scan.odb
+source $::env(FLOW_DIR)/setup.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CONSTRAINTS
+# The timer only warns about a constraint that matches nothing, so the stage
+# stops on any warning while the SDC is read.
+utl::teeStringBegin
+read_sdc $::env(FLOW_SDC_FILE)
+set sdc_log [utl::teeStringEnd]
+if {[regexp {\[WARNING STA-[0-9]+\][^\n]*} $sdc_log warning]} {
+  error "the flow SDC does not read clean: $warning"
+}
+
+# An unconstrained endpoint or any other setup fault stops the stage, here
+# and again once the chains are stitched.
+proc require_clean_setup {stage} {
+  if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]} {
+    error "check_setup found faults $stage"
+  }
+}
+require_clean_setup "in the scan netlist"
+
+# GLOBAL PLACEMENT
+# Synthesis buffers go first, since repair rebuilds the buffer trees from the
+# placed loads.
+remove_buffers
+global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+
+# SCAN CHAINS
+# The flops are cut into 16 vertical strips of equal count, west to east, one
+# chain each. A chain climbs the west half of its strip and comes down the
+# east half, so both of its ends face the scan pins on the south edge.
+set chain_count 16
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend scan_flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set scan_flops [lsort -integer -index 1 $scan_flops]
+set flop_count [llength $scan_flops]
+
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first [expr {$chain * $flop_count / $chain_count}]
+  set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
+  set strip [lrange $scan_flops $first $last]
+  set middle [expr {[llength $strip] / 2}]
+  set up [lsort -integer -index 2 [lrange $strip 0 [expr {$middle - 1}]]]
+  set down [lsort -integer -decreasing -index 2 [lrange $strip $middle end]]
+  set order {}
+  foreach item [concat $up $down] {
+    lappend order [lindex $item 0]
+  }
+  lappend chains $order
+}
+
+proc output_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_out"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set chain 0
+foreach order $chains {
+  set scan_in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous_net $scan_in_net
+  foreach inst $order {
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous_net
+    set previous_net [output_net $inst]
+  }
+
+  # The RTL ties scan_out low. Its tie cell and net go.
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set tie_net [$scan_out getNet]
+  $scan_out disconnect
+  if {[llength [$tie_net getBTerms]] == 0} {
+    foreach iterm [$tie_net getITerms] {
+      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    if {[llength [$tie_net getITerms]] == 0} {
+      odb::dbNet_destroy $tie_net
+    }
+  }
+  $scan_out connect $previous_net
+  incr chain
+}
+
+set scan_report [open $build/reports/scan_chains.txt w]
+puts $scan_report [format "%-6s %6s %-40s %-40s" chain flops first last]
+set chain 0
+foreach order $chains {
+  puts $scan_report [format "%-6d %6d %-40s %-40s" $chain [llength $order] \
+    [[lindex $order 0] getName] [[lindex $order end] getName]]
+  incr chain
+}
+close $scan_report
+
+# PORT BUFFERS
+# Ports get their own buffers, so that the port registers see the same drive
+# and load from any placement.
+estimate_parasitics -placement
+buffer_ports
+
+# SCAN ENABLE TREE
+# scan_en reaches every scan flop and carries the functional budget in the
+# flow SDC. repair_design strings its loads into a chain of about twenty
+# buffers (about 950 ps), so the buffers that placement left on it are taken
+# out and a tree is built by location: the loads are split at the median of
+# the longer side into groups, each group gets a buffer at its centre, and
+# the buffers are grouped again until one group remains.
+proc split_points {points size} {
+  if {[llength $points] <= $size} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
+  set parts [expr {int(ceil(double([llength $points]) / $size))}]
+  set middle [expr {([llength $points] * ($parts / 2)) / $parts}]
+  return [concat [split_points [lrange $sorted 0 [expr {$middle - 1}]] $size] \
+                 [split_points [lrange $sorted $middle end] $size]]
+}
+
+set port_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
+if {![string match BUF* [[$port_buffer getMaster] getName]]} {
+  error "scan_en has no port buffer"
+}
+set enable_net [[$port_buffer findITerm Y] getNet]
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach iterm [$enable_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set buffer_net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$buffer_net ne "NULL"} {
+      foreach load [$buffer_net getITerms] {
+        $load disconnect
+        $load connect $enable_net
+      }
+      odb::dbNet_destroy $buffer_net
+    }
+    set removed 1
+  }
+}
+
+set tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set group_sizes {24 6 6 6 6}
+set level 0
+while {1} {
+  set points {}
+  foreach iterm [$enable_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend points [list $iterm $x $y]
+    }
+  }
+  set group_size [lindex $group_sizes [expr {min($level, [llength $group_sizes] - 1)}]]
+  if {[llength $points] <= $group_size} {
+    break
+  }
+  set index 0
+  foreach group [split_points $points $group_size] {
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $group {
+      lassign $point iterm x y
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set center [list [expr {$sum_x / [llength $group] / $dbu}] [expr {$sum_y / [llength $group] / $dbu}]]
+    set cell [lindex $tree_cells [expr {min($level, [llength $tree_cells] - 1)}]]
+    insert_buffer -buffer_cell $cell -net [$enable_net getName] -load_pins $pins -location $center \
+      -buffer_name "scan_enable_${level}_$index"
+    incr index
+  }
+  puts "scan enable tree level $level: [llength $points] loads in $index groups"
+  incr level
+}
+
+# REPAIR
+repair_design
+repair_tie_fanout -separation 0.5 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
+repair_tie_fanout -separation 0.5 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
+
+estimate_parasitics -placement
+repair_timing -setup
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+set timing_report $build/reports/placed_timing.txt
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $timing_report
+report_checks -path_delay min -scenes fast -digits 1 >> $timing_report
+report_wns -digits 1 >> $timing_report
+report_tns -digits 1 >> $timing_report
+report_worst_slack -max -digits 1 >> $timing_report
+report_worst_slack -min -digits 1 >> $timing_report
+
+# Failing setup paths by the units that they start and end in, worst first.
+proc unit_of {pin} {
+  set parts [split [get_full_name $pin] /]
+  if {[llength $parts] == 1} {
+    return [regsub {\[[0-9]+\]$} [lindex $parts 0] ""]
+  } elseif {[llength $parts] == 2} {
+    return top
+  }
+  return [lindex $parts 0]
+}
+array set group_slack {}
+array set group_count {}
+set worst_slack 0.0
+set total_slack 0.0
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+  set key "[unit_of [get_property $path startpoint]] -> [unit_of [get_property $path endpoint]]"
+  set slack [get_property $path slack]
+  set worst_slack [expr {min($worst_slack, $slack)}]
+  set total_slack [expr {$total_slack + $slack}]
+  if {![info exists group_slack($key)] || $slack < $group_slack($key)} {
+    set group_slack($key) $slack
+  }
+  incr group_count($key)
+}
+set groups {}
+foreach key [array names group_slack] {
+  lappend groups [list $key $group_slack($key) $group_count($key)]
+}
+set group_report [open $build/reports/placed_path_groups.txt w]
+puts $group_report [format "%-44s %10s %10s" "start unit -> end unit" worst_ps endpoints]
+foreach group [lsort -real -index 1 $groups] {
+  lassign $group key slack count
+  puts $group_report [format "%-44s %10.1f %10d" $key $slack $count]
+}
+close $group_report
+
+# Instances with and without the taps.
+set all_instances 0
+set taps 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  incr all_instances
+  set master [$inst getMaster]
+  if {[string match TAPCELL* [$master getName]]} {
+    incr taps
+  } elseif {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+set summary [open $build/reports/placed_summary.txt w]
+puts $summary "instances $all_instances, of which taps $taps, cells and macros [expr {$all_instances - $taps}]"
+puts $summary [format "standard cell area %.1f um2, core %.1f um2" $cell_area $core_area]
+puts $summary [format "setup at slow: worst slack %.1f ps, total negative slack %.1f ps" $worst_slack $total_slack]
+close $summary
+puts [exec cat $build/reports/placed_summary.txt]
+
+require_clean_setup "in the placed design"
+
+# SUPPLY
+# Cells added by repair come without supply connections.
+global_connect
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies > 0} {
+  error "$open_supplies supply pins are unconnected"
+}
+
+write_db $build/placed.odb
+write_def $build/placed.def
