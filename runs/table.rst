@@ -52,3 +52,14 @@ the flow's parasitic estimate unless the row says otherwise. Area is standard-ce
      - n/a
      - 12,800
      - 96,439
+   * - P0
+     - 46db173 (RTL), 3ba34f9 (flow)
+     - placement, MERGE_UNITS = 2, no clock gates
+     - 909 ps
+     - -188.6 ps
+     - -1,527.9 ns
+     - -11.1 ps (ideal clocks)
+     - n/a
+     - n/a
+     - 21,199
+     - 168,794 (160,816 without taps)
