@@ -74,7 +74,8 @@ module omolon_tpr #(
 
   // CLOCKS AND RESETS
   wire clk_axil;
-  wire core_reset;
+  wire core_reset_next;
+  wire [8:0] core_reset;       // ingress, descriptors, merge, checksum, tracker, reverse, egress, AXI4-Lite, counters
   wire axil_reset;
   wire test_enable;
 
@@ -86,6 +87,7 @@ module omolon_tpr #(
     .scan_mode        (scan_mode),
     .clk_axil         (clk_axil),
     .clkdiv_phase     (clkdiv_phase),
+    .core_reset_next  (core_reset_next),
     .core_reset       (core_reset),
     .axil_reset       (axil_reset),
     .test_enable      (test_enable)
@@ -93,6 +95,7 @@ module omolon_tpr #(
 
   // FRONT
   wire         sweep_busy;
+  wire         hold_next;
   wire         group_valid;
   wire [7:0]   group_tag;
   wire         group_pop;
@@ -133,8 +136,8 @@ module omolon_tpr #(
 
   tpr_ingress u_ingress (
     .clk                 (clk),
-    .core_reset          (core_reset),
-    .hold_input          (sweep_busy),
+    .core_reset          (core_reset[0]),
+    .hold_next           (hold_next),
     .test_enable         (test_enable),
     .fwd_in_tdata        (fwd_in_tdata),
     .fwd_in_tkeep        (fwd_in_tkeep),
@@ -168,8 +171,8 @@ module omolon_tpr #(
 
   tpr_desc_queue u_desc_queue (
     .clk                 (clk),
-    .core_reset          (core_reset),
-    .hold_input          (sweep_busy),
+    .core_reset          (core_reset[1]),
+    .hold_next           (hold_next),
     .test_enable         (test_enable),
     .desc_valid          (desc_valid),
     .desc_ready          (desc_ready),
@@ -230,7 +233,7 @@ module omolon_tpr #(
     .MERGE_UNITS (MERGE_UNITS)
   ) u_merge (
     .clk                 (clk),
-    .core_reset          (core_reset),
+    .core_reset          (core_reset[2]),
     .test_enable         (test_enable),
     .beat_valid          (beat_valid),
     .beat_ready          (beat_ready),
@@ -301,7 +304,7 @@ module omolon_tpr #(
 
   tpr_checksum u_checksum (
     .clk             (clk),
-    .core_reset      (core_reset),
+    .core_reset      (core_reset[3]),
     .test_enable     (test_enable),
     .in_valid        (merge_valid),
     .in_ready        (merge_ready),
@@ -352,6 +355,7 @@ module omolon_tpr #(
   wire        result_stale;
   wire        reverse_request;
   wire [9:0]  reverse_flow;
+  wire [7:0]  reverse_bank;
   wire        reverse_grant;
   wire        reverse_record_valid;
   wire [63:0] reverse_record;
@@ -360,8 +364,11 @@ module omolon_tpr #(
 
   tpr_tracker u_tracker (
     .clk                  (clk),
-    .core_reset           (core_reset),
+    .core_reset           (core_reset[4]),
+    .core_reset_next      (core_reset_next),
+    .test_enable          (test_enable),
     .sweep_busy           (sweep_busy),
+    .hold_next            (hold_next),
     .lookup_valid         (lookup_valid),
     .lookup_ready         (lookup_ready),
     .lookup_flow          (lookup_flow),
@@ -377,6 +384,7 @@ module omolon_tpr #(
     .result_stale         (result_stale),
     .reverse_request      (reverse_request),
     .reverse_flow         (reverse_flow),
+    .reverse_bank         (reverse_bank),
     .reverse_grant        (reverse_grant),
     .reverse_record_valid (reverse_record_valid),
     .reverse_record       (reverse_record)
@@ -384,9 +392,9 @@ module omolon_tpr #(
 
   tpr_reverse u_reverse (
     .clk                  (clk),
-    .core_reset           (core_reset),
+    .core_reset           (core_reset[5]),
     .test_enable          (test_enable),
-    .sweep_busy           (sweep_busy),
+    .hold_next            (hold_next),
     .rev_in_valid         (rev_in_valid),
     .rev_in_ready         (rev_in_ready),
     .rev_in_header        (rev_in_header),
@@ -398,6 +406,7 @@ module omolon_tpr #(
     .rev_out_flags        (rev_out_flags),
     .reverse_request      (reverse_request),
     .reverse_flow         (reverse_flow),
+    .reverse_bank         (reverse_bank),
     .reverse_grant        (reverse_grant),
     .reverse_record_valid (reverse_record_valid),
     .reverse_record       (reverse_record),
@@ -415,7 +424,7 @@ module omolon_tpr #(
 
   tpr_egress u_egress (
     .clk                 (clk),
-    .core_reset          (core_reset),
+    .core_reset          (core_reset[6]),
     .test_enable         (test_enable),
     .in_valid            (summed_valid),
     .in_ready            (summed_ready),
@@ -462,7 +471,7 @@ module omolon_tpr #(
   ) u_axil (
     .clk_axil               (clk_axil),
     .axil_reset             (axil_reset),
-    .core_reset             (core_reset),
+    .core_reset             (core_reset[7]),
     .clkdiv_phase           (clkdiv_phase),
     .test_enable            (test_enable),
     .axil_awaddr            (axil_awaddr),
@@ -496,7 +505,7 @@ module omolon_tpr #(
 
   tpr_counters u_counters (
     .clk                    (clk),
-    .core_reset             (core_reset),
+    .core_reset             (core_reset[8]),
     .sweep_busy             (sweep_busy),
     .event_segment_in       (event_segment_in),
     .event_sites_applied    (event_sites_applied),

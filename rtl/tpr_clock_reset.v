@@ -7,7 +7,8 @@ module tpr_clock_reset (
   input  wire scan_mode,
   output wire clk_axil,
   output wire clkdiv_phase,
-  output wire core_reset,
+  output wire core_reset_next,  // the core reset one edge ahead
+  output wire [8:0] core_reset,  // one copy for each unit
   output wire axil_reset,
   output wire test_enable       // opens the register gates in shift
 );
@@ -18,7 +19,6 @@ module tpr_clock_reset (
   reg  divider_reg;
   reg  clkdiv_phase_reg;
   reg  core_reset_stage_reg;
-  reg  core_reset_reg;
   reg  axil_reset_stage_reg;
   reg  axil_reset_reg;
 
@@ -40,10 +40,24 @@ module tpr_clock_reset (
   // CORE RESET
   always @(posedge clk) begin
     core_reset_stage_reg <= ~core_sync_n;
-    core_reset_reg <= core_reset_stage_reg;
   end
 
-  assign core_reset = core_reset_reg;
+  assign core_reset_next = core_reset_stage_reg;
+
+  // The second plain flop is repeated for every unit, so that each copy can sit among its own loads. All copies
+  // take the same input and switch on the same edge, and keep stops synthesis from merging them.
+  genvar copy;
+  generate
+    for (copy = 0; copy < 9; copy = copy + 1) begin : core_reset_copy
+      (* keep *) reg core_reset_reg;
+
+      (* keep *) always @(posedge clk) begin
+        core_reset_reg <= core_reset_stage_reg;
+      end
+
+      assign core_reset[copy] = core_reset_reg;
+    end
+  endgenerate
 
   // AXI4-LITE RESET
   always @(posedge clk_axil) begin

@@ -2,7 +2,7 @@
 module tpr_desc_queue (
     input  wire           clk,
     input  wire           core_reset,
-    input  wire           hold_input,
+    input  wire           hold_next,          // hold the input from the next edge
     input  wire           test_enable,
 
     // DESCRIPTOR INPUT
@@ -45,7 +45,13 @@ module tpr_desc_queue (
     wire        accept = desc_valid & desc_ready;
     wire [28:0] accept_fields = {desc_nosite, desc_last, desc_string, desc_length, desc_offset};
 
-    assign desc_ready = input_ready & ~hold_input & ~core_reset;
+    reg         hold_input;
+
+    always @(posedge clk) begin
+        hold_input <= hold_next;
+    end
+
+    assign desc_ready = input_ready & ~hold_input;
 
     // SITE RING SPACE
     // A descriptor is taken only while the ring and the read stage keep a place for it, so its string is read in

@@ -2,7 +2,7 @@
 module tpr_ingress (
     input  wire         clk,
     input  wire         core_reset,
-    input  wire         hold_input,
+    input  wire         hold_next,              // hold the input from the next edge
     input  wire         test_enable,
 
     // FORWARD INPUT
@@ -62,7 +62,13 @@ module tpr_ingress (
     wire        keep_beat = ~dropping | start_flag;
     wire        take = accept & keep_beat;
 
-    assign fwd_in_tready = ~core_reset & ~hold_input & (~input_valid | input_moves);
+    reg         hold_input;
+
+    always @(posedge clk) begin
+        hold_input <= hold_next;
+    end
+
+    assign fwd_in_tready = ~hold_input & (~input_valid | input_moves);
     assign event_segment_in = take & fwd_in_tlast;
 
     always @(posedge clk) begin
@@ -154,8 +160,9 @@ module tpr_ingress (
     // HEADER LOOKAHEAD
     // The first beat leaves only with the second beat behind it, since the TCP header
     // can reach into byte 73.
-    reg  [1:0] beat_count_held;
-    wire       queue_room = (beat_count_held != 2'd2);
+    reg        held_one;                    // at least one beat in the queue
+    reg        held_two;                    // both entries full
+    wire       queue_room = ~held_two;
     wire       lookahead_ok = ~parse_first | parse_last | input_valid;
 
     assign parse_moves = parse_valid & queue_room & lookahead_ok & pair_ok;
@@ -305,14 +312,17 @@ module tpr_ingress (
     reg [ENTRY_BITS-1:0] entry1;
     reg                  write_select;
     reg                  read_select;
+    reg                  field_select;      // copy of read_select for the segment fields
 
     always @(posedge clk) begin
         if (core_reset) begin
-            beat_count_held <= 2'd0;
+            held_one <= 1'b0;
+            held_two <= 1'b0;
             write_select <= 1'b0;
             read_select <= 1'b0;
         end else begin
-            beat_count_held <= beat_count_held + {1'b0, parse_moves} - {1'b0, beat_ready};
+            held_one <= beat_ready ? (held_two | (held_one & parse_moves)) : (held_one | parse_moves);
+            held_two <= beat_ready ? (held_two & parse_moves) : (held_two | (held_one & parse_moves));
             if (parse_moves) begin
                 write_select <= ~write_select;
             end
@@ -347,9 +357,22 @@ module tpr_ingress (
         entry1 <= entry_in;
     end
 
-    wire [ENTRY_BITS-1:0] entry_out = read_select ? entry1 : entry0;
+    // The merge decodes the segment fields at the start of its longest path, so they take their own copy of the
+    // read select rather than a buffer tree shared with the 512 data bits.
+    (* keep *) always @(posedge clk) begin
+        if (core_reset) begin
+            field_select <= 1'b0;
+        end else if (beat_ready) begin
+            field_select <= ~field_select;
+        end
+    end
 
-    assign beat_valid = (beat_count_held != 2'd0);
+    localparam FIELD_BITS = ENTRY_BITS - 512;
+
+    wire [ENTRY_BITS-1:0] entry_out = {read_select ? entry1[ENTRY_BITS-1:FIELD_BITS] : entry0[ENTRY_BITS-1:FIELD_BITS],
+                                       field_select ? entry1[FIELD_BITS-1:0] : entry0[FIELD_BITS-1:0]};
+
+    assign beat_valid = held_one;
     assign {beat_data, beat_count, beat_first, beat_last, beat_flow, beat_offset, beat_paired,
             beat_rewritable, beat_payload_length, beat_seq, beat_syn, beat_ihl} = entry_out;
 
@@ -357,6 +380,9 @@ module tpr_ingress (
     reg [15:0] fate_bits;
     reg [3:0]  fate_write;
     reg [3:0]  fate_read;
+
+    wire [4:0] fate_after_push = fate_count + {4'd0, group_pop};
+    wire [4:0] fate_after_pop = fate_after_push - 5'd1;
 
     assign fate_valid = (fate_count != 5'd0);
     assign fate_drop = fate_bits[fate_read];
@@ -367,7 +393,7 @@ module tpr_ingress (
             fate_write <= 4'd0;
             fate_read <= 4'd0;
         end else begin
-            fate_count <= fate_count + {4'd0, group_pop} - {4'd0, fate_pop};
+            fate_count <= fate_pop ? fate_after_pop : fate_after_push;
             if (group_pop) begin
                 fate_write <= fate_write + 4'd1;
             end

@@ -112,6 +112,14 @@ module tpr_merge #(
         end
     endfunction
 
+    // Input cursor in the next beat, from a position that may pass the beat's end.
+    function automatic [6:0] wrap_cursor;
+        input [7:0] position;
+        begin
+            wrap_cursor = (position > 8'd64) ? position[6:0] - 7'd64 : 7'd0;
+        end
+    endfunction
+
     // PIPELINE CONTROL
     wire m2_free;
     wire m3_free;
@@ -214,6 +222,8 @@ module tpr_merge #(
     reg [6:0]  in_end;
     reg [7:0]  held_cursor;
     reg [14:0] held_offset;
+    reg [6:0]  wrapped_cursor;
+    reg        offset_raise;
     reg [6:0]  cursor_next;
     reg [14:0] next_offset_next;
     reg [10:0] step_next;
@@ -376,15 +386,21 @@ module tpr_merge #(
         end
 
         // Segment state after the pass
+        // Each candidate for the held cursor and offset is wrapped and compared with the beat's end before the
+        // site count picks one, since the count comes late.
         in_end = beat_last ? beat_count : 7'd64;
         held_cursor = {1'b0, current_cursor};
         held_offset = current_next_offset;
+        wrapped_cursor = wrap_cursor({1'b0, current_cursor});
+        offset_raise = ~beat_offset[15] & (beat_offset[14:0] > current_next_offset);
         step_next = current_step;
         last_end_next = current_last_end;
         for (i = 0; i < UNITS; i = i + 1) begin
             if ({29'd0, site_count} == i + 1) begin
                 held_cursor = site_stop[i];
                 held_offset = site_end[i];
+                wrapped_cursor = wrap_cursor(site_stop[i]);
+                offset_raise = ~beat_offset[15] & (beat_offset[14:0] > site_end[i]);
                 step_next = step_sum[i][10:0];
                 last_end_next = site_end[i];
             end
@@ -393,17 +409,8 @@ module tpr_merge #(
         // Sites apply in order, so applied[1] means two in this pass. An earlier site leaves last_end above 0.
         several_next = current_several | applied[1] | (applied[0] & (current_last_end != 15'd0));
 
-        if (final_pass) begin
-            cursor_next = (held_cursor > 8'd64) ? held_cursor[6:0] - 7'd64 : 7'd0;
-            if (~beat_offset[15] & ({1'b0, beat_offset[14:0]} > {1'b0, held_offset})) begin
-                next_offset_next = beat_offset[14:0];
-            end else begin
-                next_offset_next = held_offset;
-            end
-        end else begin
-            cursor_next = held_cursor[6:0];
-            next_offset_next = held_offset;
-        end
+        cursor_next = final_pass ? wrapped_cursor : held_cursor[6:0];
+        next_offset_next = (final_pass & offset_raise) ? beat_offset[14:0] : held_offset;
 
         // Pieces: the base piece up to the first site, then string and following piece per site
         base_shift = 6'd0 - current_cursor[5:0];

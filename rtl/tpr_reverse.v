@@ -3,7 +3,7 @@ module tpr_reverse (
     input  wire        clk,
     input  wire        core_reset,
     input  wire        test_enable,
-    input  wire        sweep_busy,
+    input  wire        hold_next,          // hold the input from the next edge
 
     // REVERSE STREAM IN
     input  wire        rev_in_valid,
@@ -21,6 +21,7 @@ module tpr_reverse (
     // TRACKER READ PORT
     output wire        reverse_request,
     output wire [9:0]  reverse_flow,
+    output wire [7:0]  reverse_bank,       // one-hot reverse_flow[2:0]
     input  wire        reverse_grant,
     input  wire        reverse_record_valid,
     input  wire [63:0] reverse_record,
@@ -34,9 +35,18 @@ module tpr_reverse (
     reg        input_valid;
     reg [95:0] input_header;
     reg  [9:0] input_flow;
+    reg  [7:0] input_bank;
 
     assign reverse_flow = input_flow;
-    assign rev_in_ready = ~core_reset & ~sweep_busy & (~input_valid | reverse_grant);
+    assign reverse_bank = input_bank;
+
+    reg        hold_input;
+
+    always @(posedge clk) begin
+        hold_input <= hold_next;
+    end
+
+    assign rev_in_ready = ~hold_input & (~input_valid | reverse_grant);
 
     wire input_clock;
 
@@ -58,6 +68,7 @@ module tpr_reverse (
     always @(posedge input_clock) begin
         input_header <= rev_in_header;
         input_flow <= rev_in_flow;
+        input_bank <= 8'd1 << rev_in_flow[2:0];
     end
 
     // BANK READ AND RECORD STAGES
@@ -154,10 +165,24 @@ module tpr_reverse (
     wire       spare_empty = spare_count == 3'd0;
     wire       spare_push = patch_valid & ~(out_free & spare_empty);
     wire       spare_pop = out_free & ~spare_empty;
-    wire [2:0] occupancy = {2'b00, read_valid} + {2'b00, reverse_record_valid} + {2'b00, patch_valid}
-                         + {2'b00, output_valid} + spare_count;
 
-    assign reverse_request = input_valid & (occupancy <= 3'd4);
+    // Headers in the read, record, adjust and output stages and the queue. A header joins with its grant and
+    // leaves from the output register, and the room flag is registered so that rev_in_ready waits on no count.
+    reg  [2:0] in_flight;
+    reg        room;
+    wire [2:0] in_flight_next = in_flight + {2'b00, reverse_grant} - {2'b00, out_leave};
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            in_flight <= 3'd0;
+            room <= 1'b1;
+        end else begin
+            in_flight <= in_flight_next;
+            room <= (in_flight_next <= 3'd4);
+        end
+    end
+
+    assign reverse_request = input_valid & room;
 
     always @(posedge clk) begin
         if (core_reset) begin

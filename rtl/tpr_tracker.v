@@ -2,7 +2,10 @@
 module tpr_tracker (
     input  wire        clk,
     input  wire        core_reset,
+    input  wire        core_reset_next,
+    input  wire        test_enable,
     output wire        sweep_busy,
+    output wire        hold_next,          // sweep_busy at the next edge
 
     // FORWARD LOOKUP
     input  wire        lookup_valid,
@@ -24,6 +27,7 @@ module tpr_tracker (
     // REVERSE READ PORT
     input  wire        reverse_request,
     input  wire [9:0]  reverse_flow,
+    input  wire [7:0]  reverse_bank,       // one-hot reverse_flow[2:0]
     output wire        reverse_grant,
     output reg         reverse_record_valid,
     output reg  [63:0] reverse_record
@@ -51,11 +55,21 @@ module tpr_tracker (
         end
     end
 
-    assign sweep_busy = core_reset | sweep_active;
+    // The ports are held from a register of core_reset | sweep_active, built from the values at the next edge,
+    // so that no ready waits for the reset's fanout. The units that own a port keep copies of it.
+    reg busy;
+
+    assign hold_next = core_reset_next | core_reset | (sweep_active & (sweep_row != 7'd127));
+
+    always @(posedge clk) begin
+        busy <= hold_next;
+    end
+
+    assign sweep_busy = busy;
 
     // INPUT STAGE
     // Forward lookups never wait for a read port, so one register stage is enough and the queue never fills.
-    assign lookup_ready = ~sweep_busy;
+    assign lookup_ready = ~busy;
 
     reg        input_valid;
     reg  [9:0] input_flow;
@@ -107,33 +121,55 @@ module tpr_tracker (
     reg [31:0] loop_seq;
     reg        loop_syn;
     reg        loop_rejected;
-    reg        loop_step_nonzero;
     reg        loop_several;
-    reg        loop_makes_step;          // T not 0, or several sites
     reg [10:0] loop_step;
     reg [31:0] loop_point;
     reg        loop_forward;             // take the record written at this cycle's start
     reg  [7:0] loop_bank_select;         // one-hot bank read data to use
+
+    // Lookup cases that need no record, each with the lookup's valid
+    reg        loop_syn_valid;
+    reg  [1:0] loop_syn_state;           // state a SYN sets
+    reg        loop_open;                // not a SYN
+    reg        loop_open_rejected;       // not a SYN, site rejected
+    reg        loop_open_nonzero;        // not a SYN, no rejected site, T not 0
+    reg        loop_open_step;           // not a SYN, no rejected site, T not 0 or several sites
+    reg        loop_open_plain;          // not a SYN, no rejected site, no step
+
+    wire       input_open = input_valid & ~input_syn;
+    wire       input_clean = input_open & ~input_rejected;
+    wire       input_nonzero = |input_step;
 
     always @(posedge clk) begin
         if (core_reset) begin
             loop_valid <= 1'b0;
             loop_bank_select <= 8'd0;
             loop_forward <= 1'b0;
+            loop_syn_valid <= 1'b0;
+            loop_open <= 1'b0;
+            loop_open_rejected <= 1'b0;
+            loop_open_nonzero <= 1'b0;
+            loop_open_step <= 1'b0;
+            loop_open_plain <= 1'b0;
         end else begin
             loop_valid <= input_valid;
             loop_bank_select <= input_read_bank;
             loop_forward <= input_valid & input_repeat;
+            loop_syn_valid <= input_valid & input_syn;
+            loop_open <= input_open;
+            loop_open_rejected <= input_open & input_rejected;
+            loop_open_nonzero <= input_clean & input_nonzero;
+            loop_open_step <= input_clean & (input_nonzero | input_several);
+            loop_open_plain <= input_clean & ~input_nonzero & ~input_several;
         end
         loop_flow <= input_flow;
         loop_seq <= input_seq;
         loop_syn <= input_syn;
         loop_rejected <= input_rejected;
-        loop_step_nonzero <= |input_step;
         loop_several <= input_several;
-        loop_makes_step <= (|input_step) | input_several;
         loop_step <= input_step;
         loop_point <= input_point;
+        loop_syn_state <= input_rejected ? STATE_LOST : (input_several ? STATE_STEPPED : STATE_TRACKING);
     end
 
     wire [18:0] loop_step_wide = {{8{loop_step[10]}}, loop_step};
@@ -144,14 +180,13 @@ module tpr_tracker (
     wire        record_changed;
 
     wire [511:0] bank_read_data;
-    wire [63:0]  write_data = sweep_active ? 64'd0 : next_record;
 
     genvar b;
     generate
         for (b = 0; b < 8; b = b + 1) begin : bank
             localparam [2:0] INDEX = b;
             wire forward_read = input_read_bank[b];
-            wire reverse_read = reverse_grant & (reverse_flow[2:0] == INDEX);
+            wire reverse_read = reverse_grant & reverse_bank[b];
 
             tpr_sram_flow u_bank (
                 .clk           (clk),
@@ -160,14 +195,14 @@ module tpr_tracker (
                 .read_data     (bank_read_data[64*b+63:64*b]),
                 .write_enable  (sweep_active | (loop_valid & record_changed & (loop_flow[2:0] == INDEX))),
                 .write_address (sweep_active ? sweep_row : loop_flow[9:3]),
-                .write_data    (write_data)
+                .write_data    (next_record)
             );
         end
     endgenerate
 
     // READ ARBITRATION
     // A forward lookup that repeats the previous flow reads no bank, so the reverse path may use that port.
-    assign reverse_grant = reverse_request & ~input_read_bank[reverse_flow[2:0]];
+    assign reverse_grant = reverse_request & ~(|(input_read_bank & reverse_bank));
 
     // FORWARDING MUX
     reg [63:0] record;
@@ -185,107 +220,144 @@ module tpr_tracker (
     wire [31:0] point = record[31:0];
 
     // SEQUENCE COMPARE
-    // The sign and bit 30 of s - P are built from a balanced compare tree on the low 30 bits, since this
-    // compare sets the length of the read, adjust and write loop.
-    reg [31:0] greater;
-    reg [31:0] equal;
-    integer    span;
-
-    always @(*) begin
-        greater = 32'd0;
-        equal = {32{1'b1}};
-        for (i = 0; i < 30; i = i + 1) begin
-            greater[i] = loop_seq[i] & ~point[i];
-            equal[i] = ~(loop_seq[i] ^ point[i]);
-        end
-        for (span = 1; span < 32; span = span * 2) begin
-            for (i = 0; i + span < 32; i = i + 2 * span) begin
-                greater[i] = greater[i + span] | (equal[i + span] & greater[i]);
-                equal[i] = equal[i + span] & equal[i];
+    // The carry into bit 30 of s - P sets the length of the loop, so it is formed from every bank's read data and
+    // from the forwarded record at once, and the one-hot source select picks a single bit behind the compare. The
+    // top two bits are resolved for both carries beside it and selected at the end.
+    function automatic at_least_30;
+        input [29:0] left;
+        input [29:0] right;
+        reg   [31:0] greater;
+        reg   [31:0] equal;
+        integer      bit_index;
+        integer      span;
+        begin
+            greater = 32'd0;
+            equal = {32{1'b1}};
+            for (bit_index = 0; bit_index < 30; bit_index = bit_index + 1) begin
+                greater[bit_index] = left[bit_index] & ~right[bit_index];
+                equal[bit_index] = ~(left[bit_index] ^ right[bit_index]);
             end
+            for (span = 1; span < 32; span = span * 2) begin
+                for (bit_index = 0; bit_index + span < 32; bit_index = bit_index + 2 * span) begin
+                    greater[bit_index] = greater[bit_index + span] | (equal[bit_index + span] & greater[bit_index]);
+                    equal[bit_index] = equal[bit_index + span] & equal[bit_index];
+                end
+            end
+            at_least_30 = greater[0] | equal[0];
         end
-    end
+    endfunction
 
-    wire low_at_least = greater[0] | equal[0];
-    wire low_equal = equal[0];
+    wire [8:0] source_at_least;
+
+    generate
+        for (b = 0; b < 8; b = b + 1) begin : bank_compare
+            assign source_at_least[b] = at_least_30(loop_seq[29:0], bank_read_data[64*b +: 30]);
+        end
+    endgenerate
+
+    assign source_at_least[8] = at_least_30(loop_seq[29:0], forward_record[29:0]);
+
+    wire low_at_least = |(source_at_least & {loop_forward, loop_bank_select});
+    wire low_equal = loop_seq[29:0] == point[29:0];
     wire same_30 = ~(loop_seq[30] ^ point[30]);
     wire same_31 = ~(loop_seq[31] ^ point[31]);
-    wire carry_31 = (loop_seq[30] & ~point[30]) | (same_30 & low_at_least);
-    wire distance_30 = same_30 ^ low_at_least;
-    wire distance_31 = same_31 ^ carry_31;
 
-    wire ahead = ~distance_31;
-    wire far_ahead = ~distance_31 & distance_30;
-    wire far_behind = distance_31 & (~distance_30 | low_equal);
+    wire ahead_carry = ~(same_31 ^ (loop_seq[30] | ~point[30]));
+    wire ahead_plain = ~(same_31 ^ (loop_seq[30] & ~point[30]));
+    wire far_ahead_carry = ahead_carry & ~same_30;
+    wire far_ahead_plain = ahead_plain & same_30;
+    wire far_behind_carry = ~ahead_carry & (same_30 | low_equal);
+    wire far_behind_plain = ~ahead_plain & ~same_30;
+
+    wire ahead = low_at_least ? ahead_carry : ahead_plain;
+    wire far_behind = low_at_least ? far_behind_carry : far_behind_plain;
 
     // DELTA UPDATE
-    // Overflow is taken from the low 11 bits and the top 8 bits of D alone, because the step moves the top
-    // bits by at most one.
-    wire [19:0] delta_sum = {delta[18], delta} + {loop_step_wide[18], loop_step_wide};
-    wire [12:0] low_sum = {2'b00, delta[10:0]} + {{2{loop_step[10]}}, loop_step};
-    wire        low_carry = ~low_sum[12] & low_sum[11];
-    wire        low_borrow = low_sum[12];
-    wire        delta_overflow = (delta[18:11] == 8'h7f & low_carry) | (delta[18:11] == 8'h80 & low_borrow);
+    // The step moves the top 8 bits of D by at most one, so they are incremented and decremented beside the add
+    // on the low 11 bits, whose carry then picks one. Overflow follows from the same carry.
+    wire [11:0] low_sum = {1'b0, delta[10:0]} + {1'b0, loop_step};
+    wire        top_raise = low_sum[11] & ~loop_step[10];
+    wire        top_lower = ~low_sum[11] & loop_step[10];
+    wire [7:0]  top_up = delta[18:11] + 8'd1;
+    wire [7:0]  top_down = delta[18:11] - 8'd1;
+    wire [7:0]  top_sum = top_raise ? top_up : (top_lower ? top_down : delta[18:11]);
+    wire [18:0] delta_sum = {top_sum, low_sum[10:0]};
+    wire        delta_overflow = (top_raise & (delta[18:11] == 8'h7f)) | (top_lower & (delta[18:11] == 8'h80));
 
     // RECORD UPDATE
+    // Every case that does not need the record was decided in the input stage, so the record only gates
+    // one-hot field selects. All selects are low without a lookup, which also gives the sweep its zero record.
+    // The new record is built once for each carry into bit 30 of s - P, and the carry picks one at the end.
     wire tracked = state[0];
     wire last_step_nonzero = |last_step;
-    wire open_flow = ~loop_syn & tracked;
-    wire take_lost = open_flow & (loop_rejected | (loop_step_nonzero & ahead & delta_overflow));
-    wire take_step = open_flow & ~loop_rejected & loop_makes_step & ahead & ~delta_overflow;
-    wire take_move = open_flow & ~loop_rejected & ~loop_makes_step & far_ahead;
 
-    reg [1:0]  next_state;
-    reg [10:0] next_last_step;
-    reg [18:0] next_delta;
-    reg [31:0] next_point;
+    // Stepped is left only by a SYN or by P moving up, since a step of several sites can leave S at 0.
+    wire step_stepped = last_step_nonzero | (state == STATE_STEPPED) | loop_several;
 
-    always @(*) begin
-        // Stepped is left only by a SYN or by P moving up, since a step of several sites can leave S at 0.
-        if (loop_syn) begin
-            next_state = loop_rejected ? STATE_LOST : (loop_several ? STATE_STEPPED : STATE_TRACKING);
-        end else if (take_lost) begin
-            next_state = STATE_LOST;
-        end else if (take_step) begin
-            next_state = (last_step_nonzero | (state == STATE_STEPPED) | loop_several) ? STATE_STEPPED : STATE_TRACKING;
-        end else if (take_move) begin
-            next_state = STATE_TRACKING;
-        end else begin
-            next_state = state;
+    wire [63:0] carry_record;
+    wire [63:0] plain_record;
+    wire        carry_changed;
+    wire        plain_changed;
+    wire        carry_lost;
+    wire        plain_lost;
+
+    genvar carry;
+    generate
+        for (carry = 0; carry < 2; carry = carry + 1) begin : update
+            wire case_ahead = carry ? ahead_carry : ahead_plain;
+            wire case_far_ahead = carry ? far_ahead_carry : far_ahead_plain;
+
+            wire take_lost = tracked & (loop_open_rejected | (loop_open_nonzero & case_ahead & delta_overflow));
+            wire take_step = tracked & loop_open_step & case_ahead & ~delta_overflow;
+            wire take_move = tracked & loop_open_plain & case_far_ahead;
+            wire take_new = loop_syn_valid | take_step;
+            wire keep_fields = loop_open & ~take_step & ~take_move;
+            wire keep_delta = loop_open & ~take_step;
+            wire keep_state = keep_fields & ~take_lost;
+
+            wire [1:0]  next_state;
+            wire [10:0] next_last_step;
+            wire [18:0] next_delta;
+            wire [31:0] next_point;
+
+            assign next_state[1] = (loop_syn_valid & loop_syn_state[1]) | take_lost | (take_step & step_stepped)
+                                 | (keep_state & state[1]);
+            assign next_state[0] = (loop_syn_valid & loop_syn_state[0]) | take_step | take_move
+                                 | (keep_state & state[0]);
+            assign next_last_step = ({11{take_new}} & loop_step) | ({11{keep_fields}} & last_step);
+            assign next_delta = ({19{loop_syn_valid}} & loop_step_wide) | ({19{take_step}} & delta_sum)
+                              | ({19{keep_delta}} & delta);
+            assign next_point = ({32{take_new}} & loop_point) | ({32{take_move}} & loop_seq)
+                              | ({32{keep_fields}} & point);
+
+            if (carry) begin : carry_case
+                assign carry_record = {next_state, next_last_step, next_delta, next_point};
+                assign carry_changed = loop_syn_valid | take_lost | take_step | take_move;
+                assign carry_lost = take_lost;
+            end else begin : plain_case
+                assign plain_record = {next_state, next_last_step, next_delta, next_point};
+                assign plain_changed = loop_syn_valid | take_lost | take_step | take_move;
+                assign plain_lost = take_lost;
+            end
         end
+    endgenerate
 
-        if (loop_syn | take_step) begin
-            next_last_step = loop_step;
-        end else if (take_move) begin
-            next_last_step = 11'd0;
-        end else begin
-            next_last_step = last_step;
-        end
+    assign next_record = low_at_least ? carry_record : plain_record;
+    assign record_changed = low_at_least ? carry_changed : plain_changed;
+    wire   take_lost = low_at_least ? carry_lost : plain_lost;
 
-        if (loop_syn) begin
-            next_delta = loop_step_wide;
-        end else if (take_step) begin
-            next_delta = delta_sum[18:0];
-        end else begin
-            next_delta = delta;
-        end
+    // The forwarded record is clock gated, so that no hold multiplexer sits at the end of the loop.
+    wire forward_clock;
 
-        if (loop_syn | take_step) begin
-            next_point = loop_point;
-        end else if (take_move) begin
-            next_point = loop_seq;
-        end else begin
-            next_point = point;
-        end
-    end
+    tpr_clock_gate u_forward_gate (
+        .clk         (clk),
+        .enable      (loop_valid),
+        .test_enable (test_enable),
+        .gated_clock (forward_clock)
+    );
 
-    assign next_record = {next_state, next_last_step, next_delta, next_point};
-    assign record_changed = loop_syn | take_lost | take_step | take_move;
-
-    always @(posedge clk) begin
-        if (loop_valid) begin
-            forward_record <= next_record;
-        end
+    always @(posedge forward_clock) begin
+        forward_record <= next_record;
     end
 
     // RESULT
@@ -319,9 +391,7 @@ module tpr_tracker (
             reverse_pending <= reverse_grant;
             reverse_record_valid <= reverse_pending;
         end
-        for (i = 0; i < 8; i = i + 1) begin
-            reverse_bank_select[i] <= reverse_flow[2:0] == i[2:0];
-        end
+        reverse_bank_select <= reverse_bank;
         reverse_from_loop <= input_valid & (input_flow == reverse_flow);
         reverse_from_forward <= recent_valid & (recent_flow == reverse_flow);
     end
@@ -335,15 +405,22 @@ module tpr_tracker (
         end
     end
 
-    always @(posedge clk) begin
-        if (reverse_pending) begin
-            if (reverse_from_loop) begin
-                reverse_record <= next_record;
-            end else if (reverse_from_forward) begin
-                reverse_record <= forward_record;
-            end else begin
-                reverse_record <= reverse_read_record;
-            end
+    wire reverse_clock;
+
+    tpr_clock_gate u_reverse_gate (
+        .clk         (clk),
+        .enable      (reverse_pending),
+        .test_enable (test_enable),
+        .gated_clock (reverse_clock)
+    );
+
+    always @(posedge reverse_clock) begin
+        if (reverse_from_loop) begin
+            reverse_record <= next_record;
+        end else if (reverse_from_forward) begin
+            reverse_record <= forward_record;
+        end else begin
+            reverse_record <= reverse_read_record;
         end
     end
 
