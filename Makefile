@@ -21,15 +21,36 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SYNTH_RESULTS = $(BUILD)/results/asap7/omolon_tpr/base
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place ir check-floorplan check-floorplan-broken ci-flow clean-flow
+.PHONY: synth floorplan place ir check-floorplan check-floorplan-broken ci-flow clean-flow FORCE
+
+# CONTENT STAMPS
+# A stage is redone when the content of its sources changes, not their dates, so that a checkout over a kept
+# build folder rebuilds only what changed. A stamp is rewritten only when the checksums of its sources differ.
+STAMPS = $(BUILD)/stamps
+SOURCES_synth = $(RTL_FILES) $(FLOW_SDC) flow/config.mk
+SOURCES_units = flow/report_units.tcl
+SOURCES_floorplan = flow/setup.tcl flow/floorplan.tcl
+SOURCES_pins = flow/pins.tcl
+SOURCES_pdn = flow/pdn.tcl
+SOURCES_scan = flow/scan.tcl
+SOURCES_place = flow/place.tcl $(FLOW_SDC)
+SOURCES_image = flow/layout_image.py
+SOURCES_ir = flow/ir.tcl
+
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(SOURCES_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
 
 # SYNTHESIS
 synth: $(BUILD)/reports/synth_units.txt
 
-$(SYNTH_RESULTS)/1_synth.odb: $(RTL_FILES) $(FLOW_SDC) flow/config.mk
+$(SYNTH_RESULTS)/1_synth.odb: $(STAMPS)/synth.sha256
 	$(ORFS) synth
 
-$(BUILD)/reports/synth_units.txt: $(SYNTH_RESULTS)/1_synth.odb flow/report_units.tcl
+$(BUILD)/reports/synth_units.txt: $(SYNTH_RESULTS)/1_synth.odb $(STAMPS)/units.sha256
 	mkdir -p $(BUILD)/reports $(BUILD)/logs
 	STAGE_DB=$(SYNTH_RESULTS)/1_synth.odb UNIT_REPORT=$@ \
 	  $(OPENROAD) -log $(BUILD)/logs/synth_units.log flow/report_units.tcl
@@ -37,31 +58,31 @@ $(BUILD)/reports/synth_units.txt: $(SYNTH_RESULTS)/1_synth.odb flow/report_units
 # FLOORPLAN, PINS, POWER GRID
 floorplan: $(BUILD)/pdn.odb
 
-$(BUILD)/floorplan.odb: $(SYNTH_RESULTS)/1_synth.odb flow/setup.tcl flow/floorplan.tcl
+$(BUILD)/floorplan.odb: $(SYNTH_RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha256
 	$(OPENROAD) -log $(BUILD)/logs/floorplan.log flow/floorplan.tcl
 
-$(BUILD)/pins.odb: $(BUILD)/floorplan.odb flow/pins.tcl
+$(BUILD)/pins.odb: $(BUILD)/floorplan.odb $(STAMPS)/pins.sha256
 	$(OPENROAD) -log $(BUILD)/logs/pins.log flow/pins.tcl
 
-$(BUILD)/pdn.odb: $(BUILD)/pins.odb flow/pdn.tcl
+$(BUILD)/pdn.odb: $(BUILD)/pins.odb $(STAMPS)/pdn.sha256
 	$(OPENROAD) -log $(BUILD)/logs/pdn.log flow/pdn.tcl
 
 # SCAN AND PLACEMENT
 place: $(BUILD)/placed.odb $(BUILD)/reports/placed.png
 
-$(BUILD)/scan.odb: $(BUILD)/pdn.odb flow/scan.tcl
+$(BUILD)/scan.odb: $(BUILD)/pdn.odb $(STAMPS)/scan.sha256
 	$(OPENROAD) -log $(BUILD)/logs/scan.log flow/scan.tcl
 
-$(BUILD)/placed.odb: $(BUILD)/scan.odb flow/place.tcl $(FLOW_SDC)
+$(BUILD)/placed.odb: $(BUILD)/scan.odb $(STAMPS)/place.sha256
 	$(OPENROAD) -log $(BUILD)/logs/place.log flow/place.tcl
 
-$(BUILD)/reports/placed.png: $(BUILD)/placed.odb flow/layout_image.py
+$(BUILD)/reports/placed.png: $(BUILD)/placed.odb $(STAMPS)/image.sha256
 	klayout -zz -r flow/layout_image.py -rd def_file=$(BUILD)/placed.def -rd image=$@
 
 # STATIC IR DROP AT FLOORPLAN
 ir: $(BUILD)/reports/ir.txt
 
-$(BUILD)/reports/ir.txt: $(BUILD)/pdn.odb flow/ir.tcl
+$(BUILD)/reports/ir.txt: $(BUILD)/pdn.odb $(STAMPS)/ir.sha256
 	$(OPENROAD) -log $(BUILD)/logs/ir.log flow/ir.tcl
 
 # FLOORPLAN AND SCAN TARGETS

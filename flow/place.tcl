@@ -121,7 +121,8 @@ buffer_ports
 # buffers (about 950 ps), so the buffers that placement left on it are taken
 # out and a tree is built by location: the loads are split at the median of
 # the longer side into groups, each group gets a buffer at its centre, and
-# the buffers are grouped again until one group remains.
+# the buffers are grouped again until one group remains. The buffers go in
+# by odb, since insert_buffer updates the timer once for each of them.
 proc split_points {points size} {
   if {[llength $points] <= $size} {
     return [list $points]
@@ -163,8 +164,10 @@ while {$removed} {
   }
 }
 
-set tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set group_sizes {24 6 6 6 6}
+# Leaves drive 16 scan inputs each and upper levels 10 buffers, for four
+# levels; 24 and 6 gave six levels and a 77 ps slew at the leaves.
+set tree_cells {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set group_sizes {16 10 10 10}
 set level 0
 while {1} {
   set points {}
@@ -182,20 +185,27 @@ while {1} {
     break
   }
   set index 0
+  set master [[ord::get_db] findMaster [lindex $tree_cells [expr {min($level, [llength $tree_cells] - 1)}]]]
   foreach group [split_points $points $group_size] {
-    set pins {}
     set sum_x 0.0
     set sum_y 0.0
     foreach point $group {
       lassign $point iterm x y
-      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
-    set center [list [expr {$sum_x / [llength $group] / $dbu}] [expr {$sum_y / [llength $group] / $dbu}]]
-    set cell [lindex $tree_cells [expr {min($level, [llength $tree_cells] - 1)}]]
-    insert_buffer -buffer_cell $cell -net [$enable_net getName] -load_pins $pins -location $center \
-      -buffer_name "scan_enable_${level}_$index"
+    set name "scan_enable_${level}_$index"
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
+    $buffer setPlacementStatus PLACED
+    set group_net [odb::dbNet_create $block "${name}_net"]
+    foreach point $group {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    [$buffer findITerm A] connect $enable_net
+    [$buffer findITerm Y] connect $group_net
     incr index
   }
   puts "scan enable tree level $level: [llength $points] loads in $index groups"
