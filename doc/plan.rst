@@ -252,11 +252,22 @@ stepped flow therefore stays stepped through later steps until a SYN or the move
 Loop
 ~~~~
 
-The read, adjust and write loop takes one cycle. The bank address is registered at edge t, the record arrives from
-the macro, a forwarding mux selects the record written at edge t when the previous lookup had the same flow, and the
-adjust logic registers the new record and its bank write at edge t+1. Back-to-back lookups of one flow in every cycle
-therefore see each other's updates. Pipelining the loop would change these rules, and it is not done. Compares that
-need only s, T and E are made in the stage before.
+The read and adjust loop takes one cycle. The bank address is registered at edge t, the record arrives from the
+macro, a forwarding mux selects the source, and the adjust logic registers the new record as the forwarded record at
+edge t+1. Back-to-back lookups of one flow in every cycle therefore see each other's updates. Pipelining the loop would
+change these rules, and it is not done. Compares that need only s, T and E are made in the stage before.
+
+The bank is written one edge later, at t+2, from the forwarded record (a write-behind). The write data and enables
+then cross the tracker row in a cycle of their own, and the loop ends at registers beside the adjust logic. Because
+the bank lags the loop by up to two lookups, the forwarding mux chooses among three sources:
+
+- the forwarded record, when the lookup repeats the flow of the newest lookup ahead of it;
+- the written record, a copy of the forwarded record taken at the write edge, when the lookup is not a repeat and the
+  lookup in the loop two cycles earlier had its flow, so that its bank read falls on the edge that writes its row;
+  the bank is still read and its data dropped;
+- the bank's read data otherwise.
+
+During the sweep the write data is forced to zero, so the write-behind register needs no reset.
 
 Read port
 ~~~~~~~~~
@@ -266,10 +277,11 @@ bank's read port. The reverse path reads a bank only in a cycle in which no forw
 lookup that repeats the previous lookup's flow uses the forwarded record and does not read the bank, which leaves the
 port free. Forward lookups never wait, so there is no queue in front of the loop.
 
-A reverse read must see the record as it stands at the edge that captures the read data. It takes the loop's new
-record when the lookup in the loop at that edge has its flow, and the forwarded record when the newest lookup past
-the input stage at its read edge had its flow. Otherwise it takes the bank's read data. Dropping either of the first
-two sources gives an old record.
+A reverse read must see the record as it stands at the edge that captures the read data. Newest first, it takes the
+loop's new record when the lookup in the loop at that edge has its flow, the forwarded record when the newest lookup
+past the input stage at its read edge had its flow, and the written record when the lookup written back at its read
+edge had its flow. Otherwise it takes the bank's read data. Dropping any of the first three sources gives an old
+record.
 
 Sweep
 ~~~~~
@@ -560,7 +572,10 @@ Resets
 
 rst_n resets the core domain and axil_aresetn the AXI4-Lite domain. Each passes a two-flop synchronizer (asynchronous
 assertion, synchronous release) and then two plain flops in its own domain, and the second plain flop drives the
-domain's synchronous reset. The internal core reset therefore starts two core edges after rst_n falls and ends four
+domain's synchronous reset. In the core domain the second plain flop is copied once for each unit, all copies fed
+from the first, so that no reset net spans the block and every unit still sees the reset on the same edge. The
+units whose ready outputs fall in reset (ingress, descriptor queue, reverse path) keep a local copy of the tracker's
+busy flag, so that each ready takes the reset from a nearby flop through one gate. The internal core reset therefore starts two core edges after rst_n falls and ends four
 to five core edges after it rises. All other flops reset synchronously or not at all, because ASAP7's scan flop has no
 asynchronous reset. In scan_mode the synchronizer outputs are bypassed to the inactive level.
 
@@ -603,7 +618,8 @@ the RTL and scan_in is unused there.
 The kit's flop has no enable, so the wide registers that load only on an enable are clocked through clock gates
 instead of holding their value through a multiplexer:
 
-- There are 408 such gates, and one more makes clk_axil. Each is an ICGx1 cell behind the clock gate wrapper, with
+- Synthesis of commit 40d0aaf gave 656 such gates, three for each of the 96 egress metadata entries among them, and
+  one more makes clk_axil. The tracker's write-behind record adds one. Each is an ICGx1 cell behind the clock gate wrapper, with
   the register's load enable on its enable input.
 - The test enable of every register gate is scan_en. In shift every gate is open, so the gated registers shift on
   every clock edge like the rest of their chains. In capture the gates follow their enables, so capture tests them.

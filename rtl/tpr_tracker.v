@@ -1,4 +1,4 @@
-// Flow records, the one-cycle read, adjust and write loop, and the reset sweep.
+// Flow records, the one-cycle read and adjust loop with a write-behind, and the reset sweep.
 module tpr_tracker (
     input  wire        clk,
     input  wire        core_reset,
@@ -124,7 +124,8 @@ module tpr_tracker (
     reg        loop_several;
     reg [10:0] loop_step;
     reg [31:0] loop_point;
-    reg        loop_forward;             // take the record written at this cycle's start
+    reg        loop_forward;             // take the newest record from the loop
+    reg        loop_written;             // take the record written to the bank at the read edge
     reg  [7:0] loop_bank_select;         // one-hot bank read data to use
 
     // Lookup cases that need no record, each with the lookup's valid
@@ -140,11 +141,17 @@ module tpr_tracker (
     wire       input_clean = input_open & ~input_rejected;
     wire       input_nonzero = |input_step;
 
+    // A lookup whose bank read meets the write-behind of its own row takes the written record instead.
+    reg        written_valid;            // a lookup left the loop at this cycle's start
+    reg  [9:0] written_flow;
+    wire       input_written = input_valid & ~input_repeat & written_valid & (input_flow == written_flow);
+
     always @(posedge clk) begin
         if (core_reset) begin
             loop_valid <= 1'b0;
             loop_bank_select <= 8'd0;
             loop_forward <= 1'b0;
+            loop_written <= 1'b0;
             loop_syn_valid <= 1'b0;
             loop_open <= 1'b0;
             loop_open_rejected <= 1'b0;
@@ -153,8 +160,9 @@ module tpr_tracker (
             loop_open_plain <= 1'b0;
         end else begin
             loop_valid <= input_valid;
-            loop_bank_select <= input_read_bank;
+            loop_bank_select <= input_read_bank & {8{~input_written}};
             loop_forward <= input_valid & input_repeat;
+            loop_written <= input_written;
             loop_syn_valid <= input_valid & input_syn;
             loop_open <= input_open;
             loop_open_rejected <= input_open & input_rejected;
@@ -175,16 +183,20 @@ module tpr_tracker (
     wire [18:0] loop_step_wide = {{8{loop_step[10]}}, loop_step};
 
     // BANKS
+    // The loop ends at the forwarded record, and the bank is written from it one edge later, so that the write
+    // data and enable cross the tracker row in a cycle of their own.
     reg  [63:0] forward_record;          // newest record of the last completed lookup
+    reg  [63:0] written_record;          // record written to its bank at this cycle's start
+    reg  [7:0]  write_bank;              // one-hot bank written at the next edge
     wire [63:0] next_record;
     wire        record_changed;
+    wire [63:0] write_data = forward_record & {64{~sweep_active}};
 
     wire [511:0] bank_read_data;
 
     genvar b;
     generate
         for (b = 0; b < 8; b = b + 1) begin : bank
-            localparam [2:0] INDEX = b;
             wire forward_read = input_read_bank[b];
             wire reverse_read = reverse_grant & reverse_bank[b];
 
@@ -193,9 +205,9 @@ module tpr_tracker (
                 .read_enable   (forward_read | reverse_read),
                 .read_address  (forward_read ? input_flow[9:3] : reverse_flow[9:3]),
                 .read_data     (bank_read_data[64*b+63:64*b]),
-                .write_enable  (sweep_active | (loop_valid & record_changed & (loop_flow[2:0] == INDEX))),
-                .write_address (sweep_active ? sweep_row : loop_flow[9:3]),
-                .write_data    (next_record)
+                .write_enable  (sweep_active | write_bank[b]),
+                .write_address (sweep_active ? sweep_row : written_flow[9:3]),
+                .write_data    (write_data)
             );
         end
     endgenerate
@@ -208,7 +220,7 @@ module tpr_tracker (
     reg [63:0] record;
 
     always @(*) begin
-        record = forward_record & {64{loop_forward}};
+        record = (forward_record & {64{loop_forward}}) | (written_record & {64{loop_written}});
         for (i = 0; i < 8; i = i + 1) begin
             record = record | (bank_read_data[64*i +: 64] & {64{loop_bank_select[i]}});
         end
@@ -221,8 +233,8 @@ module tpr_tracker (
 
     // SEQUENCE COMPARE
     // The carry into bit 30 of s - P sets the length of the loop, so it is formed from every bank's read data and
-    // from the forwarded record at once, and the one-hot source select picks a single bit behind the compare. The
-    // top two bits are resolved for both carries beside it and selected at the end.
+    // from the forwarded and written records at once, and the one-hot source select picks a single bit behind the
+    // compare. The top two bits are resolved for both carries beside it and selected at the end.
     function automatic at_least_30;
         input [29:0] left;
         input [29:0] right;
@@ -247,7 +259,7 @@ module tpr_tracker (
         end
     endfunction
 
-    wire [8:0] source_at_least;
+    wire [9:0] source_at_least;
 
     generate
         for (b = 0; b < 8; b = b + 1) begin : bank_compare
@@ -256,8 +268,9 @@ module tpr_tracker (
     endgenerate
 
     assign source_at_least[8] = at_least_30(loop_seq[29:0], forward_record[29:0]);
+    assign source_at_least[9] = at_least_30(loop_seq[29:0], written_record[29:0]);
 
-    wire low_at_least = |(source_at_least & {loop_forward, loop_bank_select});
+    wire low_at_least = |(source_at_least & {loop_written, loop_forward, loop_bank_select});
     wire low_equal = loop_seq[29:0] == point[29:0];
     wire same_30 = ~(loop_seq[30] ^ point[30]);
     wire same_31 = ~(loop_seq[31] ^ point[31]);
@@ -360,6 +373,33 @@ module tpr_tracker (
         forward_record <= next_record;
     end
 
+    // WRITE-BEHIND
+    always @(posedge clk) begin
+        if (core_reset) begin
+            written_valid <= 1'b0;
+            write_bank <= 8'd0;
+        end else begin
+            written_valid <= loop_valid;
+            for (i = 0; i < 8; i = i + 1) begin
+                write_bank[i] <= loop_valid & record_changed & (loop_flow[2:0] == i[2:0]);
+            end
+        end
+        written_flow <= loop_flow;
+    end
+
+    wire written_clock;
+
+    tpr_clock_gate u_written_gate (
+        .clk         (clk),
+        .enable      (written_valid),
+        .test_enable (test_enable),
+        .gated_clock (written_clock)
+    );
+
+    always @(posedge written_clock) begin
+        written_record <= forward_record;
+    end
+
     // RESULT
     wire [19:0] retransmit_offset = {delta[18], delta} - {{9{last_step[10]}}, last_step};
     wire [19:0] tracked_offset = ahead ? {delta[18], delta} : retransmit_offset;
@@ -376,12 +416,13 @@ module tpr_tracker (
     end
 
     // REVERSE RECORD
-    // The reverse read takes the record written at its read edge from the forwarding register, and the record
-    // written at the capture edge straight from the loop, so it always holds the newest record.
+    // The bank lags the loop by up to two lookups, so the reverse read takes, newest first, the loop's new record
+    // at its capture edge, the forwarded record, or the record written to the bank at its read edge.
     reg       reverse_pending;
     reg [7:0] reverse_bank_select;
     reg       reverse_from_loop;
     reg       reverse_from_forward;
+    reg       reverse_from_written;
 
     always @(posedge clk) begin
         if (core_reset) begin
@@ -394,6 +435,7 @@ module tpr_tracker (
         reverse_bank_select <= reverse_bank;
         reverse_from_loop <= input_valid & (input_flow == reverse_flow);
         reverse_from_forward <= recent_valid & (recent_flow == reverse_flow);
+        reverse_from_written <= written_valid & (written_flow == reverse_flow);
     end
 
     reg [63:0] reverse_read_record;
@@ -419,6 +461,8 @@ module tpr_tracker (
             reverse_record <= next_record;
         end else if (reverse_from_forward) begin
             reverse_record <= forward_record;
+        end else if (reverse_from_written) begin
+            reverse_record <= written_record;
         end else begin
             reverse_record <= reverse_read_record;
         end
