@@ -130,7 +130,6 @@ module tpr_egress #(
   reg  [INDEX_BITS-1:0] allocate_index_reg;
   reg  [INDEX_BITS-1:0] complete_index_reg;
   reg  [INDEX_BITS-1:0] finalize_index_reg;
-  reg  [INDEX_BITS-1:0] read_index_reg;
   reg                   hold_valid_reg;
   reg  [511:0]          hold_data_reg;
   reg                   in_ready_reg;
@@ -345,8 +344,9 @@ module tpr_egress #(
   // ENTRIES
   // Each entry is written in three groups behind its own clock gates: at the first beat, at the last beat and at
   // the finalize. The take reads whole records through a one-hot select, and the read schedule reads only the
-  // pass-through bits.
+  // pass-through bits through another.
   reg  [ENTRIES-1:0]              take_select_reg;     // one-hot entry of the beat at the take pointer
+  reg  [ENTRIES-1:0]              read_select_reg;     // one-hot entry of the beat at the read pointer
   wire [ENTRIES-1:0]              entry_passthrough;
   wire [ENTRIES*RECORD_BITS-1:0]  entry_record;
 
@@ -438,14 +438,16 @@ module tpr_egress #(
   wire [1:0] held_beats = read_pointer_reg[1:0] - take_pointer_reg[1:0];
   wire [9:0] read_pointer_next = read_pointer_reg + 10'd1;
   wire [ENTRY_BITS-1:0] read_entry_next = read_entry_reg + 1'b1;
-  wire [INDEX_BITS-1:0] next_index = index_step(read_index_reg, 2'd1);
+  wire [ENTRIES-1:0] next_select = {read_select_reg[ENTRIES-2:0], read_select_reg[ENTRIES-1]};
 
   wire head_allocated = (read_entry_reg != allocate_pointer_reg);
   wire head_finalized = entry_behind(read_entry_reg, finalized_pointer_reg, allocate_pointer_reg);
-  wire head_released = head_allocated & (entry_passthrough[read_index_reg] | head_finalized | force_head_reg);
+  wire head_passthrough = |(read_select_reg & entry_passthrough);
+  wire head_released = head_allocated & (head_passthrough | head_finalized | force_head_reg);
   wire head_complete = (read_entry_reg != complete_pointer_reg);
+  wire next_passthrough = |(next_select & entry_passthrough);
   wire next_finalized = entry_behind(read_entry_next, finalized_pointer_reg, allocate_pointer_reg);
-  wire next_released = (read_entry_next != allocate_pointer_reg) & (entry_passthrough[next_index] | next_finalized);
+  wire next_released = (read_entry_next != allocate_pointer_reg) & (next_passthrough | next_finalized);
 
   // A beat is read only once written, and its mark is written with it.
   wire first_written = (read_pointer_reg != write_pointer_reg);
@@ -456,11 +458,24 @@ module tpr_egress #(
 
   wire output_take = patch_valid_reg & (~output_valid_reg | fwd_out_tready);
   wire beat_take = (held_beats != 2'd0) & (~patch_valid_reg | output_take);
-  wire first_space = (held_beats != 2'd2) | beat_take;
-  wire second_space = (held_beats == 2'd0) | ((held_beats == 2'd1) & beat_take);
 
-  wire read_first = read_phase & first_written & head_released & first_space;
-  wire read_second = read_first & second_written & second_released & second_space;
+  // READ ENABLES
+  // The output ready arrives late in the cycle, so each read enable is formed for both of its values and the ready
+  // selects one last. With the ready asserted a held beat always moves on, so the first read always has room and
+  // the second has room unless two beats are held.
+  wire read_allowed = read_phase & first_written & head_released;
+  wire second_allowed = second_written & second_released;
+  wire take_waiting = (held_beats != 2'd0) & (~patch_valid_reg | ~output_valid_reg);
+  wire first_space_waiting = (held_beats != 2'd2) | take_waiting;
+  wire second_space_waiting = (held_beats == 2'd0) | ((held_beats == 2'd1) & take_waiting);
+  wire second_space_ready = (held_beats == 2'd0) | (held_beats == 2'd1);
+
+  wire read_first_ready = read_allowed;
+  wire read_second_ready = read_allowed & second_allowed & second_space_ready;
+  wire read_first_waiting = read_allowed & first_space_waiting;
+  wire read_second_waiting = read_allowed & second_allowed & second_space_waiting;
+  wire read_first = fwd_out_tready ? read_first_ready : read_first_waiting;
+  wire read_second = fwd_out_tready ? read_second_ready : read_second_waiting;
 
   // BUFFER MACROS
   wire [511:0] pair_read_data [0:1];
@@ -474,7 +489,9 @@ module tpr_egress #(
       wire write_lead = (write_pointer_reg[0] == pair);
       wire read_lead = (read_pointer_reg[0] == pair);
       wire write_enable = write_lead ? write_first : write_second;
-      wire read_enable = read_lead ? read_first : read_second;
+      wire read_enable_ready = read_lead ? read_first_ready : read_second_ready;
+      wire read_enable_waiting = read_lead ? read_first_waiting : read_second_waiting;
+      wire read_enable = fwd_out_tready ? read_enable_ready : read_enable_waiting;
       wire [7:0] write_address = write_lead ? write_pointer_reg[8:1] : write_pointer_next[8:1];
       wire [7:0] read_address = read_lead ? read_pointer_reg[8:1] : read_pointer_next[8:1];
 
@@ -547,14 +564,18 @@ module tpr_egress #(
       allocate_index_reg <= {INDEX_BITS{1'b0}};
       complete_index_reg <= {INDEX_BITS{1'b0}};
       finalize_index_reg <= {INDEX_BITS{1'b0}};
-      read_index_reg <= {INDEX_BITS{1'b0}};
+      read_select_reg <= {{(ENTRIES-1){1'b0}}, 1'b1};
       force_head_reg <= 1'b0;
       in_ready_reg <= 1'b0;
     end else begin
       write_pointer_reg <= write_pointer_reg + {8'd0, beats_written};
       read_pointer_reg <= read_pointer_reg + {8'd0, beats_read};
       read_entry_reg <= read_entry_reg + {{(ENTRY_BITS-2){1'b0}}, segments_read};
-      read_index_reg <= index_step(read_index_reg, segments_read);
+      if (segments_read == 2'd1) begin
+        read_select_reg <= next_select;
+      end else if (segments_read == 2'd2) begin
+        read_select_reg <= {read_select_reg[ENTRIES-3:0], read_select_reg[ENTRIES-1:ENTRIES-2]};
+      end
       if (in_accept & in_first) begin
         allocate_pointer_reg <= allocate_pointer_reg + 1'b1;
         allocate_index_reg <= index_step(allocate_index_reg, 2'd1);
@@ -583,6 +604,29 @@ module tpr_egress #(
     end
   end
 
+  // TAKE PAIR SELECT
+  // The pair select drives all 512 bits of the take multiplexer, which span the whole datapath, so it is held in
+  // one copy per 32-bit word that can sit beside its own bits. Every copy toggles with each beat taken, as bit 0
+  // of the take pointer does, and keep stops synthesis from merging them.
+  wire [15:0] take_pair;
+
+  genvar word;
+  generate
+    for (word = 0; word < 16; word = word + 1) begin : take_pair_copy
+      (* keep *) reg take_pair_reg;
+
+      (* keep *) always @(posedge clk) begin
+        if (core_reset) begin
+          take_pair_reg <= 1'b0;
+        end else if (beat_take) begin
+          take_pair_reg <= ~take_pair_reg;
+        end
+      end
+
+      assign take_pair[word] = take_pair_reg;
+    end
+  endgenerate
+
   // TAKE
   // A beat leaves the macro outputs for the patch stage together with its entry's fields. Flags, the patch decision
   // and the IHL are taken at the first beat and held for the segment, and fields written at the finalize count only
@@ -592,8 +636,17 @@ module tpr_egress #(
   reg          segment_patch_reg;
   reg  [3:0]   segment_ihl_reg;
 
-  wire [511:0] take_data = take_pointer_reg[0] ? pair_read_data[1] : pair_read_data[0];
-  wire         take_is_last = held_last_marks[take_pointer_reg[0]];
+  reg  [511:0] take_data;
+
+  always @* begin : pair_select
+    integer w;
+
+    for (w = 0; w < 16; w = w + 1) begin
+      take_data[32*w +: 32] = take_pair[w] ? pair_read_data[1][32*w +: 32] : pair_read_data[0][32*w +: 32];
+    end
+  end
+
+  wire         take_is_last = held_last_marks[take_pair[0]];
   wire         take_first = (take_beat_reg == 2'd0);
   wire         take_finalized = entry_behind(take_entry_reg, finalized_pointer_reg, allocate_pointer_reg);
   wire [9:0]   take_flow;
