@@ -514,6 +514,7 @@ package tpr_ref_model_pkg;
 
     flow_record_t records[1024];
     LookupEntry   versions[int][$];
+    int           reverse_floor[int];    // oldest record a flow's next reverse header may use
 
     InputSegment    pending[$];
     InputSegment    assembling;
@@ -567,6 +568,7 @@ package tpr_ref_model_pkg;
       for (int f = 0; f < 1024; f++)
         records[f] = empty_record();
       versions.delete();
+      reverse_floor.delete();
       pending.delete();
       pending_drop_events.delete();
       assembling = null;
@@ -1009,6 +1011,11 @@ package tpr_ref_model_pkg;
       possible = definite;
       while (possible < count && versions[flow][possible].last_in < cycle)
         possible++;
+
+      // Reverse reads are made in acceptance order and each sees every update written up to its own cycle, so a
+      // header never uses an older record than an earlier header of its flow, even where the port rule allows both.
+      if (reverse_floor.exists(flow) && reverse_floor[flow] > definite)
+        definite = reverse_floor[flow];
       matched = 0;
       tried = "";
       for (int v = definite; v <= possible; v++) begin
@@ -1019,16 +1026,22 @@ package tpr_ref_model_pkg;
         reverse_header(rec, r.header, due_header, due_flags);
         if (due_header == header && due_flags == flags) begin
           matched = 1;
+          reverse_floor[flow] = v;
           break;
         end
         tried = {tried, $sformatf("\n    record %s gives ack 0x%08h checksum 0x%04h flags %02b", record_text(rec),
                                   due_header[95:64], due_header[31:16], due_flags)};
       end
       if (!matched) begin
+        string notes;
+        notes = "";
+        if (header[63:32] != r.header[63:32] || header[15:0] != r.header[15:0])
+          notes = " (other header bytes changed)";
+        if (reverse_floor.exists(flow) && reverse_floor[flow] == definite && definite > 0)
+          notes = {notes, $sformatf(" (an earlier header used record %0d of the flow)", definite)};
         fail($sformatf("reverse header %0d flow %0d: rev_out ack 0x%08h checksum 0x%04h flags %02b for ack 0x%08h checksum 0x%04h%s%s",
-                       r.number, flow, header[95:64], header[31:16], flags, r.header[95:64], r.header[31:16],
-                       (header[63:32] != r.header[63:32] || header[15:0] != r.header[15:0]) ?
-                       " (other header bytes changed)" : "", tried));
+                       r.number, flow, header[95:64], header[31:16], flags, r.header[95:64], r.header[31:16], notes,
+                       tried));
         return;
       end
       headers_checked++;

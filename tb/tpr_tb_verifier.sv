@@ -1551,16 +1551,85 @@ module tpr_tb_verifier
              rev_latency_max[stepping.flow]);
   endtask
 
+  // Reverse headers of flow X in every cycle beside one-beat segments of X and of flows in other banks. A reverse
+  // read granted in the cycle after the loop updates X falls on the edge that writes X back to its bank, and must
+  // take the written record. Every step of X is positive, so that each record gives its own acknowledgment.
+  task automatic write_behind_burst(FlowHost x, FlowHost y, FlowHost z, int rounds);
+    int first_in;
+    int first_reverse;
+    int count;
+    int steps;
+    flow_record_t r;
+    bit [31:0] low;
+    bit [31:0] high;
+    int delta;
+    string label;
+    label = $sformatf("write-behind, flow %0d between flows %0d and %0d, reverse headers of flow %0d", x.flow, y.flow,
+                      z.flow, x.flow);
+    r = model.record_of(x.flow);
+    delta = r.delta;
+    low = r.point + delta;
+    steps = 0;
+    count = 0;
+    first_in = in_last_log.size();
+    first_reverse = rev_log.size();
+
+    // X Y X, X Y Z, X Y Y and X Y Z Z in turn. In X Y X the second X holds the bank's read port at the write edge,
+    // so the reverse read meets the written record only in the other three.
+    for (int i = 0; i < rounds; i++) begin
+      FlowHost pattern[$];
+      case (i % 4)
+        0: pattern = '{x, y, x};
+        1: pattern = '{x, y, z};
+        2: pattern = '{x, y, y};
+        default: pattern = '{x, y, z, z};
+      endcase
+      foreach (pattern[k]) begin
+        Segment s;
+        int length;
+        s = next_segment(pattern[k], 20);
+        if (pattern[k] == x) begin
+          length = rng.range(5, 7);
+          add_replacement(s, 4, 4, length);
+          delta += length - 4;
+          steps++;
+        end
+        send(s);
+        count++;
+      end
+    end
+    high = x.next_seq + delta;
+    for (int i = 0; i < count + 40; i++)
+      send_reverse(x.flow, low - 20 + 32'(rng.range(0, int'(high - low) + 40)), 1);
+    rev_latency_max.delete();
+    rev_latency_min.delete();
+    wait_quiet();
+
+    for (int i = first_in + 3; i < first_in + count; i++)
+      if (in_last_log[i] - in_last_log[i - 1] != 1)
+        fail_now($sformatf("%s: one-beat segment %0d taken %0d cycles after the previous one", label, i - first_in,
+                           in_last_log[i] - in_last_log[i - 1]));
+    $display("[back_to_back] %s: %0d segments, %0d steps of flow %0d, %0d reverse headers, latency from %0d to %0d cycles",
+             label, count, steps, x.flow, rev_log.size() - first_reverse, rev_latency_min[x.flow],
+             rev_latency_max[x.flow]);
+  endtask
+
   task automatic test_back_to_back();
     FlowHost host;
     FlowHost stepping;
     FlowHost other;
+    FlowHost written;
+    FlowHost beside;
+    FlowHost third;
     load_table('{1, 2, 3, 4, 5, 6, 7, 8});
     host = open_flow(0, rng.next());
     void'(open_stepped_flow(8, rng.next()));
     void'(open_stepped_flow(1, rng.next()));
     stepping = open_stepped_flow(16, rng.next());
     other = open_stepped_flow(24, rng.next());
+    written = open_flow(2, rng.next());
+    beside = open_flow(3, rng.next());
+    third = open_flow(12, rng.next());
     wait_quiet();
     // R2-4 and DR-10: one-beat segments of flow 0 at one per cycle beside reverse headers of flow 8 in every cycle
     back_to_back_burst(host, 8, 300, "flow 0 with reverse headers of flow 8 (same bank)");
@@ -1572,6 +1641,7 @@ module tpr_tb_verifier
       fail_now($sformatf("reverse latency %0d to %0d cycles without contention, 5 expected", rev_latency_min[1],
                          rev_latency_max[1]));
     interleaved_burst(stepping, other, 300);
+    write_behind_burst(written, beside, third, 60);
     finish_test();
   endtask
 
