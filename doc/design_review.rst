@@ -107,7 +107,9 @@ Serious findings break the function, the rate or sign-off. Moderate ones cost la
        mesh at 5.4 um pitch keeps the estimate at 2.1%. set_layer_rc for M8 and M9.
      - Power grid analysis on the floorplan with the stated macro power (``make ir``). The ir check on the routed
        base.
-     - Planned (``make ir``, then the ir check).
+     - ``make ir`` ran (run IR1): 4.73% worst drop, over the limit, with each SRAM's power put on the taps within
+       10 um of it because the analysis gave no usable result with the SRAMs on the net. Open until the ir check
+       on the routed base.
    * - DR-10
      - moderate
      - The reverse path waited behind a burst of one-beat segments of one flow in its bank for as long as the burst
@@ -277,9 +279,12 @@ Serious findings break the function, the rate or sign-off. Moderate ones cost la
      - The workload run gives egress_gbps 562.36 against 563.0, with 47 idle fwd_out cycles. The egress metadata
        queue holds 16 segments and its ready falls at 13 in use. One-beat segments queue behind a 160-beat rewritten
        segment that waits for its last beat, the queue fills, and fwd_in_tready falls.
-     - Open.
-     - ``+test=workload``.
-     - Open. Fails (``+test=workload``).
+     - Metadata entries cut to 69 bits behind clock gates and the depth raised to 96. The specification's Rates
+       section states the rule this gives: at most 91 one-beat segments may follow a 160-beat rewritten segment
+       at full rate. The full worst case needs about 169 entries, about 19,000 cells more.
+     - ``+test=workload`` (563.26 Gb/s, no idle cycle). No run yet sends more than 91 one-beat segments behind a
+       long rewritten segment.
+     - Workload passes. The requirement's rate for any segment mix is still open.
    * - I-2
      - moderate
      - The specification's port budgets assume that every ready comes from a register through at most a buffer, and

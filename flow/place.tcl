@@ -43,6 +43,7 @@ foreach inst [$block getInsts] {
   }
 }
 set scan_flops [lsort -integer -index 1 $scan_flops]
+set scan_flop_insts [lmap item $scan_flops {lindex $item 0}]
 set flop_count [llength $scan_flops]
 
 set chains {}
@@ -138,11 +139,10 @@ proc split_points {points size} {
                  [split_points [lrange $sorted $middle end] $size]]
 }
 
-set port_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
-if {![string match BUF* [[$port_buffer getMaster] getName]]} {
-  error "scan_en has no port buffer"
-}
-set enable_net [[$port_buffer findITerm Y] getNet]
+# The tree hangs from the port's own net. Placement's repair may already have
+# put several buffers there, and starting below one of them left a fifth of
+# the scan inputs on a chain of slew buffers.
+set enable_net [[$block findBTerm scan_en] getNet]
 set removed 1
 while {$removed} {
   set removed 0
@@ -162,6 +162,16 @@ while {$removed} {
     }
     set removed 1
   }
+}
+
+set stray 0
+foreach inst $scan_flop_insts {
+  if {[[$inst findITerm SE] getNet] ne $enable_net} {
+    incr stray
+  }
+}
+if {$stray > 0} {
+  error "$stray scan flops are not on the scan_en net once its buffers are taken out"
 }
 
 # Leaves drive 16 scan inputs each and upper levels 10 buffers, for four

@@ -63,3 +63,36 @@ the flow's parasitic estimate unless the row says otherwise. Area is standard-ce
      - n/a
      - 21,199
      - 168,794 (160,816 without taps)
+   * - IR1
+     - 40d0aaf
+     - floorplan power grid, static drop 29.8 mV (4.73%)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - P1
+     - 16b5003 (RTL), 3ba34f9 (flow, tree by odb)
+     - placement
+     - 909 ps
+     - -144.0 ps
+     - -934.1 ns
+     - -12.2 ps (ideal clocks)
+     - n/a
+     - n/a
+     - 17,216
+     - 113,388 (106,108 without taps)
+   * - P2
+     - 40d0aaf
+     - placement
+     - 909 ps
+     - -91.1 ps
+     - -137.7 ns
+     - -12.4 ps (ideal clocks)
+     - n/a
+     - n/a
+     - 17,422
+     - 114,303 (107,023 without taps)
