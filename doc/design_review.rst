@@ -150,7 +150,8 @@ Serious findings break the function, the rate or sign-off. Moderate ones cost la
        placed count. Hold buffers are counted after CTS, and the channels keep room for them.
      - Synthesis per unit, runs S1 to S3. Placed count from the placement runs, and hold buffer count after CTS,
        in the run records.
-     - Synthesis measured (S1 to S3). Placed and hold buffer counts are planned.
+     - Synthesis measured (S1 to S3). Placed count measured (P3: 114,209 with taps), 2.4 times the plan. Hold
+       buffer count planned (after CTS).
    * - DR-15
      - moderate
      - The sketch had the 256x256 pairs back to back and the eight banks facing two channels, which the kit's

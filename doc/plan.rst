@@ -830,7 +830,8 @@ The specification's limit is 144,000 synthesized cells (1.5 times its 96,000 pla
 Even so, S3 alone is twice the planned 48,000 placed instances. After synthesis the flow swaps in the scan flops and
 adds hold buffers on about 2,230 macro inputs (4,500 to 11,000 instances by estimate, counted after CTS), clock
 buffers, taps and repair buffers. The placed instance count follows from the placement runs and is kept in the run
-table.
+table. Run P3 (commit 5c2b928, with the 96-entry egress) placed 114,209 instances, 106,929 of them without the
+taps, before CTS and hold repair.
 
 Floorplan
 ---------

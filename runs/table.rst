@@ -96,3 +96,25 @@ the flow's parasitic estimate unless the row says otherwise. Area is standard-ce
      - n/a
      - 17,422
      - 114,303 (107,023 without taps)
+   * - P3
+     - 5c2b928
+     - placement (CI run from a clean clone)
+     - 909 ps
+     - -226.0 ps
+     - -2,164.8 ns
+     - -12.5 ps (ideal clocks)
+     - n/a
+     - n/a
+     - 17,371
+     - 114,209 (106,929 without taps)
+   * - S4
+     - 5c2b928
+     - synthesis (in P3), 96-entry egress, write-behind tracker
+     - 909 ps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 15,110
+     - 104,877
