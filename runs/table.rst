@@ -118,3 +118,14 @@ the flow's parasitic estimate unless the row says otherwise. Area is standard-ce
      - n/a
      - 15,110
      - 104,877
+   * - P4
+     - f113eea
+     - placement (CI run from a clean clone)
+     - 909 ps
+     - -27.7 ps
+     - -3.4 ns
+     - -12.5 ps (ideal clocks)
+     - n/a
+     - n/a
+     - 17,350
+     - 114,327 (107,047 without taps)
