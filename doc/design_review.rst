@@ -131,8 +131,8 @@ Serious findings break the function, the rate or sign-off. Moderate ones cost la
      - moderate
      - The divider phase output changes on every core edge but was budgeted at 50% of clk_axil, leaving 0 ps.
      - Named clkdiv_phase, a core-domain register timed against clk_core with 50% outside.
-     - Early sign-off port budgets on the synthesized netlist (``signoff run --early``).
-     - Planned (``signoff run --early``).
+     - Early sign-off port budgets on the placed database (``signoff run --early``, in CI).
+     - Passes (``signoff run --early`` on the placed database of run P4: sdc, constrained and exceptions pass).
    * - DR-13
      - moderate
      - Counters and status in the clk_axil domain miss every one-cycle core event on the other phase, and a clk_axil
@@ -159,7 +159,9 @@ Serious findings break the function, the rate or sign-off. Moderate ones cost la
      - Pairs MY then R0 face a shared channel. The tracker row is four pairs with four channels, 123 um long.
      - Floorplan check in CI (``make check-floorplan``, with pin sides, keep-outs and orientations) and global
        route of the floorplan.
-     - Planned (``make check-floorplan``, global route).
+     - ``make check-floorplan`` passes on run P4 and refuses a copy with a macro turned R180 (in CI). A global
+       route of run P0's placement gave no overflow at 40.8% usage; no global route of a later placement has been
+       run.
    * - DR-16
      - moderate
      - With scan_en held at 1 in the flow's SDC, OpenSTA passes no edge through the clock gates, and gated registers
