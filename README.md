@@ -12,8 +12,8 @@ exists yet, so no figure below comes from extracted parasitics.
 
 ## Targets and measured results
 
-The figures come from commit f113eea (run P4, `.ci/run` on a clean clone) unless a row names another run; runs/table.rst
-has them all, with a record of each.
+The figures come from commit f113eea (run P4, `.ci/run` on a clean clone) unless a row names another run. The run
+table in runs/ has them all, with a record of each.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -54,7 +54,7 @@ Open:
   segments follow a 160-beat rewritten segment (specification, Rates). The requirement asks for any mix.
 - The pipeline Murphi model describes the tracker loop without the write-behind register added for timing.
 - Two mutant survivors remain, one unreachable threshold and one enable whose extra load writes the same value
-  (runs/B1_bench_mutants.rst).
+  (run record B1).
 - Hold is checked only with ideal clocks at placement (-12 ps at the fast corner). Clock tree, hold repair, routing,
   GDS, the whole sign-off run, coverage, gate-level simulation, the scan shift and four-state simulations and the
   north pin order for the pipeline owner come with the first full pass.
