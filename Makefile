@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SYNTH_RESULTS = $(BUILD)/results/asap7/omolon_tpr/base
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place ir check-floorplan check-floorplan-broken ci-flow clean-flow FORCE
+.PHONY: synth floorplan place groute ir check-floorplan check-floorplan-broken ci-flow clean-flow FORCE
 
 # CONTENT STAMPS
 # A stage is redone when the content of its sources changes, not their dates, so that a checkout over a kept
@@ -36,6 +36,7 @@ SOURCES_scan = flow/scan.tcl
 SOURCES_place = flow/place.tcl $(FLOW_SDC)
 SOURCES_image = flow/layout_image.py
 SOURCES_ir = flow/ir.tcl
+SOURCES_groute = flow/groute.tcl
 
 $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(@D)
@@ -78,6 +79,12 @@ $(BUILD)/placed.odb: $(BUILD)/scan.odb $(STAMPS)/place.sha256
 
 $(BUILD)/reports/placed.png: $(BUILD)/placed.odb $(STAMPS)/image.sha256
 	klayout -zz -r flow/layout_image.py -rd def_file=$(BUILD)/placed.def -rd image=$@
+
+# GLOBAL ROUTE ESTIMATE
+groute: $(BUILD)/reports/groute.log
+
+$(BUILD)/reports/groute.log: $(BUILD)/placed.odb $(STAMPS)/groute.sha256
+	$(OPENROAD) -log $@ flow/groute.tcl
 
 # STATIC IR DROP AT FLOORPLAN
 ir: $(BUILD)/reports/ir.txt

@@ -24,6 +24,7 @@ table in runs/ has them all, with a record of each.
 | Placed instances | about 48,000 planned | 114,327 (107,047 without taps) | P4 | 2.4 times the plan |
 | Worst setup slack, slow corner, placed, 909 ps | at least -45 ps | -27.7 ps (TNS -3.4 ns, all on scan_en) | P4 | met |
 | Scan chains | 16, within 5% | 16 of 1,562 to 1,563 flops | P4 | met |
+| Global route overflow, M2 to M7 | none | 0, 32.9% usage | G4 | met |
 | Static IR drop, floorplan grid | at most 3.0% | 4.73% (estimate) | IR1 | open |
 | SLVT share of cells | at most 32% | 26.9% synthesized, 21.3% placed | S4, P4 | met |
 | Hold, clock tree, routing, DRC, LVS, power | per specification | not run | | open |
@@ -80,6 +81,7 @@ a copy that it must refuse, and `signoff run --early` on the placed database.
 | `make synth` | ORFS synthesis at the slow corner, and cells per unit in build/flow/reports/synth_units.txt |
 | `make floorplan` | outline, macros, pins and power grid |
 | `make place` | scan swap, placement, scan chains, repair, detailed placement and the layout picture |
+| `make groute` | global route estimate of the placed design |
 | `make ir` | static IR drop of the floorplanned grid |
 | `make model` | the two Murphi models |
 | `make ci` | the CI checks above |
