@@ -32,3 +32,25 @@ The placed SLVT share, counted by a one-off query of this database, is 22,747 of
 
 Not checked here: hold with a real clock tree (the -12.5 ps is with ideal clocks), routing, and anything that needs
 extracted parasitics. The whole CI run took 35 minutes, of which placement was about 25.
+
+Global route
+------------
+
+flow/groute.tcl (make groute, outside CI) routed P4's placement globally on M2 to M7 with a 0.3 adjustment on every
+layer, on six threads, in 14 minutes. The router needed 19 extra iterations to remove its first overflow and ended
+with none.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1200167        484058           40.33%             0 /  0 /  0
+   M3             1641908        708196           43.13%             0 /  0 /  0
+   M4             1228875        465725           37.90%             0 /  0 /  0
+   M5             1350715        433710           32.11%             0 /  0 /  0
+   M6             1074934        281948           26.23%             0 /  0 /  0
+   M7             1093978        125299           11.45%             0 /  0 /  0
+   Total          7590577       2498936           32.92%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1731391 um
+
+The clock is still ideal here (clk has 3,234 terminals before the tree), so the routed clock and hold buffers will add
+demand.
