@@ -129,3 +129,14 @@ the flow's parasitic estimate unless the row says otherwise. Area is standard-ce
      - n/a
      - 17,350
      - 114,327 (107,047 without taps)
+   * - G4
+     - f113eea
+     - global route of P4 (make groute)
+     - 909 ps
+     - n/a
+     - n/a
+     - n/a
+     - 0 (32.9% usage)
+     - n/a
+     - 17,350
+     - 114,327
