@@ -31,7 +31,7 @@ meets.
 The placed SLVT share, counted by a one-off query of this database, is 22,747 of 107,033 standard cells (21.3%).
 
 Not checked here: hold with a real clock tree (the -12.5 ps is with ideal clocks), routing, and anything that needs
-extracted parasitics. The whole CI run took 35 minutes, of which placement was about 25.
+extracted parasitics. The whole CI run took 31 minutes, of which placement was about 25.
 
 Global route
 ------------

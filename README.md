@@ -59,7 +59,7 @@ Open:
 - Hold is checked only with ideal clocks at placement (-12 ps at the fast corner). Clock tree, hold repair, routing,
   GDS, the whole sign-off run, coverage, gate-level simulation, the scan shift and four-state simulations and the
   north pin order for the pipeline owner come with the first full pass.
-- CI takes about 35 minutes, most of it placement, against an aim of 20.
+- CI takes about 31 minutes (run P4), most of it placement, against an aim of 20.
 
 ## Tools
 
