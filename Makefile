@@ -4,6 +4,7 @@ SHELL = /bin/bash
 # FLOW SETTINGS
 # Results repeat exactly only at a fixed thread count.
 NUM_CORES = 6
+ROUTE_CORES = 12
 BUILD ?= build/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 FLOW_SDC ?= constraints/omolon_tpr.sdc
@@ -21,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SYNTH_RESULTS = $(BUILD)/results/asap7/omolon_tpr/base
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place groute ir check-floorplan check-floorplan-broken ci-flow clean-flow FORCE
+.PHONY: synth floorplan place cts route gds groute ir check-floorplan check-floorplan-broken ci-flow clean-flow FORCE
 
 # CONTENT STAMPS
 # A stage is redone when the content of its sources changes, not their dates, so that a checkout over a kept
@@ -37,6 +38,9 @@ SOURCES_place = flow/place.tcl $(FLOW_SDC)
 SOURCES_image = flow/layout_image.py
 SOURCES_ir = flow/ir.tcl
 SOURCES_groute = flow/groute.tcl
+SOURCES_cts = flow/cts.tcl $(FLOW_SDC)
+SOURCES_route = flow/route.tcl
+SOURCES_gds = flow/config.mk
 
 $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(@D)
@@ -80,6 +84,29 @@ $(BUILD)/placed.odb: $(BUILD)/scan.odb $(STAMPS)/place.sha256
 $(BUILD)/reports/placed.png: $(BUILD)/placed.odb $(STAMPS)/image.sha256
 	klayout -zz -r flow/layout_image.py -rd def_file=$(BUILD)/placed.def -rd image=$@
 
+# CLOCK TREE, ROUTING AND GDS
+# These stages run on more threads than the others, pinned as well.
+OPENROAD_ROUTE = openroad -no_init -threads $(ROUTE_CORES) -exit
+
+cts: $(BUILD)/cts.odb
+
+$(BUILD)/cts.odb: $(BUILD)/placed.odb $(STAMPS)/cts.sha256
+	$(OPENROAD_ROUTE) -log $(BUILD)/logs/cts.log flow/cts.tcl
+
+route: $(BUILD)/final.odb
+
+$(BUILD)/final.odb: $(BUILD)/cts.odb $(STAMPS)/route.sha256
+	$(OPENROAD_ROUTE) -log $(BUILD)/logs/route.log flow/route.tcl
+
+# The stock fakeram and fakeregfile views have no layout, so they stay empty
+# cells in the GDS.
+gds: $(BUILD)/final.gds
+
+$(BUILD)/final.gds: $(BUILD)/final.odb $(STAMPS)/gds.sha256
+	cp $(BUILD)/final.def $(SYNTH_RESULTS)/6_final.def
+	$(ORFS) do-gds GDS_ALLOW_EMPTY='fake.*'
+	cp $(SYNTH_RESULTS)/6_final.gds $@
+
 # GLOBAL ROUTE ESTIMATE
 groute: $(BUILD)/reports/groute.log
 
@@ -114,10 +141,10 @@ clean-flow:
 SIGNOFF_CONFIG = signoff/omolon_tpr.toml
 SIGNOFF_OUT = $(abspath $(BUILD)/..)/signoff
 
-.PHONY: bench early model ci
+.PHONY: bench early model ci signoff
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(SIGNOFF_OUT)/bench
 
 early: $(BUILD)/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.odb -j $(NUM_CORES) --out $(SIGNOFF_OUT)/early
@@ -126,3 +153,18 @@ model:
 	$(MAKE) -C model model
 
 ci: bench ci-flow early
+
+# The whole sign-off on the routed database and GDS, outside CI. The
+# project's own scripts follow it, and every one of them runs even when an
+# earlier one fails.
+OWN_CHECKS ?= scan-shift xprop reverse-latency slvt-share pin-order endpoints-877 clock-figures
+
+signoff: gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT)/full || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+# OWN CHECKS
+include verify/verify.mk
+include reports/reports.mk

@@ -1,0 +1,154 @@
+read_db $::env(BUILD_DIR)/placed.odb
+source $::env(FLOW_DIR)/setup.tcl
+read_sdc $::env(FLOW_SDC_FILE)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM CLOCK PINS
+# The tree builder gives macros a tree of their own, which clocks them well
+# ahead of the registers and doubles the hold buffers. Their clock pins are
+# taken off the net here and hung on the register tree after it is built.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "CLOCK" && ![string match -nocase *clk [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    lappend macro_clock_pins [list $iterm $net]
+    $iterm disconnect
+  }
+}
+set clocked_macros [lsort -unique [lmap item $macro_clock_pins {[[lindex $item 0] getInst] getName}]]
+puts "macro clock pins taken off the tree: [llength $macro_clock_pins] on [llength $clocked_macros] SRAMs"
+if {[llength $clocked_macros] != 14} {
+  error "expected clock pins on 14 SRAMs, found them on [llength $clocked_macros]"
+}
+
+# CLOCK TREE
+# Dummy loads are left out, since the tree builder picks an SLVT inverter
+# that has no layout view (CTS-0118).
+# The platform estimates clock wires at 51 ohm/um, M5 has 19.
+set_wire_rc -clock -layer M5
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -buf_list {BUFx12_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
+
+# Each SRAM goes on the nearest leaf buffer of the ungated core clock.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_leaf_[0-9]+_clk$} [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    lappend leaves [list [[$inst findITerm Y] getNet] $x $y]
+  }
+}
+if {![llength $leaves]} {
+  error "no leaf buffer of the ungated core clock was found"
+}
+set macro_report [open $build/reports/cts_macro_clocks.txt w]
+foreach item $macro_clock_pins {
+  lassign $item iterm net
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  if {!$found} {
+    set pin_x [$box xMin]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set best ""
+  set best_distance 1e30
+  foreach leaf $leaves {
+    lassign $leaf leaf_net x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $leaf_net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts $macro_report [format "%-40s %-6s %-28s %8.1f um" [$inst getName] [[$iterm getMTerm] getName] \
+    [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+close $macro_report
+
+write_db $build/cts_tree.odb
+
+# TIMING WITH THE TREE
+# Port budgets count from the mean clock arrival, so the SDC is read again
+# once the tree exists.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set timing_report $build/reports/cts_timing.txt
+report_checks -path_delay max -scenes slow -digits 1 > $timing_report
+report_worst_slack -max -digits 1 >> $timing_report
+report_worst_slack -min -digits 1 >> $timing_report
+report_tns -digits 1 >> $timing_report
+
+# REPAIR
+# Hold is repaired at both corners with a margin for the extracted
+# parasitics. Hold buffers are counted by the unit of the pin they drive.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+if {[info exists ::env(CTS_TREE_ONLY)]} {
+  exit
+}
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+
+set hold_buffers 0
+array set hold_by_unit {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {![string match hold* [$inst getName]]} {
+    continue
+  }
+  incr hold_buffers
+  set unit other
+  set net [[$inst findITerm Y] getNet]
+  if {$net ne "NULL"} {
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        set unit [lindex [split [[$load getInst] getName] /] 0]
+        break
+      }
+    }
+    if {[llength [$net getBTerms]]} {
+      set unit port
+    }
+  }
+  incr hold_by_unit($unit)
+}
+set hold_report [open $build/reports/cts_hold_buffers.txt w]
+puts $hold_report "hold buffers: $hold_buffers"
+foreach unit [lsort [array names hold_by_unit]] {
+  puts $hold_report [format "%-32s %6d" $unit $hold_by_unit($unit)]
+}
+close $hold_report
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} -digits 1 >> $timing_report
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 >> $timing_report
+report_worst_slack -max -digits 1 >> $timing_report
+report_worst_slack -min -digits 1 >> $timing_report
+report_tns -digits 1 >> $timing_report
+report_clock_skew -digits 1 >> $timing_report
+report_clock_min_period >> $timing_report
+
+global_connect
+write_db $build/cts.odb
