@@ -1,0 +1,97 @@
+# LAYOUT FIGURES
+# Figures that the sign-off command does not give. A target fails when its
+# figure breaks the specification's limit, where there is one, or when it
+# cannot read its inputs. Each has a -broken twin that feeds it a bad input
+# and expects it to fail.
+BUILD ?= build/flow
+DB ?= $(BUILD)/final.odb
+REPORT_SPEF ?=
+MAX_FAILING ?=
+REPORT_SDC ?= constraints/omolon_tpr.sdc
+OWN = $(BUILD)/reports/own
+REPORT_OPENROAD = openroad -no_init -threads 2 -exit
+REPORT_ENV = BUILD_DIR=$(abspath $(BUILD)) FLOW_DIR=$(CURDIR)/flow FLOW_SDC_FILE=$(abspath $(REPORT_SDC)) \
+	REPORT_SPEF="$(REPORT_SPEF)"
+
+.PHONY: slvt-share slvt-share-broken pin-order pin-order-broken endpoints-877 endpoints-877-broken \
+	clock-figures clock-figures-broken reports-own reports-own-broken
+
+# Runs a target's script on a bad input and passes only when the script fails
+# with the expected message.
+# $(call expect_failure,environment,script,log,message)
+define expect_failure
+if $(1) $(REPORT_OPENROAD) -log $(strip $(3)) $(strip $(2)); then \
+  echo "$(strip $(2)) passed a bad input"; exit 1; \
+elif grep -q "$(4)" $(strip $(3)); then \
+  echo "$(strip $(2)) refused the bad input, as it must"; \
+else \
+  echo "$(strip $(2)) failed without the expected message: $(4)"; exit 1; \
+fi
+endef
+
+# SLVT SHARE
+slvt-share:
+	mkdir -p $(OWN)
+	REPORT_DB=$(DB) REPORT_FILE=$(OWN)/slvt_share.txt \
+	  $(REPORT_OPENROAD) -log $(OWN)/slvt_share.log reports/slvt_share.tcl
+
+slvt-share-broken:
+	mkdir -p $(OWN)
+	REPORT_DB=$(BUILD)/placed.odb BROKEN_DB=$(OWN)/broken_slvt.odb \
+	  $(REPORT_OPENROAD) -log $(OWN)/break_slvt.log reports/break_slvt.tcl
+	$(call expect_failure,REPORT_DB=$(OWN)/broken_slvt.odb REPORT_FILE=$(OWN)/broken_slvt_share.txt,\
+	  reports/slvt_share.tcl,$(OWN)/broken_slvt_share.log,FAIL SLVT share)
+	$(call expect_failure,REPORT_DB=$(OWN)/missing.odb REPORT_FILE=$(OWN)/missing_slvt_share.txt,\
+	  reports/slvt_share.tcl,$(OWN)/missing_slvt_share.log,does not exist)
+
+# NORTH PIN ORDER
+pin-order:
+	mkdir -p $(OWN)
+	REPORT_DB=$(DB) REPORT_FILE=$(OWN)/north_pin_order.txt \
+	  $(REPORT_OPENROAD) -log $(OWN)/pin_order.log reports/pin_order.tcl
+
+pin-order-broken:
+	mkdir -p $(OWN)
+	REPORT_DB=$(BUILD)/placed.odb BROKEN_DB=$(OWN)/broken_pins.odb \
+	  $(REPORT_OPENROAD) -log $(OWN)/break_pins.log reports/break_pins.tcl
+	$(call expect_failure,REPORT_DB=$(OWN)/broken_pins.odb REPORT_FILE=$(OWN)/broken_north_pin_order.txt,\
+	  reports/pin_order.tcl,$(OWN)/broken_pin_order.log,FAIL fwd_in pin 0 from the west)
+
+# SETUP ENDPOINTS AT 877 AND 909 PS
+# Both periods run. MAX_FAILING, when given, is the most failing endpoints
+# either may have.
+endpoints-877:
+	mkdir -p $(OWN)
+	status=0; \
+	for period in 877 909; do \
+	  $(REPORT_ENV) MAX_FAILING=$(MAX_FAILING) CORE_PERIOD_PS=$$period REPORT_DB=$(DB) \
+	    REPORT_FILE=$(OWN)/endpoints_$$period.txt \
+	    $(REPORT_OPENROAD) -log $(OWN)/endpoints_$$period.log reports/endpoints.tcl || status=1; \
+	done; \
+	exit $$status
+
+# A parasitics file that is not SPEF must stop the report, and the placed
+# design must fail a limit of no failing endpoint at 877 ps.
+endpoints-877-broken:
+	mkdir -p $(OWN)
+	echo "this is not SPEF" > $(OWN)/broken.spef
+	$(call expect_failure,$(REPORT_ENV) MAX_FAILING=0 CORE_PERIOD_PS=877 REPORT_DB=$(BUILD)/placed.odb \
+	  REPORT_FILE=$(OWN)/limit_endpoints_877.txt,reports/endpoints.tcl,$(OWN)/limit_endpoints_877.log,FAIL setup at 877)
+	$(call expect_failure,$(REPORT_ENV) REPORT_SPEF=$(OWN)/broken.spef CORE_PERIOD_PS=877 REPORT_DB=$(BUILD)/placed.odb \
+	  REPORT_FILE=$(OWN)/broken_endpoints_877.txt,reports/endpoints.tcl,$(OWN)/broken_endpoints_877.log,syntax error)
+
+# UTILIZATION, INSERTION DELAY AND SKEW
+clock-figures:
+	mkdir -p $(OWN)
+	$(REPORT_ENV) CORE_PERIOD_PS=909 REPORT_DB=$(DB) REPORT_FILE=$(OWN)/clock_figures.txt \
+	  $(REPORT_OPENROAD) -log $(OWN)/clock_figures.log reports/clock_figures.tcl
+
+# The placed database has no clock tree.
+clock-figures-broken:
+	mkdir -p $(OWN)
+	$(call expect_failure,$(REPORT_ENV) CORE_PERIOD_PS=909 REPORT_DB=$(BUILD)/placed.odb \
+	  REPORT_FILE=$(OWN)/broken_clock_figures.txt,reports/clock_figures.tcl,$(OWN)/broken_clock_figures.log,FAIL no clock tree)
+
+reports-own: slvt-share pin-order endpoints-877 clock-figures
+
+reports-own-broken: slvt-share-broken pin-order-broken endpoints-877-broken clock-figures-broken

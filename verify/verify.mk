@@ -1,0 +1,60 @@
+# OWN VERIFICATION
+BUILD ?= build/flow
+VERIFY_BUILD = $(BUILD)/verify
+VERIFY_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+VERIFY_MODELS = $(sort $(wildcard rtl/models/*.v)) verify/icg_model.v
+VERIFY_THREADS = 2
+
+.PHONY: xprop xprop-broken reverse-latency reverse-latency-broken scan-shift scan-shift-broken
+
+# X PROPAGATION
+xprop:
+	verify/run_sim.sh xprop $(VERIFY_BUILD) xprop_bench -- \
+	  $(VERIFY_RTL) $(VERIFY_MODELS) verify/xprop_bench.v
+
+# The bad copy leaves the reverse path's output valid without a reset.
+XPROP_BROKEN_RTL = $(VERIFY_BUILD)/xprop_broken_rtl
+
+xprop-broken:
+	rm -rf $(XPROP_BROKEN_RTL)
+	mkdir -p $(XPROP_BROKEN_RTL)
+	cp $(VERIFY_RTL) $(XPROP_BROKEN_RTL)/
+	sed -i '/if (core_reset) begin/,/end else begin/{/output_valid <= 1.b0;/d}' $(XPROP_BROKEN_RTL)/tpr_reverse.v
+	if cmp -s rtl/tpr_reverse.v $(XPROP_BROKEN_RTL)/tpr_reverse.v; then \
+	  echo "FAIL xprop-broken: the reset was not removed"; exit 1; \
+	fi
+	if verify/run_sim.sh xprop_broken $(VERIFY_BUILD) xprop_bench -- \
+	  $(addprefix $(XPROP_BROKEN_RTL)/,$(notdir $(VERIFY_RTL))) $(VERIFY_MODELS) verify/xprop_bench.v; then \
+	  echo "FAIL xprop-broken: xprop passed RTL with a reset removed"; exit 1; \
+	else \
+	  echo "PASS xprop-broken: xprop refused RTL with a reset removed"; \
+	fi
+
+# REVERSE PATH LATENCY
+REVERSE_LIMIT = 6
+
+reverse-latency:
+	verify/run_sim.sh reverse_latency $(VERIFY_BUILD) reverse_bench +limit=$(REVERSE_LIMIT) -- \
+	  $(VERIFY_RTL) $(VERIFY_MODELS) verify/reverse_bench.v
+
+reverse-latency-broken:
+	if verify/run_sim.sh reverse_latency_broken $(VERIFY_BUILD) reverse_bench +limit=1 -- \
+	  $(VERIFY_RTL) $(VERIFY_MODELS) verify/reverse_bench.v; then \
+	  echo "FAIL reverse-latency-broken: a limit of 1 cycle was met"; exit 1; \
+	else \
+	  echo "PASS reverse-latency-broken: a limit of 1 cycle was refused"; \
+	fi
+
+# SCAN SHIFT
+SCAN_DB ?= $(BUILD)/final.odb
+
+scan-shift:
+	verify/scan_shift.sh $(SCAN_DB) $(VERIFY_BUILD)/scan
+
+# The bad netlist has the scan input of its middle scan flop tied back to that flop's own output.
+scan-shift-broken:
+	if verify/scan_shift.sh $(SCAN_DB) $(VERIFY_BUILD)/scan_broken broken; then \
+	  echo "FAIL scan-shift-broken: scan-shift passed a netlist with a link cut"; exit 1; \
+	else \
+	  echo "PASS scan-shift-broken: scan-shift refused a netlist with a link cut"; \
+	fi
