@@ -140,3 +140,25 @@ the flow's parasitic estimate unless the row says otherwise. Area is standard-ce
      - n/a
      - 17,350
      - 114,327
+   * - C1
+     - 978eaff
+     - clock tree built, before repair (cts_tree.odb)
+     - 909 ps
+     - -549.5 ps
+     - -1,531 ns
+     - -826.9 ps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R1
+     - 978eaff
+     - global route of C1 without repair, stopped (GRT-0228)
+     - 909 ps
+     - n/a
+     - n/a
+     - n/a
+     - not reached
+     - n/a
+     - n/a
+     - n/a
