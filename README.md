@@ -7,8 +7,9 @@ SRAM macros, to be closed at 1.10 GHz (909 ps) and then raised to 1.14 GHz by a 
 
 ![Placed layout of run P4](doc/placed.png)
 
-**Not signed off.** The design has been taken through placement. No clock tree, routing, GDS or whole sign-off run
-exists yet, so no figure below comes from extracted parasitics.
+**Not signed off.** The design has been taken through placement and a first clock tree (run C1, not repaired). No
+repaired tree, detailed route, GDS or whole sign-off run exists yet, so no figure below comes from extracted
+parasitics. The RTL is not frozen.
 
 ## Targets and measured results
 
@@ -27,7 +28,15 @@ table in runs/ has them all, with a record of each.
 | Global route overflow, M2 to M7 | none | 0, 32.9% usage | G4 | met |
 | Static IR drop, floorplan grid | at most 3.0% | 4.73% (estimate) | IR1 | open |
 | SLVT share of cells | at most 32% | 26.9% synthesized, 21.3% placed | S4, P4 | met |
-| Hold, clock tree, routing, DRC, LVS, power | per specification | not run | | open |
+| Coverage, lines and branches | at least 90% each | 99.4% and 99.0% | `signoff --only coverage` at 4a7333f | met |
+| Reverse path latency without contention | at most 6 cycles | 5 cycles | `make reverse-latency` at 4a7333f | met |
+| Control outputs known after reset (Icarus) | none unknown | none unknown | `make xprop` at 4a7333f | met |
+| Scan shift through every chain | all 16 shift | all 16 shift (placed netlist) | `make scan-shift SCAN_DB=build/flow/placed.odb` | met on P4 |
+| North pin order file | generated from layout | doc/north_pin_order.txt | `make pin-order DB=build/flow/placed.odb` | met on P4 |
+| Endpoints failing at 877 ps | reported | 15,303, WNS -43.7 ps (ideal clocks) | `make endpoints-877 DB=build/flow/placed.odb` | reported |
+| Clock tree, register skew | per specification | 240 ps at slow, before repair | C1 | open |
+| Worst setup slack after the tree, 909 ps | at least 0 | -549.5 ps, before repair | C1 | open |
+| Routing, DRC, LVS, antennas, power, IR at layout | per specification | not reached (R1 stopped in global route) | R1 | open |
 
 The placed SLVT share was counted by a one-off query of the placed database (standard cells, taps and macros left
 out). The project's own SLVT script comes with the first full pass.
@@ -56,9 +65,16 @@ Open:
 - The pipeline Murphi model describes the tracker loop without the write-behind register added for timing.
 - Two mutant survivors remain, one unreachable threshold and one enable whose extra load writes the same value
   (run record B1).
-- Hold is checked only with ideal clocks at placement (-12 ps at the fast corner). Clock tree, hold repair, routing,
-  GDS, the whole sign-off run, coverage, gate-level simulation, the scan shift and four-state simulations and the
-  north pin order for the pipeline owner come with the first full pass.
+- The first clock tree (run C1) is unusable as built: the tree builder put 525 ps of delay buffers in front of the
+  AXI4-Lite clock gate, and register arrivals in clk_core spread over 240 ps, so setup reads -549 ps and hold
+  -827 ps before repair. The first route attempt on it (R1) stopped in global routing with GRT-0228. Hold repair,
+  detailed routing, antennas, fill, GDS, the whole sign-off run and `make signoff` to the end have not run.
+- The own scripts ran only on the placed database and the unrepaired tree. The scan shift simulation uses the
+  kit's RVT Verilog models under LVT and SLVT names in Icarus, since Verilator mis-orders the kit's flop primitives.
+  The four-state simulation checks the AXI4-Lite outputs only from the eighth clk_axil edge after reset, because the
+  AXI4-Lite clock is gated off while reset is held and those outputs are unknown until then. Its stimulus is light
+  (one-beat pass-through segments only). The fast-corner clk_axil figures of `make clock-figures` are wrong by
+  about 400 ps (the generated clock's source latency is taken from the slow corner).
 - CI takes about 31 minutes (run P4), most of it placement, against an aim of 20.
 
 ## Tools
@@ -69,7 +85,7 @@ Debian's rumur for `make model`.
 
 ## Test command
 
-`make ci`, which `.ci/run` calls. It runs `signoff run signoff/omolon_tpr.toml --only lock,design,bench,mutants`,
+`make ci`, which `.ci/run` calls. It runs `signoff run signoff/omolon_tpr.toml --only lock,design,bench,mutants,coverage`,
 then the flow from synthesis through placement, which stops on an unconstrained endpoint, a constraint that matches
 nothing, an illegal placement or an open supply pin, then the floorplan and scan check on the placed database and on
 a copy that it must refuse, and `signoff run --early` on the placed database.
@@ -82,6 +98,13 @@ a copy that it must refuse, and `signoff run --early` on the placed database.
 | `make floorplan` | outline, macros, pins and power grid |
 | `make place` | scan swap, placement, scan chains, repair, detailed placement and the layout picture |
 | `make groute` | global route estimate of the placed design |
+| `make cts` | clock tree, SDC read again with the tree, setup and hold repair at both corners |
+| `make route` | global and detailed routing on M1 to M7, antennas and fill |
+| `make gds` | the GDS, streamed by the flow with the platform's layer map |
+| `make signoff` | everything above to GDS, the whole `signoff run`, and the own checks listed below |
+| `make scan-shift xprop reverse-latency` | own simulations: scan shift through every chain of a database's netlist, four-state reset check, reverse latency |
+| `make slvt-share pin-order endpoints-877 clock-figures` | own layout figures of a database (`DB=`), including the north pin order file |
+| `make <check>-broken` | each own check on a bad input, which it must refuse |
 | `make ir` | static IR drop of the floorplanned grid |
 | `make model` | the two Murphi models |
 | `make ci` | the CI checks above |
