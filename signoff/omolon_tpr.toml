@@ -1,4 +1,4 @@
-include = "signoff/omolon_tpr.limits.toml"
+include = ["signoff/omolon_tpr.limits.toml", "signoff/omolon_tpr.coverage.toml"]
 design = "design.json"
 patience = 4
 

@@ -300,6 +300,8 @@ package tpr_ref_model_pkg;
     CounterEvent        events[$];
     InputSegment        source;
     flow_record_t       record_before;
+    bit                 outside;             // output undefined, only its framing is judged
+    int                 sites_given;
   endclass
 
   class ReverseEntry;
@@ -513,6 +515,7 @@ package tpr_ref_model_pkg;
     int          commit_length;
 
     flow_record_t records[1024];
+    bit           record_unknown[int];   // flows looked up by a segment outside the specification
     LookupEntry   versions[int][$];
     int           reverse_floor[int];    // oldest record a flow's next reverse header may use
 
@@ -540,6 +543,7 @@ package tpr_ref_model_pkg;
     int             headers_checked;
     int             max_reverse_latency;
     int             verbose;
+    int             outside_segments;
 
     function new();
       for (int i = 0; i < 64; i++) begin
@@ -555,6 +559,7 @@ package tpr_ref_model_pkg;
       max_reverse_latency = 0;
       reads_checked = 0;
       verbose = 0;
+      outside_segments = 0;
       reset_core(0);
     endfunction
 
@@ -568,6 +573,7 @@ package tpr_ref_model_pkg;
       for (int f = 0; f < 1024; f++)
         records[f] = empty_record();
       versions.delete();
+      record_unknown.delete();
       reverse_floor.delete();
       pending.delete();
       pending_drop_events.delete();
@@ -695,6 +701,8 @@ package tpr_ref_model_pkg;
       r.flow = flow;
       r.cycle = cycle;
       r.number = reverse_number++;
+      if (record_unknown.exists(flow))
+        fail($sformatf("bench error: reverse header of flow %0d after a segment outside the specification", flow));
       reverse_pending.push_back(r);
     endfunction
 
@@ -743,6 +751,25 @@ package tpr_ref_model_pkg;
       foreach (pending_drop_events[i])
         x.events.push_back(pending_drop_events[i]);
       pending_drop_events.delete();
+
+      // A byte count other than the IP total length puts the segment outside the specification. Its flow's record
+      // is then unknown until a SYN.
+      if (seg.data.size() < 4 || get16(seg.data, 2) != seg.data.size()) begin
+        x.outside = 1;
+        x.sites_given = (group != null) ? group.sites.size() : 0;
+        x.kind = $sformatf("outside the specification, %0d bytes with IP total length %0d", seg.data.size(),
+                           (seg.data.size() < 4) ? 0 : get16(seg.data, 2));
+        record_unknown[seg.flow] = 1;
+        outside_segments++;
+        expected.push_back(x);
+        return;
+      end
+      if (h.rewritable && record_unknown.exists(seg.flow)) begin
+        if (!h.syn)
+          fail($sformatf("bench error: flow %0d looked up after a segment outside the specification", seg.flow));
+        record_unknown.delete(seg.flow);
+      end
+
       if (!h.rewritable) begin
         ExpectedAlternative a;
         a = new();
@@ -842,6 +869,13 @@ package tpr_ref_model_pkg;
         return;
       end
       x = expected[0];
+      if (x.outside) begin
+        expected.pop_front();
+        count_outside(x, flags, last_cycle);
+        if (verbose > 0)
+          $display("[check] segment %0d flow %0d, %0d bytes: %s", x.number, flow, data.size(), x.kind);
+        return;
+      end
       if (flow != x.flow) begin
         fail($sformatf("segment %0d: fwd_out flow %0d, expected %0d (%s)", x.number, flow, x.flow, x.kind));
         return;
@@ -891,6 +925,19 @@ package tpr_ref_model_pkg;
       end
       for (int i = 0; i < most; i++)
         void'(add_event(CNT_SITES_APPLIED, earliest, last_cycle + EVENT_LAG, i < fewest));
+    endfunction
+
+    // Counters follow the flags that the segment left with. Its sites may or may not have been applied.
+    function void count_outside(ExpectedSegment x, bit [4:0] flags, longint last_cycle);
+      ExpectedAlternative a;
+      a = new();
+      a.sites_applied = 0;
+      foreach (x.events[i])
+        if (x.events[i].latest == NEVER)
+          x.events[i].latest = last_cycle + EVENT_LAG;
+      count_segment(x, a, flags, last_cycle);
+      for (int i = 0; i < x.sites_given; i++)
+        void'(add_event(CNT_SITES_APPLIED, x.source.first_cycle, last_cycle + EVENT_LAG, 0));
     endfunction
 
     function string describe_mismatch(ExpectedSegment x, byte_queue_t data, bit [4:0] flags);
@@ -945,7 +992,9 @@ package tpr_ref_model_pkg;
       if (data.size() == 0)
         return;
       advance();
-      if (expected.size() > 0) begin
+      if (expected.size() > 0 && expected[0].outside) begin
+        return;
+      end else if (expected.size() > 0) begin
         if (flow != expected[0].flow) begin
           fail($sformatf("cut segment on flow %0d, expected flow %0d", flow, expected[0].flow));
           return;

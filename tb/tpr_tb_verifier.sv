@@ -93,6 +93,7 @@ module tpr_tb_verifier
   real         period_ns;
   longint      cycle;
   int          merge_units;
+  int          outside_sent;           // segments sent outside the specification on purpose
   bit          finished;
 
   // STREAM DRIVERS
@@ -302,6 +303,7 @@ module tpr_tb_verifier
     cycle = 0;
     finished = 0;
     merge_units = 0;
+    outside_sent = 0;
     fwd_in_presenting = 0;
     desc_presenting = 0;
     rev_in_presenting = 0;
@@ -1267,6 +1269,11 @@ module tpr_tb_verifier
     wait_quiet();
     if (model.segments_checked == 0)
       fail_now("no segment was checked");
+    if (model.outside_segments != outside_sent)
+      fail_now($sformatf("bench error: %0d segments outside the specification, %0d sent as such",
+                         model.outside_segments, outside_sent));
+    if (finished)
+      return;
     $display("[%s] %0d segments and %0d reverse headers checked against the model, %0d register reads judged",
              test_name, model.segments_checked, model.headers_checked, model.reads_checked);
     finished = 1;
@@ -1864,6 +1871,42 @@ module tpr_tb_verifier
         s.add_site(b.payload.size() - 5, 5, pick_string(0, 20));
       send(s);
     end
+    wait_quiet();
+
+    // Payloads of all ones and all zeros, with steps of +1, -1 and 0
+    // A beat of 0xFF bytes in a segment grown by one byte gives the header checksum patch three zero terms.
+    for (int i = 0; i < 4; i++) begin
+      int match_length[4] = '{1, 2, 1, 1};
+      int string_length[4] = '{2, 1, 1, 2};
+      host = open_stepped_flow(flow++, rng.next());
+      b = host.builder(host.next_seq, 300, 8'h18, rng);
+      foreach (b.payload[k])
+        b.payload[k] = (i == 3) ? 8'h00 : 8'hFF;
+      s = new(b.build(rng), host.flow);
+      host.next_seq += 300;
+      add_replacement(s, 3, match_length[i], string_length[i]);
+      send(s);
+    end
+    wait_quiet();
+
+    // A segment of 600 beats whose IP total length says 1,000 bytes is outside the specification. Its output is not
+    // judged, but the block must not hang on it, and the segments behind it must come out as usual. The egress
+    // buffer holds 512 beats, so it has to let the segment go before its last beat.
+    host = open_flow(flow++, rng.next());
+    wait_quiet();
+    b = host.builder(host.next_seq, 600 * 64 - 40, 8'h18, rng);
+    b.total_field = 1000;
+    s = new(b.build(rng), host.flow);
+    send(s);
+    outside_sent++;
+    host = open_stepped_flow(flow++, rng.next());
+    s = next_segment(host, 1400);
+    add_replacement(s, 100, 4, 10);
+    send(s);
+    send(udp_segment(flow++, 200));
+    send(next_segment(host, 600));
+    wait_quiet(20000);
+    $display("[limits] 600-beat segment with IP total length 1,000 left, and the segments after it were checked");
     finish_test();
   endtask
 
@@ -2782,6 +2825,29 @@ module tpr_tb_verifier
       wait_quiet();
       $display("[registers] string %0d committed at cycle %0d while 160 descriptors used it", index,
                axil_result_cycle[id]);
+    end
+
+    // Commits against a burst of eight descriptors into an empty queue
+    // The commit holds the string port for one core cycle. Each round starts the burst a cycle later, so that
+    // some round has a descriptor waiting for the port with the next one taken behind it.
+    load_string(62, rng.bytes(62), 62);
+    host = open_stepped_flow(890, rng.next());
+    wait_quiet();
+    for (int delay = 0; delay < 16; delay++) begin
+      int id;
+      fwd_in_paused = 1;
+      desc_paused = 1;
+      s = next_segment(host, 300);
+      for (int i = 0; i < 8; i++)
+        add_replacement(s, 32 * i + 5, 4, 8);
+      send(s);
+      id = axil_issue(1, REG_STRING_COMMIT, 1, 4'hF, 0);
+      wait_cycles(delay);
+      desc_paused = 0;
+      axil_wait(id);
+      wait_cycles(20);
+      fwd_in_paused = 0;
+      wait_quiet();
     end
     axil_check(REG_STATUS);
     finish_test();

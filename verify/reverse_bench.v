@@ -38,7 +38,6 @@ module reverse_bench;
   // EDGE SAMPLING
   // Each rising edge is numbered, and the ports are sampled 0.5 ns before it. rev_out_ready is tied high, so every
   // cycle of rev_out_valid carries a new header.
-  integer limit;
   integer edge_count = 0;
   reg     released = 1'b0;
   integer accepted = 0;
@@ -106,8 +105,6 @@ module reverse_bench;
   integer timeout;
 
   initial begin
-    if (!$value$plusargs("limit=%d", limit)) limit = 6;
-
     repeat (20) @(negedge clk);
     rst_n = 1'b1;
     released = 1'b1;
@@ -138,10 +135,9 @@ module reverse_bench;
       $display("FAIL reverse-latency: %0d headers sent, %0d accepted, %0d delivered", 48, accepted, delivered);
     end else if (errors != 0) begin
       $display("FAIL reverse-latency: %0d errors", errors);
-    end else if (worst > limit) begin
-      $display("FAIL reverse-latency: worst latency %0d cycles, limit %0d", worst, limit);
     end else begin
-      $display("PASS reverse-latency: %0d headers, latency %0d to %0d cycles, limit %0d", accepted, best, worst, limit);
+      $display("reverse-latency: directed bench, %0d headers without forward traffic, latency %0d to %0d cycles",
+               accepted, best, worst);
     end
     $finish;
   end

@@ -10,7 +10,7 @@ module scan_bench;
   reg  [15:0] scan_in = 16'd0;
   wire [15:0] scan_out;
 
-  // Shift mode holds scan_en and scan_mode high; the functional inputs are tied low.
+  // Shift mode holds scan_en and scan_mode high, and the functional inputs are tied low.
   omolon_tpr dut (
     .clk (clk), .rst_n (1'b1), .axil_aresetn (1'b1),
     .scan_en (1'b1), .scan_mode (1'b1), .scan_in (scan_in), .scan_out (scan_out),

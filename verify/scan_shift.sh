@@ -36,9 +36,11 @@ python3 "$verify/scan_trace.py" "$netlist" "$build/chains.hex" || status=1
 [ -s "$build/chains.hex" ] || fail "the trace wrote no chain table"
 
 # The kit ships Verilog for its RVT cells only. LVT and SLVT cells share their functions and pins, so the netlist
-# is simulated on the RVT models. ICGx1_ASAP7_75t_L keeps its name and takes the four-state model.
+# is simulated on the RVT models. ICGx1_ASAP7_75t_L takes the four-state model, and the scan flops take wrappers
+# that delay QN. The cell models have no delay, so without it a flop behind more clock buffers than its neighbour
+# would take the neighbour's new output at the same edge, and a clock tree of uneven depth would fail the shift.
 simulated=$build/netlist_rvt.v
-sed -E 's/\b([A-Za-z0-9]+)_ASAP7_75t_S?L\b/\1_ASAP7_75t_R/g; s/\bICGx1_ASAP7_75t_R\b/ICGx1_ASAP7_75t_L/g' \
+sed -E 's/\b([A-Za-z0-9]+)_ASAP7_75t_S?L\b/\1_ASAP7_75t_R/g; s/\b(ICGx1|SDFHx[1-4])_ASAP7_75t_R\b/\1_ASAP7_75t_L/g' \
   "$netlist" > "$simulated"
 
 # SHIFT SIMULATION
@@ -48,7 +50,7 @@ iverilog -g2012 -s scan_bench -o "$image" \
   "$verify/scan_bench.sv" "$simulated" "$verify/icg_model.v" "$main"/rtl/models/*.v \
   "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" "$cells/asap7sc7p5t_OA_RVT_TT_201020.v" \
   "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" \
-  "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
+  "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$verify/scan_cells.v" \
   > "$build/compile.log" 2>&1 || fail "iverilog could not build the shift bench (see $build/compile.log)"
 
 timeout 1800 vvp -n "$image" +chains="$build/chains.hex" > "$build/shift.log" 2>&1

@@ -9,11 +9,11 @@ VERIFY_THREADS = 2
 
 # X PROPAGATION
 xprop:
-	verify/run_sim.sh xprop $(VERIFY_BUILD) xprop_bench -- \
+	verify/run_sim.sh xprop $(VERIFY_BUILD)/xprop xprop_bench -- \
 	  $(VERIFY_RTL) $(VERIFY_MODELS) verify/xprop_bench.v
 
-# The bad copy leaves the reverse path's output valid without a reset.
-XPROP_BROKEN_RTL = $(VERIFY_BUILD)/xprop_broken_rtl
+# The bad copy leaves the valid of the reverse path's output register without its reset.
+XPROP_BROKEN_RTL = $(VERIFY_BUILD)/xprop_broken/rtl
 
 xprop-broken:
 	rm -rf $(XPROP_BROKEN_RTL)
@@ -23,7 +23,7 @@ xprop-broken:
 	if cmp -s rtl/tpr_reverse.v $(XPROP_BROKEN_RTL)/tpr_reverse.v; then \
 	  echo "FAIL xprop-broken: the reset was not removed"; exit 1; \
 	fi
-	if verify/run_sim.sh xprop_broken $(VERIFY_BUILD) xprop_bench -- \
+	if verify/run_sim.sh xprop $(VERIFY_BUILD)/xprop_broken xprop_bench -- \
 	  $(addprefix $(XPROP_BROKEN_RTL)/,$(notdir $(VERIFY_RTL))) $(VERIFY_MODELS) verify/xprop_bench.v; then \
 	  echo "FAIL xprop-broken: xprop passed RTL with a reset removed"; exit 1; \
 	else \
@@ -34,19 +34,18 @@ xprop-broken:
 REVERSE_LIMIT = 6
 
 reverse-latency:
-	verify/run_sim.sh reverse_latency $(VERIFY_BUILD) reverse_bench +limit=$(REVERSE_LIMIT) -- \
-	  $(VERIFY_RTL) $(VERIFY_MODELS) verify/reverse_bench.v
+	verify/reverse_latency.sh $(VERIFY_BUILD)/reverse $(REVERSE_LIMIT) $(VERIFY_THREADS)
 
+# The design gives 5 cycles, so a limit of 2 must be refused.
 reverse-latency-broken:
-	if verify/run_sim.sh reverse_latency_broken $(VERIFY_BUILD) reverse_bench +limit=1 -- \
-	  $(VERIFY_RTL) $(VERIFY_MODELS) verify/reverse_bench.v; then \
-	  echo "FAIL reverse-latency-broken: a limit of 1 cycle was met"; exit 1; \
+	if verify/reverse_latency.sh $(VERIFY_BUILD)/reverse_broken 2 $(VERIFY_THREADS); then \
+	  echo "FAIL reverse-latency-broken: a limit of 2 cycles was met"; exit 1; \
 	else \
-	  echo "PASS reverse-latency-broken: a limit of 1 cycle was refused"; \
+	  echo "PASS reverse-latency-broken: a limit of 2 cycles was refused"; \
 	fi
 
 # SCAN SHIFT
-SCAN_DB ?= $(BUILD)/final.odb
+SCAN_DB = $(BUILD)/final.odb
 
 scan-shift:
 	verify/scan_shift.sh $(SCAN_DB) $(VERIFY_BUILD)/scan

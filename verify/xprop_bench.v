@@ -82,61 +82,61 @@ module xprop_bench;
   );
 
   // CONTROL OUTPUTS
-  localparam CONTROLS = 14;
+  // Handshakes and single-bit status are judged in every cycle. Fields that qualify a transfer (tlast, the tuser
+  // flags, rev_out_flags, bresp, rresp) are judged only while their valid is 1. scan_out is tied to 0 in the RTL.
+  localparam CONTROLS = 18;
 
   wire [CONTROLS-1:0] controls = {
-    clkdiv_phase, irq, fwd_in_tready, desc_ready, fwd_out_tvalid, rev_in_ready, rev_out_valid,
-    axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid,
-    axil_bvalid & axil_bresp[1], axil_rvalid & axil_rresp[1]
+    axil_rvalid & ^axil_rresp, axil_bvalid & ^axil_bresp, rev_out_valid & ^rev_out_flags,
+    fwd_out_tvalid & ^fwd_out_tuser[15:10], fwd_out_tvalid & fwd_out_tlast, ^scan_out,
+    axil_rvalid, axil_arready, axil_bvalid, axil_wready, axil_awready,
+    rev_out_valid, rev_in_ready, fwd_out_tvalid, desc_ready, fwd_in_tready, irq, clkdiv_phase
   };
 
-  reg [8*16-1:0] control_names [0:CONTROLS-1];
+  string control_names [0:CONTROLS-1] = '{
+    "clkdiv_phase", "irq", "fwd_in_tready", "desc_ready", "fwd_out_tvalid", "rev_in_ready", "rev_out_valid",
+    "axil_awready", "axil_wready", "axil_bvalid", "axil_arready", "axil_rvalid",
+    "scan_out", "fwd_out_tlast", "fwd_out_tuser[15:10]", "rev_out_flags", "axil_bresp", "axil_rresp"
+  };
 
-  initial begin
-    control_names[13] = "clkdiv_phase";
-    control_names[12] = "irq";
-    control_names[11] = "fwd_in_tready";
-    control_names[10] = "desc_ready";
-    control_names[9]  = "fwd_out_tvalid";
-    control_names[8]  = "rev_in_ready";
-    control_names[7]  = "rev_out_valid";
-    control_names[6]  = "axil_awready";
-    control_names[5]  = "axil_wready";
-    control_names[4]  = "axil_bvalid";
-    control_names[3]  = "axil_arready";
-    control_names[2]  = "axil_rvalid";
-    control_names[1]  = "axil_bresp";
-    control_names[0]  = "axil_rresp";
-  end
+  localparam [CONTROLS-1:0] AXIL_CONTROLS = 18'b11_0000_1111_1000_0000;
+  localparam [CONTROLS-1:0] MUST_RISE = 18'b00_0000_1111_1111_1101;
 
   // X AND Z WATCH
-  // Sampled just before every rising edge. The AXI4-Lite domain is clocked only once the divider runs, and its
-  // outputs are unknown from power-up until then, so they are watched from the eighth clk_axil edge after release.
+  // Sampled 0.5 ns before every rising edge from the release of both resets on, through the later resets of one
+  // domain alone as well. The AXI4-Lite outputs are undefined at power-up until clk_axil has run, and a master
+  // must wait for the first rising edge of clkdiv_phase, so they are judged from that edge on.
   reg         watching = 1'b0;
   reg         watching_axil = 1'b0;
-  wire [CONTROLS-1:0] watched = watching_axil ? {CONTROLS{1'b1}} : {{7{1'b1}}, 7'd0};
+  wire [CONTROLS-1:0] watched = watching_axil ? {CONTROLS{1'b1}} : ~AXIL_CONTROLS;
   integer     unknown_samples = 0;
   integer     samples = 0;
+  realtime    release_time = 0;
   integer     index;
   reg [CONTROLS-1:0] seen_unknown = 0;
   reg [CONTROLS-1:0] seen_high = 0;
+
+  always @(posedge clkdiv_phase) begin
+    if (watching && !watching_axil) begin
+      watching_axil <= 1'b1;
+      $display("xprop: AXI4-Lite outputs judged from %0t, %0.1f cycles after release", $realtime,
+               ($realtime - release_time) / 10.0);
+    end
+  end
 
   always @(negedge clk) begin
     if (watching) begin
       #4.5;
       samples = samples + 1;
       seen_high = seen_high | (controls & watched);
-      if (^{controls & watched, scan_out, fwd_out_tvalid & fwd_out_tlast} === 1'bx) begin
+      if (^(controls & watched) === 1'bx) begin
         unknown_samples = unknown_samples + 1;
         for (index = 0; index < CONTROLS; index = index + 1) begin
           if (watched[index] && controls[index] !== 1'b0 && controls[index] !== 1'b1 && !seen_unknown[index]) begin
             seen_unknown[index] = 1'b1;
-            $display("xprop: %0s is %b at %0t", control_names[index], controls[index], $time);
+            $display("xprop: %0s is unknown at %0t", control_names[index], $time);
           end
         end
-        if (^scan_out === 1'bx) $display("xprop: scan_out is %b at %0t", scan_out, $time);
-        if ((fwd_out_tvalid & fwd_out_tlast) === 1'bx) $display("xprop: fwd_out_tlast is %b with tvalid at %0t",
-                                                               fwd_out_tlast, $time);
       end
     end
   end
@@ -254,43 +254,64 @@ module xprop_bench;
   // SEQUENCE
   integer round;
 
+  task traffic(input integer first);
+    begin
+      axil_read(12'h000);
+      axil_read(12'h004);
+      axil_write(12'h00c, 32'h3f);
+      axil_read(12'h00c);
+      for (round = first; round < first + 4; round = round + 1) begin
+        reverse_header(round * 3, 32'h1000 + round);
+        pass_segment(round, round * 5);
+      end
+      axil_read(12'h008);
+      axil_write(12'h008, 32'h3f);
+      fwd_out_tready = 1'b0;
+      rev_out_ready = 1'b0;
+      wait_cycles(20);
+      fwd_out_tready = 1'b1;
+      rev_out_ready = 1'b1;
+      wait_cycles(40);
+    end
+  endtask
+
   initial begin
     $timeformat(-9, 1, " ns", 0);
     wait_cycles(20);
     rst_n = 1'b1;
     axil_aresetn = 1'b1;
+    release_time = $realtime;
     watching = 1'b1;
+
+    // Idle through the sweep, then traffic
+    wait_cycles(160);
+    traffic(0);
+
+    // Core reset alone. Pairing starts again from tag 0.
+    rst_n = 1'b0;
+    wait_cycles(8);
+    rst_n = 1'b1;
+    wait_cycles(160);
+    traffic(0);
+
+    // AXI4-Lite reset alone
+    axil_aresetn = 1'b0;
+    wait_cycles(8);
+    axil_aresetn = 1'b1;
     wait_cycles(16);
-    watching_axil = 1'b1;
+    traffic(4);
 
-    wait_cycles(144);
-    axil_read(12'h000);
-    axil_read(12'h004);
-    axil_write(12'h00c, 32'h3f);
-    axil_read(12'h00c);
-    for (round = 0; round < 4; round = round + 1) begin
-      reverse_header(round * 3, 32'h1000 + round);
-      pass_segment(round, round * 5);
-    end
-    axil_read(12'h008);
-    axil_write(12'h008, 32'h3f);
-    fwd_out_tready = 1'b0;
-    rev_out_ready = 1'b0;
-    wait_cycles(20);
-    fwd_out_tready = 1'b1;
-    rev_out_ready = 1'b1;
-    wait_cycles(100);
-
-    for (index = 2; index < CONTROLS; index = index + 1) begin
-      if (seen_high[index] !== 1'b1) $display("xprop: %0s never rose", control_names[index]);
+    for (index = 0; index < CONTROLS; index = index + 1) begin
+      if (MUST_RISE[index] && seen_high[index] !== 1'b1) $display("xprop: %0s never rose", control_names[index]);
     end
 
     if (samples < 300) begin
       $display("FAIL xprop: only %0d samples taken", samples);
+    end else if (!watching_axil) begin
+      $display("FAIL xprop: clkdiv_phase never rose, so the AXI4-Lite outputs were not judged");
     end else if (unknown_samples != 0) begin
       $display("FAIL xprop: control outputs X or Z in %0d of %0d sampled cycles", unknown_samples, samples);
-    // The stimulus must raise every control but irq and the two error responses
-    end else if ((seen_high | 14'b01_0000_0000_0011) !== {CONTROLS{1'b1}}) begin
+    end else if ((seen_high & MUST_RISE) !== MUST_RISE) begin
       $display("FAIL xprop: the stimulus left some control outputs untouched");
     end else begin
       $display("PASS xprop: %0d control outputs known in all %0d sampled cycles after reset release",
