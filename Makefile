@@ -38,8 +38,8 @@ SOURCES_place = flow/place.tcl $(FLOW_SDC)
 SOURCES_image = flow/layout_image.py
 SOURCES_ir = flow/ir.tcl
 SOURCES_groute = flow/groute.tcl
-SOURCES_cts = flow/cts.tcl $(FLOW_SDC)
-SOURCES_route = flow/route.tcl
+SOURCES_cts = flow/cts.tcl $(FLOW_SDC) constraints/scan_ports.sdc
+SOURCES_route = flow/route.tcl constraints/scan_ports.sdc
 SOURCES_gds = flow/config.mk
 
 $(STAMPS)/%.sha256: FORCE

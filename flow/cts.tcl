@@ -30,6 +30,12 @@ if {[llength $clocked_macros] != 14} {
 }
 
 # CLOCK TREE
+# The tree builder balances each gated branch against the clock's other sinks by the latency that timing reports
+# for it. A generated clock hides the AXI4-Lite registers behind the divider's gate from that trace (CTS-0179), so
+# the builder took them for unclocked and put 525 ps of delay buffers ahead of the gate. The generated clock is
+# removed while the tree is built, so that clk_core is traced through the gate, and comes back with the SDC below.
+delete_generated_clock [get_clocks clk_axil]
+
 # Dummy loads are left out, since the tree builder picks an SLVT inverter
 # that has no layout view (CTS-0118).
 # The platform estimates clock wires at 51 ohm/um, M5 has 19.
@@ -82,6 +88,7 @@ write_db $build/cts_tree.odb
 # once the tree exists.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
+source $::env(FLOW_DIR)/../constraints/scan_ports.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

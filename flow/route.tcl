@@ -2,6 +2,7 @@ read_db $::env(BUILD_DIR)/cts.odb
 source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
+source $::env(FLOW_DIR)/../constraints/scan_ports.sdc
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
