@@ -4,7 +4,12 @@ SHELL = /bin/bash
 # FLOW SETTINGS
 # Results repeat exactly only at a fixed thread count.
 NUM_CORES = 6
+TREE_CORES = 12
+REPAIR_CORES = 4
+GROUTE_CORES = 6
 ROUTE_CORES = 12
+HOLD_REPAIR = 0
+ROUTE_ADJUSTMENT = 0.3
 BUILD ?= build/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 FLOW_SDC ?= constraints/omolon_tpr.sdc
@@ -40,6 +45,7 @@ SOURCES_ir = flow/ir.tcl
 SOURCES_groute = flow/groute.tcl
 SOURCES_cts = flow/cts.tcl $(FLOW_SDC) constraints/scan_ports.sdc
 SOURCES_route = flow/route.tcl constraints/scan_ports.sdc
+SOURCES_droute = flow/droute.tcl
 SOURCES_gds = flow/config.mk
 
 $(STAMPS)/%.sha256: FORCE
@@ -85,18 +91,23 @@ $(BUILD)/reports/placed.png: $(BUILD)/placed.odb $(STAMPS)/image.sha256
 	klayout -zz -r flow/layout_image.py -rd def_file=$(BUILD)/placed.def -rd image=$@
 
 # CLOCK TREE, ROUTING AND GDS
-# These stages run on more threads than the others, pinned as well.
+# These stages run on their own thread counts, pinned as well.
+OPENROAD_TREE = openroad -no_init -threads $(TREE_CORES) -exit
+OPENROAD_GROUTE = openroad -no_init -threads $(GROUTE_CORES) -exit
 OPENROAD_ROUTE = openroad -no_init -threads $(ROUTE_CORES) -exit
 
 cts: $(BUILD)/cts.odb
 
 $(BUILD)/cts.odb: $(BUILD)/placed.odb $(STAMPS)/cts.sha256
-	$(OPENROAD_ROUTE) -log $(BUILD)/logs/cts.log flow/cts.tcl
+	REPAIR_THREADS=$(REPAIR_CORES) HOLD_REPAIR=$(HOLD_REPAIR) $(OPENROAD_TREE) -log $(BUILD)/logs/cts.log flow/cts.tcl
 
 route: $(BUILD)/final.odb
 
-$(BUILD)/final.odb: $(BUILD)/cts.odb $(STAMPS)/route.sha256
-	$(OPENROAD_ROUTE) -log $(BUILD)/logs/route.log flow/route.tcl
+$(BUILD)/groute.odb: $(BUILD)/cts.odb $(STAMPS)/route.sha256
+	ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) $(OPENROAD_GROUTE) -log $(BUILD)/logs/route.log flow/route.tcl
+
+$(BUILD)/final.odb: $(BUILD)/groute.odb $(STAMPS)/droute.sha256
+	$(OPENROAD_ROUTE) -log $(BUILD)/logs/droute.log flow/droute.tcl
 
 # The stock fakeram and fakeregfile views have no layout, so they stay empty
 # cells in the GDS.

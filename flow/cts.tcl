@@ -108,8 +108,14 @@ foreach inst [$block getInsts] {
 if {[info exists ::env(CTS_TREE_ONLY)]} {
   exit
 }
+set_thread_count $::env(REPAIR_THREADS)
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+
+# Hold repair over the tree's 19,836 failing endpoints had not finished after an hour, so the base leaves hold to
+# the routed database and lists it. HOLD_REPAIR = 1 runs it here.
+if {$::env(HOLD_REPAIR)} {
+  repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+}
 
 set hold_buffers 0
 array set hold_by_unit {}

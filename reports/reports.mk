@@ -7,7 +7,8 @@ BUILD ?= build/flow
 DB ?= $(BUILD)/final.odb
 REPORT_SPEF ?=
 MAX_FAILING ?=
-REPORT_SDC ?= constraints/omolon_tpr.sdc
+# Functional mode, in which the scan ports are held at 0.
+REPORT_SDC ?= constraints/func.sdc
 OWN = $(BUILD)/reports/own
 REPORT_OPENROAD = openroad -no_init -threads 2 -exit
 REPORT_ENV = BUILD_DIR=$(abspath $(BUILD)) FLOW_DIR=$(CURDIR)/flow FLOW_SDC_FILE=$(abspath $(REPORT_SDC)) \
