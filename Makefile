@@ -10,6 +10,7 @@ GROUTE_CORES = 6
 ROUTE_CORES = 12
 HOLD_REPAIR = 0
 ROUTE_ADJUSTMENT = 0.3
+DROUTE_END_ITER = 20
 BUILD ?= build/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 FLOW_SDC ?= constraints/omolon_tpr.sdc
@@ -107,7 +108,7 @@ $(BUILD)/groute.odb: $(BUILD)/cts.odb $(STAMPS)/route.sha256
 	ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) $(OPENROAD_GROUTE) -log $(BUILD)/logs/route.log flow/route.tcl
 
 $(BUILD)/final.odb: $(BUILD)/groute.odb $(STAMPS)/droute.sha256
-	$(OPENROAD_ROUTE) -log $(BUILD)/logs/droute.log flow/droute.tcl
+	DROUTE_END_ITER=$(DROUTE_END_ITER) $(OPENROAD_ROUTE) -log $(BUILD)/logs/droute.log flow/droute.tcl
 
 # The stock fakeram and fakeregfile views have no layout, so they stay empty
 # cells in the GDS.

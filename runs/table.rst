@@ -162,3 +162,14 @@ the flow's parasitic estimate unless the row says otherwise. Area is standard-ce
      - n/a
      - n/a
      - n/a
+   * - C2
+     - bb9eced (tree), dfc3a95 (repair)
+     - clock tree through the divider gate, setup repair, no hold repair (cts.odb)
+     - 909 ps
+     - -33.5 ps
+     - -2.6 ns
+     - -234.4 ps
+     - n/a
+     - n/a
+     - 18,792
+     - n/a
