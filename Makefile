@@ -9,7 +9,9 @@ REPAIR_CORES = 4
 GROUTE_CORES = 6
 ROUTE_CORES = 12
 HOLD_REPAIR = 0
-ROUTE_ADJUSTMENT = 0.3
+# With 0.3 on M2 to M7 the global router was still removing overflow in its 18th extra pass after 30 minutes.
+# With 0.15 it ended with none after 37 minutes.
+ROUTE_ADJUSTMENT = 0.15
 DROUTE_END_ITER = 20
 BUILD ?= build/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
