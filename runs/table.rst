@@ -173,3 +173,14 @@ the flow's parasitic estimate unless the row says otherwise. Area is standard-ce
      - n/a
      - 18,792
      - n/a
+   * - R2
+     - 33bdbda
+     - global route of C2 (adjustment 0.15), detailed route stopped (memory)
+     - 909 ps
+     - -819.9 ps (global-route estimate)
+     - -109.1 ns
+     - -311.7 ps
+     - 0 (28.99% usage)
+     - not reached
+     - 18,792
+     - n/a

@@ -7,39 +7,42 @@ SRAM macros, to be closed at 1.10 GHz (909 ps) and then raised to 1.14 GHz by a 
 
 ![Placed layout of run P4](doc/placed.png)
 
-**Not signed off.** The design has been taken through placement and a first clock tree (run C1, not repaired). No
-repaired tree, detailed route, GDS or whole sign-off run exists yet, so no figure below comes from extracted
-parasitics. The RTL is not frozen.
+**Not signed off.** The design has been taken through placement, a clock tree with setup repair (run C2) and a
+global route with no overflow (run R2). Detailed routing has not finished (it was stopped before the machine ran out
+of memory), so no routed database, GDS or whole sign-off run exists, and no figure below comes from extracted
+parasitics. Hold is not repaired. The RTL is not frozen.
 
 ## Targets and measured results
 
-The figures come from commit f113eea (run P4, `.ci/run` on a clean clone) unless a row names another run. The run
-table in runs/ has them all, with a record of each.
+The figures come from commit 33bdbda (runs C2 and R2, on this machine) unless a row names another run or commit. The
+run table in runs/ has them all, with a record of each.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, workload, fwd_out always ready | at least 563.0 Gb/s | 563.26 Gb/s | bench `+test=workload` | met |
-| Testbench, ten runs | all pass | all pass | `signoff --only bench` | met |
-| Mutants caught | 26 of 30, and 14 of 20 in control | bars met, 2 survivors | `signoff --only mutants`, B1 | met, survivors listed |
+| Throughput, workload, fwd_out always ready | at least 563.0 Gb/s | 563.26 Gb/s | bench `+test=workload` at df48085 | met |
+| Testbench, ten runs | all pass | all pass | `signoff --only bench` at df48085 | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | `signoff --only mutants` at df48085 | met, 2 survivors listed (B1) |
+| Coverage, lines and branches | at least 90% each | 100% (1,279 of 1,279 lines, 503 of 503 branches), one written exclusion | `signoff --only coverage` at df48085 | met |
 | Synthesized cells | at most 144,000 | 104,877 | S4 | met |
-| Placed instances | about 48,000 planned | 114,327 (107,047 without taps) | P4 | 2.4 times the plan |
-| Worst setup slack, slow corner, placed, 909 ps | at least -45 ps | -27.7 ps (TNS -3.4 ns, all on scan_en) | P4 | met |
+| Placed instances | about 48,000 planned | 114,327 (107,047 without taps) | P4, rebuilt in C2 | 2.4 times the plan |
+| Worst setup slack, slow corner, placed, 909 ps | at least -45 ps | -27.7 ps (TNS -3.4 ns, all on scan_en) | P4, rebuilt in C2 | met |
 | Scan chains | 16, within 5% | 16 of 1,562 to 1,563 flops | P4 | met |
-| Global route overflow, M2 to M7 | none | 0, 32.9% usage | G4 | met |
+| Scan shift through every chain | all 16 shift | all 16 shift 256 bits through the clock tree | `make scan-shift` on R2's groute.odb | met before routing |
+| Control outputs known after reset (Icarus) | none unknown | 18 controls known in all 699 samples, through a reset of each domain | `make xprop` at df48085 | met |
+| Reverse path latency without contention | at most 6 cycles | 5 cycles (testbench and directed bench) | `make reverse-latency` at df48085 | met |
+| North pin order file | generated from layout | doc/north_pin_order.txt, 1,450 pins, unchanged by R2 | `make pin-order` on R2's groute.odb | met |
+| SLVT share of cells | at most 32% | 20.64% | `make slvt-share` on R2's groute.odb | met |
+| Clock tree, register arrivals, clk_core | per specification | mean 728.1 ps, spread 274.6 ps slow, 187.2 ps fast | `make clock-figures` on C2 | open |
+| clk_axil against clk_core, mean arrival | same tree | 687.3 ps against 728.1 ps (slow) | `make clock-figures` on C2 | met |
+| Worst setup slack after the tree, 909 ps | at least 0 | -33.5 ps (TNS -2.6 ns), placement estimate | C2 | open |
+| Worst hold slack after the tree | at least 0 | -234.4 ps, hold not repaired | C2 | open |
+| Endpoints failing at 877 ps (functional mode) | reported | 1,192, WNS -65.5 ps (placement estimate, propagated clocks) | `make endpoints-877` on R2's groute.odb | reported |
+| Global route overflow, M2 to M7 | none | 0, 28.99% usage | R2 | met |
+| Worst setup slack, global-route estimate | at least 0 | -819.9 ps (TNS -109.1 ns) | R2 | open |
 | Static IR drop, floorplan grid | at most 3.0% | 4.73% (estimate) | IR1 | open |
-| SLVT share of cells | at most 32% | 26.9% synthesized, 21.3% placed | S4, P4 | met |
-| Coverage, lines and branches | at least 90% each | 99.4% and 99.0% | `signoff --only coverage` at 4a7333f | met |
-| Reverse path latency without contention | at most 6 cycles | 5 cycles | `make reverse-latency` at 4a7333f | met |
-| Control outputs known after reset (Icarus) | none unknown | none unknown | `make xprop` at 4a7333f | met |
-| Scan shift through every chain | all 16 shift | all 16 shift (placed netlist) | `make scan-shift SCAN_DB=build/flow/placed.odb` | met on P4 |
-| North pin order file | generated from layout | doc/north_pin_order.txt | `make pin-order DB=build/flow/placed.odb` | met on P4 |
-| Endpoints failing at 877 ps | reported | 15,303, WNS -43.7 ps (ideal clocks) | `make endpoints-877 DB=build/flow/placed.odb` | reported |
-| Clock tree, register skew | per specification | 240 ps at slow, before repair | C1 | open |
-| Worst setup slack after the tree, 909 ps | at least 0 | -549.5 ps, before repair | C1 | open |
-| Routing, DRC, LVS, antennas, power, IR at layout | per specification | not reached (R1 stopped in global route) | R1 | open |
+| Detailed route, DRC, LVS, antennas, power, IR at layout | per specification | not reached | R2 | open |
 
-The placed SLVT share was counted by a one-off query of the placed database (standard cells, taps and macros left
-out). The project's own SLVT script comes with the first full pass.
+`signoff run --early` on R2's global-route database passes lock, placement, exceptions, constrained and sdc.
 
 ## Closed and open
 
@@ -47,35 +50,43 @@ Closed at this commit:
 
 - The specification, the ports and registers description, the review table and the integration notes (doc/).
 - Full RTL of every unit at MERGE_UNITS = 1, with a reference model and a self-checking testbench of ten runs. All
-  pass under `signoff run --only lock,design,bench,mutants`, which CI runs.
+  pass under `signoff run --only lock,design,bench,mutants,coverage`, which CI runs.
 - Murphi models of the tracker's messages and pipeline (`make model`, outside CI), both passing.
-- The flow from synthesis through placement: floorplan with the macros by query, pins, power grid, scan swap,
-  timing-driven placement, scan stitching into 16 chains, repair and detailed placement, with a floorplan and scan
-  check that refuses a database with a rotated macro. `signoff run --early` passes on the placed database.
+- The flow from synthesis through placement, with a floorplan and scan check that refuses a database with a rotated
+  macro. `signoff run --early` passes on the placed and on the global-route database.
+- Clock tree from clk through the 658 clock gates, with clk_axil on the same tree and the SRAM clock pins hung on the
+  register tree after it, and setup repair (run C2). Global route with no overflow (run R2).
+- The own scripts, each with a `-broken` twin that must fail: scan shift, four-state reset, reverse latency, SLVT
+  share, pin order, 877 ps endpoints and clock figures.
 
 Open:
 
-- Placed setup slack is -27.7 ps, inside the trial target but not closed: 956 endpoints, all reached from scan_en,
-  which the flow times at the functional budget (specification, Port budgets).
-- Static IR drop of the floorplanned grid reads 4.73% against 3.0% (run IR1). The tool gave no usable result with the
-  SRAMs on the net, so their power is put on nearby taps, which overstates the drop beside them.
+- Detailed routing: on 12 threads the router's memory grew by about 6.5 GB for every 10% of its first pass and was
+  stopped at 35.9 GB (run R2). No routed database, fill, GDS or whole sign-off run exists, and `make signoff` has
+  not run to the end.
+- Hold is not repaired. Repair over the tree's 19,836 failing endpoints printed no progress in an hour, so the tree
+  stage repairs setup only (`HOLD_REPAIR = 0`). The cause is skew: register arrivals in clk_core spread over 275 ps,
+  some gated branches sit behind more delay buffers than the rest, and the forward port's input registers arrive
+  after the mean (run C2). No hold buffers have been placed or counted.
+- Setup reads -819.9 ps with the global-route estimate, in the egress patch path, where one net's wire costs about
+  1 ns. The route stage has no repair after global routing yet.
+- Placed setup slack of P4 is -27.7 ps, all from scan_en, which the placement stage times at the functional budget.
+  From the tree on, the scan ports are budgeted against the shift period (constraints/scan_ports.sdc).
+- Static IR drop of the floorplanned grid reads 4.73% against 3.0% (run IR1), with the SRAMs' power put on nearby
+  taps.
 - The block is 2.4 times the planned 48,000 placed instances. Synthesis is within the specification's bar.
 - The egress keeps metadata for 96 segments, so one beat per cycle holds only while no more than 91 one-beat
   segments follow a 160-beat rewritten segment (specification, Rates). The requirement asks for any mix.
 - The pipeline Murphi model describes the tracker loop without the write-behind register added for timing.
-- Two mutant survivors remain, one unreachable threshold and one enable whose extra load writes the same value
-  (run record B1).
-- The first clock tree (run C1) is unusable as built: the tree builder put 525 ps of delay buffers in front of the
-  AXI4-Lite clock gate, and register arrivals in clk_core spread over 240 ps, so setup reads -549 ps and hold
-  -827 ps before repair. The first route attempt on it (R1) stopped in global routing with GRT-0228. Hold repair,
-  detailed routing, antennas, fill, GDS, the whole sign-off run and `make signoff` to the end have not run.
-- The own scripts ran only on the placed database and the unrepaired tree. The scan shift simulation uses the
-  kit's RVT Verilog models under LVT and SLVT names in Icarus, since Verilator mis-orders the kit's flop primitives.
-  The four-state simulation checks the AXI4-Lite outputs only from the eighth clk_axil edge after reset, because the
-  AXI4-Lite clock is gated off while reset is held and those outputs are unknown until then. Its stimulus is light
-  (one-beat pass-through segments only). The fast-corner clk_axil figures of `make clock-figures` are wrong by
-  about 400 ps (the generated clock's source latency is taken from the slow corner).
-- CI takes about 31 minutes (run P4), most of it placement, against an aim of 20.
+- Two mutant survivors remain. Both were shown equivalent by reasoning and by simulation of hand-mutated copies,
+  not by proof (run record B1). The ingress fate queue can hold at most nine entries, so its threshold of 16 is
+  never reached.
+- The scan shift simulation uses the kit's RVT Verilog models under LVT and SLVT names in Icarus, with 10 ps on the
+  scan flops' outputs so that a shift does not race the zero-delay clock tree. The fast-corner clk_axil figures of
+  `make clock-figures` are wrong by over 100 ps (the generated clock's source latency is taken from the slow
+  corner).
+- The RTL is not frozen.
+- CI takes about 38 minutes (2,276 s at the last landing), most of it placement, against an aim of 20.
 
 ## Tools
 
@@ -98,8 +109,8 @@ a copy that it must refuse, and `signoff run --early` on the placed database.
 | `make floorplan` | outline, macros, pins and power grid |
 | `make place` | scan swap, placement, scan chains, repair, detailed placement and the layout picture |
 | `make groute` | global route estimate of the placed design |
-| `make cts` | clock tree, SDC read again with the tree, setup and hold repair at both corners |
-| `make route` | global and detailed routing on M1 to M7, antennas and fill |
+| `make cts` | clock tree, SDC read again with the tree, setup repair (hold repair with `HOLD_REPAIR=1`) |
+| `make route` | global route and antennas (groute.odb), then detailed routing on M2 to M7 with pin access on M1, and fill |
 | `make gds` | the GDS, streamed by the flow with the platform's layer map |
 | `make signoff` | everything above to GDS, the whole `signoff run`, and the own checks listed below |
 | `make scan-shift xprop reverse-latency` | own simulations: scan shift through every chain of a database's netlist, four-state reset check, reverse latency |
