@@ -56,8 +56,10 @@ Detailed route
 The first attempt stopped at once with DRT-0509, since this OpenROAD takes the routing layers from
 ``set_routing_layers`` only; ``flow/droute.tcl`` now does so. On 12 threads the first pass reached 20% after
 7 min 41 s with no violations, but its memory grew by about 6.5 GB for every 10% and stood at 35.9 GB of the
-machine's 47 GB, so it was stopped before the machine ran out. A 4-thread run was started on the same guides to see
-whether the growth follows the thread count. Its figures are in the table of runs if it reached them.
+machine's 47 GB, so it was stopped before the machine ran out. A 4-thread run on the same guides reached 10% of the first pass
+after 8 min 54 s at 17.5 GB, against 19.1 GB at 10% on 12 threads, and was stopped as well. The memory therefore
+follows the routed share of the die, not the thread count, and a whole first pass would need well over the
+machine's memory.
 
 Not run
 -------

@@ -61,8 +61,9 @@ Closed at this commit:
 
 Open:
 
-- Detailed routing: on 12 threads the router's memory grew by about 6.5 GB for every 10% of its first pass and was
-  stopped at 35.9 GB (run R2). No routed database, fill, GDS or whole sign-off run exists, and `make signoff` has
+- Detailed routing: the router's memory grows with the share of the die routed, whatever the thread count (19.1 GB
+  at 10% of the first pass on 12 threads, 17.5 GB on 4), and both runs were stopped (run R2). The cause is not
+  found yet. No routed database, fill, GDS or whole sign-off run exists, and `make signoff` has
   not run to the end.
 - Hold is not repaired. Repair over the tree's 19,836 failing endpoints printed no progress in an hour, so the tree
   stage repairs setup only (`HOLD_REPAIR = 0`). The cause is skew: register arrivals in clk_core spread over 275 ps,
