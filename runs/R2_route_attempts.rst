@@ -59,7 +59,8 @@ The first attempt stopped at once with DRT-0509, since this OpenROAD takes the r
 machine's 47 GB, so it was stopped before the machine ran out. A 4-thread run on the same guides reached 10% of the first pass
 after 8 min 54 s at 17.5 GB, against 19.1 GB at 10% on 12 threads, and was stopped as well. The memory therefore
 follows the routed share of the die, not the thread count, and a whole first pass would need well over the
-machine's memory.
+machine's memory. A third run on 12 threads without ``-save_guide_updates`` stood at 19.2 GB at 10% too, so that
+option is not the cause.
 
 Not run
 -------
