@@ -6,6 +6,7 @@ SHELL = /bin/bash
 NUM_CORES = 6
 TREE_CORES = 12
 REPAIR_CORES = 4
+HOLD_CORES = 4
 GROUTE_CORES = 6
 ROUTE_CORES = 12
 HOLD_REPAIR = 0
@@ -30,7 +31,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SYNTH_RESULTS = $(BUILD)/results/asap7/omolon_tpr/base
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place cts route gds groute ir check-floorplan check-floorplan-broken ci-flow clean-flow FORCE
+.PHONY: synth floorplan place cts hold route gds groute ir check-floorplan check-floorplan-broken ci-flow clean-flow FORCE
 
 # CONTENT STAMPS
 # A stage is redone when the content of its sources changes, not their dates, so that a checkout over a kept
@@ -47,13 +48,16 @@ SOURCES_image = flow/layout_image.py
 SOURCES_ir = flow/ir.tcl
 SOURCES_groute = flow/groute.tcl
 SOURCES_cts = flow/cts.tcl $(FLOW_SDC) constraints/scan_ports.sdc
+SOURCES_hold_scan = flow/hold_scan.tcl flow/setup.tcl $(FLOW_SDC) constraints/scan_ports.sdc
+SOURCES_hold_guard = flow/hold_guard.tcl flow/setup.tcl $(FLOW_SDC) constraints/scan_ports.sdc
+SOURCES_hold = flow/hold.tcl flow/setup.tcl $(FLOW_SDC) constraints/scan_ports.sdc
 SOURCES_route = flow/route.tcl constraints/scan_ports.sdc
 SOURCES_droute = flow/droute.tcl
 SOURCES_gds = flow/config.mk
 
 $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(SOURCES_$*) > $@.new
+	@{ sha256sum $(SOURCES_$*); $(if $(STAMP_SETTINGS_$*),echo "$(STAMP_SETTINGS_$*)";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:
@@ -102,12 +106,33 @@ OPENROAD_ROUTE = openroad -no_init -threads $(ROUTE_CORES) -exit
 cts: $(BUILD)/cts.odb
 
 $(BUILD)/cts.odb: $(BUILD)/placed.odb $(STAMPS)/cts.sha256
-	REPAIR_THREADS=$(REPAIR_CORES) HOLD_REPAIR=$(HOLD_REPAIR) $(OPENROAD_TREE) -log $(BUILD)/logs/cts.log flow/cts.tcl
+	REPAIR_THREADS=$(REPAIR_CORES) $(OPENROAD_TREE) -log $(BUILD)/logs/cts.log flow/cts.tcl
+
+# HOLD
+# Delay cells on the scan inputs, then the nets of setup-critical paths at the slow corner, then hold repair at the
+# fast corner that leaves those nets alone; each step loads one corner. With HOLD_REPAIR = 1 the route starts from
+# the hold stage's database, else from the tree's. The setting is part of the route stage's stamp, so that changing
+# it routes again.
+OPENROAD_HOLD = openroad -no_init -threads $(HOLD_CORES) -exit
+ROUTE_BASE = $(if $(filter 1,$(HOLD_REPAIR)),hold,cts)
+STAMP_SETTINGS_route = ROUTE_BASE=$(ROUTE_BASE) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT)
+STAMP_SETTINGS_droute = DROUTE_END_ITER=$(DROUTE_END_ITER)
+
+hold: $(BUILD)/hold.odb
+
+$(BUILD)/hold_scan.odb: $(BUILD)/cts.odb $(STAMPS)/hold_scan.sha256
+	FLOW_CORNERS=fast $(OPENROAD_HOLD) -log $(BUILD)/logs/hold_scan.log flow/hold_scan.tcl
+
+$(BUILD)/reports/hold_guard_nets.txt: $(BUILD)/hold_scan.odb $(STAMPS)/hold_guard.sha256
+	FLOW_CORNERS=slow $(OPENROAD_HOLD) -log $(BUILD)/logs/hold_guard.log flow/hold_guard.tcl
+
+$(BUILD)/hold.odb: $(BUILD)/hold_scan.odb $(BUILD)/reports/hold_guard_nets.txt $(STAMPS)/hold.sha256
+	FLOW_CORNERS=fast $(OPENROAD_HOLD) -log $(BUILD)/logs/hold.log flow/hold.tcl
 
 route: $(BUILD)/final.odb
 
-$(BUILD)/groute.odb: $(BUILD)/cts.odb $(STAMPS)/route.sha256
-	ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) $(OPENROAD_GROUTE) -log $(BUILD)/logs/route.log flow/route.tcl
+$(BUILD)/groute.odb: $(BUILD)/$(ROUTE_BASE).odb $(STAMPS)/route.sha256
+	ROUTE_BASE=$(ROUTE_BASE) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) $(OPENROAD_GROUTE) -log $(BUILD)/logs/route.log flow/route.tcl
 
 $(BUILD)/final.odb: $(BUILD)/groute.odb $(STAMPS)/droute.sha256
 	DROUTE_END_ITER=$(DROUTE_END_ITER) $(OPENROAD_ROUTE) -log $(BUILD)/logs/droute.log flow/droute.tcl

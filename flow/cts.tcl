@@ -99,56 +99,13 @@ report_worst_slack -min -digits 1 >> $timing_report
 report_tns -digits 1 >> $timing_report
 
 # REPAIR
-# Hold is repaired at both corners with a margin for the extracted
-# parasitics. Hold buffers are counted by the unit of the pin they drive.
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-}
+# Setup is repaired here at both corners; hold is repaired in its own stage (flow/hold.tcl), with the fast corner
+# loaded alone.
 if {[info exists ::env(CTS_TREE_ONLY)]} {
   exit
 }
 set_thread_count $::env(REPAIR_THREADS)
 repair_timing -setup -skip_pin_swap
-
-# Hold repair over the tree's 19,836 failing endpoints had not finished after an hour, so the base leaves hold to
-# the routed database and lists it. HOLD_REPAIR = 1 runs it here.
-if {$::env(HOLD_REPAIR)} {
-  repair_timing -hold -hold_margin 8 -max_buffer_percent 10
-}
-
-set hold_buffers 0
-array set hold_by_unit {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
-    continue
-  }
-  set master [[$inst getMaster] getName]
-  if {![string match hold* [$inst getName]]} {
-    continue
-  }
-  incr hold_buffers
-  set unit other
-  set net [[$inst findITerm Y] getNet]
-  if {$net ne "NULL"} {
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal]} {
-        set unit [lindex [split [[$load getInst] getName] /] 0]
-        break
-      }
-    }
-    if {[llength [$net getBTerms]]} {
-      set unit port
-    }
-  }
-  incr hold_by_unit($unit)
-}
-set hold_report [open $build/reports/cts_hold_buffers.txt w]
-puts $hold_report "hold buffers: $hold_buffers"
-foreach unit [lsort [array names hold_by_unit]] {
-  puts $hold_report [format "%-32s %6d" $unit $hold_by_unit($unit)]
-}
-close $hold_report
 
 detailed_placement
 check_placement -verbose

@@ -1,4 +1,4 @@
-read_db $::env(BUILD_DIR)/cts.odb
+read_db $::env(BUILD_DIR)/$::env(ROUTE_BASE).odb
 source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
