@@ -184,3 +184,25 @@ the flow's parasitic estimate unless the row says otherwise. Area is standard-ce
      - not reached
      - 18,792
      - n/a
+   * - H1
+     - 56653f8
+     - hold stage on C2's tree (scratch, not routed): scan-input delay cells, guarded repair at the fast corner
+     - 909 ps
+     - -435.5 ps (slow corner alone)
+     - -107.0 ns
+     - -9.4 ps, 2 endpoints (fast corner alone)
+     - n/a
+     - n/a
+     - n/a
+     - 20,792 hold cells
+   * - R3
+     - a320890
+     - detailed route of R2's global route, first pass of two done, second running (no database yet)
+     - 909 ps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 93,346 (router, after its first pass)
+     - 18,792
+     - n/a

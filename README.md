@@ -7,14 +7,16 @@ SRAM macros, to be closed at 1.10 GHz (909 ps) and then raised to 1.14 GHz by a 
 
 ![Placed layout of run P4](doc/placed.png)
 
-**Not signed off.** The design has been taken through placement, a clock tree with setup repair (run C2) and a
-global route with no overflow (run R2). Detailed routing has not finished (it was stopped before the machine ran out
-of memory), so no routed database, GDS or whole sign-off run exists, and no figure below comes from extracted
-parasitics. Hold is not repaired. The RTL is not frozen.
+**Not signed off.** The design has been taken through placement, a clock tree with setup repair (run C2), a global
+route with no overflow (run R2) and the first pass of a detailed route (run R3, 93,346 router violations after it; a
+second pass was still running at this commit). No routed database, GDS or whole sign-off run exists yet, and no
+figure below comes from extracted parasitics. Hold is not repaired in the base: a hold stage exists
+(`HOLD_REPAIR=1`), but on the present tree it breaks setup (run H1). The RTL is not frozen.
 
 ## Targets and measured results
 
-The figures come from commit 33bdbda (runs C2 and R2, on this machine) unless a row names another run or commit. The
+The figures come from commit 33bdbda (runs C2 and R2, on this machine) unless a row names another run or commit;
+runs H1 and R3 used the flow of commits 56653f8 and a320890. The
 run table in runs/ has them all, with a record of each.
 
 | Target | Specification | Measured | Run | State |
@@ -36,11 +38,13 @@ run table in runs/ has them all, with a record of each.
 | clk_axil against clk_core, mean arrival | same tree | 687.3 ps against 728.1 ps (slow) | `make clock-figures` on C2 | met |
 | Worst setup slack after the tree, 909 ps | at least 0 | -33.5 ps (TNS -2.6 ns), placement estimate | C2 | open |
 | Worst hold slack after the tree | at least 0 | -234.4 ps, hold not repaired | C2 | open |
+| Hold stage on the tree (scratch) | no miss, setup kept | fast corner: 2 misses, worst -9.4 ps, with 20,792 hold cells; slow-corner setup -435.5 ps | H1 | open |
 | Endpoints failing at 877 ps (functional mode) | reported | 1,192, WNS -65.5 ps (placement estimate, propagated clocks) | `make endpoints-877` on R2's groute.odb | reported |
 | Global route overflow, M2 to M7 | none | 0, 28.99% usage | R2 | met |
 | Worst setup slack, global-route estimate | at least 0 | -819.9 ps (TNS -109.1 ns) | R2 | open |
 | Static IR drop, floorplan grid | at most 3.0% | 4.73% (estimate) | IR1 | open |
-| Detailed route, DRC, LVS, antennas, power, IR at layout | per specification | not reached | R2 | open |
+| Detailed route, router violations | none | 93,346 after the first pass (half on M2), 1,530,686 um of wire | R3 | open |
+| DRC, LVS, antennas, power, IR at layout | per specification | not reached | R3 | open |
 
 `signoff run --early` on R2's global-route database passes lock, placement, exceptions, constrained and sdc.
 
@@ -61,14 +65,21 @@ Closed at this commit:
 
 Open:
 
-- Detailed routing: the router's memory grows with the share of the die routed, whatever the thread count (19.1 GB
-  at 10% of the first pass on 12 threads, 17.5 GB on 4), and both runs were stopped (run R2). The cause is not
-  found yet. No routed database, fill, GDS or whole sign-off run exists, and `make signoff` has
-  not run to the end.
-- Hold is not repaired. Repair over the tree's 19,836 failing endpoints printed no progress in an hour, so the tree
-  stage repairs setup only (`HOLD_REPAIR = 0`). The cause is skew: register arrivals in clk_core spread over 275 ps,
-  some gated branches sit behind more delay buffers than the rest, and the forward port's input registers arrive
-  after the mean (run C2). No hold buffers have been placed or counted.
+- Detailed routing: the first pass of run R3 took 2 h 18 min on 12 threads and ended with 93,346 violations, half
+  of them on M2 (end-of-line keep-outs, shorts, spacing). The router's memory peaked at 47.7 GB, with up to 11 GB
+  of a swap file that this machine enables outside the repository. R2's stops came from a wrong extrapolation: the
+  memory trace levelled off at 35 to 41 GB after a quarter of the pass instead of growing to the end. No routed
+  database, fill, GDS or whole sign-off run exists, and `make signoff` has not run to the end.
+- Hold is not repaired in the base. The hold stage (`make hold`, used by `make route` with `HOLD_REPAIR=1`) puts
+  delay cells on the scan inputs and repairs the rest at the fast corner alone, with the setup-critical nets and
+  the tracker loop held. On C2's tree it left 2 fast-corner misses with 20,792 hold cells, none in the tracker
+  loop, but setup fell to -435.5 ps, since the late gated branches of the reverse path and of egress (65 to 155 ps
+  after the register mean) need about 165 ps more data delay at the fast corner (run H1). The tree has to be
+  balanced first. RSZ's own closing count of hold buffers covers its last pass only; the run records count the
+  database. A trial script that moved the late gates up their buffer chains made hold worse and was dropped (H1).
+- The tree's insertion delay is 728 ps at the slow corner (mean of clk_core's registers), with chains of up to 13
+  delay buffers ahead of the ungated registers and 6 at the root of a gated branch, which balance the gated branches
+  (read on C2's database).
 - Setup reads -819.9 ps with the global-route estimate, in the egress patch path, where one net's wire costs about
   1 ns. The route stage has no repair after global routing yet.
 - Placed setup slack of P4 is -27.7 ps, all from scan_en, which the placement stage times at the functional budget.
@@ -87,7 +98,7 @@ Open:
   `make clock-figures` are wrong by over 100 ps (the generated clock's source latency is taken from the slow
   corner).
 - The RTL is not frozen.
-- CI takes about 38 minutes (2,276 s at the last landing), most of it placement, against an aim of 20.
+- CI takes about 70 minutes (4,192 s at the last landing), against an aim of 20.
 
 ## Tools
 
@@ -110,8 +121,9 @@ a copy that it must refuse, and `signoff run --early` on the placed database.
 | `make floorplan` | outline, macros, pins and power grid |
 | `make place` | scan swap, placement, scan chains, repair, detailed placement and the layout picture |
 | `make groute` | global route estimate of the placed design |
-| `make cts` | clock tree, SDC read again with the tree, setup repair (hold repair with `HOLD_REPAIR=1`) |
-| `make route` | global route and antennas (groute.odb), then detailed routing on M2 to M7 with pin access on M1, and fill |
+| `make cts` | clock tree, SDC read again with the tree, setup repair |
+| `make hold` | hold stage: scan-input delay cells and repair at the fast corner, setup guard at the slow corner |
+| `make route` | global route and antennas (groute.odb) from the tree, or from the hold stage with `HOLD_REPAIR=1`, then detailed routing on M2 to M7 with pin access on M1, and fill |
 | `make gds` | the GDS, streamed by the flow with the platform's layer map |
 | `make signoff` | everything above to GDS, the whole `signoff run`, and the own checks listed below |
 | `make scan-shift xprop reverse-latency` | own simulations: scan shift through every chain of a database's netlist, four-state reset check, reverse latency |
