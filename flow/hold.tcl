@@ -12,12 +12,7 @@ set block [ord::get_db_block]
 # gate at the fast one too (594 against 443 ps), and repair stopped with 107 endpoints failing, the worst an AXI4-Lite
 # scan input at -127.0 ps that the fast corner alone does not show (run H1). Setup at the slow corner is kept by the
 # nets that flow/hold_guard.tcl lists.
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FILE)
-source $::env(FLOW_DIR)/../constraints/scan_ports.sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+source $::env(FLOW_DIR)/hold_common.tcl
 set hold_report [open $build/reports/hold.txt w]
 puts $hold_report "hold violations at the fast corner before: [sta::endpoint_violation_count min]"
 

@@ -11,11 +11,7 @@ if {$flow_corners ne "slow"} {
 # step leaves those nets alone. Without the guard, repair put up to five delay cells on the paths from the
 # rev_out_ready port and left setup at -432.2 ps (run H1).
 set guard_ps 100.0
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FILE)
-source $::env(FLOW_DIR)/../constraints/scan_ports.sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+source $::env(FLOW_DIR)/hold_common.tcl
 
 set guard_nets {}
 set ends 0

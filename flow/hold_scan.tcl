@@ -11,13 +11,7 @@ set dbu [$block getDbUnitsPerMicron]
 # With both corners loaded, the registers behind the divider's gate read the slow corner's latency up to the gate at
 # the fast corner as well, 150 ps later than with the fast corner alone. The scan inputs are therefore judged with
 # the fast corner alone; their setup paths have no logic and most of the shift period to spare.
-# The platform bars the HB delay cells with every other fractional drive; hold repair may use them.
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FILE)
-source $::env(FLOW_DIR)/../constraints/scan_ports.sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+source $::env(FLOW_DIR)/hold_common.tcl
 set hold_report [open $build/reports/hold_scan.txt w]
 puts $hold_report "hold violations at the fast corner before: [sta::endpoint_violation_count min]"
 
