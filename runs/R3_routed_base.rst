@@ -80,6 +80,10 @@ Wire by layer: M2 289,520 um, M3 485,681, M4 326,692, M5 218,528, M6 149,826, M7
 Half of the violations (45,971) are on M2, where the cells' pins are reached, and almost a quarter are end-of-line
 keep-outs there (21,859). The router counted none at 10% and 20% of the pass, and 24,357 at 30%.
 
+The second pass, with swap in use throughout (up to 13 GB), read 93,346 violations at 10% and 20% and 74,491 at
+40%, after 67 minutes. At that rate it ends about two and a half hours after it began, too late in this session
+for the GDS and the whole sign-off run.
+
 Next
 ----
 
