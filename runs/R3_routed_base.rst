@@ -3,8 +3,8 @@ R3: the routed base
 
 Run R3 takes R2's global route (C2's repaired tree, adjustment 0.15, no hold repair) through ``flow/droute.tcl`` on
 12 threads, on this machine, from the same databases as R2, with the flow files of commit a320890 and
-``DROUTE_END_ITER=1``. At the time of this record its second pass is running: no routed database, fill, GDS or
-whole sign-off run exists yet.
+``DROUTE_END_ITER=1``. Its second pass was stopped by hand before the end, so no routed database, fill, GDS or whole
+sign-off run exists yet.
 
 Router memory
 -------------
@@ -81,14 +81,14 @@ Half of the violations (45,971) are on M2, where the cells' pins are reached, an
 keep-outs there (21,859). The router counted none at 10% and 20% of the pass, and 24,357 at 30%.
 
 The second pass, with swap in use throughout (up to 13 GB), read 93,346 violations at 10% and 20% and 74,491 at
-40%, after 67 minutes. At that rate it ends about two and a half hours after it began, too late in this session
-for the GDS and the whole sign-off run.
+40%, after 67 minutes, and had not reached 50% 29 minutes later, with 15 GB of swap in use. It could not have
+ended inside the session, and the router writes nothing before its end, so it was stopped at 09:50 (UTC).
 
 Next
 ----
 
-- If the second pass ends inside the session, stream the GDS from its database and start the whole sign-off run;
-  else the next session starts from there (the build folder keeps R2's global route and this run's logs).
+- Route again with fewer passes held in memory at once (or more memory) and stream the GDS; the build folder keeps
+  R2's global route.
 - Routing at this size takes over two hours a pass and the machine's memory: fewer cells (the block is 2.4 times the
   plan), a lighter M2 (a higher adjustment there than the 0.15 on every layer) and a tree with fewer delay buffers
   are the levers, to be judged at global route.

@@ -197,7 +197,7 @@ the flow's parasitic estimate unless the row says otherwise. Area is standard-ce
      - 20,792 hold cells
    * - R3
      - a320890
-     - detailed route of R2's global route, first pass of two done, second running (no database yet)
+     - detailed route of R2's global route, first pass done, second stopped at 40% to 50% (no database)
      - 909 ps
      - n/a
      - n/a

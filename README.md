@@ -8,8 +8,8 @@ SRAM macros, to be closed at 1.10 GHz (909 ps) and then raised to 1.14 GHz by a 
 ![Placed layout of run P4](doc/placed.png)
 
 **Not signed off.** The design has been taken through placement, a clock tree with setup repair (run C2), a global
-route with no overflow (run R2) and the first pass of a detailed route (run R3, 93,346 router violations after it; a
-second pass was still running at this commit). No routed database, GDS or whole sign-off run exists yet, and no
+route with no overflow (run R2) and the first pass of a detailed route (run R3, 93,346 router violations after it; the
+second pass was stopped at 40% to 50%, with 74,491, since it could not end in the session). No routed database, GDS or whole sign-off run exists yet, and no
 figure below comes from extracted parasitics. Hold is not repaired in the base: a hold stage exists
 (`HOLD_REPAIR=1`), but on the present tree it breaks setup (run H1). The RTL is not frozen.
 
@@ -43,7 +43,7 @@ run table in runs/ has them all, with a record of each.
 | Global route overflow, M2 to M7 | none | 0, 28.99% usage | R2 | met |
 | Worst setup slack, global-route estimate | at least 0 | -819.9 ps (TNS -109.1 ns) | R2 | open |
 | Static IR drop, floorplan grid | at most 3.0% | 4.73% (estimate) | IR1 | open |
-| Detailed route, router violations | none | 93,346 after the first pass (half on M2), 1,530,686 um of wire | R3 | open |
+| Detailed route, router violations | none | 93,346 after the first pass (half on M2), 1,530,686 um of wire; 74,491 at 40% of the second, stopped | R3 | open |
 | DRC, LVS, antennas, power, IR at layout | per specification | not reached | R3 | open |
 
 `signoff run --early` on R2's global-route database passes lock, placement, exceptions, constrained and sdc.
