@@ -9,9 +9,9 @@ SRAM macros, to be closed at 1.10 GHz (909 ps) and then raised to 1.14 GHz by a 
 
 **Not signed off.** The design has been taken through placement, a clock tree with setup repair (run C2), a global
 route with no overflow (run R2) and the first pass of a detailed route (run R3, 93,346 router violations after it; the
-second pass was stopped at 40% to 50%, with 74,491, since it could not end in the session). No routed database, GDS or whole sign-off run exists yet, and no
-figure below comes from extracted parasitics. Hold is not repaired in the base: a hold stage exists
-(`HOLD_REPAIR=1`), but on the present tree it breaks setup (run H1). The RTL is not frozen.
+second pass was stopped at 40% to 50%, with 74,491, since it could not end in the session). No routed database, GDS or
+whole sign-off run exists yet, and no figure below comes from extracted parasitics. Hold is not repaired in the base:
+a hold stage exists (`HOLD_REPAIR=1`), but on the present tree it breaks setup (run H1). The RTL is not frozen.
 
 ## Targets and measured results
 
