@@ -13,7 +13,10 @@ HOLD_REPAIR = 0
 # With 0.3 on M2 to M7 the global router was still removing overflow in its 18th extra pass after 30 minutes.
 # With 0.15 it ended with none after 37 minutes.
 ROUTE_ADJUSTMENT = 0.15
-DROUTE_END_ITER = 20
+# The detailed router's passes count from 0, so 0 is one pass. On this block (about 119,000 instances) one pass
+# takes over two hours on 12 threads and its memory reaches 48 GB, so the base stops after the first pass and keeps
+# the violations that are left; the routing check of the whole sign-off lists them.
+DROUTE_END_ITER = 0
 BUILD ?= build/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 FLOW_SDC ?= constraints/omolon_tpr.sdc
@@ -196,11 +199,12 @@ ci: bench ci-flow early
 # The whole sign-off on the routed database and GDS, outside CI. The
 # project's own scripts follow it, and every one of them runs even when an
 # earlier one fails.
+SIGNOFF_CORES = 12
 OWN_CHECKS ?= scan-shift xprop reverse-latency slvt-share pin-order endpoints-877 clock-figures
 
 signoff: gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT)/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/full || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 

@@ -809,7 +809,9 @@ module tpr_egress #(
 
   // OUTPUT REGISTER SLICE
   reg  [511:0] output_data_reg;
-  reg  [63:0]  output_keep_reg;
+  // Every beat carries at least its first byte, so keep bit 0 is a constant 1
+  // and has no register.
+  reg  [63:1]  output_keep_reg;
   reg          output_last_reg;
   reg  [15:0]  output_user_reg;
 
@@ -836,12 +838,12 @@ module tpr_egress #(
 
   always @(posedge output_clock) begin
     output_data_reg <= patched_beat;
-    output_keep_reg <= patch_last_reg ? last_keep : {64{1'b1}};
+    output_keep_reg <= patch_last_reg ? last_keep[63:1] : {63{1'b1}};
     output_user_reg <= {patch_flags_reg, patch_first, patch_flow_reg};
   end
 
   assign fwd_out_tdata = output_data_reg;
-  assign fwd_out_tkeep = output_keep_reg;
+  assign fwd_out_tkeep = {output_keep_reg, 1'b1};
   assign fwd_out_tlast = output_last_reg;
   assign fwd_out_tuser = output_user_reg;
   assign fwd_out_tvalid = output_valid_reg;

@@ -2,9 +2,13 @@ include = ["signoff/omolon_tpr.limits.toml", "signoff/omolon_tpr.coverage.toml"]
 design = "design.json"
 patience = 4
 
+# The database under judgement; a scratch run on an earlier stage sets -D odb=...
+[vars]
+odb = "build/flow/final.odb"
+
 [files]
 synth = "build/flow/results/asap7/omolon_tpr/base/1_2_yosys.v"
-odb = "build/flow/final.odb"
+odb = "$odb"
 gds = "build/flow/final.gds"
 
 # MODES
@@ -55,3 +59,19 @@ mode = "func"
 macro_mw.fakeregfile_128x64 = 1.2
 macro_mw.fakeram7_64x256 = 2.5
 macro_mw.fakeram7_256x256 = 5.0
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the register file answers OKAY (00) or SLVERR (10) only, so the low bit of each response is always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["fwd_out_tkeep[0]"]
+reason = "every beat that egress sends carries at least its first byte, so the first keep bit is always 1"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "the registers are 32-bit words at word-aligned addresses, so the two byte-offset bits are ignored"
