@@ -142,12 +142,15 @@ $(BUILD)/final.odb: $(BUILD)/groute.odb $(STAMPS)/droute.sha256
 
 # The stock fakeram and fakeregfile views have no layout, so they stay empty
 # cells in the GDS.
-gds: $(BUILD)/final.gds
+gds: $(BUILD)/final.gds $(BUILD)/reports/final.png
 
 $(BUILD)/final.gds: $(BUILD)/final.odb $(STAMPS)/gds.sha256
 	cp $(BUILD)/final.def $(SYNTH_RESULTS)/6_final.def
 	$(ORFS) do-gds GDS_ALLOW_EMPTY='fake.*'
 	cp $(SYNTH_RESULTS)/6_final.gds $@
+
+$(BUILD)/reports/final.png: $(BUILD)/final.odb $(STAMPS)/image.sha256
+	klayout -zz -r flow/layout_image.py -rd def_file=$(BUILD)/final.def -rd image=$@
 
 # GLOBAL ROUTE ESTIMATE
 groute: $(BUILD)/reports/groute.log
