@@ -7,11 +7,19 @@ source $::env(FLOW_DIR)/setup.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $build/reports/route_drc.rpt -save_guide_updates -verbose 1 \
   -droute_end_iter $::env(DROUTE_END_ITER)
+# The routed database is written before fill, so that a later step that stops keeps the route.
+write_db $build/route.odb
 check_antennas -report_file $build/reports/route_antennas.rpt
 
 # FILL
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-                  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The placer fills each gap with cells of its neighbours' threshold voltage, so every flavour in use is listed.
+set fill_masters {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_masters
 check_placement -verbose
 global_connect
 
