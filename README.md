@@ -100,6 +100,16 @@ Open:
 - The RTL is not frozen.
 - CI takes about 70 minutes (4,192 s at the last landing), against an aim of 20.
 
+## RTL freeze
+
+The RTL is frozen at commit 0de8f8e: rtl/ as it stands there is the design that the base and every later run
+are built from. Its last change made bit 0 of fwd_out_tkeep a constant 1 in the RTL: sign-off's rtl check, run on
+the global-route netlist, found that synthesis had already replaced that reset-less register bit by a constant
+(every beat that egress sends carries its first byte), and the check then passed against the new RTL. A later RTL
+change needs a reason from a report, a review or a failing test, recorded in runs/ with the change. One such reason
+is already known and open: the egress's metadata for 96 segments against the requirement's any mix of segments
+(see Open).
+
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off; OpenROAD with OpenROAD-flow-scripts
