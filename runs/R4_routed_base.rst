@@ -50,7 +50,51 @@ doc/north_pin_order.txt.
 Sign-off on the routed database
 -------------------------------
 
-SIGNOFF
+Three parts of sign-off were started on the routed database at 17:04 (UTC), each with its own output folder:
+``--only timing -j 8``, ``--only layout -j 4`` and, once the GDS existed, ``--only drc -j 3``. The configuration was
+that of commit f4114ab. What they printed before this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - corners, parasitics
+     - pass (one extraction with the kit's rules serves the slow and the fast corner)
+   * - slack
+     - fail, 29 of 48 items: setup -817.68 ps at the slow corner (1,251 of 52,886 endpoints, TNS -118.1 ns),
+       -615.9 typical, -530.8 fast, from u_egress take_pair_copy[7] to patch_seq_reg[14] through an AO21x1 whose
+       output wire takes 1.09 ns; hold -306.8 ps slow (8,460 endpoints), -240.6 ps fast (13,292), first on scan
+       inputs in u_reverse; scan_out[15] in functional mode -240 ps (13 ports); removal from rst_n into the core
+       reset synchronizer -60.6 ps (4 endpoints); seven more items in report.json
+   * - electrical
+     - fail, 1 of 13 items: 1,751 pins over the slew limit at the slow corner (worst 2.18 ns, at that AO21x1's A1),
+       8 outputs over their capacitance limit (worst 57.8 fF against 46.08)
+   * - placement, grid, macros
+     - pass
+   * - antenna
+     - N/A (the kit has no antenna rules)
+   * - power
+     - pass, on the workload with the SRAM figures of [power]; glitch power left out
+   * - ir
+     - fail: 7.61% on VDD and on VSS (53.3 mV, at clkbuf_leaf_46_clk, (255.7, 179.6) um), fed over the 240 M9 pin
+       shapes of each net on the north and south edges
+   * - clocks, sdc, constrained, exceptions, routing, drc
+     - still running when this record was written; lvs was not started
+
+The own checks on final.odb: scan shift passes (16 chains of 1,562 to 1,563 flops, 24,997 scan flops, 256 bits
+each, 17 minutes); the endpoints report with sign-off's extracted SPEF gives 1,263 failing endpoints at 909 ps
+(WNS -817.7 ps, TNS -118.7 ns) and 2,236 at 877 ps (WNS -849.7 ps, TNS -173.0 ns).
+
+The slack and electrical misses are those that a repair after global routing would take on (R2 read -819.9 ps
+with the global-route estimate); hold is not repaired in the base. The failures stand in signoff/pending.
+
+Next
+----
+
+- Repair timing and electrical limits after global routing, and hold once the tree is balanced; then route again.
+- Make the whole ``signoff run`` in one go with ``--record``, with LVS, on a routed database.
+- Lower the grid's resistance between the edge pins and the middle of the die (7.61% against 3%).
 
 Before the route, the logic and function checks ran on the global-route database's netlist (the same cells as the
 routed one, without fill), each with its own output folder and ``-D odb=build/flow/groute.odb``:

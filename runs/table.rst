@@ -206,3 +206,14 @@ the flow's parasitic estimate unless the row says otherwise. Area is standard-ce
      - 93,346 (router, after its first pass)
      - 18,792
      - n/a
+   * - R4
+     - f4114ab (flow), 6a5653b (RTL)
+     - one detailed-route pass of R2's global route, fill, GDS; sign-off timing and layout groups (extracted)
+     - 909 ps
+     - -817.7 ps (extracted)
+     - -118.1 ns
+     - -306.8 ps slow, -240.6 ps fast
+     - 0 (R2)
+     - 93,346 (router, one pass)
+     - n/a
+     - 111,384 standard cells, 176,591 fill

@@ -5,18 +5,20 @@ ASAP7. It replaces matched byte ranges of TCP payloads with strings from its own
 and acknowledgment numbers, and recomputes the checksums, at one 64-byte beat per cycle. It is one flat block with 14
 SRAM macros, to be closed at 1.10 GHz (909 ps) and then raised to 1.14 GHz by a timing ECO on the routed database.
 
-![Placed layout of run P4](doc/placed.png)
+![Routed layout of run R4 (cell and macro outlines)](doc/routed.png)
 
-**Not signed off.** The design has been taken through placement, a clock tree with setup repair (run C2), a global
-route with no overflow (run R2) and the first pass of a detailed route (run R3, 93,346 router violations after it; the
-second pass was stopped at 40% to 50%, with 74,491, since it could not end in the session). No routed database, GDS or
-whole sign-off run exists yet, and no figure below comes from extracted parasitics. Hold is not repaired in the base:
-a hold stage exists (`HOLD_REPAIR=1`), but on the present tree it breaks setup (run H1). The RTL is not frozen.
+**Not signed off.** The base has been taken through placement, a clock tree with setup repair (run C2), a global
+route with no overflow (run R2), one pass of detailed routing with 93,346 router violations left, fill and a GDS
+(run R4). The logic and function checks of sign-off pass on its netlist; the timing, layout and DRC groups were
+started on the routed database (results below where they ended in the session); LVS and a whole `signoff run` in
+one go have not been made. Hold is not repaired in the base (a hold stage exists, `HOLD_REPAIR=1`, but on the present
+tree it breaks setup, run H1). The RTL is frozen at 0de8f8e.
 
 ## Targets and measured results
 
 The figures come from commit 33bdbda (runs C2 and R2, on this machine) unless a row names another run or commit;
-runs H1 and R3 used the flow of commits 56653f8 and a320890. The
+runs H1 and R3 used the flow of commits 56653f8 and a320890, run R4 that of f4114ab on the netlist of 6a5653b's RTL,
+and the sign-off rows marked R4 the configuration of f4114ab. The
 run table in runs/ has them all, with a record of each.
 
 | Target | Specification | Measured | Run | State |
@@ -43,8 +45,19 @@ run table in runs/ has them all, with a record of each.
 | Global route overflow, M2 to M7 | none | 0, 28.99% usage | R2 | met |
 | Worst setup slack, global-route estimate | at least 0 | -819.9 ps (TNS -109.1 ns) | R2 | open |
 | Static IR drop, floorplan grid | at most 3.0% | 4.73% (estimate) | IR1 | open |
-| Detailed route, router violations | none | 93,346 after the first pass (half on M2), 1,530,686 um of wire; 74,491 at 40% of the second, stopped | R3 | open |
-| DRC, LVS, antennas, power, IR at layout | per specification | not reached | R3 | open |
+| Detailed route, router violations | none | 93,346 after the one pass of the base (half on M2), 1,530,686 um of wire | R4 (R3's first pass the same) | open |
+| Worst setup slack, extracted, 909 ps | at least 0 | -817.7 ps slow, -615.9 typical, -530.8 fast (functional mode); 1,251 of 52,886 endpoints miss at the slow corner | sign-off timing group on R4 | open (pending) |
+| Worst hold slack, extracted | at least 0 | -306.8 ps slow, -240.6 fast; 13,292 endpoints miss at the fast corner (hold not repaired) | sign-off timing group on R4 | open (pending) |
+| Output setup and reset removal, extracted | at least 0 | scan_out in functional mode -240 ps (13 ports); rst_n removal -60.6 ps (4 endpoints), slow corner | sign-off timing group on R4 | open (pending) |
+| Slew and capacitance | Liberty's and the SDC's limits | 1,751 pins over the slew limit (worst 2.18 ns), 8 over capacitance, slow corner | sign-off timing group on R4 | open (pending) |
+| Corners, parasitics | per sign-off | pass: both modes at both corners, every loaded net extracted | sign-off timing group on R4 | met |
+| Placement, grid, macros, power | per sign-off | pass | sign-off layout group on R4 | met |
+| Static IR drop, fed at the M9 edge pins | at most 3.0% | 7.61% on VDD and 7.61% on VSS (53.3 mV) | sign-off layout group on R4 | open (pending) |
+| Endpoints failing at 877 ps, extracted | reported | 2,236, WNS -849.7 ps (1,263 and -817.7 ps at 909 ps) | `make endpoints-877` on R4's final.odb with sign-off's SPEF | reported |
+| Scan shift through every chain, routed | all 16 shift | all 16 shift 256 bits, 24,997 flops on chains of 1,562 to 1,563 | `make scan-shift` on R4's final.odb | met |
+| Sign-off logic and function checks on the routed netlist | pass | size, structure, crossings, equiv, rtl, gatesim pass (on the global-route database's netlist, the same cells without fill) | R4 record | met |
+| SLVT share of cells, routed | at most 32% | 20.64% of 111,384 standard cells | `make slvt-share` on R4's final.odb | met |
+| North pin order file, routed | generated from layout | 1,450 pins, equal to doc/north_pin_order.txt | `make pin-order` on R4's final.odb | met |
 
 `signoff run --early` on R2's global-route database passes lock, placement, exceptions, constrained and sdc.
 
@@ -61,15 +74,29 @@ Closed at this commit:
 - Clock tree from clk through the 658 clock gates, with clk_axil on the same tree and the SRAM clock pins hung on the
   register tree after it, and setup repair (run C2). Global route with no overflow (run R2).
 - The own scripts, each with a `-broken` twin that must fail: scan shift, four-state reset, reverse latency, SLVT
-  share, pin order, 877 ps endpoints and clock figures.
+  share, pin order, 877 ps endpoints and clock figures. Scan shift, SLVT share, pin order and the endpoints report
+  ran on R4's routed database.
+- A routed database, fill and a GDS of the base (run R4, dirty), and the routed picture doc/routed.png.
+- Sign-off's logic and function checks on the base's netlist (size, structure, crossings, equiv, rtl, gatesim),
+  with the constant outputs and unread inputs listed with their reasons. RTL freeze at 0de8f8e.
 
 Open:
 
-- Detailed routing: the first pass of run R3 took 2 h 18 min on 12 threads and ended with 93,346 violations, half
-  of them on M2 (end-of-line keep-outs, shorts, spacing). The router's memory peaked at 47.7 GB, with up to 11 GB
-  of a swap file that this machine enables outside the repository. R2's stops came from a wrong extrapolation: the
-  memory trace levelled off at 35 to 41 GB after a quarter of the pass instead of growing to the end. No routed
-  database, fill, GDS or whole sign-off run exists, and `make signoff` has not run to the end.
+- Detailed routing: the base stops after one pass of the router (run R4, 2 h 14 min on 12 threads, memory up to
+  47.7 GB), which leaves 93,346 violations, half of them on M2 (end-of-line keep-outs, shorts, spacing). More passes
+  did not fit a session (R3). A lighter M2 at global route, fewer cells and a tree with fewer delay buffers are the
+  levers, to be judged at global route.
+- No whole `signoff run` in one go has been made, and runs/signoff.csv does not exist yet. On R4's database the
+  timing and layout groups and the DRC check were started, each with its own output folder; the failures that they
+  printed stand in signoff/pending. The routing check (the router's checker on every tile), DRC, LVS, clocks, sdc,
+  constrained and exceptions on the routed database had not ended when this README was written; the earlier runs
+  passed sdc, constrained and exceptions on the global-route database (`--early`). `make signoff` has not run to
+  the end.
+- The route stage has no timing or electrical repair after global routing: the extracted setup slack (-817.7 ps),
+  the slew misses (1,751 pins) and the capacitance misses come from a few long nets in egress and are what that
+  repair is for.
+- Static IR drop reads 7.61% fed at the M9 pins on the north and south edges (sign-off on R4), against 3%. The grid
+  needs a lower resistance from the edge pins to the middle of the die.
 - Hold is not repaired in the base. The hold stage (`make hold`, used by `make route` with `HOLD_REPAIR=1`) puts
   delay cells on the scan inputs and repairs the rest at the fast corner alone, with the setup-critical nets and
   the tracker loop held. On C2's tree it left 2 fast-corner misses with 20,792 hold cells, none in the tracker
@@ -84,8 +111,6 @@ Open:
   1 ns. The route stage has no repair after global routing yet.
 - Placed setup slack of P4 is -27.7 ps, all from scan_en, which the placement stage times at the functional budget.
   From the tree on, the scan ports are budgeted against the shift period (constraints/scan_ports.sdc).
-- Static IR drop of the floorplanned grid reads 4.73% against 3.0% (run IR1), with the SRAMs' power put on nearby
-  taps.
 - The block is 2.4 times the planned 48,000 placed instances. Synthesis is within the specification's bar.
 - The egress keeps metadata for 96 segments, so one beat per cycle holds only while no more than 91 one-beat
   segments follow a 160-beat rewritten segment (specification, Rates). The requirement asks for any mix.
@@ -97,7 +122,6 @@ Open:
   scan flops' outputs so that a shift does not race the zero-delay clock tree. The fast-corner clk_axil figures of
   `make clock-figures` are wrong by over 100 ps (the generated clock's source latency is taken from the slow
   corner).
-- The RTL is not frozen.
 - CI takes about 70 minutes (4,192 s at the last landing), against an aim of 20.
 
 ## RTL freeze
