@@ -75,11 +75,14 @@ that of commit f4114ab. What they printed before this record was written:
    * - antenna
      - N/A (the kit has no antenna rules)
    * - power
-     - pass, on the workload with the SRAM figures of [power]; glitch power left out
+     - pass, 165.42 mW on the workload with the SRAM figures of [power]; glitch power left out
+   * - routing
+     - fail, 4 of 47 items: 68,062 rule markers by sign-off's checker (21,622 end-of-line keep-outs on M2) and
+       13,299 shorts; no open, nothing above M7 (signals) or M9 (supply); 48 minutes
    * - ir
      - fail: 7.61% on VDD and on VSS (53.3 mV, at clkbuf_leaf_46_clk, (255.7, 179.6) um), fed over the 240 M9 pin
        shapes of each net on the north and south edges
-   * - clocks, sdc, constrained, exceptions, routing, drc
+   * - clocks, sdc, constrained, exceptions, drc
      - still running when this record was written; lvs was not started
 
 The own checks on final.odb: scan shift passes (16 chains of 1,562 to 1,563 flops, 24,997 scan flops, 256 bits

@@ -51,7 +51,8 @@ run table in runs/ has them all, with a record of each.
 | Output setup and reset removal, extracted | at least 0 | scan_out in functional mode -240 ps (13 ports); rst_n removal -60.6 ps (4 endpoints), slow corner | sign-off timing group on R4 | open (pending) |
 | Slew and capacitance | Liberty's and the SDC's limits | 1,751 pins over the slew limit (worst 2.18 ns), 8 over capacitance, slow corner | sign-off timing group on R4 | open (pending) |
 | Corners, parasitics | per sign-off | pass: both modes at both corners, every loaded net extracted | sign-off timing group on R4 | met |
-| Placement, grid, macros, power | per sign-off | pass | sign-off layout group on R4 | met |
+| Placement, grid, macros, power | per sign-off | pass; 165.42 mW on the workload with the SRAM figures of [power] | sign-off layout group on R4 | met |
+| Routing, sign-off's checker | no marker, no open or short | 68,062 rule markers and 13,299 shorts; 0 opens; nothing above M7 (signals) or M9 | sign-off layout group on R4 | open (pending) |
 | Static IR drop, fed at the M9 edge pins | at most 3.0% | 7.61% on VDD and 7.61% on VSS (53.3 mV) | sign-off layout group on R4 | open (pending) |
 | Endpoints failing at 877 ps, extracted | reported | 2,236, WNS -849.7 ps (1,263 and -817.7 ps at 909 ps) | `make endpoints-877` on R4's final.odb with sign-off's SPEF | reported |
 | Scan shift through every chain, routed | all 16 shift | all 16 shift 256 bits, 24,997 flops on chains of 1,562 to 1,563 | `make scan-shift` on R4's final.odb | met |
@@ -88,8 +89,8 @@ Open:
   levers, to be judged at global route.
 - No whole `signoff run` in one go has been made, and runs/signoff.csv does not exist yet. On R4's database the
   timing and layout groups and the DRC check were started, each with its own output folder; the failures that they
-  printed stand in signoff/pending. The routing check (the router's checker on every tile), DRC, LVS, clocks, sdc,
-  constrained and exceptions on the routed database had not ended when this README was written; the earlier runs
+  printed stand in signoff/pending. DRC, LVS, clocks, sdc, constrained and exceptions on the routed database had
+  not ended (LVS was not started) when this README was written; the earlier runs
   passed sdc, constrained and exceptions on the global-route database (`--early`). `make signoff` has not run to
   the end.
 - The route stage has no timing or electrical repair after global routing: the extracted setup slack (-817.7 ps),
