@@ -7,12 +7,16 @@ NUM_CORES = 6
 TREE_CORES = 12
 REPAIR_CORES = 4
 HOLD_CORES = 4
+BALANCE_CORES = 3
 GROUTE_CORES = 6
 ROUTE_CORES = 12
-HOLD_REPAIR = 0
+HOLD_REPAIR = 1
 # With 0.3 on M2 to M7 the global router was still removing overflow in its 18th extra pass after 30 minutes.
 # With 0.15 it ended with none after 37 minutes.
 ROUTE_ADJUSTMENT = 0.15
+# 1: slew, capacitance and setup are repaired with the global route's parasitics, and the changed nets routed again.
+# Each repeater reroutes its nets, which on a route with overflow took over 47 minutes without an end (run E1).
+GRT_REPAIR = 0
 # The detailed router's passes count from 0, so 0 is one pass. On this block (about 119,000 instances) one pass
 # takes over two hours on 12 threads and its memory reaches 48 GB, so the base stops after the first pass and keeps
 # the violations that are left; the routing check of the whole sign-off lists them.
@@ -51,6 +55,8 @@ SOURCES_image = flow/layout_image.py
 SOURCES_ir = flow/ir.tcl
 SOURCES_groute = flow/groute.tcl
 SOURCES_cts = flow/cts.tcl $(FLOW_SDC) constraints/scan_ports.sdc
+SOURCES_tree_balance = flow/tree_balance.tcl flow/setup.tcl $(FLOW_SDC) constraints/scan_ports.sdc
+SOURCES_cts_repair = flow/cts_repair.tcl flow/setup.tcl $(FLOW_SDC) constraints/scan_ports.sdc
 SOURCES_hold_scan = flow/hold_scan.tcl flow/hold_common.tcl flow/setup.tcl $(FLOW_SDC) constraints/scan_ports.sdc
 SOURCES_hold_guard = flow/hold_guard.tcl flow/hold_common.tcl flow/setup.tcl $(FLOW_SDC) constraints/scan_ports.sdc
 SOURCES_hold = flow/hold.tcl flow/hold_common.tcl flow/setup.tcl $(FLOW_SDC) constraints/scan_ports.sdc
@@ -103,13 +109,22 @@ $(BUILD)/reports/placed.png: $(BUILD)/placed.odb $(STAMPS)/image.sha256
 # CLOCK TREE, ROUTING AND GDS
 # These stages run on their own thread counts, pinned as well.
 OPENROAD_TREE = openroad -no_init -threads $(TREE_CORES) -exit
+OPENROAD_BALANCE = openroad -no_init -threads $(BALANCE_CORES) -exit
 OPENROAD_GROUTE = openroad -no_init -threads $(GROUTE_CORES) -exit
 OPENROAD_ROUTE = openroad -no_init -threads $(ROUTE_CORES) -exit
 
 cts: $(BUILD)/cts.odb
 
-$(BUILD)/cts.odb: $(BUILD)/placed.odb $(STAMPS)/cts.sha256
-	REPAIR_THREADS=$(REPAIR_CORES) $(OPENROAD_TREE) -log $(BUILD)/logs/cts.log flow/cts.tcl
+$(BUILD)/cts_tree.odb: $(BUILD)/placed.odb $(STAMPS)/cts.sha256
+	$(OPENROAD_TREE) -log $(BUILD)/logs/cts.log flow/cts.tcl
+
+# The tree builder leaves gated branches up to 180 ps after the register mean. The balance step takes delay out
+# ahead of them, measured at the slow corner alone, before setup is repaired at both corners.
+$(BUILD)/tree_balance.odb: $(BUILD)/cts_tree.odb $(STAMPS)/tree_balance.sha256
+	FLOW_CORNERS=slow $(OPENROAD_BALANCE) -log $(BUILD)/logs/tree_balance.log flow/tree_balance.tcl
+
+$(BUILD)/cts.odb: $(BUILD)/tree_balance.odb $(STAMPS)/cts_repair.sha256
+	REPAIR_THREADS=$(REPAIR_CORES) $(OPENROAD_TREE) -log $(BUILD)/logs/cts_repair.log flow/cts_repair.tcl
 
 # HOLD
 # Delay cells on the scan inputs, then the nets of setup-critical paths at the slow corner, then hold repair at the
@@ -118,7 +133,7 @@ $(BUILD)/cts.odb: $(BUILD)/placed.odb $(STAMPS)/cts.sha256
 # it routes again.
 OPENROAD_HOLD = openroad -no_init -threads $(HOLD_CORES) -exit
 ROUTE_BASE = $(if $(filter 1,$(HOLD_REPAIR)),hold,cts)
-STAMP_SETTINGS_route = ROUTE_BASE=$(ROUTE_BASE) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT)
+STAMP_SETTINGS_route = ROUTE_BASE=$(ROUTE_BASE) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) GRT_REPAIR=$(GRT_REPAIR)
 STAMP_SETTINGS_droute = DROUTE_END_ITER=$(DROUTE_END_ITER)
 
 hold: $(BUILD)/hold.odb
@@ -135,7 +150,8 @@ $(BUILD)/hold.odb: $(BUILD)/hold_scan.odb $(BUILD)/reports/hold_guard_nets.txt $
 route: $(BUILD)/final.odb
 
 $(BUILD)/groute.odb: $(BUILD)/$(ROUTE_BASE).odb $(STAMPS)/route.sha256
-	ROUTE_BASE=$(ROUTE_BASE) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) $(OPENROAD_GROUTE) -log $(BUILD)/logs/route.log flow/route.tcl
+	ROUTE_BASE=$(ROUTE_BASE) ROUTE_ADJUSTMENT='$(ROUTE_ADJUSTMENT)' GRT_REPAIR=$(GRT_REPAIR) REPAIR_THREADS=$(GROUTE_CORES) \
+	  $(OPENROAD_GROUTE) -log $(BUILD)/logs/route.log flow/route.tcl
 
 $(BUILD)/final.odb: $(BUILD)/groute.odb $(STAMPS)/droute.sha256
 	DROUTE_END_ITER=$(DROUTE_END_ITER) $(OPENROAD_ROUTE) -log $(BUILD)/logs/droute.log flow/droute.tcl

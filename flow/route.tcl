@@ -9,15 +9,57 @@ set_propagated_clock [all_clocks]
 # Signals stay on M1 to M7, since M8 and M9 carry the power mesh. Overflow left
 # by the global router is kept and reported, so that detailed routing shows
 # where it lands as DRC.
-set_global_routing_layer_adjustment M2-M7 $::env(ROUTE_ADJUSTMENT)
+# ROUTE_ADJUSTMENT is one value for M2 to M7, or pairs of layers and values.
+set adjustment $::env(ROUTE_ADJUSTMENT)
+if {[llength $adjustment] == 1} {
+  set adjustment [list M2-M7 $adjustment]
+}
+foreach {layers value} $adjustment {
+  set_global_routing_layer_adjustment $layers $value
+}
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -congestion_report_file $build/reports/route_congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 
 set timing_report $build/reports/route_timing.txt
-report_worst_slack -max -digits 1 > $timing_report
-report_worst_slack -min -digits 1 >> $timing_report
-report_tns -digits 1 >> $timing_report
+set timing_file [open $timing_report w]
+close $timing_file
+proc report_route_timing {title} {
+  global timing_report
+  set timing_file [open $timing_report a]
+  puts $timing_file "== $title"
+  close $timing_file
+  report_worst_slack -max -digits 1 >> $timing_report
+  report_worst_slack -min -digits 1 >> $timing_report
+  report_tns -digits 1 >> $timing_report
+  report_check_types -max_slew -max_capacitance -violators >> $timing_report
+}
+report_route_timing "global route"
+
+# REPAIR WITH THE GLOBAL ROUTE
+# The placement estimate misses the detours of the global route: on run R4 one egress net of 1.09 ns wire delay
+# took the slow corner's setup to -818 ps, and 1,751 pins broke the slew limit. Slew, capacitance and then setup
+# are repaired here with the global route's parasitics, and the nets that the repair changed are routed again.
+if {$::env(GRT_REPAIR)} {
+  set_thread_count $::env(REPAIR_THREADS)
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build/reports/route_congestion_repair_design.rpt
+  estimate_parasitics -global_routing
+  report_route_timing "after repair_design"
+
+  repair_timing -setup -skip_pin_swap
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build/reports/route_congestion_repair_timing.rpt
+  estimate_parasitics -global_routing
+  report_route_timing "after repair_timing"
+  report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} -digits 1 \
+    >> $timing_report
+}
 
 # ANTENNAS
 repair_antennas -iterations 5 -ratio_margin 20

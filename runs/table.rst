@@ -217,3 +217,25 @@ the flow's parasitic estimate unless the row says otherwise. Area is standard-ce
      - 93,346 (router, one pass)
      - n/a
      - 111,384 standard cells, 176,591 fill
+   * - R5
+     - 0311ba9 (clean clone)
+     - ``make signoff`` from an empty build folder, stopped by hand at the start of detailed routing
+     - 909 ps
+     - -2,603.0 ps (global-route estimate); -120.7 ps after the tree's repair
+     - -779.2 ns
+     - -239.8 ps (after the tree, placement estimate)
+     - 24 (37.74% usage, after 50 extra passes)
+     - not reached
+     - 18,903
+     - 111,635
+   * - T1
+     - balance step as in ``flow/tree_balance.tcl`` (scratch driver for repair)
+     - R5's tree balanced, setup repair and the hold stage (3 threads, not routed)
+     - 909 ps
+     - -179.3 ps (slow corner alone)
+     - -8.91 ns
+     - none failing, +0.9 ps (fast corner alone)
+     - n/a
+     - n/a
+     - n/a
+     - 17,602 hold cells

@@ -7,12 +7,15 @@ SRAM macros, to be closed at 1.10 GHz (909 ps) and then raised to 1.14 GHz by a 
 
 ![Routed layout of run R4 (cell and macro outlines)](doc/routed.png)
 
-**Not signed off.** The base has been taken through placement, a clock tree with setup repair (run C2), a global
+**Not signed off.** The base was taken through placement, a clock tree with setup repair (run C2), a global
 route with no overflow (run R2), one pass of detailed routing with 93,346 router violations left, fill and a GDS
-(run R4). The logic and function checks of sign-off pass on its netlist; the timing, layout and DRC groups were
-started on the routed database (results below where they ended in the session); LVS and a whole `signoff run` in
-one go have not been made. Hold is not repaired in the base (a hold stage exists, `HOLD_REPAIR=1`, but on the present
-tree it breaks setup, run H1). The RTL is frozen at 0de8f8e.
+(run R4), and the timing, layout and DRC groups of sign-off were run on that database. The machine that held those
+databases was then replaced. A rebuild from a clean checkout by `make signoff` (run R5) gave a much worse global
+route (24 overflows after 50 extra passes, setup -2,603 ps with the global-route estimate) and was stopped before
+detailed routing, so no routed database, GDS or whole `signoff run` exists at this commit. The flow now balances the
+clock tree's gated branches before setup repair (run T1) and repairs hold in the base (`HOLD_REPAIR = 1`). A repair
+step after global routing exists (`GRT_REPAIR`), but is off, since on a route with overflow it did not end (run E1).
+The RTL is frozen at 0de8f8e.
 
 ## Targets and measured results
 
@@ -156,9 +159,9 @@ a copy that it must refuse, and `signoff run --early` on the placed database.
 | `make floorplan` | outline, macros, pins and power grid |
 | `make place` | scan swap, placement, scan chains, repair, detailed placement and the layout picture |
 | `make groute` | global route estimate of the placed design |
-| `make cts` | clock tree, SDC read again with the tree, setup repair |
+| `make cts` | clock tree, balance of the gated branches at the slow corner, SDC read again with the tree, setup repair |
 | `make hold` | hold stage: scan-input delay cells and repair at the fast corner, setup guard at the slow corner |
-| `make route` | global route and antennas (groute.odb) from the tree, or from the hold stage with `HOLD_REPAIR=1`, then detailed routing on M2 to M7 with pin access on M1, and fill |
+| `make route` | global route from the hold stage (or from the tree with `HOLD_REPAIR=0`), repair with the global route's parasitics (`GRT_REPAIR`), antennas (groute.odb), then detailed routing on M2 to M7 with pin access on M1, and fill |
 | `make gds` | the GDS, streamed by the flow with the platform's layer map |
 | `make signoff` | everything above to GDS, the whole `signoff run`, and the own checks listed below |
 | `make scan-shift xprop reverse-latency` | own simulations: scan shift through every chain of a database's netlist, four-state reset check, reverse latency |
