@@ -14,6 +14,8 @@ HOLD_REPAIR = 1
 # With 0.3 on M2 to M7 the global router was still removing overflow in its 18th extra pass after 30 minutes.
 # With 0.15 it ended with none after 37 minutes.
 ROUTE_ADJUSTMENT = 0.15
+# Passes of the global router to remove overflow, 50 as the tool's default.
+ROUTE_CONGESTION_ITERATIONS = 50
 # 1: slew, capacitance and setup are repaired with the global route's parasitics, and the changed nets routed again.
 # Each repeater reroutes its nets, which on a route with overflow took over 47 minutes without an end (run E1).
 GRT_REPAIR = 0
@@ -133,7 +135,8 @@ $(BUILD)/cts.odb: $(BUILD)/tree_balance.odb $(STAMPS)/cts_repair.sha256
 # it routes again.
 OPENROAD_HOLD = openroad -no_init -threads $(HOLD_CORES) -exit
 ROUTE_BASE = $(if $(filter 1,$(HOLD_REPAIR)),hold,cts)
-STAMP_SETTINGS_route = ROUTE_BASE=$(ROUTE_BASE) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) GRT_REPAIR=$(GRT_REPAIR)
+STAMP_SETTINGS_route = ROUTE_BASE=$(ROUTE_BASE) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) GRT_REPAIR=$(GRT_REPAIR) \
+	ROUTE_CONGESTION_ITERATIONS=$(ROUTE_CONGESTION_ITERATIONS)
 STAMP_SETTINGS_droute = DROUTE_END_ITER=$(DROUTE_END_ITER)
 
 hold: $(BUILD)/hold.odb
@@ -151,6 +154,7 @@ route: $(BUILD)/final.odb
 
 $(BUILD)/groute.odb: $(BUILD)/$(ROUTE_BASE).odb $(STAMPS)/route.sha256
 	ROUTE_BASE=$(ROUTE_BASE) ROUTE_ADJUSTMENT='$(ROUTE_ADJUSTMENT)' GRT_REPAIR=$(GRT_REPAIR) REPAIR_THREADS=$(GROUTE_CORES) \
+	  ROUTE_CONGESTION_ITERATIONS=$(ROUTE_CONGESTION_ITERATIONS) \
 	  $(OPENROAD_GROUTE) -log $(BUILD)/logs/route.log flow/route.tcl
 
 $(BUILD)/final.odb: $(BUILD)/groute.odb $(STAMPS)/droute.sha256

@@ -18,7 +18,8 @@ foreach {layers value} $adjustment {
   set_global_routing_layer_adjustment $layers $value
 }
 set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -congestion_report_file $build/reports/route_congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $build/reports/route_congestion.rpt -allow_congestion -verbose \
+  -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS)
 estimate_parasitics -global_routing
 
 set timing_report $build/reports/route_timing.txt

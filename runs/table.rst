@@ -239,3 +239,25 @@ the flow's parasitic estimate unless the row says otherwise. Area is standard-ce
      - n/a
      - n/a
      - 17,602 hold cells
+   * - R6
+     - 610daf2
+     - R5's placement, balanced tree, setup repair, hold stage, global route (50 passes), not detail-routed
+     - 909 ps
+     - -2,525.2 ps (global-route estimate); -117.6 ps after the tree's repair
+     - -817.8 ns
+     - none failing at the fast corner after the hold stage (placement estimate); -313.3 ps global-route estimate
+     - 24 (38.10% usage)
+     - not reached
+     - n/a
+     - 17,602 hold cells
+   * - E2
+     - 610daf2, ``ROUTE_CONGESTION_ITERATIONS=5``
+     - R6's hold stage, global route with five passes to remove overflow
+     - 909 ps
+     - -917.6 ps (global-route estimate)
+     - -192.7 ns
+     - -205.5 ps (global-route estimate)
+     - 9,018 (31.23% usage)
+     - not reached
+     - n/a
+     - n/a

@@ -80,39 +80,50 @@ Closed at this commit:
 - The own scripts, each with a `-broken` twin that must fail: scan shift, four-state reset, reverse latency, SLVT
   share, pin order, 877 ps endpoints and clock figures. Scan shift, SLVT share, pin order and the endpoints report
   ran on R4's routed database.
-- A routed database, fill and a GDS of the base (run R4, dirty), and the routed picture doc/routed.png.
+- A routed database, fill and a GDS of the base were made once (run R4, dirty); they went with the machine that held
+  them. The routed picture doc/routed.png is R4's.
 - Sign-off's logic and function checks on the base's netlist (size, structure, crossings, equiv, rtl, gatesim),
   with the constant outputs and unread inputs listed with their reasons. RTL freeze at 0de8f8e.
+- Balance of the tree's gated branches before setup repair (`flow/tree_balance.tcl`, run T1): on R5's tree no
+  gate's registers stay more than 40 ps from the clk_core register mean (63 did, up to +183 ps), by removing six
+  buffers and moving five gates, with no delay added. The hold stage on that tree leaves no fast-corner miss, and
+  setup after it is -179.3 ps at the slow corner (placement estimate), against -435.5 ps on the unbalanced tree of
+  H1. The base now routes from the hold stage.
 
 Open:
 
-- Detailed routing: the base stops after one pass of the router (run R4, 2 h 14 min on 12 threads, memory up to
-  47.7 GB), which leaves 93,346 violations, half of them on M2 (end-of-line keep-outs, shorts, spacing). More passes
-  did not fit a session (R3). A lighter M2 at global route, fewer cells and a tree with fewer delay buffers are the
-  levers, to be judged at global route.
-- No whole `signoff run` in one go has been made, and runs/signoff.csv does not exist yet. On R4's database the
-  timing and layout groups and the DRC check were started, each with its own output folder; the failures that they
-  printed stand in signoff/pending. DRC, LVS, clocks, sdc, constrained and exceptions on the routed database had
-  not ended (LVS was not started) when this README was written; the earlier runs
-  passed sdc, constrained and exceptions on the global-route database (`--early`). `make signoff` has not run to
-  the end.
-- The route stage has no timing or electrical repair after global routing: the extracted setup slack (-817.7 ps),
-  the slew misses (1,751 pins) and the capacitance misses come from a few long nets in egress and are what that
-  repair is for.
-- Static IR drop reads 7.61% fed at the M9 pins on the north and south edges (sign-off on R4), against 3%. The grid
-  needs a lower resistance from the edge pins to the middle of the die.
-- Hold is not repaired in the base. The hold stage (`make hold`, used by `make route` with `HOLD_REPAIR=1`) puts
-  delay cells on the scan inputs and repairs the rest at the fast corner alone, with the setup-critical nets and
-  the tracker loop held. On C2's tree it left 2 fast-corner misses with 20,792 hold cells, none in the tracker
-  loop, but setup fell to -435.5 ps, since the late gated branches of the reverse path and of egress (65 to 155 ps
-  after the register mean) need about 165 ps more data delay at the fast corner (run H1). The tree has to be
-  balanced first. RSZ's own closing count of hold buffers covers its last pass only; the run records count the
-  database. A trial script that moved the late gates up their buffer chains made hold worse and was dropped (H1).
-- The tree's insertion delay is 728 ps at the slow corner (mean of clk_core's registers), with chains of up to 13
-  delay buffers ahead of the ungated registers and 6 at the root of a gated branch, which balance the gated branches
-  (read on C2's database).
-- Setup reads -819.9 ps with the global-route estimate, in the egress patch path, where one net's wire costs about
-  1 ns. The route stage has no repair after global routing yet.
+- No whole `signoff run` in one go has been made, and runs/signoff.csv does not exist. `make signoff` from a clean
+  checkout (run R5) was stopped at the start of detailed routing: its global route took 1 h 46 min and left 24
+  overflows, and the detailed route (over two hours for one pass on 12 threads) and the sign-off (over an hour)
+  could not end in the session. From an empty build folder the flow needs about five hours to the GDS, so
+  `make signoff` has to be started at the beginning of a session.
+- Global route congestion: R5's route overflowed at the top of the channel between the egress buffers u_buffer0
+  and u_buffer1, where both buffers' data leave the channel, with 30% more wire than R2 (2,373,491 um against
+  1,826,765) and setup at -2,603 ps with the global-route estimate. The balanced base of run R6 routed the same way
+  (24 overflows, -2,525 ps). With five passes to remove overflow in place of fifty (E2) the route took 6 minutes
+  and setup read -918 ps, but 9,018 overflows stayed, nearly all on M4 and M6 over and west of u_buffer0, whose
+  data crosses the macro to egress logic that the placer put west of it. Keeping that logic north of the buffers,
+  or turning u_buffer0's pins towards it, is the next floorplan change; neither was tried. A soft blockage over
+  each egress channel's mouth (R7) was started and had not ended its global route when this README was written.
+- Detailed routing: the base stopped after one pass of the router (run R4, 2 h 14 min on 12 threads, memory up to
+  47.7 GB), which left 93,346 violations, half of them on M2 (end-of-line keep-outs, shorts, spacing). More passes
+  did not fit a session (R3). A heavier adjustment on M2 and M3 (0.5 and 0.3) did not finish global routing in
+  2 h 37 min (E1b).
+- The repair step after global routing (`GRT_REPAIR`) is off: on R5's congested route `repair_design` reroutes the
+  nets of every repeater that it adds and had not ended after 47 minutes (E1). The extracted setup slack of R4
+  (-817.7 ps), its slew misses (1,751 pins) and its capacitance misses come from nets that the global router took
+  around congestion.
+- Static IR drop reads 7.61% fed at the M9 pins on the north and south edges (sign-off on R4), against 3%. The
+  worst point lay between two tracker banks near the north edge, not in the middle of the die, so the local grid
+  between the banks is the first suspect. Sign-off's ir check needs a routed database (on the hold stage's database
+  it stopped with "extraction found no routed net"), and no grid change was tried.
+- Hold in the routed base: the hold stage now runs in the base, but no database with it has been routed, and the
+  stage's setup guard does not see paths that hold repair itself makes critical (the worst after T1 runs from
+  rev_in_flow[0] through three HB4 cells). The balance and hold steps estimate clock wires with the platform's
+  clock resistance, setup repair on M5. 17,602 hold cells add about 16% to the cell count, most of them (10,785) on
+  scan inputs of chains stitched before the tree.
+- The tree's insertion delay is about 723 ps at the slow corner (mean of clk_core's registers) after balancing,
+  with chains of up to 13 delay buffers ahead of the ungated registers.
 - Placed setup slack of P4 is -27.7 ps, all from scan_en, which the placement stage times at the functional budget.
   From the tree on, the scan ports are budgeted against the shift period (constraints/scan_ports.sdc).
 - The block is 2.4 times the planned 48,000 placed instances. Synthesis is within the specification's bar.
@@ -126,7 +137,7 @@ Open:
   scan flops' outputs so that a shift does not race the zero-delay clock tree. The fast-corner clk_axil figures of
   `make clock-figures` are wrong by over 100 ps (the generated clock's source latency is taken from the slow
   corner).
-- CI takes about 70 minutes (4,192 s at the last landing), against an aim of 20.
+- CI takes about 80 minutes (4,734 s at the last landing), against an aim of 20.
 
 ## RTL freeze
 
