@@ -19,9 +19,10 @@ The RTL is frozen at 0de8f8e.
 
 ## Targets and measured results
 
-The figures come from commit 33bdbda (runs C2 and R2, on this machine) unless a row names another run or commit;
+The figures come from commit 33bdbda (runs C2 and R2) unless a row names another run or commit;
 runs H1 and R3 used the flow of commits 56653f8 and a320890, run R4 that of f4114ab on the netlist of 6a5653b's RTL,
-and the sign-off rows marked R4 the configuration of f4114ab. The
+and the sign-off rows marked R4 the configuration of f4114ab; runs R5, T1, R6 and E2 were made at 0311ba9 and
+610daf2 on the machine that replaced R4's. The
 run table in runs/ has them all, with a record of each.
 
 | Target | Specification | Measured | Run | State |
@@ -62,6 +63,10 @@ run table in runs/ has them all, with a record of each.
 | Sign-off logic and function checks on the routed netlist | pass | size, structure, crossings, equiv, rtl, gatesim pass (on the global-route database's netlist, the same cells without fill) | R4 record | met |
 | SLVT share of cells, routed | at most 32% | 20.64% of 111,384 standard cells | `make slvt-share` on R4's final.odb | met |
 | North pin order file, routed | generated from layout | 1,450 pins, equal to doc/north_pin_order.txt | `make pin-order` on R4's final.odb | met |
+
+| Clock gate groups within 40 ps of the register mean, slow corner | balanced tree (plan) | 0 of 659 outside (63 before, worst +183.2 ps); register spread 231.0 to 133.2 ps | T1 on R5's tree, placement estimate | met before routing |
+| Hold stage on the balanced tree | no miss, setup kept | no fast-corner miss with 17,602 hold cells, none in the tracker loop; slow-corner setup -179.3 ps | T1, and R6 in the flow of 610daf2 | open (setup, not routed) |
+| Global route of the rebuilt base, M2 to M7 | no overflow | 24 overflows after 50 passes, setup -2,525.2 ps (global-route estimate); 9,018 after 5 passes, -917.6 ps | R6 and E2 at 610daf2 | open |
 
 `signoff run --early` on R2's global-route database passes lock, placement, exceptions, constrained and sdc.
 
