@@ -67,7 +67,12 @@ What follows
 - The egress logic that reads and writes u_buffer0 has to stay north of the buffers, or u_buffer0's pins must face
   that logic. Both are floorplan changes (a placement region for the egress data path, or the buffer's
   orientation against the plan's rule of facing pairs) and were not tried in this session.
-- Run R7 (a soft blockage over each egress channel's mouth) was started in this session; its result is in the
-  table if it ended before this record was written.
+- Run R7 put a soft blockage 12 um high over each egress channel's mouth, 8 um wider than the channel on each side
+  (a scratch change to the floorplan script, not in the repository; a first try with a partial blockage of 30%
+  density stopped in placement, since check_placement counts the taps under it as outside the rows). Placement
+  kept the mouths clear (-104.5 ps), and the tree, balance, repair and hold stages ran (4 fast-corner hold misses
+  left, 18,577 hold cells). Its global route with five passes (E3, 7 min 29 s) left 8,987 overflows, 5,782 on M6 and
+  2,427 on M4, again over and west of u_buffer0, with setup at -878.9 ps (TNS -141.9 ns) and 2,006,144 um of wire.
+  The mouths are therefore not the cause. R7's route with fifty passes was stopped unfinished.
 - How many passes the base should take is open: five leave 9,018 overflows for the detailed router, fifty double
   the timing damage. A detailed route of either was not made.

@@ -261,3 +261,14 @@ the flow's parasitic estimate unless the row says otherwise. Area is standard-ce
      - not reached
      - n/a
      - n/a
+   * - E3
+     - 0c7f7a0 flow, scratch floorplan (soft blockage over the egress channel mouths, run R7)
+     - R7's hold stage, global route with five passes to remove overflow
+     - 909 ps
+     - -878.9 ps (global-route estimate)
+     - -141.9 ns
+     - -351.2 ps (global-route estimate); 4 fast-corner misses after the hold stage
+     - 8,987 (31.63% usage)
+     - not reached
+     - n/a
+     - 18,577 hold cells

@@ -109,7 +109,8 @@ Open:
   and setup read -918 ps, but 9,018 overflows stayed, nearly all on M4 and M6 over and west of u_buffer0, whose
   data crosses the macro to egress logic that the placer put west of it. Keeping that logic north of the buffers,
   or turning u_buffer0's pins towards it, is the next floorplan change; neither was tried. A soft blockage over
-  each egress channel's mouth (R7) was started and had not ended its global route when this README was written.
+  each egress channel's mouth (R7, a scratch floorplan) left the same overflow over u_buffer0 (8,987 after five
+  passes, E3), so the mouths are not the cause.
 - Detailed routing: the base stopped after one pass of the router (run R4, 2 h 14 min on 12 threads, memory up to
   47.7 GB), which left 93,346 violations, half of them on M2 (end-of-line keep-outs, shorts, spacing). More passes
   did not fit a session (R3). A heavier adjustment on M2 and M3 (0.5 and 0.3) did not finish global routing in
