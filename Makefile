@@ -14,8 +14,10 @@ HOLD_REPAIR = 1
 # With 0.3 on M2 to M7 the global router was still removing overflow in its 18th extra pass after 30 minutes.
 # With 0.15 it ended with none after 37 minutes.
 ROUTE_ADJUSTMENT = 0.15
-# Passes of the global router to remove overflow, 50 as the tool's default.
-ROUTE_CONGESTION_ITERATIONS = 50
+# Passes of the global router to remove overflow (the tool's default is 50). With the egress placement guide,
+# five passes took 11 minutes and left 34 overflows (run R8); without it fifty took 1 h 40 min and left 24 with
+# 420,000 um of detours (run R6).
+ROUTE_CONGESTION_ITERATIONS = 5
 # 1: slew, capacitance and setup are repaired with the global route's parasitics, and the changed nets routed again.
 # Each repeater reroutes its nets, which on a route with overflow took over 47 minutes without an end (run E1).
 GRT_REPAIR = 0

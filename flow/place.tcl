@@ -27,7 +27,70 @@ require_clean_setup "in the scan netlist"
 # Synthesis buffers go first, since repair rebuilds the buffer trees from the
 # placed loads.
 remove_buffers
+
+# EGRESS GUIDE
+# Without a guide the placer put egress buffer write multiplexers and read
+# selectors west of egress buffer 0 (678 and 341 cells on run R6), so that
+# about 2,000 data nets crossed that macro to the pin channels on M6, the one
+# horizontal layer open over it, and global routing overflowed there (run E2).
+# The egress logic is fenced into the band between the egress row and the
+# tracker banks, from 20 um west of the row to the east edge, for global
+# placement only (about half of the band is egress cells). The fence is taken away afterwards,
+# so that repair, hold and clock buffers, which join no group, are legalized
+# freely, channels included.
+proc macro_bounds {pattern} {
+  set block [ord::get_db_block]
+  set bounds {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match $pattern [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$bounds eq {}} {
+      set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lassign $bounds x0 y0 x1 y1
+      set bounds [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+  }
+  if {$bounds eq {}} {
+    error "no macro matches $pattern"
+  }
+  return $bounds
+}
+set guide_halo [expr {round(2.0 * $dbu)}]
+lassign [macro_bounds u_egress/*] egress_x0 egress_y0 egress_x1 egress_y1
+lassign [macro_bounds u_tracker/*] tracker_x0 tracker_y0 tracker_x1 tracker_y1
+set core [$block getCoreArea]
+set guide_west [expr {round(20.0 * $dbu)}]
+set guide_box [list [expr {$egress_x0 - $guide_west}] [expr {$egress_y1 + $guide_halo}] \
+  [$core xMax] [expr {$tracker_y0 - $guide_halo}]]
+set guide_region [odb::dbRegion_create $block egress_guide]
+$guide_region setRegionType EXCLUSIVE
+odb::dbBox_create $guide_region {*}$guide_box
+set guide_group [odb::dbGroup_create $guide_region egress_guide]
+set guide_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match u_egress/* [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    $guide_group addInst $inst
+    set master [$inst getMaster]
+    set guide_area [expr {$guide_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+lassign $guide_box gx0 gy0 gx1 gy1
+puts [format "egress guide %.2f %.2f %.2f %.2f um: %d cells, %.1f um2 in %.1f um2" \
+  [expr {$gx0 / double($dbu)}] [expr {$gy0 / double($dbu)}] [expr {$gx1 / double($dbu)}] \
+  [expr {$gy1 / double($dbu)}] [llength [$guide_group getInsts]] $guide_area \
+  [expr {($gx1 - $gx0) * ($gy1 - $gy0) / double($dbu * $dbu)}]]
+
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+
+foreach inst [$guide_group getInsts] {
+  $guide_group removeInst $inst
+}
+odb::dbGroup_destroy $guide_group
+odb::dbRegion_destroy $guide_region
 estimate_parasitics -placement
 
 # SCAN CHAINS
