@@ -11,18 +11,20 @@ SRAM macros, to be closed at 1.10 GHz (909 ps) and then raised to 1.14 GHz by a 
 route with no overflow (run R2), one pass of detailed routing with 93,346 router violations left, fill and a GDS
 (run R4), and the timing, layout and DRC groups of sign-off were run on that database. The machine that held those
 databases was then replaced. A rebuild from a clean checkout by `make signoff` (run R5) gave a much worse global
-route (24 overflows after 50 extra passes, setup -2,603 ps with the global-route estimate) and was stopped before
-detailed routing, so no routed database, GDS or whole `signoff run` exists at this commit. The flow now balances the
-clock tree's gated branches before setup repair (run T1) and repairs hold in the base (`HOLD_REPAIR = 1`). A repair
-step after global routing exists (`GRT_REPAIR`), but is off, since on a route with overflow it did not end (run E1).
-The RTL is frozen at 0de8f8e.
+route (24 overflows after 50 extra passes, setup -2,603 ps with the global-route estimate), because the placer put
+egress logic west of egress buffer 0 and its data crossed the macro. Placement now fences the egress cells into the
+band north of the egress row for global placement only (run R8): five global-route passes then leave 34 overflows
+with setup at -403 ps (global-route estimate). R8's route is being detail-routed; no routed database, GDS or whole
+`signoff run` exists at this commit. The flow balances the clock tree's gated branches before setup repair (run T1)
+and repairs hold in the base (`HOLD_REPAIR = 1`). A repair step after global routing exists (`GRT_REPAIR`), but is
+off, since on a route with overflow it did not end (run E1). The RTL is frozen at 0de8f8e.
 
 ## Targets and measured results
 
 The figures come from commit 33bdbda (runs C2 and R2) unless a row names another run or commit;
 runs H1 and R3 used the flow of commits 56653f8 and a320890, run R4 that of f4114ab on the netlist of 6a5653b's RTL,
 and the sign-off rows marked R4 the configuration of f4114ab; runs R5, T1, R6 and E2 were made at 0311ba9 and
-610daf2 on the machine that replaced R4's. The
+610daf2 on the machine that replaced R4's, run R8 at 51126b0. The
 run table in runs/ has them all, with a record of each.
 
 | Target | Specification | Measured | Run | State |
@@ -67,6 +69,7 @@ run table in runs/ has them all, with a record of each.
 | Clock gate groups within 40 ps of the register mean, slow corner | balanced tree (plan) | 0 of 659 outside (63 before, worst +183.2 ps); register spread 231.0 to 133.2 ps | T1 on R5's tree, placement estimate | met before routing |
 | Hold stage on the balanced tree | no miss, setup kept | no fast-corner miss with 17,602 hold cells, none in the tracker loop; slow-corner setup -179.3 ps | T1, and R6 in the flow of 610daf2 | open (setup, not routed) |
 | Global route of the rebuilt base, M2 to M7 | no overflow | 24 overflows after 50 passes, setup -2,525.2 ps (global-route estimate); 9,018 after 5 passes, -917.6 ps | R6 and E2 at 610daf2 | open |
+| Global route with the egress placement guide, M2 to M7 | no overflow | 34 overflows after 5 passes, 31.52% usage, setup -403.0 ps (TNS -271.1 ns), global-route estimate | R8 at 51126b0 | open |
 
 `signoff run --early` on R2's global-route database passes lock, placement, exceptions, constrained and sdc.
 
@@ -102,15 +105,15 @@ Open:
   overflows, and the detailed route (over two hours for one pass on 12 threads) and the sign-off (over an hour)
   could not end in the session. From an empty build folder the flow needs about five hours to the GDS, so
   `make signoff` has to be started at the beginning of a session.
-- Global route congestion: R5's route overflowed at the top of the channel between the egress buffers u_buffer0
-  and u_buffer1, where both buffers' data leave the channel, with 30% more wire than R2 (2,373,491 um against
-  1,826,765) and setup at -2,603 ps with the global-route estimate. The balanced base of run R6 routed the same way
-  (24 overflows, -2,525 ps). With five passes to remove overflow in place of fifty (E2) the route took 6 minutes
-  and setup read -918 ps, but 9,018 overflows stayed, nearly all on M4 and M6 over and west of u_buffer0, whose
-  data crosses the macro to egress logic that the placer put west of it. Keeping that logic north of the buffers,
-  or turning u_buffer0's pins towards it, is the next floorplan change; neither was tried. A soft blockage over
-  each egress channel's mouth (R7, a scratch floorplan) left the same overflow over u_buffer0 (8,987 after five
-  passes, E3), so the mouths are not the cause.
+- Global route congestion: R5's route overflowed over and west of egress buffer 0 (24 overflows after 50 passes,
+  30% more wire than R2, setup -2,603 ps with the global-route estimate); R6 on the balanced base the same. With five
+  passes (E2), 9,018 overflows stayed on M4 and M6 over and west of u_buffer0, where 678 write multiplexers, 341
+  read selectors and about 3,000 other egress cells stood, so that the data of all four macros crossed buffer 0. A
+  soft blockage over the channel mouths changed nothing (R7/E3). Fencing the egress cells between the egress row and
+  the tracker banks for global placement (R8) leaves 34 overflows after five passes (16 on M6, 12 on M4) with
+  1,952,572 um of wire and setup at -403 ps, but setup after the tree's repair is 69 ps worse than R6's (-186.5 ps
+  against -117.6 ps), and 1,627 pins read over the slew or capacitance limit at global route. The 34 overflows go
+  to the detailed router.
 - Detailed routing: the base stopped after one pass of the router (run R4, 2 h 14 min on 12 threads, memory up to
   47.7 GB), which left 93,346 violations, half of them on M2 (end-of-line keep-outs, shorts, spacing). More passes
   did not fit a session (R3). A heavier adjustment on M2 and M3 (0.5 and 0.3) did not finish global routing in
