@@ -36,6 +36,22 @@ if {[llength $clocked_macros] != 14} {
 # removed while the tree is built, so that clk_core is traced through the gate, and comes back with the SDC below.
 delete_generated_clock [get_clocks clk_axil]
 
+# Every clock pin of a cell is noted with its net before the tree is built.
+set clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set mterm [$iterm getMTerm]
+    if {$net ne "NULL" && [$iterm isInputSignal] && ([$mterm getSigType] eq "CLOCK" || [$mterm getName] eq "CLK")} {
+      lappend clock_pins [list $iterm [$net getName]]
+    }
+  }
+}
+puts "clock pins of cells before the tree: [llength $clock_pins]"
+
 # Dummy loads are left out, since the tree builder picks an SLVT inverter
 # that has no layout view (CTS-0118).
 # The platform estimates clock wires at 51 ohm/um, M5 has 19.
@@ -43,6 +59,60 @@ set_wire_rc -clock -layer M5
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -buf_list {BUFx12_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
+
+# CLOCK PINS LEFT WITHOUT A NET
+# On run R8 the tree builder left the CLK pin of u_desc_queue/slot[2].u_string_gate/u_icg, a sink of clk, on no
+# net, without a message, so 512 registers had no clock (sign-off's structure and crossings checks found it). Each
+# clock pin that lost its net goes on the nearest leaf buffer of the net that it had, or back on that net when the
+# tree gave it no leaf buffer. The pins are listed in reports/cts_orphan_clock_pins.txt.
+proc nearest_leaf_net {net_name x y} {
+  set block [ord::get_db_block]
+  set best ""
+  set best_distance 1e30
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_leaf_* $name]} {
+      continue
+    }
+    if {![regexp "^clkbuf_leaf_\[0-9\]+_(.*)\$" $name -> suffix]} {
+      continue
+    }
+    if {$suffix ne [string map {/ _ \[ _ \] _ . _} $net_name] && $suffix ne $net_name} {
+      continue
+    }
+    lassign [$inst getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best [[$inst findITerm Y] getNet]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+set orphan_report [open $build/reports/cts_orphan_clock_pins.txt w]
+set orphans 0
+foreach item $clock_pins {
+  lassign $item iterm net_name
+  if {[$iterm getNet] ne "NULL"} {
+    continue
+  }
+  incr orphans
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  set target [nearest_leaf_net $net_name $x $y]
+  if {$target eq ""} {
+    set target [$block findNet $net_name]
+  }
+  if {$target eq "" || $target eq "NULL"} {
+    error "[$inst getName]/[[$iterm getMTerm] getName] lost its clock net $net_name, and neither that net nor a leaf of it is left"
+  }
+  $iterm connect $target
+  puts $orphan_report [format "%-56s %-4s was on %-32s now on %s" [$inst getName] [[$iterm getMTerm] getName] \
+    $net_name [$target getName]]
+}
+puts $orphan_report "clock pins left without a net by the tree builder: $orphans"
+close $orphan_report
+puts "clock pins left without a net by the tree builder: $orphans"
 
 # Each SRAM goes on the nearest leaf buffer of the ungated core clock.
 set leaves {}
