@@ -18,9 +18,11 @@ ROUTE_ADJUSTMENT = 0.15
 # five passes took 11 minutes and left 34 overflows (run R8); without it fifty took 1 h 40 min and left 24 with
 # 420,000 um of detours (run R6).
 ROUTE_CONGESTION_ITERATIONS = 5
-# 1: slew, capacitance and setup are repaired with the global route's parasitics, and the changed nets routed again.
-# Each repeater reroutes its nets, which on a route with overflow took over 47 minutes without an end (run E1).
-GRT_REPAIR = 0
+# 1: slew and capacitance are repaired with the global route's parasitics, and the changed nets routed again; 2: setup
+# too. On a route with overflow each repeater rerouted its nets and repair_design took over 47 minutes without an end
+# (run E1); on R8's route (34 overflows) it took eight minutes and left 109 of 1,627 pins over the slew or capacitance
+# limit, setup from -403.0 to -385.7 ps (run E4, stopped unfinished in repair_timing).
+GRT_REPAIR = 1
 # The detailed router's passes count from 0, so 0 is one pass. On this block (about 119,000 instances) one pass
 # takes over two hours on 12 threads and its memory reaches 48 GB, so the base stops after the first pass and keeps
 # the violations that are left; the routing check of the whole sign-off lists them.

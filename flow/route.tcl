@@ -39,9 +39,12 @@ report_route_timing "global route"
 
 # REPAIR WITH THE GLOBAL ROUTE
 # The placement estimate misses the detours of the global route: on run R4 one egress net of 1.09 ns wire delay
-# took the slow corner's setup to -818 ps, and 1,751 pins broke the slew limit. Slew, capacitance and then setup
-# are repaired here with the global route's parasitics, and the nets that the repair changed are routed again.
-if {$::env(GRT_REPAIR)} {
+# took the slow corner's setup to -818 ps, and 1,751 pins broke the slew limit. With GRT_REPAIR of 1, slew and
+# capacitance are repaired with the global route's parasitics and the nets that the repair changed are routed
+# again; with 2, setup is repaired after that as well. On R8's route, repair_design and the incremental route took
+# eight minutes and left 109 of 1,627 pins over the slew or capacitance limit (run E4); repair_timing was stopped
+# there unfinished.
+if {$::env(GRT_REPAIR) >= 1} {
   set_thread_count $::env(REPAIR_THREADS)
   repair_design
   global_route -start_incremental
@@ -50,7 +53,8 @@ if {$::env(GRT_REPAIR)} {
     -congestion_report_file $build/reports/route_congestion_repair_design.rpt
   estimate_parasitics -global_routing
   report_route_timing "after repair_design"
-
+}
+if {$::env(GRT_REPAIR) >= 2} {
   repair_timing -setup -skip_pin_swap
   global_route -start_incremental
   detailed_placement
@@ -58,6 +62,8 @@ if {$::env(GRT_REPAIR)} {
     -congestion_report_file $build/reports/route_congestion_repair_timing.rpt
   estimate_parasitics -global_routing
   report_route_timing "after repair_timing"
+}
+if {$::env(GRT_REPAIR) >= 1} {
   report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} -digits 1 \
     >> $timing_report
 }
