@@ -61,5 +61,81 @@ old placement, was stopped at its 40th extra pass once R8's route had ended.
 The guide removes the egress congestion and the detours behind R6's setup figure. Setup after the tree's repair is
 69 ps worse than R6's and the total negative slack is larger: the fence keeps egress cells out of the space west of
 the row that they had used, and the band runs at about half egress cells. The slew misses at global route are
-fanout nets in the egress read path, which the route stage does not repair (``GRT_REPAIR=0``). R8's global route
-is the base that is detail-routed next.
+fanout nets in the egress read path, which the route stage does not repair (``GRT_REPAIR=0``).
+
+Detailed route, fill and GDS
+----------------------------
+
+``flow/droute.tcl`` on 12 threads (``DROUTE_END_ITER=0``, one pass) started at 02:23 (UTC) and wrote route.odb at
+03:38; the pass took 1 h 09 min 47 s with the router's memory at 47.6 GB at its peak (about 0.8 GB of swap in use
+while a scratch run shared the machine)::
+
+    [INFO DRT-0199]   Number of violations = 91395.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0   1606      0   1035      0    181      0     45      0
+    EOL                  0      0   5125      0   1443      0   1024      0    151      0     32      0      8
+    Metal Spacing      371      0   2676      0   6700      0   3486      0    842      0    200      0     39
+    Short                0      1   8997    454   3580    105   3071    115    632     40    358     21     25
+    eolKeepOut           0      0  23160      0   4822      0   5652      0    759      0    164      0     24
+    Total wire length = 1678040 um.
+
+The pass is about half as long as R4's (2 h 14 min) with about as many violations (R4: 93,346). Fill placed
+185,000 cells; the GDS was streamed by ``make gds`` at 03:42. doc/routed.png is drawn from R8's final DEF by
+flow/layout_image.py (cell and macro outlines).
+
+Whole sign-off
+--------------
+
+``make signoff`` (the whole ``signoff run signoff/omolon_tpr.toml -j 12 --record``, then the project's own checks)
+ran on R8's final.odb and GDS from 03:53 with the configuration of commit bdc3ee2; the sign-off ended after
+5,042 s with figures written to runs/signoff.csv. A first start from the scratch clone was stopped after eight
+minutes, since sign-off found no lock beside it there (lock N/A); the recorded run is the one from the project's
+own folder, where lock passes. Its verdict line::
+
+    SIGNOFF FAIL omolon_tpr (not signed off): 14 passed; failed: gatesim, equiv, rtl, structure, crossings, power,
+    ir, drc, lvs, clocks, electrical, constrained; open: routing, slack; not applicable: frozen, antenna, rebuilt,
+    levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result on R8
+   * - lock, size, placement, design, grid, bench, coverage, mutants, macros, parasitics, corners, exceptions, sdc,
+       goals
+     - pass
+   * - structure, crossings, constrained, equiv, rtl, gatesim
+     - fail: the tree builder left the CLK of ``u_desc_queue/slot[2].u_string_gate/u_icg`` on no net without a
+       message, so 512 string-byte registers have no clock; every gate-level test then fails at the TCP checksum.
+       The tree stage now hangs such a pin on the nearest leaf of its old net (run R9). constrained also lists
+       1,512 unconstrained scan inputs (SI), the first in u_axil, whose cause is not yet known
+   * - power, ir
+     - error: they run the workload on the final netlist, which fails for the same reason; no power or drop figure
+   * - slack (open)
+     - setup -548.9 ps slow (3,920 of 51,374 endpoints, TNS -359.9 ns), -216.0 typical, -85.5 fast, from
+       take_pair_copy[0] through the egress read selectors to patch_seq_reg; hold -45.9 ps slow, -32.6 ps fast
+       (892 endpoints), nearly all scan inputs; rev_in_ready output setup -142.1 ps; axil_aresetn removal in shift
+       -0.3 ps
+   * - electrical
+     - 3,432 pins over the slew limit at the slow corner, worst 0.623 ns on the read selectors; no capacitance
+       miss, so the capacitance row went
+   * - clocks
+     - port skew of clk_core 60.0 ps against 45.45 (211 of 1,868 port registers); 795 clock pins over 60 ps of
+       slew at the typical corner (worst 103.6 ps) in the egress entry registers
+   * - drc
+     - 3,293 markers over 18 rules, 2,762 of them M4 bends and M4 spacing
+   * - lvs
+     - 3,927 shorts traced in the GDS (no device extraction: the kit has no LVS deck)
+   * - routing (open)
+     - 13,719 shorts and the router's rule markers (23,004 end-of-line keep-outs on M2), no open net
+   * - frozen, antenna, rebuilt, levels, faults, record
+     - not applicable
+
+Compared with R4's sign-off (timing, layout and DRC groups): setup -548.9 ps against -817.7, hold misses 892 at
+the fast corner against 13,292, slew misses 3,432 against 1,751 (the route stage of R8 had no repair after global
+routing, R4's neither, but R8's band is denser), shorts 13,719 against 13,299.
+
+Of the project's own checks that ``make signoff`` runs afterwards, scan-shift failed on R8: its chain trace went
+back through buffers and inverters only, not through the hold stage's HB delay cells on the scan inputs, so it
+found 426 of 24,997 scan flops on chains (10,318 problems) and all 16 chains shifted wrongly. The trace now passes
+HB cells as buffers; the 512 unclocked flops would still break the shift on R8, so it is judged again on R9.

@@ -274,12 +274,14 @@ the flow's parasitic estimate unless the row says otherwise. Area is standard-ce
      - 18,577 hold cells
    * - R8
      - flow of the commit that adds runs/R8_egress_guide.rst (egress placement guide, five global-route passes)
-     - R5's synthesis, guided placement, balanced tree, setup repair, hold stage, global route
+     - R5's synthesis, guided placement, balanced tree, setup repair, hold stage, global route, one detailed-route
+       pass, fill, GDS, whole sign-off
      - 909 ps
      - -403.0 ps (global-route estimate); -186.5 ps after the tree's repair
      - -271.1 ns
      - 2 fast-corner misses after the hold stage; -196.8 ps global-route estimate
      - 34 (31.52% usage)
-     - detailed route started
-     - 17,652.9 (placement)
+     - 91,395 router violations after one pass; sign-off: 3,293 deck markers, 13,719 routing shorts; setup
+       -548.9 ps and hold -45.9 ps extracted (slow); 512 registers unclocked
+     - 20,867.1 (sign-off)
      - 17,513 hold cells, 11,334 scan-input delay cells

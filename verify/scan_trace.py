@@ -34,7 +34,7 @@ def read_netlist(path):
     return instances, drivers
 
 
-# Back through buffers and inverters
+# Back through buffers, delay cells and inverters
 def trace_back(net, instances, drivers):
     inversions = 0
     for _ in range(64):
@@ -42,7 +42,8 @@ def trace_back(net, instances, drivers):
             return net, inversions
         name, pin = drivers[net]
         cell = instances[name][0]
-        if cell.startswith("BUF"):
+        # HB cells are the hold stage's delay buffers (non-inverting, A to Y).
+        if cell.startswith("BUF") or cell.startswith("HB"):
             net = instances[name][1].get("A", "")
         elif cell.startswith("INV"):
             net = instances[name][1].get("A", "")

@@ -5,26 +5,23 @@ ASAP7. It replaces matched byte ranges of TCP payloads with strings from its own
 and acknowledgment numbers, and recomputes the checksums, at one 64-byte beat per cycle. It is one flat block with 14
 SRAM macros, to be closed at 1.10 GHz (909 ps) and then raised to 1.14 GHz by a timing ECO on the routed database.
 
-![Routed layout of run R4 (cell and macro outlines)](doc/routed.png)
+![Routed layout of run R8 (cell and macro outlines; fill covers the rows)](doc/routed.png)
 
-**Not signed off.** The base was taken through placement, a clock tree with setup repair (run C2), a global
-route with no overflow (run R2), one pass of detailed routing with 93,346 router violations left, fill and a GDS
-(run R4), and the timing, layout and DRC groups of sign-off were run on that database. The machine that held those
-databases was then replaced. A rebuild from a clean checkout by `make signoff` (run R5) gave a much worse global
-route (24 overflows after 50 extra passes, setup -2,603 ps with the global-route estimate), because the placer put
-egress logic west of egress buffer 0 and its data crossed the macro. Placement now fences the egress cells into the
-band north of the egress row for global placement only (run R8): five global-route passes then leave 34 overflows
-with setup at -403 ps (global-route estimate). R8's route is being detail-routed; no routed database, GDS or whole
-`signoff run` exists at this commit. The flow balances the clock tree's gated branches before setup repair (run T1)
-and repairs hold in the base (`HOLD_REPAIR = 1`). A repair step after global routing exists (`GRT_REPAIR`), but is
-off, since on a route with overflow it did not end (run E1). The RTL is frozen at 0de8f8e.
+**Not signed off.** Run R8 rebuilt the base from placement with the egress cells fenced north of the egress row
+for global placement, routed it (one detailed-route pass, 91,395 router violations left), filled it, streamed the
+GDS and ran the whole `signoff run` on it with `--record` (runs/signoff.csv): SIGNOFF FAIL, 14 groups passing, 12
+failing and 2 open, every failing item listed in signoff/pending. Two faults found there are fixed in the flow but
+not yet signed off: the tree builder had left one clock gate's CLK on no net (512 registers unclocked, which fails
+structure, crossings, constrained, equiv, rtl, gatesim and, through the workload, power and ir), and the route stage
+had no slew repair after global routing (3,432 slew misses). Run R9 rebuilds the tree and the route with both
+fixes. The RTL is frozen at 0de8f8e.
 
 ## Targets and measured results
 
 The figures come from commit 33bdbda (runs C2 and R2) unless a row names another run or commit;
 runs H1 and R3 used the flow of commits 56653f8 and a320890, run R4 that of f4114ab on the netlist of 6a5653b's RTL,
 and the sign-off rows marked R4 the configuration of f4114ab; runs R5, T1, R6 and E2 were made at 0311ba9 and
-610daf2 on the machine that replaced R4's, run R8 at 51126b0. The
+610daf2 on the machine that replaced R4's, run R8 at 51126b0 (flow) and bdc3ee2 (sign-off configuration). The
 run table in runs/ has them all, with a record of each.
 
 | Target | Specification | Measured | Run | State |
@@ -70,6 +67,15 @@ run table in runs/ has them all, with a record of each.
 | Hold stage on the balanced tree | no miss, setup kept | no fast-corner miss with 17,602 hold cells, none in the tracker loop; slow-corner setup -179.3 ps | T1, and R6 in the flow of 610daf2 | open (setup, not routed) |
 | Global route of the rebuilt base, M2 to M7 | no overflow | 24 overflows after 50 passes, setup -2,525.2 ps (global-route estimate); 9,018 after 5 passes, -917.6 ps | R6 and E2 at 610daf2 | open |
 | Global route with the egress placement guide, M2 to M7 | no overflow | 34 overflows after 5 passes, 31.52% usage, setup -403.0 ps (TNS -271.1 ns), global-route estimate | R8 at 51126b0 | open |
+| Whole sign-off, both modes, three corners, extracted | SIGNOFF PASS | SIGNOFF FAIL: 14 groups pass, 12 fail, 2 open; all failing items in signoff/pending | `make signoff` on R8 at bdc3ee2 | open |
+| Worst setup slack, extracted, 909 ps | at least 0 | -548.9 ps slow (3,920 of 51,374 endpoints, TNS -359.9 ns), -216.0 typical, -85.5 fast | sign-off on R8 | open (pending) |
+| Worst hold slack, extracted | at least 0 | -45.9 ps slow, -32.6 ps fast (892 endpoints, nearly all scan inputs) | sign-off on R8 | open (pending) |
+| Slew, Liberty's and the SDC's limits | none over | 3,432 pins at the slow corner, worst 0.623 ns; no capacitance miss | sign-off on R8 | open (pending) |
+| Clock port skew and clock slew | per sign-off | port skew 60.0 ps against 45.45 (211 registers); 795 clock pins over 60 ps at the typical corner | sign-off on R8 | open (pending) |
+| Detailed route, router violations | none | 91,395 after one pass (1 h 10 min on 12 threads), 1,678,040 um | R8 | open |
+| Routing, sign-off's checker; DRC deck; LVS | no marker, no short | 13,719 routing shorts, no open; 3,293 deck markers over 18 rules; 3,927 shorts traced in the GDS | sign-off on R8 | open (pending) |
+| Function of the final netlist (equiv, rtl, gatesim, structure, crossings, constrained) | pass | fail: 512 registers unclocked (tree builder left a gate's CLK on no net); 1,512 unconstrained scan inputs | sign-off on R8 | open, fixed in the flow (R9) |
+| Power and IR drop on the workload | figures; drop at most 3.0% | not computed: the workload fails on R8's final netlist | sign-off on R8 | open |
 
 `signoff run --early` on R2's global-route database passes lock, placement, exceptions, constrained and sdc.
 
@@ -88,8 +94,11 @@ Closed at this commit:
 - The own scripts, each with a `-broken` twin that must fail: scan shift, four-state reset, reverse latency, SLVT
   share, pin order, 877 ps endpoints and clock figures. Scan shift, SLVT share, pin order and the endpoints report
   ran on R4's routed database.
-- A routed database, fill and a GDS of the base were made once (run R4, dirty); they went with the machine that held
-  them. The routed picture doc/routed.png is R4's.
+- A routed database, fill and a GDS of the base (run R8, dirty: one detailed-route pass), and a whole `signoff run`
+  on them with `--record` (runs/signoff.csv), every failing item listed in signoff/pending. The routed picture
+  doc/routed.png is R8's. R4's routed database went with the machine that held it.
+- Egress placement guide (`flow/place.tcl`, run R8): the egress cells are fenced between the egress row and the
+  tracker banks for global placement only, which took the five-pass global route from 9,018 overflows to 34.
 - Sign-off's logic and function checks on the base's netlist (size, structure, crossings, equiv, rtl, gatesim),
   with the constant outputs and unread inputs listed with their reasons. RTL freeze at 0de8f8e.
 - Balance of the tree's gated branches before setup repair (`flow/tree_balance.tcl`, run T1): on R5's tree no
@@ -100,11 +109,16 @@ Closed at this commit:
 
 Open:
 
-- No whole `signoff run` in one go has been made, and runs/signoff.csv does not exist. `make signoff` from a clean
-  checkout (run R5) was stopped at the start of detailed routing: its global route took 1 h 46 min and left 24
-  overflows, and the detailed route (over two hours for one pass on 12 threads) and the sign-off (over an hour)
-  could not end in the session. From an empty build folder the flow needs about five hours to the GDS, so
-  `make signoff` has to be started at the beginning of a session.
+- Sign-off of the base: the whole run on R8 fails (see the targets above and signoff/pending). Its faults in
+  function (512 registers whose clock gate lost its CLK net in the tree builder) and its slew misses have fixes in
+  the flow that run R9 was routing when this was written; R9 is not signed off at this commit. From an empty build
+  folder the flow needs about two and a half hours to the GDS (R8: placement 30 minutes, tree to hold 22, global route 12,
+  detailed route 75) and the sign-off 85 minutes more, so `make signoff` still has to start early in a session.
+- Scan shift on the routed base: on R8 the own check found the chains broken, since its trace did not pass the hold
+  stage's HB delay cells (now fixed) and 512 scan flops had no clock; it has not passed on a routed database with
+  the hold stage.
+- Unconstrained scan inputs: sign-off's constrained group lists 1,512 SI pins, the first in u_axil, as
+  unconstrained in both modes on R8. The cause is not known yet.
 - Global route congestion: R5's route overflowed over and west of egress buffer 0 (24 overflows after 50 passes,
   30% more wire than R2, setup -2,603 ps with the global-route estimate); R6 on the balanced base the same. With five
   passes (E2), 9,018 overflows stayed on M4 and M6 over and west of u_buffer0, where 678 write multiplexers, 341
@@ -112,17 +126,19 @@ Open:
   soft blockage over the channel mouths changed nothing (R7/E3). Fencing the egress cells between the egress row and
   the tracker banks for global placement (R8) leaves 34 overflows after five passes (16 on M6, 12 on M4) with
   1,952,572 um of wire and setup at -403 ps, but setup after the tree's repair is 69 ps worse than R6's (-186.5 ps
-  against -117.6 ps), and 1,627 pins read over the slew or capacitance limit at global route. The 34 overflows go
-  to the detailed router.
-- Detailed routing: the base stopped after one pass of the router (run R4, 2 h 14 min on 12 threads, memory up to
-  47.7 GB), which left 93,346 violations, half of them on M2 (end-of-line keep-outs, shorts, spacing). More passes
+  against -117.6 ps), and 1,627 pins read over the slew or capacitance limit at global route. The 34 overflows went
+  to the detailed router. The band is now dense: sign-off's clock slew misses (795 pins) and most DRC markers of R8
+  lie in it.
+- Detailed routing: the base stops after one pass of the router (R8: 1 h 10 min on 12 threads, 91,395 violations
+  left, memory up to 47.6 GB; R4: 2 h 14 min), which left 93,346 violations on R4, half of them on M2 (end-of-line keep-outs, shorts, spacing). More passes
   did not fit a session (R3). A heavier adjustment on M2 and M3 (0.5 and 0.3) did not finish global routing in
   2 h 37 min (E1b).
-- The repair step after global routing (`GRT_REPAIR`) is off: on R5's congested route `repair_design` reroutes the
-  nets of every repeater that it adds and had not ended after 47 minutes (E1). The extracted setup slack of R4
-  (-817.7 ps), its slew misses (1,751 pins) and its capacitance misses come from nets that the global router took
-  around congestion.
-- Static IR drop reads 7.61% fed at the M9 pins on the north and south edges (sign-off on R4), against 3%. The
+- The repair step after global routing (`GRT_REPAIR`) is now on for slew and capacitance (1) and off for setup
+  (2): on R5's congested route `repair_design` had not ended after 47 minutes (E1); on R8's route it took eight
+  minutes and left 109 of 1,627 pins over the limits (E4, a scratch run stopped in repair_timing). No signed-off
+  route has it yet.
+- Static IR drop reads 7.61% fed at the M9 pins on the north and south edges (sign-off on R4), against 3%; on R8
+  sign-off made no drop figure, since the workload failed on its final netlist. The
   worst point lay between two tracker banks near the north edge, not in the middle of the die, so the local grid
   between the banks is the first suspect. Sign-off's ir check needs a routed database (on the hold stage's database
   it stopped with "extraction found no routed net"), and no grid change was tried.
