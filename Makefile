@@ -227,12 +227,15 @@ ci: bench ci-flow early
 # project's own scripts follow it, and every one of them runs even when an
 # earlier one fails.
 SIGNOFF_CORES = 12
+# The timing reports among them read sign-off's parasitics: on R8 the kit's extraction rules read the slow corner's
+# setup at -124.2 ps where sign-off's parasitics give -548.9 ps.
+SIGNOFF_SPEF = slow=$(SIGNOFF_OUT)/full/parasitics/SS.spef fast=$(SIGNOFF_OUT)/full/parasitics/FF.spef
 OWN_CHECKS ?= scan-shift xprop reverse-latency slvt-share pin-order endpoints-877 clock-figures
 
 signoff: gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/full || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check REPORT_SPEF="$(SIGNOFF_SPEF)" || status=1; done; \
 	exit $$status
 
 # OWN CHECKS

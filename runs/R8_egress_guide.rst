@@ -139,3 +139,28 @@ Of the project's own checks that ``make signoff`` runs afterwards, scan-shift fa
 back through buffers and inverters only, not through the hold stage's HB delay cells on the scan inputs, so it
 found 426 of 24,997 scan flops on chains (10,318 problems) and all 16 chains shifted wrongly. The trace now passes
 HB cells as buffers; the 512 unclocked flops would still break the shift on R8, so it is judged again on R9.
+
+The other own checks that ``make signoff`` ran on R8 (reports in build/flow/reports/own/):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on R8
+   * - xprop
+     - pass: 18 control outputs known in all 699 sampled cycles after reset release
+   * - reverse-latency
+     - pass: worst latency without contention 5 cycles, limit 6
+   * - slvt-share
+     - pass: 18.10% of 129,878 standard cells (limit 32%)
+   * - pin-order
+     - pass: 1,450 north pins, equal to doc/north_pin_order.txt but for the header line naming the database
+   * - endpoints-877
+     - 68 endpoints fail at 877 ps, WNS -156.2 ps (9 at 909 ps, WNS -124.2 ps), with the kit's extraction rules.
+       Sign-off's parasitics give -548.9 ps and 3,920 failing endpoints at 909 ps, so the report's own extraction
+       reads setup far too well on this database; ``make signoff`` now passes sign-off's SPEF to these reports. The
+       877 ps figure with sign-off's parasitics was not made on R8.
+   * - clock-figures
+     - clk_core registers at the slow corner: insertion 437.8 to 557.8 ps (mean 495.0, spread 120.0 ps); fast
+       274.4 to 340.4 ps (66.0 ps); clk_axil 424.8 to 434.4 ps slow; SRAM clock pins 364.5 to 467.1 ps slow;
+       standard cells 20,867.1 um2, 45.3% of the free area. Read with the kit's extraction rules, as above.
