@@ -108,7 +108,8 @@ own folder, where lock passes. Its verdict line::
      - fail: the tree builder left the CLK of ``u_desc_queue/slot[2].u_string_gate/u_icg`` on no net without a
        message, so 512 string-byte registers have no clock; every gate-level test then fails at the TCP checksum.
        The tree stage now hangs such a pin on the nearest leaf of its old net (run R9). constrained also lists
-       1,512 unconstrained scan inputs (SI), the first in u_axil, whose cause is not yet known
+       1,512 unconstrained register inputs, 1,498 of them in u_desc_queue, the unit of the unclocked registers
+       (counted in sign-off's audit.tsv; not traced further)
    * - power, ir
      - error: they run the workload on the final netlist, which fails for the same reason; no power or drop figure
    * - slack (open)

@@ -74,7 +74,7 @@ run table in runs/ has them all, with a record of each.
 | Clock port skew and clock slew | per sign-off | port skew 60.0 ps against 45.45 (211 registers); 795 clock pins over 60 ps at the typical corner | sign-off on R8 | open (pending) |
 | Detailed route, router violations | none | 91,395 after one pass (1 h 10 min on 12 threads), 1,678,040 um | R8 | open |
 | Routing, sign-off's checker; DRC deck; LVS | no marker, no short | 13,719 routing shorts, no open; 3,293 deck markers over 18 rules; 3,927 shorts traced in the GDS | sign-off on R8 | open (pending) |
-| Function of the final netlist (equiv, rtl, gatesim, structure, crossings, constrained) | pass | fail: 512 registers unclocked (tree builder left a gate's CLK on no net); 1,512 unconstrained scan inputs | sign-off on R8 | open, fixed in the flow (R9) |
+| Function of the final netlist (equiv, rtl, gatesim, structure, crossings, constrained) | pass | fail: 512 registers unclocked (tree builder left a gate's CLK on no net); 1,512 unconstrained register inputs, 1,498 in the same unit | sign-off on R8 | open, fixed in the flow (R9) |
 | Power and IR drop on the workload | figures; drop at most 3.0% | not computed: the workload fails on R8's final netlist | sign-off on R8 | open |
 
 `signoff run --early` on R2's global-route database passes lock, placement, exceptions, constrained and sdc.
@@ -117,8 +117,8 @@ Open:
 - Scan shift on the routed base: on R8 the own check found the chains broken, since its trace did not pass the hold
   stage's HB delay cells (now fixed) and 512 scan flops had no clock; it has not passed on a routed database with
   the hold stage.
-- Unconstrained scan inputs: sign-off's constrained group lists 1,512 SI pins, the first in u_axil, as
-  unconstrained in both modes on R8. The cause is not known yet.
+- Unconstrained register inputs: sign-off's constrained group lists 1,512 on R8 in both modes, 1,498 of them in
+  u_desc_queue, which holds the 512 unclocked registers; most likely they are fed by those, but this was not traced.
 - Global route congestion: R5's route overflowed over and west of egress buffer 0 (24 overflows after 50 passes,
   30% more wire than R2, setup -2,603 ps with the global-route estimate); R6 on the balanced base the same. With five
   passes (E2), 9,018 overflows stayed on M4 and M6 over and west of u_buffer0, where 678 write multiplexers, 341
