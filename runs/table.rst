@@ -285,3 +285,15 @@ the flow's parasitic estimate unless the row says otherwise. Area is standard-ce
        -548.9 ps and hold -45.9 ps extracted (slow); 512 registers unclocked
      - 20,867.1 (sign-off)
      - 17,513 hold cells, 11,334 scan-input delay cells
+   * - R9
+     - f48cc7c and a71950e (clock pins left on no net by the tree builder reconnected; repair_design after global route)
+     - R8's placement, tree, balance, setup repair, hold stage, global route with repair_design, one detailed-route
+       pass, fill, GDS, whole sign-off
+     - 909 ps
+     - -318.4 ps (global-route estimate); -425.4 ps extracted (slow)
+     - -264.9 ns (extracted, slow)
+     - -49.6 ps slow, -35.3 ps fast (extracted), scan inputs
+     - 45 (31.47% usage)
+     - 90,208 router violations after one pass
+     - n/a
+     - 18,711 hold cells, 12,177 scan-input delay cells
