@@ -42,3 +42,51 @@ Stages
    * - fill, GDS
      - 184,370 fill cells; final.odb at 06:27, GDS at 06:28 (UTC)
      - 185,000 fill cells
+
+Whole sign-off
+--------------
+
+``make signoff`` from the project's folder (configuration and pending rows of commit e40fa93, which still carried
+R8's rows) ran the whole ``signoff run -j 12 --record`` on R9's final.odb and GDS from 06:29 (UTC); it ended after
+5,119 s and wrote runs/signoff.csv. Its verdict line::
+
+    SIGNOFF FAIL omolon_tpr (not signed off): 14 passed; failed: equiv, rtl, structure, crossings, power, ir,
+    constrained; open: gatesim, routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+equiv, rtl, structure, crossings, constrained and power failed only on R8's pending rows, under which nothing fails
+any more ("remove the row"): the reconnected clock pin cleared the 512 unclocked registers and the 1,512
+unconstrained register inputs that followed from them. signoff/pending now carries R9's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - R9
+     - R8
+   * - setup, slow corner (extracted)
+     - -425.4 ps, 3,767 of 52,886 endpoints, TNS -264.9 ns; typical -142.2 ps; fast met
+     - -548.9 ps, 3,920 endpoints, TNS -359.9 ns; fast -85.5 ps
+   * - hold
+     - -49.6 ps slow (541), -35.3 ps fast (902 endpoints), scan inputs
+     - -45.9 ps slow, -32.6 ps fast (892)
+   * - slew, slow corner
+     - 1,322 pins, worst 0.515 ns
+     - 3,432 pins, worst 0.623 ns
+   * - clocks
+     - port skew 59.1 ps (149 registers over 45.45); 758 clock pins over 60 ps at the typical corner, worst 114.1
+     - 60.0 ps (211); 795, worst 103.6
+   * - gatesim
+     - every test fails with seed3 only: AXI4-Lite B valid without an accepted write at cycle 18, right after the
+       reset window; seeds 1, 2 and ones pass. Not traced; a race of clock-tree depths in the zero-delay netlist
+       simulation is suspected, not shown
+     - every test failed at the TCP checksum (unclocked string bytes)
+   * - power
+     - 167.59 mW on the workload
+     - not computed
+   * - ir
+     - 4.09% on VDD (28.7 mV at tracker bank 3), 3.68% on VSS (at tracker bank 5), against 3%
+     - not computed
+   * - drc, lvs, routing
+     - 3,275 deck markers over 19 rules; 3,931 LVS shorts; 13,467 routing shorts, no open
+     - 3,293 over 18; 3,927; 13,719

@@ -7,21 +7,22 @@ SRAM macros, to be closed at 1.10 GHz (909 ps) and then raised to 1.14 GHz by a 
 
 ![Routed layout of run R8 (cell and macro outlines; fill covers the rows)](doc/routed.png)
 
-**Not signed off.** Run R8 rebuilt the base from placement with the egress cells fenced north of the egress row
-for global placement, routed it (one detailed-route pass, 91,395 router violations left), filled it, streamed the
-GDS and ran the whole `signoff run` on it with `--record` (runs/signoff.csv): SIGNOFF FAIL, 14 groups passing, 12
-failing and 2 open, every failing item listed in signoff/pending. Two faults found there are fixed in the flow but
-not yet signed off: the tree builder had left one clock gate's CLK on no net (512 registers unclocked, which fails
-structure, crossings, constrained, equiv, rtl, gatesim and, through the workload, power and ir), and the route stage
-had no slew repair after global routing (3,432 slew misses). Run R9 rebuilds the tree and the route with both
-fixes. The RTL is frozen at 0de8f8e.
+**Not signed off.** The base is routed (one detailed-route pass), filled, streamed to GDS and signed off whole
+with `--record` (runs/signoff.csv). Run R8 (egress cells fenced north of the egress row for global placement) found
+two flow faults: the tree builder had left one clock gate's CLK on no net (512 registers unclocked) and the route
+stage had no slew repair after global routing. Run R9 fixes both and is the base at this commit: SIGNOFF FAIL with
+setup -425.4 ps and hold -49.6 ps (scan inputs) at the slow corner, 1,322 slew misses, IR drop 4.09% against 3%,
+3,275 DRC markers and 13,467 routing shorts left by the one router pass, clock port skew and clock slew in the dense
+egress band, and a gate-level simulation that fails with one of its four seeds; every failing item stands in
+signoff/pending. The RTL is frozen at 0de8f8e.
 
 ## Targets and measured results
 
 The figures come from commit 33bdbda (runs C2 and R2) unless a row names another run or commit;
 runs H1 and R3 used the flow of commits 56653f8 and a320890, run R4 that of f4114ab on the netlist of 6a5653b's RTL,
 and the sign-off rows marked R4 the configuration of f4114ab; runs R5, T1, R6 and E2 were made at 0311ba9 and
-610daf2 on the machine that replaced R4's, run R8 at 51126b0 (flow) and bdc3ee2 (sign-off configuration). The
+610daf2 on the machine that replaced R4's, run R8 at 51126b0 (flow) and bdc3ee2 (sign-off configuration), run R9 at a71950e (flow) and e40fa93 (sign-off
+configuration). The
 run table in runs/ has them all, with a record of each.
 
 | Target | Specification | Measured | Run | State |
@@ -67,15 +68,17 @@ run table in runs/ has them all, with a record of each.
 | Hold stage on the balanced tree | no miss, setup kept | no fast-corner miss with 17,602 hold cells, none in the tracker loop; slow-corner setup -179.3 ps | T1, and R6 in the flow of 610daf2 | open (setup, not routed) |
 | Global route of the rebuilt base, M2 to M7 | no overflow | 24 overflows after 50 passes, setup -2,525.2 ps (global-route estimate); 9,018 after 5 passes, -917.6 ps | R6 and E2 at 610daf2 | open |
 | Global route with the egress placement guide, M2 to M7 | no overflow | 34 overflows after 5 passes, 31.52% usage, setup -403.0 ps (TNS -271.1 ns), global-route estimate | R8 at 51126b0 | open |
-| Whole sign-off, both modes, three corners, extracted | SIGNOFF PASS | SIGNOFF FAIL: 14 groups pass, 12 fail, 2 open; all failing items in signoff/pending | `make signoff` on R8 at bdc3ee2 | open |
-| Worst setup slack, extracted, 909 ps | at least 0 | -548.9 ps slow (3,920 of 51,374 endpoints, TNS -359.9 ns), -216.0 typical, -85.5 fast | sign-off on R8 | open (pending) |
-| Worst hold slack, extracted | at least 0 | -45.9 ps slow, -32.6 ps fast (892 endpoints, nearly all scan inputs) | sign-off on R8 | open (pending) |
-| Slew, Liberty's and the SDC's limits | none over | 3,432 pins at the slow corner, worst 0.623 ns; no capacitance miss | sign-off on R8 | open (pending) |
-| Clock port skew and clock slew | per sign-off | port skew 60.0 ps against 45.45 (211 registers); 795 clock pins over 60 ps at the typical corner | sign-off on R8 | open (pending) |
-| Detailed route, router violations | none | 91,395 after one pass (1 h 10 min on 12 threads), 1,678,040 um | R8 | open |
-| Routing, sign-off's checker; DRC deck; LVS | no marker, no short | 13,719 routing shorts, no open; 3,293 deck markers over 18 rules; 3,927 shorts traced in the GDS | sign-off on R8 | open (pending) |
-| Function of the final netlist (equiv, rtl, gatesim, structure, crossings, constrained) | pass | fail: 512 registers unclocked (tree builder left a gate's CLK on no net); 1,512 unconstrained register inputs, 1,498 in the same unit | sign-off on R8 | open, fixed in the flow (R9) |
-| Power and IR drop on the workload | figures; drop at most 3.0% | not computed: the workload fails on R8's final netlist | sign-off on R8 | open |
+| Whole sign-off, both modes, three corners, extracted | SIGNOFF PASS | SIGNOFF FAIL: 14 groups pass; open gatesim, routing, drc, lvs, slack, clocks, electrical; the rest failed only on R8's stale pending rows | `make signoff` on R9 at e40fa93 | open |
+| Worst setup slack, extracted, 909 ps | at least 0 | -425.4 ps slow (3,767 of 52,886 endpoints, TNS -264.9 ns), -142.2 typical, fast met | sign-off on R9 | open (pending) |
+| Worst hold slack, extracted | at least 0 | -49.6 ps slow, -35.3 ps fast (902 endpoints, nearly all scan inputs) | sign-off on R9 | open (pending) |
+| Slew, Liberty's and the SDC's limits | none over | 1,322 pins at the slow corner, worst 0.515 ns; no capacitance miss | sign-off on R9 | open (pending) |
+| Clock port skew and clock slew | per sign-off | port skew 59.1 ps against 45.45 (149 registers); 758 clock pins over 60 ps at the typical corner | sign-off on R9 | open (pending) |
+| Detailed route, router violations | none | 90,208 after one pass (R9), 91,395 (R8, 1 h 10 min on 12 threads) | R8, R9 | open |
+| Routing, sign-off's checker; DRC deck; LVS | no marker, no short | 13,467 routing shorts, no open; 3,275 deck markers over 19 rules; 3,931 shorts traced in the GDS | sign-off on R9 | open (pending) |
+| Function of the final netlist (equiv, rtl, structure, crossings, constrained) | pass | pass on R9 (R8 failed: 512 registers unclocked by the tree builder) | sign-off on R9 | met |
+| Gate-level tests on the final netlist, four seeds | all pass | seeds 1, 2 and ones pass; seed3 fails every test at cycle 18 (AXI4-Lite B valid after reset), not traced | sign-off on R9 | open (pending) |
+| Power on the workload | figure | 167.59 mW with the SRAM figures of [power] | sign-off on R9 | reported |
+| Static IR drop, fed at the M9 edge pins | at most 3.0% | 4.09% on VDD (28.7 mV, tracker bank 3), 3.68% on VSS | sign-off on R9 | open (pending) |
 
 `signoff run --early` on R2's global-route database passes lock, placement, exceptions, constrained and sdc.
 
@@ -94,9 +97,11 @@ Closed at this commit:
 - The own scripts, each with a `-broken` twin that must fail: scan shift, four-state reset, reverse latency, SLVT
   share, pin order, 877 ps endpoints and clock figures. Scan shift, SLVT share, pin order and the endpoints report
   ran on R4's routed database.
-- A routed database, fill and a GDS of the base (run R8, dirty: one detailed-route pass), and a whole `signoff run`
-  on them with `--record` (runs/signoff.csv), every failing item listed in signoff/pending. The routed picture
-  doc/routed.png is R8's. R4's routed database went with the machine that held it.
+- A routed database, fill and a GDS of the base (runs R8 and R9, dirty: one detailed-route pass), and a whole
+  `signoff run` on each with `--record` (runs/signoff.csv is R9's), every failing item of R9 listed in
+  signoff/pending. The routed picture doc/routed.png is R8's (R9 has the same placement).
+- Clock pins that the tree builder leaves on no net are hung on the nearest leaf of their old net (cts.tcl, R9),
+  and slew and capacitance are repaired after global routing (`GRT_REPAIR = 1`, R9). R4's routed database went with the machine that held it.
 - Egress placement guide (`flow/place.tcl`, run R8): the egress cells are fenced between the egress row and the
   tracker banks for global placement only, which took the five-pass global route from 9,018 overflows to 34.
 - Sign-off's logic and function checks on the base's netlist (size, structure, crossings, equiv, rtl, gatesim),
@@ -109,16 +114,19 @@ Closed at this commit:
 
 Open:
 
-- Sign-off of the base: the whole run on R8 fails (see the targets above and signoff/pending). Its faults in
-  function (512 registers whose clock gate lost its CLK net in the tree builder) and its slew misses have fixes in
-  the flow that run R9 was routing when this was written; R9 is not signed off at this commit. From an empty build
-  folder the flow needs about two and a half hours to the GDS (R8: placement 30 minutes, tree to hold 22, global route 12,
-  detailed route 75) and the sign-off 85 minutes more, so `make signoff` still has to start early in a session.
+- Sign-off of the base: the whole run on R9 fails (see the targets above and signoff/pending): setup in the
+  egress read selectors, hold on scan inputs, slew, clock skew and slew in the egress band, IR, and the one router
+  pass's DRC and shorts. From an empty build folder the flow needs about two and a half hours to the GDS (R8:
+  placement 30 minutes, tree to hold 22, global route 12, detailed route 70) and the sign-off 85 minutes more, so
+  `make signoff` still has to start early in a session.
+- Gate-level simulation of R9's final netlist fails with seed3 in every test (AXI4-Lite B valid without an accepted
+  write, cycle 18, right after reset); seeds 1, 2 and ones pass. bvalid is reset synchronously on clk_axil behind
+  the reset synchronizer; a race of clock-tree depths in the zero-delay simulation is suspected, not shown.
 - Scan shift on the routed base: on R8 the own check found the chains broken, since its trace did not pass the hold
   stage's HB delay cells (now fixed) and 512 scan flops had no clock; it has not passed on a routed database with
   the hold stage.
-- Unconstrained register inputs: sign-off's constrained group lists 1,512 on R8 in both modes, 1,498 of them in
-  u_desc_queue, which holds the 512 unclocked registers; most likely they are fed by those, but this was not traced.
+- Hold after routing: the hold stage's 3 ps margin on the placement estimate leaves about 900 scan-input hold misses
+  after routing (R8, R9), up to 49.6 ps.
 - Global route congestion: R5's route overflowed over and west of egress buffer 0 (24 overflows after 50 passes,
   30% more wire than R2, setup -2,603 ps with the global-route estimate); R6 on the balanced base the same. With five
   passes (E2), 9,018 overflows stayed on M4 and M6 over and west of u_buffer0, where 678 write multiplexers, 341
@@ -137,16 +145,16 @@ Open:
   (2): on R5's congested route `repair_design` had not ended after 47 minutes (E1); on R8's route it took eight
   minutes and left 109 of 1,627 pins over the limits (E4, a scratch run stopped in repair_timing). No signed-off
   route has it yet.
-- Static IR drop reads 7.61% fed at the M9 pins on the north and south edges (sign-off on R4), against 3%; on R8
-  sign-off made no drop figure, since the workload failed on its final netlist. The
+- Static IR drop reads 4.09% (R9) fed at the M9 pins on the north and south edges, against 3% (7.61% on R4); the
+  worst points lie at tracker banks 3 and 5 near the north edge, so the local grid between the banks is the first
+  suspect. No grid change was tried. The
   worst point lay between two tracker banks near the north edge, not in the middle of the die, so the local grid
   between the banks is the first suspect. Sign-off's ir check needs a routed database (on the hold stage's database
   it stopped with "extraction found no routed net"), and no grid change was tried.
-- Hold in the routed base: the hold stage now runs in the base, but no database with it has been routed, and the
-  stage's setup guard does not see paths that hold repair itself makes critical (the worst after T1 runs from
-  rev_in_flow[0] through three HB4 cells). The balance and hold steps estimate clock wires with the platform's
-  clock resistance, setup repair on M5. 17,602 hold cells add about 16% to the cell count, most of them (10,785) on
-  scan inputs of chains stitched before the tree.
+- Hold stage: its setup guard does not see paths that hold repair itself makes critical (the worst after T1 runs
+  from rev_in_flow[0] through three HB4 cells). The balance and hold steps estimate clock wires with the platform's
+  clock resistance, setup repair on M5. On R9, 18,711 hold cells and 12,177 scan-input delay cells add about a
+  quarter to the cell count.
 - The tree's insertion delay is about 723 ps at the slow corner (mean of clk_core's registers) after balancing,
   with chains of up to 13 delay buffers ahead of the ungated registers.
 - Placed setup slack of P4 is -27.7 ps, all from scan_en, which the placement stage times at the functional budget.
