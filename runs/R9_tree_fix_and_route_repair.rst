@@ -90,3 +90,24 @@ unconstrained register inputs that followed from them. signoff/pending now carri
    * - drc, lvs, routing
      - 3,275 deck markers over 19 rules; 3,931 LVS shorts; 13,467 routing shorts, no open
      - 3,293 over 18; 3,927; 13,719
+
+Own checks after the sign-off (``make signoff``, reports in build/flow/reports/own/):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on R9
+   * - scan-shift
+     - pass: 24,997 scan flops on 16 chains of 1,562 to 1,563 traced through the HB delay cells, and all 16 chains
+       shifted 256 bits each over 1,819 edges. The broken twin, run by hand on R8's final.odb with the new trace,
+       was refused (11 of 16 chains shifted wrongly), as it must be
+   * - xprop, reverse-latency
+     - pass: 18 control outputs known in all 699 sampled cycles; worst reverse latency 5 cycles, limit 6
+   * - slvt-share, pin-order
+     - pass: 17.89% of 131,416 standard cells; 1,450 north pins
+   * - endpoints-877, with sign-off's SPEF
+     - 4,178 endpoints fail at 877 ps, WNS -457.4 ps, TNS -389.0 ns; at 909 ps 3,770, WNS -425.4 ps, which agrees
+       with sign-off's -425.4 ps and 3,767 endpoints
+   * - clock-figures
+     - still running when this record was written

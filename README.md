@@ -78,6 +78,9 @@ run table in runs/ has them all, with a record of each.
 | Function of the final netlist (equiv, rtl, structure, crossings, constrained) | pass | pass on R9 (R8 failed: 512 registers unclocked by the tree builder) | sign-off on R9 | met |
 | Gate-level tests on the final netlist, four seeds | all pass | seeds 1, 2 and ones pass; seed3 fails every test at cycle 18 (AXI4-Lite B valid after reset), not traced | sign-off on R9 | open (pending) |
 | Power on the workload | figure | 167.59 mW with the SRAM figures of [power] | sign-off on R9 | reported |
+| Scan shift through every chain, routed with the hold stage | all 16 shift | all 16 shift 256 bits, 24,997 flops through the HB delay cells | `make scan-shift` on R9's final.odb | met |
+| Endpoints failing at 877 ps, sign-off's SPEF | reported | 4,178, WNS -457.4 ps (3,770 and -425.4 ps at 909 ps) | `make endpoints-877` on R9 | reported |
+| SLVT share of cells, routed | at most 32% | 17.89% of 131,416 standard cells | `make slvt-share` on R9 | met |
 | Static IR drop, fed at the M9 edge pins | at most 3.0% | 4.09% on VDD (28.7 mV, tracker bank 3), 3.68% on VSS | sign-off on R9 | open (pending) |
 
 `signoff run --early` on R2's global-route database passes lock, placement, exceptions, constrained and sdc.
@@ -122,9 +125,6 @@ Open:
 - Gate-level simulation of R9's final netlist fails with seed3 in every test (AXI4-Lite B valid without an accepted
   write, cycle 18, right after reset); seeds 1, 2 and ones pass. bvalid is reset synchronously on clk_axil behind
   the reset synchronizer; a race of clock-tree depths in the zero-delay simulation is suspected, not shown.
-- Scan shift on the routed base: on R8 the own check found the chains broken, since its trace did not pass the hold
-  stage's HB delay cells (now fixed) and 512 scan flops had no clock; it has not passed on a routed database with
-  the hold stage.
 - Hold after routing: the hold stage's 3 ps margin on the placement estimate leaves about 900 scan-input hold misses
   after routing (R8, R9), up to 49.6 ps.
 - Global route congestion: R5's route overflowed over and west of egress buffer 0 (24 overflows after 50 passes,
