@@ -109,5 +109,7 @@ Own checks after the sign-off (``make signoff``, reports in build/flow/reports/o
    * - endpoints-877, with sign-off's SPEF
      - 4,178 endpoints fail at 877 ps, WNS -457.4 ps, TNS -389.0 ns; at 909 ps 3,770, WNS -425.4 ps, which agrees
        with sign-off's -425.4 ps and 3,767 endpoints
-   * - clock-figures
-     - still running when this record was written
+   * - clock-figures, with sign-off's SPEF
+     - clk_core registers at the slow corner: insertion 571.3 to 702.5 ps (mean 636.2, spread 131.3 ps); fast 377.4
+       to 449.5 ps (72.1 ps); clk_axil 618.1 to 641.6 ps slow; SRAM clock pins 518.2 to 649.5 ps slow; utilization
+       45.8% of the free area. ``make signoff`` then ended with status 1, as the sign-off fails
