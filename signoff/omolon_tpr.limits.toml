@@ -91,3 +91,15 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_egress_gbps"       # FIGURE egress_gbps from the workload run
 min = 563.0                        # one 64-byte beat per cycle at 1.10 GHz
+
+# OUTLINE, fixed at RTL freeze: 48% starting utilization of the synthesized cells and macros, north edge 1.6 times
+# the side (core 324.864 x 203.04 um inside a 2.16 um margin)
+[[goal]]
+figure = "die_area_um2"
+max = 68300.0
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.58
+max = 1.62
