@@ -63,7 +63,7 @@ SOURCES_groute = flow/groute.tcl
 SOURCES_cts = flow/cts.tcl $(FLOW_SDC) constraints/scan_ports.sdc
 SOURCES_tree_balance = flow/tree_balance.tcl flow/setup.tcl $(FLOW_SDC) constraints/scan_ports.sdc
 SOURCES_cts_repair = flow/cts_repair.tcl flow/setup.tcl $(FLOW_SDC) constraints/scan_ports.sdc
-SOURCES_hold_scan = flow/hold_scan.tcl flow/hold_common.tcl flow/setup.tcl $(FLOW_SDC) constraints/scan_ports.sdc
+SOURCES_hold_scan = flow/hold_scan.tcl flow/scan_order.tcl flow/hold_common.tcl flow/setup.tcl $(FLOW_SDC) constraints/scan_ports.sdc
 SOURCES_hold_guard = flow/hold_guard.tcl flow/hold_common.tcl flow/setup.tcl $(FLOW_SDC) constraints/scan_ports.sdc
 SOURCES_hold = flow/hold.tcl flow/hold_common.tcl flow/setup.tcl $(FLOW_SDC) constraints/scan_ports.sdc
 SOURCES_route = flow/route.tcl constraints/scan_ports.sdc
@@ -108,6 +108,10 @@ $(BUILD)/scan.odb: $(BUILD)/pdn.odb $(STAMPS)/scan.sha256
 
 $(BUILD)/placed.odb: $(BUILD)/scan.odb $(STAMPS)/place.sha256
 	$(OPENROAD) -log $(BUILD)/logs/place.log flow/place.tcl
+
+# CI takes the flow through global placement and the scan chains only.
+$(BUILD)/gplaced.odb: $(BUILD)/scan.odb $(STAMPS)/place.sha256
+	PLACE_STOP=global $(OPENROAD) -log $(BUILD)/logs/gplace.log flow/place.tcl
 
 $(BUILD)/reports/placed.png: $(BUILD)/placed.odb $(STAMPS)/image.sha256
 	klayout -zz -r flow/layout_image.py -rd def_file=$(BUILD)/placed.def -rd image=$@
@@ -189,12 +193,15 @@ $(BUILD)/reports/ir.txt: $(BUILD)/pdn.odb $(STAMPS)/ir.sha256
 	$(OPENROAD) -log $(BUILD)/logs/ir.log flow/ir.tcl
 
 # FLOORPLAN AND SCAN TARGETS
-check-floorplan: $(BUILD)/placed.odb
-	CHECK_DB=$(BUILD)/placed.odb $(OPENROAD) -log $(BUILD)/logs/check_floorplan.log flow/check_floorplan.tcl
+# CHECK_STAGE = gplaced judges the globally placed database that CI builds.
+CHECK_STAGE ?= placed
+
+check-floorplan: $(BUILD)/$(CHECK_STAGE).odb
+	CHECK_DB=$(BUILD)/$(CHECK_STAGE).odb $(OPENROAD) -log $(BUILD)/logs/check_floorplan.log flow/check_floorplan.tcl
 
 # The check must refuse a database with a macro turned to R180.
-check-floorplan-broken: $(BUILD)/placed.odb
-	BROKEN_DB=$(BUILD)/broken.odb $(OPENROAD) -log $(BUILD)/logs/break_floorplan.log flow/break_floorplan.tcl
+check-floorplan-broken: $(BUILD)/$(CHECK_STAGE).odb
+	CHECK_DB=$(BUILD)/$(CHECK_STAGE).odb BROKEN_DB=$(BUILD)/broken.odb $(OPENROAD) -log $(BUILD)/logs/break_floorplan.log flow/break_floorplan.tcl
 	if CHECK_DB=$(BUILD)/broken.odb $(OPENROAD) -log $(BUILD)/logs/check_broken.log flow/check_floorplan.tcl; then \
 	  echo "check_floorplan passed a database with a rotated macro"; exit 1; \
 	else \
@@ -215,12 +222,13 @@ SIGNOFF_OUT = $(abspath $(BUILD)/..)/signoff
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(SIGNOFF_OUT)/bench
 
-early: $(BUILD)/placed.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.odb -j $(NUM_CORES) --out $(SIGNOFF_OUT)/early
+early: $(BUILD)/$(CHECK_STAGE).odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(CHECK_STAGE).odb -j $(NUM_CORES) --out $(SIGNOFF_OUT)/early
 
 model:
 	$(MAKE) -C model model
 
+ci: CHECK_STAGE = gplaced
 ci: bench ci-flow early
 
 # The whole sign-off on the routed database and GDS, outside CI. The

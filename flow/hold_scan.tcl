@@ -6,6 +6,7 @@ if {$flow_corners ne "fast"} {
 }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source $::env(FLOW_DIR)/scan_order.tcl
 
 # HOLD ON THE SCAN INPUTS, FAST CORNER
 # With both corners loaded, the registers behind the divider's gate read the slow corner's latency up to the gate at
@@ -16,11 +17,14 @@ set hold_report [open $build/reports/hold_scan.txt w]
 puts $hold_report "hold violations at the fast corner before: [sta::endpoint_violation_count min]"
 
 # SCAN INPUTS
-# The chains are stitched by placement, before the tree, so neighbours in a chain sit on different leaves, and
-# their QN-to-SI hops, which have no logic, miss hold by up to the spread of the leaves. Each scan input that misses
-# by more than the hold margin gets a delay cell beside it, in rounds until none misses; in a round, the cells go in
+# A hop from one leaf to the next, which has no logic, misses hold by up to the skew between the leaves. Each scan
+# input that misses by more than the hold margin gets a delay cell beside it, in rounds until none misses; in a round, the cells go in
 # with the slack of the round's start, which repair_timing would take one endpoint at a time.
+# With 3 ps on the placement estimate, about 900 scan inputs missed hold by up to 49.6 ps after routing (run R9),
+# each on a hop between two leaves, whose skew the estimate does not hold. Those hops, now about 4,900, get a wider
+# margin; a hop inside one leaf has no skew to lose.
 set hold_margin_ps 3.0
+set leaf_hop_margin_ps 20.0
 set scan_inputs {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -37,11 +41,12 @@ for {set round 0} {$round < 10} {incr round} {
   foreach item $scan_inputs {
     lassign $item iterm name
     set slack [get_property [get_pins $name] slack_min]
-    if {$slack ne "" && $slack ne "INF" && $slack < $hold_margin_ps} {
+    set margin [expr {[info exists leaf_hop_input($name)] ? $leaf_hop_margin_ps : $hold_margin_ps}]
+    if {$slack ne "" && $slack ne "INF" && $slack < $margin} {
       lappend missing $item
     }
   }
-  puts $hold_report "scan input round $round: [llength $missing] scan inputs under $hold_margin_ps ps"
+  puts $hold_report "scan input round $round: [llength $missing] scan inputs under their margin"
   if {![llength $missing]} {
     break
   }
