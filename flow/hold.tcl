@@ -93,7 +93,7 @@ puts $hold_report "hold violations at the fast corner after: [sta::endpoint_viol
 # COUNT
 # Both steps name their cells hold followed by numbers (an RTL register may start with hold too). Each is counted by
 # the unit of the first load past any other hold cells: a unit, "port", or "top level" for the port buffers and other
-# cells outside the units. Any hold cell on a loop net is named and stops the stage.
+# cells outside the units, with the SRAM inputs' share of each unit apart. Any hold cell on a loop net is named and stops the stage.
 proc hold_is_cell {inst} {
   return [expr {[regexp {^hold([0-9]+|_scan_[0-9]+_[0-9]+)$} [lindex [split [$inst getName] /] end]]
                 && [regexp {^(HB|BUF)} [[$inst getMaster] getName]]}]
@@ -115,7 +115,11 @@ proc hold_unit {inst} {
       }
       if {![hold_is_cell [$load getInst]]} {
         set name [[$load getInst] getName]
-        return [expr {[string first / $name] < 0 ? "top level" : [lindex [split $name /] 0]}]
+        set unit [expr {[string first / $name] < 0 ? "top level" : [lindex [split $name /] 0]}]
+        if {[[[$load getInst] getMaster] isBlock]} {
+          append unit " SRAM inputs"
+        }
+        return $unit
       }
       set next [$load getInst]
     }
