@@ -8,8 +8,12 @@ VERIFY_THREADS = 2
 .PHONY: xprop xprop-broken reverse-latency reverse-latency-broken scan-shift scan-shift-broken
 
 # X PROPAGATION
+# Once with the clk_axil gate's latch unknown at power-up and once with it closed, which gives clk_axil no edge
+# in the power-up reset.
 xprop:
 	verify/run_sim.sh xprop $(VERIFY_BUILD)/xprop xprop_bench -- \
+	  $(VERIFY_RTL) $(VERIFY_MODELS) verify/xprop_bench.v
+	verify/run_sim.sh xprop_gate_closed $(VERIFY_BUILD)/xprop xprop_bench +gate_closed -- \
 	  $(VERIFY_RTL) $(VERIFY_MODELS) verify/xprop_bench.v
 
 # The bad copy leaves the valid of the reverse path's output register without its reset.

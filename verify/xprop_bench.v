@@ -3,8 +3,8 @@
 module xprop_bench;
 
   reg clk = 1'b0;
-  reg rst_n = 1'b0;
-  reg axil_aresetn = 1'b0;
+  reg rst_n = 1'b1;
+  reg axil_aresetn = 1'b1;
 
   always #5 clk = ~clk;
 
@@ -103,41 +103,68 @@ module xprop_bench;
   localparam [CONTROLS-1:0] MUST_RISE = 18'b00_0000_1111_1111_1101;
 
   // X AND Z WATCH
-  // Sampled 0.5 ns before every rising edge from the release of both resets on, through the later resets of one
-  // domain alone as well. The AXI4-Lite outputs are undefined at power-up until clk_axil has run, and a master
-  // must wait for the first rising edge of clkdiv_phase, so they are judged from that edge on.
+  // Sampled 0.5 ns before every rising edge. The core-domain controls are judged from the power-up release on,
+  // through the later resets too. The AXI4-Lite outputs are judged from the first edge after both resets fall at
+  // power-up, which covers the reset window and the first clk_axil cycle after every release, and their readies
+  // and valids must be low at every edge at which axil_aresetn was already low at the edge before.
   reg         watching = 1'b0;
   reg         watching_axil = 1'b0;
-  wire [CONTROLS-1:0] watched = watching_axil ? {CONTROLS{1'b1}} : ~AXIL_CONTROLS;
+  reg         power_up = 1'b1;
+  wire [CONTROLS-1:0] watched = (watching ? ~AXIL_CONTROLS : {CONTROLS{1'b0}})
+                                | (watching_axil ? AXIL_CONTROLS : {CONTROLS{1'b0}});
+  wire [4:0]  axil_handshakes = {axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid};
+  reg         axil_low_before = 1'b0;
   integer     unknown_samples = 0;
+  integer     high_in_reset = 0;
   integer     samples = 0;
   realtime    release_time = 0;
   integer     index;
-  reg [CONTROLS-1:0] seen_unknown = 0;
+  reg [CONTROLS-1:0] seen_unknown_reset = 0;
+  reg [CONTROLS-1:0] seen_unknown_run = 0;
   reg [CONTROLS-1:0] seen_high = 0;
 
-  always @(posedge clkdiv_phase) begin
-    if (watching && !watching_axil) begin
-      watching_axil <= 1'b1;
-      $display("xprop: AXI4-Lite outputs judged from %0t, %0.1f cycles after release", $realtime,
-               ($realtime - release_time) / 10.0);
-    end
-  end
-
   always @(negedge clk) begin
-    if (watching) begin
-      #4.5;
+    #4.5;
+    if (watching_axil) begin
       samples = samples + 1;
       seen_high = seen_high | (controls & watched);
       if (^(controls & watched) === 1'bx) begin
         unknown_samples = unknown_samples + 1;
         for (index = 0; index < CONTROLS; index = index + 1) begin
-          if (watched[index] && controls[index] !== 1'b0 && controls[index] !== 1'b1 && !seen_unknown[index]) begin
-            seen_unknown[index] = 1'b1;
-            $display("xprop: %0s is unknown at %0t", control_names[index], $time);
+          if (watched[index] && controls[index] !== 1'b0 && controls[index] !== 1'b1) begin
+            if (power_up && !seen_unknown_reset[index]) begin
+              seen_unknown_reset[index] = 1'b1;
+              $display("xprop: %0s is unknown at %0t, in the power-up reset", control_names[index], $time);
+            end
+            if (!power_up && !seen_unknown_run[index]) begin
+              seen_unknown_run[index] = 1'b1;
+              $display("xprop: %0s is unknown at %0t, %0.1f cycles after the last release", control_names[index],
+                       $time, ($realtime - release_time) / 10.0);
+            end
           end
         end
       end
+      if (axil_low_before && axil_handshakes !== 5'b00000) begin
+        if (high_in_reset == 0) begin
+          $display("xprop: AXI4-Lite awready wready bvalid arready rvalid are %b at %0t, in an AXI4-Lite reset",
+                   axil_handshakes, $time);
+        end
+        high_in_reset = high_in_reset + 1;
+      end
+    end
+    axil_low_before = !axil_aresetn;
+  end
+
+  // First clk_axil cycle after each release of both resets, as clkdiv_phase marks it
+  reg divider_held = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n && !axil_aresetn) begin
+      divider_held <= 1'b1;
+    end else if (divider_held && clkdiv_phase === 1'b1) begin
+      divider_held <= 1'b0;
+      $display("xprop: first clk_axil cycle at %0t, %0.1f cycles after the release", $realtime,
+               ($realtime - release_time) / 10.0);
     end
   end
 
@@ -275,12 +302,31 @@ module xprop_bench;
     end
   endtask
 
+  // An unknown clock gate latch passes an X edge at the first clock, which Icarus runs as a rising edge with known
+  // inputs, and that edge alone loads the AXI4-Lite reset flops. With +gate_closed the latch starts closed, as a
+  // powered-up gate can, so clk_axil has no edge until the divider runs.
+  initial begin
+    if ($test$plusargs("gate_closed")) begin
+      #0.5;
+      dut.u_clock_reset.u_axil_gate.u_icg.enable_latch = 1'b0;
+      $display("xprop: clk_axil gate latch starts closed");
+    end
+  end
+
   initial begin
     $timeformat(-9, 1, " ns", 0);
+
+    // Power-up, both resets asserted together with every register unknown
+    #1;
+    rst_n = 1'b0;
+    axil_aresetn = 1'b0;
+    @(posedge clk);
+    watching_axil = 1'b1;
     wait_cycles(20);
     rst_n = 1'b1;
     axil_aresetn = 1'b1;
     release_time = $realtime;
+    power_up = 1'b0;
     watching = 1'b1;
 
     // Idle through the sweep, then traffic
@@ -291,6 +337,7 @@ module xprop_bench;
     rst_n = 1'b0;
     wait_cycles(8);
     rst_n = 1'b1;
+    release_time = $realtime;
     wait_cycles(160);
     traffic(0);
 
@@ -298,8 +345,19 @@ module xprop_bench;
     axil_aresetn = 1'b0;
     wait_cycles(8);
     axil_aresetn = 1'b1;
+    release_time = $realtime;
     wait_cycles(16);
     traffic(4);
+
+    // Both resets together from a known state
+    rst_n = 1'b0;
+    axil_aresetn = 1'b0;
+    wait_cycles(8);
+    rst_n = 1'b1;
+    axil_aresetn = 1'b1;
+    release_time = $realtime;
+    wait_cycles(160);
+    traffic(0);
 
     for (index = 0; index < CONTROLS; index = index + 1) begin
       if (MUST_RISE[index] && seen_high[index] !== 1'b1) $display("xprop: %0s never rose", control_names[index]);
@@ -307,14 +365,14 @@ module xprop_bench;
 
     if (samples < 300) begin
       $display("FAIL xprop: only %0d samples taken", samples);
-    end else if (!watching_axil) begin
-      $display("FAIL xprop: clkdiv_phase never rose, so the AXI4-Lite outputs were not judged");
     end else if (unknown_samples != 0) begin
       $display("FAIL xprop: control outputs X or Z in %0d of %0d sampled cycles", unknown_samples, samples);
+    end else if (high_in_reset != 0) begin
+      $display("FAIL xprop: AXI4-Lite ready or valid high in %0d sampled cycles of an AXI4-Lite reset", high_in_reset);
     end else if ((seen_high & MUST_RISE) !== MUST_RISE) begin
       $display("FAIL xprop: the stimulus left some control outputs untouched");
     end else begin
-      $display("PASS xprop: %0d control outputs known in all %0d sampled cycles after reset release",
+      $display("PASS xprop: %0d control outputs known in all %0d sampled cycles, AXI4-Lite handshakes low in reset",
                CONTROLS, samples);
     end
     $finish;
