@@ -77,6 +77,8 @@ module omolon_tpr #(
   wire core_reset_next;
   wire [8:0] core_reset;       // ingress, descriptors, merge, checksum, tracker, reverse, egress, AXI4-Lite, counters
   wire axil_reset;
+  wire axil_sync_reset;
+  wire axil_strobe_hold;
   wire test_enable;
 
   tpr_clock_reset u_clock_reset (
@@ -90,6 +92,8 @@ module omolon_tpr #(
     .core_reset_next  (core_reset_next),
     .core_reset       (core_reset),
     .axil_reset       (axil_reset),
+    .axil_sync_reset  (axil_sync_reset),
+    .axil_strobe_hold (axil_strobe_hold),
     .test_enable      (test_enable)
   );
 
@@ -471,6 +475,8 @@ module omolon_tpr #(
   ) u_axil (
     .clk_axil               (clk_axil),
     .axil_reset             (axil_reset),
+    .axil_sync_reset        (axil_sync_reset),
+    .axil_strobe_hold       (axil_strobe_hold),
     .core_reset             (core_reset[7]),
     .clkdiv_phase           (clkdiv_phase),
     .test_enable            (test_enable),

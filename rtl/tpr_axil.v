@@ -4,6 +4,8 @@ module tpr_axil #(
 ) (
   input  wire         clk_axil,
   input  wire         axil_reset,
+  input  wire         axil_sync_reset,  // synchronizer output, asserted without a clock edge
+  input  wire         axil_strobe_hold, // core domain
   input  wire         core_reset,       // core domain, sampled on clk_axil
   input  wire         clkdiv_phase,
   input  wire         test_enable,
@@ -117,9 +119,13 @@ module tpr_axil #(
     end
   end
 
-  assign axil_awready = awready_reg & ~axil_reset;
-  assign axil_wready = wready_reg & ~axil_reset;
-  assign axil_bvalid = bvalid_reg & ~axil_reset;
+  // The handshake flops are unknown at power-up until clk_axil runs, so the outputs are also held by the
+  // synchronizer output, which needs no clock.
+  wire axil_quiet = axil_reset | axil_sync_reset;
+
+  assign axil_awready = awready_reg & ~axil_quiet;
+  assign axil_wready = wready_reg & ~axil_quiet;
+  assign axil_bvalid = bvalid_reg & ~axil_quiet;
   assign axil_bresp = bresp_reg;
 
   // STAGING BUFFER AND STRING SELECT
@@ -185,13 +191,13 @@ module tpr_axil #(
     end
   end
 
-  assign commit_valid = commit_request_reg & clkdiv_phase;
+  assign commit_valid = commit_request_reg & clkdiv_phase & ~axil_strobe_hold;
   assign commit_index = select_index_reg;
   assign commit_length = select_length_reg;
 
   assign commit_data = staging;
 
-  assign register_write_valid = register_write_request_reg & clkdiv_phase;
+  assign register_write_valid = register_write_request_reg & clkdiv_phase & ~axil_strobe_hold;
   assign register_write_address = write_address_reg;
   assign register_write_data = write_data_reg;
   assign register_write_strobe = write_strobe_reg;
@@ -262,8 +268,8 @@ module tpr_axil #(
 
   assign register_read_address = read_address_reg;
 
-  assign axil_arready = arready_reg & ~axil_reset;
-  assign axil_rvalid = rvalid_reg & ~axil_reset;
+  assign axil_arready = arready_reg & ~axil_quiet;
+  assign axil_rvalid = rvalid_reg & ~axil_quiet;
   assign axil_rresp = rresp_reg;
   assign axil_rdata = rdata_reg;
 
