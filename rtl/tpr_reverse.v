@@ -31,44 +31,73 @@ module tpr_reverse (
     output reg         event_rev_inexact
 );
 
-    // INPUT STAGE
+    // INPUT STAGE AND SKID REGISTER
+    // rev_in_ready comes from a flop. A header taken while the input stage waits for its grant goes to the skid
+    // register, and ready falls until the skid has moved on.
     reg        input_valid;
     reg [95:0] input_header;
     reg  [9:0] input_flow;
     reg  [7:0] input_bank;
 
+    reg        skid_valid;
+    reg [95:0] skid_header;
+    reg  [9:0] skid_flow;
+
+    reg        ready;
+
     assign reverse_flow = input_flow;
     assign reverse_bank = input_bank;
+    assign rev_in_ready = ready;
 
-    reg        hold_input;
-
-    always @(posedge clk) begin
-        hold_input <= hold_next;
-    end
-
-    assign rev_in_ready = ~hold_input & (~input_valid | reverse_grant);
-
-    wire input_clock;
-
-    tpr_clock_gate u_input_gate (
-        .clk         (clk),
-        .enable      (rev_in_ready & rev_in_valid),
-        .test_enable (test_enable),
-        .gated_clock (input_clock)
-    );
+    wire take = rev_in_valid & ready;
+    wire input_free = ~input_valid | reverse_grant;
+    wire input_load = input_free & (skid_valid | take);
+    wire skid_load = take & ~input_free;
+    wire skid_valid_next = (skid_valid | take) & ~input_free;
 
     always @(posedge clk) begin
         if (core_reset) begin
             input_valid <= 1'b0;
-        end else if (rev_in_ready) begin
-            input_valid <= rev_in_valid;
+            skid_valid <= 1'b0;
+        end else begin
+            if (input_free) begin
+                input_valid <= skid_valid | take;
+            end
+            skid_valid <= skid_valid_next;
         end
+        ready <= ~hold_next & ~skid_valid_next;
     end
 
+    wire input_clock;
+    wire skid_clock;
+
+    tpr_clock_gate u_input_gate (
+        .clk         (clk),
+        .enable      (input_load),
+        .test_enable (test_enable),
+        .gated_clock (input_clock)
+    );
+
+    tpr_clock_gate u_skid_gate (
+        .clk         (clk),
+        .enable      (skid_load),
+        .test_enable (test_enable),
+        .gated_clock (skid_clock)
+    );
+
+    // The skid register holds a header only while ready is low, so a header waiting there goes first.
+    wire [95:0] next_header = skid_valid ? skid_header : rev_in_header;
+    wire  [9:0] next_flow = skid_valid ? skid_flow : rev_in_flow;
+
     always @(posedge input_clock) begin
-        input_header <= rev_in_header;
-        input_flow <= rev_in_flow;
-        input_bank <= 8'd1 << rev_in_flow[2:0];
+        input_header <= next_header;
+        input_flow <= next_flow;
+        input_bank <= 8'd1 << next_flow[2:0];
+    end
+
+    always @(posedge skid_clock) begin
+        skid_header <= rev_in_header;
+        skid_flow <= rev_in_flow;
     end
 
     // BANK READ AND RECORD STAGES
