@@ -3,8 +3,8 @@ OMOLON-TPR design review
 
 The plan was reviewed before design work against the requirements alone, which gave DR-1 to DR-16. A second review
 gave R2-1 to R2-5, whose fixes the specification has adopted. The Murphi models of the flow tracker gave M-1 to M-8,
-and the RTL and its testbench gave I-1 and I-2. Each row names the testbench run (``+test=NAME``) or flow run that
-shows the case.
+the RTL and its testbench gave I-1 and I-2, and the gate-level simulation of the routed base gave I-3. Each row names
+the testbench run (``+test=NAME``) or flow run that shows the case.
 
 The status says where each row stands on the current RTL, which is built with MERGE_UNITS = 1:
 
@@ -71,7 +71,7 @@ Serious findings break the function, the rate or sign-off. Moderate ones cost la
        axil_aresetn. In a core reset AWREADY and ARREADY are low, and a write caught by it ends with SLVERR.
      - ``+test=core_reset``, reset at each point from request to response of a write and of a read, and accesses
        taken on the first clk_axil edge after the reset. ``+test=axil_reset``. The four-state reset simulation.
-     - Passes (``+test=core_reset``, ``+test=axil_reset``). The four-state reset simulation is planned.
+     - Passes (``+test=core_reset``, ``+test=axil_reset``, ``make xprop``). The power-up case is I-3.
    * - DR-6
      - serious
      - With P at the start of the step segment, 2^31 bytes without a step made every segment look old. A retransmit
@@ -294,13 +294,33 @@ Serious findings break the function, the rate or sign-off. Moderate ones cost la
        the ports and registers description called fwd_in_tready and rev_in_ready registered. In the RTL both are
        formed in the cycle by logic from core-domain flops, through the pairing compare in the ingress and the bank
        read grant in the reverse path.
-     - Open. The ports and registers description now gives both as formed in the cycle from core-domain flops, with
-       no input port in their logic, and calls only outputs that come from a flop, gated at most with the reset or
-       sweep flag, registered. Their output budgets of 40% and 48% are not yet timed.
-     - Early sign-off port budgets and the first placement's timing.
-     - Open. Timing planned (``signoff run --early``).
+     - rev_in_ready comes from a flop, with a skid register in front of the reverse input stage, since the whole
+       sign-off on R9 read -143.9 ps on it from the tracker's bank read grant. fwd_in_tready is open, and the ports
+       and registers description gives it as formed in the cycle from core-domain flops, with no input port in its
+       logic.
+     - Early sign-off port budgets and the first placement's timing. Sign-off's output budgets on a layout with
+       the registered rev_in_ready. ``+test=back_to_back``, ``+test=backpressure`` and ``make reverse-latency`` for
+       the skid register.
+     - rev_in_ready fixed in the RTL (run A2), the testbench runs and ``make reverse-latency`` pass; not yet timed
+       in a layout. fwd_in_tready open.
+   * - I-3
+     - serious
+     - At power-up both resets are asserted, so the divider is held and clk_axil has no edge. axil_reset and every
+       flop behind it keep their power-up values through the reset, and the first clk_axil edge after the release
+       loads axil_reset with the stage flop's old value. In the gate-level run with seed3 the handshake flops were
+       never reset, axil_bvalid and axil_awready were high through the reset window, and B was valid with no write
+       at cycle 18.
+     - clk_axil stays stopped in that reset. The AXI4-Lite readies and valids are also gated with the AXI4-Lite
+       synchronizer's output, which asserts without a clock, and the commit and register-write strobes with a
+       core-domain flop of it. The handshake flops are cleared at the third clk_axil edge after the divider
+       restarts, while axil_reset still holds.
+     - ``make xprop``: AXI4-Lite outputs judged from the first edge of the power-up reset and low in every
+       AXI4-Lite reset, once with the clock gate's latch unknown and once closed. Gate-level simulation of a new
+       netlist.
+     - Fixed in the RTL (run A1). xprop fails on the RTL before the fix and passes after it. The gate-level run
+       needs a new netlist. The change has not been reviewed.
 
 The review also worked through, and found sound, the tracker's one-cycle loop with back-to-back segments of one flow,
 the egress buffer's even and odd schedule, the per-beat checksum, the outline arithmetic, the north pin count against
-the edge, and the port budgets against registered ports. I-2 shows that two ready outputs of the RTL are not
-registered.
+the edge, and the port budgets against registered ports. I-2 showed that two ready outputs of the RTL were
+not registered.

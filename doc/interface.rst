@@ -17,8 +17,9 @@ Conventions
   keeps these rules on its outputs and relies on them at its inputs.
 - Multi-bit header fields are in network order, the first byte on the wire in the highest bits.
 - An output marked registered comes from a flop in the core domain, through at most one gate with the core reset or
-  the tracker sweep flag, which are flops as well. fwd_in_tready and rev_in_ready are formed in the cycle by logic
-  from core-domain flops. No output depends on an input port within a cycle.
+  the tracker sweep flag, which are flops as well. fwd_in_tready is formed in the cycle by logic from core-domain
+  flops. No output depends on an input port within a cycle, apart from the AXI4-Lite readies and valids, which fall
+  as soon as axil_aresetn falls (section Resets).
 
 Ports
 -----
@@ -257,8 +258,7 @@ Reverse stream
    * - rev_in_ready
      - out
      - 1
-     - Logic from core-domain flops, not registered. Low during a core reset and the sweep, and while a header waits
-       in the input stage for its bank read (below).
+     - Registered. Low during a core reset and the sweep, and while a header waits in the skid register (below).
    * - rev_in_header
      - in
      - 96
@@ -322,9 +322,11 @@ tracker bank adds one cycle (section Tracker banks below).
 
 A header in the input stage waits for its bank read while a forward lookup reads the same bank, and while five
 headers are behind it in the read, record, adjust and output stages and the queue of four behind the output register.
-rev_in_ready is low while it waits, so it also falls when rev_out is held. With rev_out_ready low the block holds at
-most six headers, one in the input stage and five behind it, and takes no further header until one has left on
-rev_out.
+A header taken while it waits goes to a skid register, and rev_in_ready is low from the next edge until the skid
+register has passed that header to the input stage, so it also falls when rev_out is held. A header that waits in
+the skid register leaves one cycle later for each cycle it waited. With rev_out_ready low the block holds at most
+seven headers, one in the skid register, one in the input stage and five behind it, and takes no further header
+until one has left on rev_out.
 
 AXI4-Lite
 ~~~~~~~~~
@@ -536,8 +538,9 @@ Resets
 Each reset is seen by its domain's logic two edges of that domain's clock after it is asserted, and is released four
 to five edges after the port rises. clk_axil keeps running through a reset of either domain alone. While both are
 asserted, clk_axil stops and clkdiv_phase is 0. The AXI4-Lite domain's synchronizer runs on clk_axil, so with both
-asserted it is released only after the core reset, and its outputs are undefined at power-up until clk_axil has run
-two edges.
+asserted it is released only after the core reset. Every AXI4-Lite ready and valid output falls as soon as
+axil_aresetn falls, with no clock edge, and stays low until the AXI4-Lite reset ends. This holds at power-up too,
+while clk_axil is stopped and the AXI4-Lite flops still hold their power-up values.
 
 .. list-table::
    :header-rows: 1
@@ -556,8 +559,8 @@ two edges.
        sweep has ended. The ingress drops fwd_in beats up to the next one with start of segment. The AXI4-Lite
        readies return within 10 core cycles. The next segment out starts with start of segment.
    * - AXI4-Lite (axil_aresetn)
-     - Every AXI4-Lite ready and valid output is low at every clk_axil edge from the fourth after axil_aresetn
-       falls. Transfers in flight are abandoned without a response. The datapath, counters and irq run on.
+     - Every AXI4-Lite ready and valid output is low from the fall of axil_aresetn on. Transfers in flight are
+       abandoned without a response. The datapath, counters and irq run on.
      - axil_awready and axil_arready are high, with no transfer in progress, by the eighth clk_axil edge after
        axil_aresetn rises.
 
@@ -631,8 +634,8 @@ rev_in transfer came after that segment's first beat left. When the two interval
 The reverse latency is 5 cycles when no forward lookup reads the same bank. With one flow repeated back to back only
 the first lookup of the run reads the bank, so the latency is at most 6. Each cycle in which a lookup reads the bank
 adds one. One-beat segments of different flows of one bank in every cycle delay the reverse path for as long as they
-last, and rev_in_ready falls once the input stage is full. The requirements bound the latency only without
-contention, at 6 cycles.
+last, and rev_in_ready falls once the input stage and the skid register are full. The requirements bound the latency
+only without contention, at 6 cycles.
 
 During a core reset and the 128-cycle sweep after it, no lookup is made and no reverse header is accepted.
 

@@ -439,7 +439,15 @@ cycle.
 Every ready is registered, so rev_out_ready cannot stall the stages behind the bank read. Four entries queue behind
 the output register instead, and a header in the input stage is granted its bank read only while at most four
 headers are in the read, record, adjust and output stages and the queue. The five headers that can then be behind the
-input stage always find room. While a header waits in the input stage for its grant, rev_in_ready is low.
+input stage always find room.
+
+rev_in_ready comes from a flop, with a skid register in front of the input stage. A header that is taken while the
+input stage waits for its grant goes to the skid register, and rev_in_ready is low from the next edge until the
+skid register has passed its header on. A header taken while the input stage is free, or while the header in it is
+granted, goes straight into the input stage, so the latency without contention stays at 5 cycles. A header that
+waits in the skid register does so only behind a header that waits for its grant, and its latency counts that
+cycle. With rev_out_ready low the path holds seven headers: one in the skid register, one in the input stage and
+five behind it.
 
 Pipeline
 --------
@@ -585,6 +593,24 @@ hold is taken from the two synchronizer outputs, which assert without a clock, s
 first core edge after power-up. The AXI4-Lite synchronizer runs on clk_axil, so with both resets asserted the
 AXI4-Lite domain leaves reset only after the core domain, whatever the order of release.
 
+Because clk_axil is stopped while both resets are asserted, the two plain AXI4-Lite reset flops and every flop that
+they reset keep their power-up values until the divider runs again. Their reset values arrive only at the second
+and third clk_axil edges after it restarts. The AXI4-Lite ports therefore do not rely on axil_reset alone:
+
+- every AXI4-Lite ready and valid output is also gated with the AXI4-Lite synchronizer's output, which is asserted
+  as soon as axil_aresetn falls and needs no clock;
+- the commit and register-write strobes into the core are gated with a core-domain flop copy of that output, so the
+  asynchronous assertion never reaches a core register within a cycle and a commit is whole or absent.
+
+The synchronizer output stays asserted up to the second clk_axil edge after the divider restarts, axil_reset is
+asserted from that edge, and the handshake flops are cleared at the third while axil_reset still holds. No
+AXI4-Lite transfer can therefore be accepted or presented before the AXI4-Lite reset ends, at power-up or later.
+The assertion of axil_aresetn reaches those outputs through the synchronizer's asynchronous clear, which is the one
+path from an input port to an output port, and it can only lower them.
+We kept clk_axil stopped in this reset. A divider that ran through it would need a toggle flop with a known start,
+which a scan flop without asynchronous reset cannot give, and a gate held open at the core rate would clock the
+AXI4-Lite synchronizer's release at a rate that clk_axil's timing does not cover.
+
 .. list-table:: What each reset alone does
    :header-rows: 1
    :widths: 16 42 42
@@ -604,7 +630,8 @@ During a core reset and the sweep after it, fwd_in_tready, desc_ready and rev_in
 fwd_out_tvalid and rev_out_valid are low, and a segment being sent is cut without tlast. The next segment out starts
 with start of segment. AWREADY and ARREADY are low during the core reset (not during the sweep). A write caught by it,
 or a read accepted with it, completes with SLVERR and has no effect. During an AXI4-Lite reset every AXI4-Lite ready
-and valid output is low. The port-level details are in the ports and registers description, section Resets.
+and valid output is low, from the fall of axil_aresetn on. The port-level details are in the ports and registers
+description, section Resets.
 
 Test
 ----
@@ -692,8 +719,9 @@ Every port has a BUFx4 driver and a 5 fF load in both modes. From these budgets:
   about 50 ps, which leaves more than 300 ps on the tightest port (rev_out at 431 ps).
 - No path may run from an input port to an output port. A ready that depended on the next stage's ready would have
   909 - 2 x 363.6 - 25 = 157 ps, so no ready depends on the next stage's ready, and the stream ports are skid
-  buffers. fwd_in_tready and rev_in_ready are formed in the cycle from core-domain flops (see the ports
-  description), and their output budgets are checked by the placement and sign-off timing runs.
+  buffers. fwd_in_tready is formed in the cycle from core-domain flops (see the ports description), and its output
+  budget is checked by the placement and sign-off timing runs. rev_in_ready comes from a flop, and rev_in_header and
+  rev_in_flow pass one 2:1 select (skid register or port) before the reverse input stage.
 - The enable of the fwd_in slice reaches about 600 flops. Four buffer levels and 100 um of wire take about 200 ps of
   the 520 ps.
 - The port registers' clock arrival must stay within 30 ps of the mean, the kit's bound at sign-off.
