@@ -63,7 +63,9 @@
       "+test=axil_reset",
       "+test=backpressure",
       "+test=registers",
-      "+test=random"
+      "+test=random",
+      "+test=mixed_segments",
+      "+test=power_up_reset +verilator+rand+reset+2 +verilator+seed+7"
     ],
     "timescale": "1ns/1ps"
   },

@@ -476,6 +476,34 @@ package tpr_tb_traffic_pkg;
       return r.point + r.delta;
     endfunction
 
+    // The largest rewritten segment: a 9,216-byte segment grown by the whole step of 1,023 bytes, 144 beats in and
+    // 160 out. Sixteen sites of +63 and one of +15 each start in a beat of their own.
+    function Segment largest_growing_segment(FlowHost host);
+      SegmentBuilder b;
+      Segment s;
+      int start;
+      b = host.builder(host.next_seq, 9216 - 40, 8'h18, rng);
+      s = new(b.build(rng), host.flow);
+      start = payload_start_of(s.data);
+      for (int k = 1; k <= 16; k++)
+        add_replacement(s, 64 * k - start + 7, 1, 64);
+      add_replacement(s, 64 * 17 - start + 7, 1, 16);
+      host.next_seq += 9216 - 40;
+      return s;
+    endfunction
+
+    // One-beat segments of a few flows, each with one descriptor. A site grows a 20-byte payload by at most 4 bytes,
+    // so every segment stays one beat on fwd_out.
+    function void one_beat_segments(FlowHost hosts[$], int count);
+      for (int i = 0; i < count; i++) begin
+        Segment s;
+        s = next_segment(hosts[rng.range(0, hosts.size() - 1)], 20);
+        if (rng.percent(60))
+          add_replacement(s, 4, 4, rng.range(1, 8));
+        send(s);
+      end
+    endfunction
+
     // MIXES
     function void mixed_traffic(FlowHost hosts[$], int count, int percent);
       int tokens;

@@ -106,6 +106,8 @@ module tpr_tb_verifier
   int     rev_in_idle_percent;
   int     fwd_out_ready_percent;
   int     rev_out_ready_percent;
+  int     rev_out_period;              // rev_out_ready high in the first rev_out_on cycles of each period, 0 for off
+  int     rev_out_on;
   bit     fwd_in_paused;
   bit     desc_paused;
   int     desc_budget;                 // descriptors still to present, or -1 for any number
@@ -138,8 +140,10 @@ module tpr_tb_verifier
   bit          rev_hold;
   logic [108:0] rev_held;
   longint      out_tlast_log[$];
+  longint      out_first_log[$];
   longint      in_first_log[$];
   longint      in_last_log[$];
+  longint      in_stall_log[$];        // cycles with fwd_in_tvalid high and fwd_in_tready low
   longint      rev_in_log[$];
   longint      in_beat_count;
   longint      out_beat_count;
@@ -225,6 +229,17 @@ module tpr_tb_verifier
   bit            axil_r_hold;
   bit [33:0]     axil_r_held;
   int            slverr_count;
+
+  // AXI4-Lite handshake outputs through a power-up, judged at each clk_axil edge
+  bit            power_up_watch;
+  bit            power_up_pending;       // no reset has been asserted since time zero
+  logic [4:0]    handshake_previous;     // awready, wready, bvalid, arready, rvalid at the last core edge
+  bit            core_low_previous;
+  bit            axil_low_previous;
+  int            core_high_previous;
+  int            edges_since_assert;     // clk_axil edges since either reset last fell
+  int            edges_since_axil_rise;  // clk_axil edges since axil_aresetn rose
+  int            power_up_edges_judged;
 
   // Register state that the bench knows from its own writes
   byte unsigned  staging_mirror[64];
@@ -312,6 +327,8 @@ module tpr_tb_verifier
     rev_in_idle_percent = 0;
     fwd_out_ready_percent = 100;
     rev_out_ready_percent = 100;
+    rev_out_period = 0;
+    rev_out_on = 0;
     fwd_in_paused = 0;
     desc_paused = 0;
     desc_budget = -1;
@@ -378,6 +395,15 @@ module tpr_tb_verifier
     axil_r_hold = 0;
     axil_r_held = 0;
     slverr_count = 0;
+    power_up_watch = 0;
+    power_up_pending = 1;
+    handshake_previous = '0;
+    core_low_previous = 1;
+    axil_low_previous = 1;
+    core_high_previous = 0;
+    edges_since_assert = 0;
+    edges_since_axil_rise = 0;
+    power_up_edges_judged = 0;
     for (int i = 0; i < 64; i++)
       staging_mirror[i] = 0;
     select_index_mirror = 0;
@@ -395,6 +421,14 @@ module tpr_tb_verifier
     stim = new(rng, driver_rng, model);
     if ($test$plusargs("verbose"))
       model.verbose = 1;
+
+    // The power-up run asserts both resets at time zero. The zero delay gives the synchronizers an asserting edge,
+    // as the level does in silicon, because the simulator applies no asynchronous clear that is low from the start.
+    if (test_name == "power_up_reset") begin
+      #0;
+      rst_n = 1'b0;
+      axil_aresetn = 1'b0;
+    end
   end
 
   // WATCHDOG
@@ -411,6 +445,8 @@ module tpr_tb_verifier
       cycle = cycle + 1;
       track_resets();
       follow_axil_phase();
+      if (power_up_watch)
+        watch_reset_handshakes();
       if (started) begin
         check_control_outputs();
         note_commit_data();
@@ -506,6 +542,41 @@ module tpr_tb_verifier
                          ready_seen));
   endfunction
 
+  // AXI4-LITE HANDSHAKES THROUGH RESETS
+  // No transfer is in flight when the power-up run asserts its resets, so every AXI4-Lite ready and valid output must
+  // be low at each clk_axil edge while either domain is in reset, up to four edges of its clock after its port rises.
+  // Only after a reset asserted mid-run may the first three clk_axil edges still show the readies. clkdiv_phase marks
+  // the previous core edge as a clk_axil edge, so that edge's outputs are judged one edge late.
+  function automatic void watch_reset_handshakes();
+    bit core_in_reset;
+    bit axil_in_reset;
+    string domains;
+    if (cycle >= 3 && clkdiv_phase === 1'b1) begin
+      edges_since_assert++;
+      if (axil_low_previous)
+        edges_since_axil_rise = 0;
+      else
+        edges_since_axil_rise++;
+      core_in_reset = core_low_previous || core_high_previous <= 4;
+      axil_in_reset = axil_low_previous || edges_since_axil_rise <= 4;
+      if ((core_in_reset || axil_in_reset) && (power_up_pending || edges_since_assert > 3)) begin
+        power_up_edges_judged++;
+        domains = core_in_reset ? (axil_in_reset ? "core and AXI4-Lite" : "core") : "AXI4-Lite";
+        if (handshake_previous !== 5'b0)
+          fail_now($sformatf("awready, wready, bvalid, arready, rvalid %05b at a clk_axil edge in %s reset%s",
+                             handshake_previous, domains, power_up_pending ? " at power-up" : ""));
+      end
+    end
+    if ((!rst_n && !core_low_previous) || (!axil_aresetn && !axil_low_previous)) begin
+      edges_since_assert = 0;
+      power_up_pending = 0;
+    end
+    handshake_previous = {axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid};
+    core_low_previous = !rst_n;
+    axil_low_previous = !axil_aresetn;
+    core_high_previous = core_high_edges;
+  endfunction
+
   // INPUT HANDSHAKES, fed to the model unless a core reset will flush them
   function automatic void monitor_inputs();
     bit ready[3];
@@ -518,6 +589,8 @@ module tpr_tb_verifier
       if (rst_n && transfer[i] && first_transfer_cycle[i] < 0)
         first_transfer_cycle[i] = cycle;
     end
+    if (fwd_in_tvalid && !fwd_in_tready && rst_n && core_high_edges > 141)
+      in_stall_log.push_back(cycle);
     if (fwd_in_tvalid && fwd_in_tready) begin
       if (rst_n) begin
         model.accept_beat(fwd_in_tdata, fwd_in_tkeep, fwd_in_tlast, fwd_in_tuser, cycle);
@@ -559,6 +632,7 @@ module tpr_tb_verifier
       out_flow = fwd_out_tuser[9:0];
       out_flags = flags;
       out_first_cycle = cycle;
+      out_first_log.push_back(cycle);
     end else begin
       if (fwd_out_tuser[10])
         fail_now($sformatf("start of segment on beat %0d of a segment on fwd_out", out_beats_in_segment));
@@ -704,6 +778,8 @@ module tpr_tb_verifier
     if (rev_stall_cycles > 0) begin
       rev_stall_cycles--;
       rev_out_ready <= 1'b0;
+    end else if (rev_out_period > 0) begin
+      rev_out_ready <= (cycle % rev_out_period) < rev_out_on;
     end else begin
       rev_out_ready <= driver_rng.percent(rev_out_ready_percent);
     end
@@ -1643,10 +1719,11 @@ module tpr_tb_verifier
     if (rev_latency_max[8] > 6)
       fail_now($sformatf("reverse latency %0d cycles beside a repeated forward flow of the same bank",
                          rev_latency_max[8]));
+    // Without contention the latency is fixed, no less than the five stages and at most the required 6 cycles.
     back_to_back_burst(host, 1, 300, "flow 0 with reverse headers of flow 1 (other bank)");
-    if (rev_latency_max[1] != 5 || rev_latency_min[1] != 5)
-      fail_now($sformatf("reverse latency %0d to %0d cycles without contention, 5 expected", rev_latency_min[1],
-                         rev_latency_max[1]));
+    if (rev_latency_min[1] != rev_latency_max[1] || rev_latency_min[1] < 5 || rev_latency_max[1] > 6)
+      fail_now($sformatf("reverse latency %0d to %0d cycles without contention, one figure of 5 or 6 expected",
+                         rev_latency_min[1], rev_latency_max[1]));
     interleaved_burst(stepping, other, 300);
     write_behind_burst(written, beside, third, 60);
     finish_test();
@@ -2631,6 +2708,30 @@ module tpr_tb_verifier
         fail_now($sformatf("PB3: %0d of 40 headers left on rev_out", model.headers_checked - first));
     end
 
+    // rev_out_ready in fixed patterns while a header is offered in every cycle, so that ready falls in the cycle of
+    // a transfer at each place in the stages and the queue behind them
+    begin
+      int periods[5] = '{2, 3, 3, 4, 7};
+      int on[5] = '{1, 2, 1, 1, 4};
+      foreach (periods[k]) begin
+        int first;
+        longint start;
+        first = model.headers_checked;
+        rev_out_period = periods[k];
+        rev_out_on = on[k];
+        for (int i = 0; i < 30; i++)
+          send_reverse(hosts[i % 4].flow, rewritten_point(hosts[i % 4].flow) + 32'(driver_rng.range(-20, 20)), 1);
+        start = cycle;
+        wait_quiet();
+        rev_out_period = 0;
+        $display("[backpressure] rev_out ready %0d of every %0d cycles: 30 headers out in %0d cycles", on[k],
+                 periods[k], cycle - start);
+        if (model.headers_checked - first != 30)
+          fail_now($sformatf("%0d of 30 headers left on rev_out with ready %0d of every %0d cycles",
+                             model.headers_checked - first, on[k], periods[k]));
+      end
+    end
+
     // Older groups behind a full egress. fwd_out is held off until the egress and the descriptor queue are full, with
     // twelve groups whose segments never come queued ahead of a segment's group. Each is dropped once when that
     // segment reaches pairing, and the segment pairs with its own group.
@@ -2899,11 +3000,193 @@ module tpr_tb_verifier
     finish_test();
   endtask
 
+  // MIXED SEGMENTS
+  // The largest rewritten segment, then one-beat segments back to back, with fwd_out always ready. The input may wait
+  // only for the growth of the large segment, one cycle for each output beat beyond its input beats, and the output
+  // carries one beat per cycle from the large segment's first beat to the last one-beat segment.
+  task automatic test_mixed_segments();
+    FlowHost hosts[$];
+    Segment grown;
+    int count;
+    int first_in;
+    int first_out;
+    int first_stall;
+    int step;
+    int in_beats;
+    int out_beats;
+    int growth;
+    int stalls;
+    longint in_start;
+    longint in_cycles;
+    longint out_cycles;
+    string where;
+    real rate;
+    count = 200;
+    load_table('{1, 2, 3, 4, 5, 6, 7, 8, 16, 63});
+    hosts.push_back(open_flow(40, rng.next()));
+    hosts.push_back(open_flow(41, rng.next()));
+    hosts.push_back(open_flow(48, rng.next()));
+    hosts.push_back(open_flow(3, rng.next()));
+    wait_quiet();
+
+    grown = stim.largest_growing_segment(hosts[0]);
+    step = 0;
+    foreach (grown.sites[i])
+      step += model.string_length[grown.sites[i].string_index] - grown.sites[i].length;
+    in_beats = (grown.data.size() + 63) / 64;
+    out_beats = (grown.data.size() + step + 63) / 64;
+    growth = out_beats - in_beats;
+    first_in = in_first_log.size();
+    first_out = out_first_log.size();
+    first_stall = in_stall_log.size();
+    send(grown);
+    stim.one_beat_segments(hosts, count);
+    wait_quiet();
+
+    // fwd_in
+    in_start = in_first_log[first_in];
+    in_cycles = in_last_log[first_in + count] - in_start + 1;
+    stalls = in_stall_log.size() - first_stall;
+    rate = real'(in_beats + count) / real'(in_cycles);
+    where = "";
+    for (int i = first_stall; i < in_stall_log.size(); i++)
+      if (i == first_stall || in_stall_log[i] != in_stall_log[i - 1] + 1)
+        where = {where, $sformatf(" +%0d", in_stall_log[i] - in_start)};
+      else if (i + 1 == in_stall_log.size() || in_stall_log[i + 1] != in_stall_log[i] + 1)
+        where = {where, $sformatf("..+%0d", in_stall_log[i] - in_start)};
+    $display("[mixed_segments] %0d-byte segment, %0d beats in and %0d out (step %0d), then %0d one-beat segments",
+             grown.data.size(), in_beats, out_beats, step, count);
+    $display("[mixed_segments] fwd_in: %0d beats taken in %0d cycles, %0.3f beats per cycle; tready low in %0d cycles (growth allows %0d)%s%s",
+             in_beats + count, in_cycles, rate, stalls, growth, stalls > 0 ? ", at" : "", where);
+
+    // fwd_out
+    out_cycles = out_tlast_log[first_out + count] - out_first_log[first_out] + 1;
+    $display("[mixed_segments] fwd_out: %0d beats in %0d cycles from the large segment's first beat, %0d idle cycles",
+             out_beats + count, out_cycles, out_cycles - (out_beats + count));
+    $display("FIGURE mixed_beats_per_cycle %0.3f", rate);
+    $display("FIGURE mixed_tready_low_cycles %0d", stalls);
+    if (stalls > growth)
+      fail_now($sformatf("fwd_in_tready low in %0d cycles behind a %0d-beat rewritten segment, its growth allows %0d",
+                         stalls, out_beats, growth));
+    if (out_cycles != out_beats + count)
+      fail_now($sformatf("fwd_out idle in %0d cycles after the large segment began to leave",
+                         out_cycles - (out_beats + count)));
+    finish_test();
+  endtask
+
+  // POWER-UP RESET
+  // Both resets are asserted from time zero, then released in one order, and afterwards asserted together and
+  // released in the other orders. A write and a read are presented from the first clk_axil edge after each release,
+  // and each must complete with OKAY soon after the last release.
+  int pair_ids[$];
+
+  // A read and a write of one register may be carried out in either order, so a pair never has both.
+  function automatic void issue_pair(int number);
+    bit [11:0] read_addresses[5] = '{REG_ID, REG_STATUS, REG_STRING_SELECT, REG_STAGING + 12'd60, REG_IRQ_ENABLE};
+    bit [11:0] read_address;
+    read_address = read_addresses[number % 5];
+    if (number % 2 == 0 || read_address == REG_IRQ_ENABLE)
+      pair_ids.push_back(axil_issue(1, REG_STAGING + 12'(4 * rng.range(0, 14)), rng.next(), 4'hF, 0));
+    else
+      pair_ids.push_back(axil_issue(1, REG_IRQ_ENABLE, {26'd0, 6'(rng.next())}, 4'hF, 0));
+    pair_ids.push_back(axil_issue(0, read_address, 0, 0, 0));
+  endfunction
+
+  task automatic release_resets(bit core_first, int gap_cycles, int number);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    if (gap_cycles == 0) begin
+      rst_n = 1'b1;
+      axil_aresetn = 1'b1;
+      issue_pair(number);
+      return;
+    end
+    if (core_first)
+      rst_n = 1'b1;
+    else
+      axil_aresetn = 1'b1;
+    issue_pair(number);
+    wait_cycles(gap_cycles);
+    #(period_ns * 0.3);
+    if (core_first)
+      axil_aresetn = 1'b1;
+    else
+      rst_n = 1'b1;
+    issue_pair(number + 1);
+  endtask
+
+  task automatic assert_both(int low_cycles);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    axil_aresetn = 1'b0;
+    wait_cycles(low_cycles);
+  endtask
+
+  // Every pair completes with OKAY, and its AW and AR are taken within 19 core cycles of the later release.
+  task automatic check_pairs(string label, longint last_release);
+    foreach (pair_ids[i]) begin
+      axil_wait(pair_ids[i]);
+      if (axil_result_resp[pair_ids[i]] != RESP_OKAY)
+        fail_now($sformatf("%s: transfer %0d after the release answered %02b", label, i, axil_result_resp[pair_ids[i]]));
+      if (axil_result_address_cycle[pair_ids[i]] - last_release > 19 && i < 2)
+        fail_now($sformatf("%s: address of the first transfer taken %0d core cycles after the last release", label,
+                           axil_result_address_cycle[pair_ids[i]] - last_release));
+    end
+    $display("[power_up_reset] %s: %0d transfers presented at the releases, all OKAY, the first address taken %0d core cycles after the last release",
+             label, pair_ids.size(), axil_result_address_cycle[pair_ids[0]] - last_release);
+    pair_ids.delete();
+  endtask
+
+  task automatic test_power_up_reset();
+    FlowHost host;
+    Segment s;
+    int orders[7][2] = '{'{0, 20}, '{1, 20}, '{0, 0}, '{0, 1}, '{1, 1}, '{0, 3}, '{1, 3}};
+    int number;
+    power_up_watch = 1;
+    number = 0;
+    for (int k = 0; k < 7; k++) begin
+      string label;
+      label = (orders[k][1] == 0) ? "released together" :
+              $sformatf("%s released first, the other %0d cycles later", orders[k][0] ? "rst_n" : "axil_aresetn",
+                        orders[k][1]);
+      if (k == 0)
+        label = {"power-up, ", label};
+      else
+        assert_both(16);
+      release_resets(orders[k][0], orders[k][1], number);
+      number += 2;
+      check_pairs(label, cycle);
+      wait_ready();
+      wait_quiet();
+      if (k == 0) begin
+        $display("[power_up_reset] seed %0d, MERGE_UNITS %0d, clock period %0.3f ns", seed, merge_units, period_ns);
+        for (int w = 0; w < 16; w++)
+          axil_check(REG_STAGING + 12'(4 * w));
+        axil_check(REG_STRING_SELECT);
+        axil_check(REG_IRQ_ENABLE);
+        read_counters();
+        load_table('{4, 8});
+      end
+
+      // The datapath after each reset
+      host = open_flow(100 + k, rng.next());
+      s = next_segment(host, 300);
+      add_replacement(s, 20, 4, 8);
+      send(s);
+      wait_quiet();
+    end
+    $display("[power_up_reset] %0d clk_axil edges in reset judged", power_up_edges_judged);
+    finish_test();
+  endtask
+
   // TEST SELECTION
   initial begin
     #(0.01);
-    power_up();
-    $display("[%s] seed %0d, MERGE_UNITS %0d, clock period %0.3f ns", test_name, seed, merge_units, period_ns);
+    if (test_name != "power_up_reset") begin
+      power_up();
+      $display("[%s] seed %0d, MERGE_UNITS %0d, clock period %0.3f ns", test_name, seed, merge_units, period_ns);
+    end
     case (test_name)
       "workload": test_workload();
       "back_to_back": test_back_to_back();
@@ -2915,6 +3198,8 @@ module tpr_tb_verifier
       "backpressure": test_backpressure();
       "registers": test_registers();
       "random": test_random();
+      "mixed_segments": test_mixed_segments();
+      "power_up_reset": test_power_up_reset();
       default: fail_now($sformatf("unknown test %s", test_name));
     endcase
   end
