@@ -2734,7 +2734,8 @@ module tpr_tb_verifier
 
     // Older groups behind a full egress. fwd_out is held off until the egress and the descriptor queue are full, with
     // twelve groups whose segments never come queued ahead of a segment's group. Each is dropped once when that
-    // segment reaches pairing, and the segment pairs with its own group.
+    // segment reaches pairing, and the segment pairs with its own group. The 600 one-beat segments ahead overfill
+    // the 512-beat buffer whatever the depth of its metadata.
     begin
       FlowHost host;
       Segment s;
@@ -2750,7 +2751,7 @@ module tpr_tb_verifier
       fwd_out_ready_percent = 0;
       fwd_in_idle_percent = 0;
       desc_idle_percent = 0;
-      for (int i = 0; i < 120; i++)
+      for (int i = 0; i < 600; i++)
         send(udp_segment(601 + i % 8, 10));
       for (int i = 0; i < 12; i++)
         stim.send_lone_group();
@@ -2759,7 +2760,7 @@ module tpr_tb_verifier
       add_replacement(s, 10, 4, 8);
       send(s);
       refused = 0;
-      repeat (400) begin
+      repeat (1200) begin
         @(posedge clk);
         if (desc_valid && !desc_ready)
           refused++;
@@ -2769,7 +2770,7 @@ module tpr_tb_verifier
       fwd_out_ready_percent = 100;
       wait_quiet();
       axil_read(REG_COUNTERS + 12'(4 * CNT_GROUPS_DROPPED), dropped_after);
-      $display("[backpressure] twelve older groups behind a full egress: desc_ready low %0d of 400 cycles, %0d dropped",
+      $display("[backpressure] twelve older groups behind a full egress: desc_ready low %0d of 1,200 cycles, %0d dropped",
                refused, dropped_after - dropped_before);
       if (dropped_after - dropped_before != 12)
         fail_now($sformatf("GROUPS_DROPPED rose by %0d for twelve older groups, expected 12",
