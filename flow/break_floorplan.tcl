@@ -1,4 +1,4 @@
-read_db $::env(BUILD_DIR)/placed.odb
+read_db $::env(CHECK_DB)
 
 # A copy with one egress macro turned to R180, for the floorplan check to refuse.
 set block [ord::get_db_block]

@@ -285,6 +285,17 @@ while {1} {
   incr level
 }
 
+# CI STOP
+# CI ends the stage here, once the chains are stitched and the scan enable tree
+# is built, and judges this globally placed database after legalization.
+if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
+  require_clean_setup "after global placement"
+  detailed_placement
+  check_placement -verbose
+  write_db $build/gplaced.odb
+  exit
+}
+
 # REPAIR
 repair_design
 repair_tie_fanout -separation 0.5 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
