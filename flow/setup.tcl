@@ -32,4 +32,17 @@ foreach corner $flow_corners {
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFL* SDFL* DHL* DLL*}
 
 # PARASITIC ESTIMATES
+# The kit's values read 107 ps optimistic at global route against sign-off's
+# extraction on R9. Capacitance on M2 to M7 is refitted to sign-off's SPEF and
+# then raised by 15% for the coupling of the dense egress band, where the worst
+# paths lie. Resistance and vias stay the kit's, which sign-off also uses for
+# the cuts. The wire values serve the placement estimate (run X1).
 source $kit/setRC.tcl
+set_layer_rc -layer M2 -resistance 4.62311E-02 -capacitance 1.920E-01
+set_layer_rc -layer M3 -resistance 3.63251E-02 -capacitance 1.989E-01
+set_layer_rc -layer M4 -resistance 2.03083E-02 -capacitance 2.633E-01
+set_layer_rc -layer M5 -resistance 1.93005E-02 -capacitance 2.150E-01
+set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 2.311E-01
+set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 2.173E-01
+set_wire_rc -signal -resistance 3.50E-02 -capacitance 2.16E-01
+set_wire_rc -clock -resistance 5.34E-02 -capacitance 1.71E-01
