@@ -53,6 +53,14 @@ if {[info exists ::env(REPORT_SPEF)] && [string trim $::env(REPORT_SPEF)] ne ""}
 } elseif {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  # The timer sees the extraction only once it is read back as SPEF. Timed
+  # straight after extraction, R9's final.odb read -124.2 ps against -425.4.
+  set spef_file $build/reports/extracted_[pid].spef
+  write_spef $spef_file
+  foreach corner $flow_corners {
+    read_spef -corner $corner $spef_file
+  }
+  file delete $spef_file
   set parasitics "extracted with the kit's rules"
 } else {
   estimate_parasitics -placement
