@@ -1,0 +1,96 @@
+include = ["signoff/omolon_tpr.limits.toml", "signoff/omolon_tpr.coverage.toml"]
+design = "designs/omolon_tpr_eco.json"
+patience = 4
+
+# The ECO revision's database under judgement; a round's own run sets -D odb=...
+[vars]
+odb = "build/eco/final.odb"
+
+# No resynthesis: equiv compares the ECO netlist with the base's synthesized one.
+[files]
+synth = "build/flow/results/asap7/omolon_tpr/base/1_2_yosys.v"
+odb = "$odb"
+gds = "build/eco/final.gds"
+
+# The routed base is the start. Sizes, Vt swaps and buffers may differ from it, and cells may move, so placement and
+# netlist are not kept; the 4,000-instance limit is the goal below.
+[frozen]
+start = "build/flow/final.odb"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+
+# MODES
+# The SDC takes the core period from CORE_PERIOD_PS; the port budgets are shares of it.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "877" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# ECO TARGETS
+[[goal]]
+figure = "bench_egress_gbps"       # workload run at 877 ps
+min = 583.6
+
+[[goal]]
+figure = "eco_changed_cells"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
+max = 4000
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["rtl/models/fakeram7_256x256.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in and stitched into 16 chains after global placement"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axil_aresetn"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through a synchronizer in their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axil_aresetn"]
+modes = ["shift"]
+reason = "in shift mode scan_mode bypasses the reset synchronizers to the inactive level"
+
+# POWER
+[power]
+mode = "func"
+macro_mw.fakeregfile_128x64 = 1.2
+macro_mw.fakeram7_64x256 = 2.5
+macro_mw.fakeram7_256x256 = 5.0
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the register file answers OKAY (00) or SLVERR (10) only, so the low bit of each response is always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["fwd_out_tkeep[0]"]
+reason = "every beat that egress sends carries at least its first byte, so the first keep bit is always 1"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "the registers are 32-bit words at word-aligned addresses, so the two byte-offset bits are ignored"
