@@ -1,8 +1,10 @@
 # INSTANCES OF BOTH DATABASES
 # Fill and decap are placed again after every round and carry no logic, so they are left out.
 proc count_records {file_name} {
+  # printed before the exit, so that the message also reaches the log
   if {![file readable $file_name]} {
-    error "database $file_name cannot be read"
+    puts "FAIL database $file_name cannot be read"
+    exit 1
   }
   set db [odb::dbDatabase_create]
   odb::read_db $db $file_name

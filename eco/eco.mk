@@ -7,6 +7,9 @@ ECO_BUILD = $(abspath $(BUILD)/..)/eco
 ECO_PERIOD_PS = 877
 ECO_LIMIT = 4000
 ECO_ROUNDS = round1
+# Round 1: at most this many LVT cells go to SLVT, then sizing and buffers for this many passes of repair_timing.
+export ECO_SWAP_LIMIT = 2500
+export ECO_SETUP_PASSES = 0
 ECO_START_round1 = $(ECO_BUILD)/base_route.odb
 ECO_SPEF_round1 = $(SIGNOFF_OUT)/full/parasitics
 ECO_LAST = $(ECO_BUILD)/$(lastword $(ECO_ROUNDS))
