@@ -154,6 +154,8 @@ module tpr_tb_verifier
   int          rev_latency_max[int];
   int          rev_latency_min[int];
   int          ack_percent;
+  int          rev_held_count;         // headers taken on rev_in and not yet sent on rev_out
+  int          rev_held_peak;
   longint      rev_valid_cycle;
   int          rev_stall_cycles;
 
@@ -237,7 +239,7 @@ module tpr_tb_verifier
   bit            core_low_previous;
   bit            axil_low_previous;
   int            core_high_previous;
-  int            edges_since_assert;     // clk_axil edges since either reset last fell
+  int            edges_since_core_fall;  // clk_axil edges since rst_n last fell
   int            edges_since_axil_rise;  // clk_axil edges since axil_aresetn rose
   int            power_up_edges_judged;
 
@@ -364,6 +366,8 @@ module tpr_tb_verifier
     out_gap_longest = 0;
     out_gap_cycle = -1;
     ack_percent = 0;
+    rev_held_count = 0;
+    rev_held_peak = 0;
     rev_valid_cycle = -1;
     rev_stall_cycles = 0;
     write_busy = 0;
@@ -401,7 +405,7 @@ module tpr_tb_verifier
     core_low_previous = 1;
     axil_low_previous = 1;
     core_high_previous = 0;
-    edges_since_assert = 0;
+    edges_since_core_fall = 0;
     edges_since_axil_rise = 0;
     power_up_edges_judged = 0;
     for (int i = 0; i < 64; i++)
@@ -453,6 +457,7 @@ module tpr_tb_verifier
         monitor_inputs();
         monitor_fwd_out();
         monitor_rev_out();
+        check_rev_held();
       end
       axil_cycle();
       drive_streams();
@@ -497,6 +502,7 @@ module tpr_tb_verifier
     out_hold = 0;
     rev_hold = 0;
     rev_valid_cycle = -1;
+    rev_held_count = 0;
     model.reset_core(cycle);
     irq_enable_mirror = 0;
     core_release_cycle = cycle;
@@ -545,21 +551,21 @@ module tpr_tb_verifier
   // AXI4-LITE HANDSHAKES THROUGH RESETS
   // No transfer is in flight when the power-up run asserts its resets, so every AXI4-Lite ready and valid output must
   // be low at each clk_axil edge while either domain is in reset, up to four edges of its clock after its port rises.
-  // Only after a reset asserted mid-run may the first three clk_axil edges still show the readies. clkdiv_phase marks
-  // the previous core edge as a clk_axil edge, so that edge's outputs are judged one edge late.
+  // Only after rst_n falls mid-run may the first two clk_axil edges still show the readies. clkdiv_phase marks the
+  // previous core edge as a clk_axil edge, so that edge's outputs are judged one edge late.
   function automatic void watch_reset_handshakes();
     bit core_in_reset;
     bit axil_in_reset;
     string domains;
     if (cycle >= 3 && clkdiv_phase === 1'b1) begin
-      edges_since_assert++;
+      edges_since_core_fall++;
       if (axil_low_previous)
         edges_since_axil_rise = 0;
       else
         edges_since_axil_rise++;
-      core_in_reset = core_low_previous || core_high_previous <= 4;
+      core_in_reset = (core_low_previous || core_high_previous <= 4) && (power_up_pending || edges_since_core_fall > 2);
       axil_in_reset = axil_low_previous || edges_since_axil_rise <= 4;
-      if ((core_in_reset || axil_in_reset) && (power_up_pending || edges_since_assert > 3)) begin
+      if (core_in_reset || axil_in_reset) begin
         power_up_edges_judged++;
         domains = core_in_reset ? (axil_in_reset ? "core and AXI4-Lite" : "core") : "AXI4-Lite";
         if (handshake_previous !== 5'b0)
@@ -567,10 +573,10 @@ module tpr_tb_verifier
                              handshake_previous, domains, power_up_pending ? " at power-up" : ""));
       end
     end
-    if ((!rst_n && !core_low_previous) || (!axil_aresetn && !axil_low_previous)) begin
-      edges_since_assert = 0;
+    if ((!rst_n && !core_low_previous) || (!axil_aresetn && !axil_low_previous))
       power_up_pending = 0;
-    end
+    if (!rst_n && !core_low_previous)
+      edges_since_core_fall = 0;
     handshake_previous = {axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid};
     core_low_previous = !rst_n;
     axil_low_previous = !axil_aresetn;
@@ -606,6 +612,7 @@ module tpr_tb_verifier
     if (rev_in_valid && rev_in_ready && rst_n) begin
       model.accept_reverse(rev_in_header, rev_in_flow, cycle);
       rev_in_log.push_back(cycle);
+      rev_held_count++;
     end
     check_model();
   endfunction
@@ -721,12 +728,21 @@ module tpr_tb_verifier
       model.check_reverse(rev_out_header, rev_out_flow, rev_out_flags, rev_valid_cycle, latency, inexact);
       check_model();
       note_reverse(rev_out_flow, rev_out_header[95:64], rev_out_flags);
+      rev_held_count--;
       if (!rev_latency_max.exists(rev_out_flow) || latency > rev_latency_max[rev_out_flow])
         rev_latency_max[rev_out_flow] = latency;
       if (!rev_latency_min.exists(rev_out_flow) || latency < rev_latency_min[rev_out_flow])
         rev_latency_min[rev_out_flow] = latency;
     end
     rev_valid_cycle = -1;
+  endfunction
+
+  // The reverse path holds at most seven headers (skid register, input stage and five behind it).
+  function automatic void check_rev_held();
+    if (rev_held_count > rev_held_peak)
+      rev_held_peak = rev_held_count;
+    if (rev_held_count > 7)
+      fail_now($sformatf("the reverse path holds %0d headers, at most 7 allowed", rev_held_count));
   endfunction
 
   // STREAM DRIVERS: valid holds until taken, gaps only between transfers
@@ -890,7 +906,7 @@ module tpr_tb_verifier
       fail_now("axil_awready or axil_arready high in a core reset");
     if (core_low_axil_edges >= 3 && axil_wvalid && axil_wready && !write_aw_done)
       fail_now("W taken in a core reset for a write whose AW was not taken before");
-    if (axil_low_axil_edges >= 4 && (axil_awready || axil_wready || axil_arready || axil_bvalid || axil_rvalid))
+    if (axil_low_axil_edges >= 1 && (axil_awready || axil_wready || axil_arready || axil_bvalid || axil_rvalid))
       fail_now("an AXI4-Lite ready or valid output is high in an AXI4-Lite reset");
     if (axil_high_axil_edges == 8 && !write_busy && !read_busy && (!axil_awready || !axil_arready))
       fail_now("axil_awready and axil_arready not high on the eighth clk_axil edge after AXI4-Lite reset");
@@ -1279,6 +1295,13 @@ module tpr_tb_verifier
              first_transfer_cycle[2] - core_release_cycle);
   endfunction
 
+  // The AXI4-Lite readies and valids fall with axil_aresetn, before any clock edge.
+  function automatic void check_axil_quiet(string label);
+    if ({axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid} !== 5'b0)
+      fail_now($sformatf("awready, wready, bvalid, arready, rvalid %05b just after %s",
+                         {axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid}, label));
+  endfunction
+
   // RESETS
   task automatic power_up();
     rst_n = 1'b0;
@@ -1305,6 +1328,8 @@ module tpr_tb_verifier
     @(posedge clk);
     #(period_ns * 0.6);
     axil_aresetn = 1'b0;
+    #(period_ns * 0.1);
+    check_axil_quiet("axil_aresetn fell");
     wait_cycles(low_cycles);
     #(period_ns * 0.6);
     axil_aresetn = 1'b1;
@@ -1318,12 +1343,17 @@ module tpr_tb_verifier
       rst_n = 1'b0;
     else
       axil_aresetn = 1'b0;
+    #(period_ns * 0.1);
+    if (!core_first)
+      check_axil_quiet("axil_aresetn fell");
     wait_cycles(gap_cycles);
     #(period_ns * 0.6);
     if (core_first)
       axil_aresetn = 1'b0;
     else
       rst_n = 1'b0;
+    #(period_ns * 0.1);
+    check_axil_quiet("the second reset fell");
     wait_cycles(low_cycles);
     #(period_ns * 0.3);
     if (core_first)
@@ -1719,11 +1749,10 @@ module tpr_tb_verifier
     if (rev_latency_max[8] > 6)
       fail_now($sformatf("reverse latency %0d cycles beside a repeated forward flow of the same bank",
                          rev_latency_max[8]));
-    // Without contention the latency is fixed, no less than the five stages and at most the required 6 cycles.
     back_to_back_burst(host, 1, 300, "flow 0 with reverse headers of flow 1 (other bank)");
-    if (rev_latency_min[1] != rev_latency_max[1] || rev_latency_min[1] < 5 || rev_latency_max[1] > 6)
-      fail_now($sformatf("reverse latency %0d to %0d cycles without contention, one figure of 5 or 6 expected",
-                         rev_latency_min[1], rev_latency_max[1]));
+    if (rev_latency_max[1] != 5 || rev_latency_min[1] != 5)
+      fail_now($sformatf("reverse latency %0d to %0d cycles without contention, 5 expected", rev_latency_min[1],
+                         rev_latency_max[1]));
     interleaved_burst(stepping, other, 300);
     write_behind_burst(written, beside, third, 60);
     finish_test();
@@ -2686,6 +2715,7 @@ module tpr_tb_verifier
       int refused;
       int taken;
       first = model.headers_checked;
+      rev_held_peak = 0;
       rev_stall_cycles = 20;
       for (int i = 0; i < 40; i++)
         send_reverse(hosts[i % 4].flow, rewritten_point(hosts[i % 4].flow) + 32'(rng.range(-20, 20)), 1);
@@ -2700,8 +2730,8 @@ module tpr_tb_verifier
           taken++;
       end
       wait_quiet();
-      $display("[backpressure] PB3: rev_out held off for 20 cycles, rev_in took %0d headers and refused %0d cycles",
-               taken, refused);
+      $display("[backpressure] PB3: rev_out held off for 20 cycles, rev_in took %0d headers and refused %0d cycles, %0d held at most",
+               taken, refused, rev_held_peak);
       if (refused == 0)
         fail_now("PB3: rev_in_ready stayed high while rev_out was held off for 20 cycles");
       if (model.headers_checked - first != 40)
@@ -3121,6 +3151,8 @@ module tpr_tb_verifier
     #(period_ns * 0.3);
     rst_n = 1'b0;
     axil_aresetn = 1'b0;
+    #(period_ns * 0.1);
+    check_axil_quiet("both resets fell");
     wait_cycles(low_cycles);
   endtask
 
@@ -3144,6 +3176,7 @@ module tpr_tb_verifier
     Segment s;
     int orders[7][2] = '{'{0, 20}, '{1, 20}, '{0, 0}, '{0, 1}, '{1, 1}, '{0, 3}, '{1, 3}};
     int number;
+    check_axil_quiet("power-up, before the first clock edge");
     power_up_watch = 1;
     number = 0;
     for (int k = 0; k < 7; k++) begin
