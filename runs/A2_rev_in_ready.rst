@@ -68,3 +68,14 @@ Not checked
 - The output budget itself. No synthesis or placement has been timed with the flop, so the -143.9 ps row in
   signoff/pending stands until the next layout.
 - The 2:1 select on the 106 input bits against the 48% input budget (447.7 ps inside at 909 ps).
+
+Bench, mutants and coverage
+---------------------------
+
+On /work/main with the uncommitted egress edits of that moment, ``signoff run --only lock,design,bench`` passed
+all ten runs. After the testbench gained mixed_segments and power_up_reset (7e2c3df), the run with mutants and
+coverage failed in every group on mixed_segments alone (fwd_in_tready low 89 cycles against 16, the egress's 96
+metadata entries). In a scratch clone of 1474bdc with mixed_segments left out of the run list,
+``--only design,bench,mutants,coverage`` passed: eleven runs including power_up_reset, mutants 28 of 30 and 20 of
+20 in control (the two survivors of B1), lines 1,288 of 1,288 and branches 508 of 508. The lock group did not run
+in the clone.
