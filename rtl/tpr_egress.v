@@ -119,6 +119,7 @@ module tpr_egress #(
 
   // POINTERS
   reg  [9:0]            write_pointer_reg;       // next beat written to the buffer
+  reg  [9:0]            accept_pointer_reg;      // next beat accepted, the write pointer plus a held beat
   reg  [9:0]            read_pointer_reg;        // next beat read from the buffer
   reg  [9:0]            take_pointer_reg;        // next beat taken from the macro outputs
   reg  [ENTRY_BITS-1:0] allocate_pointer_reg;    // entry of the next first beat
@@ -136,8 +137,7 @@ module tpr_egress #(
   reg                   force_head_reg;
 
   wire in_accept = in_valid & in_ready_reg;
-  wire [9:0] accept_pointer = write_pointer_reg + {9'd0, hold_valid_reg};
-  wire [9:0] beats_used = accept_pointer - read_pointer_reg;
+  wire [9:0] beats_used = accept_pointer_reg - read_pointer_reg;
   wire [ENTRY_BITS-1:0] entries_by_take = allocate_pointer_reg - take_entry_reg;
   wire [ENTRY_BITS-1:0] entries_by_finalize = allocate_pointer_reg - finalized_pointer_reg;
   wire [ENTRY_BITS-1:0] entries_used = (entries_by_take > entries_by_finalize) ? entries_by_take : entries_by_finalize;
@@ -171,13 +171,39 @@ module tpr_egress #(
     hold_data_reg <= in_data;
   end
 
+  // WRITE DATA SELECT
+  // The held beat goes to the pair that leads the next write. That select drives all 1,024 data inputs of the
+  // buffer, so it is registered in the read cycle before the write, in one copy per pair and 32-bit word that can sit
+  // beside its own bits. keep stops synthesis from merging the copies.
+  wire [31:0] write_hold;                   // pair 1 in the upper half
+
+  genvar word;
+  genvar pair;
+  generate
+    for (pair = 0; pair < 2; pair = pair + 1) begin : write_hold_pair
+      for (word = 0; word < 16; word = word + 1) begin : write_hold_copy
+        (* keep *) reg write_hold_reg;
+
+        (* keep *) always @(posedge clk) begin
+          if (core_reset) begin
+            write_hold_reg <= 1'b0;
+          end else begin
+            write_hold_reg <= read_phase & in_accept & (write_pointer_reg[0] == pair);
+          end
+        end
+
+        assign write_hold[16*pair + word] = write_hold_reg;
+      end
+    end
+  endgenerate
+
   // LAST BEAT MARKS
   // One bit per buffer beat, so segment ends need no pointer per entry.
   reg [511:0] beat_last_reg;
 
   always @(posedge clk) begin
     if (in_accept) begin
-      beat_last_reg[accept_pointer[8:0]] <= in_last;
+      beat_last_reg[accept_pointer_reg[8:0]] <= in_last;
     end
   end
 
@@ -348,6 +374,7 @@ module tpr_egress #(
   reg  [ENTRIES-1:0]              take_select_reg;     // one-hot entry of the beat at the take pointer
   reg  [ENTRIES-1:0]              read_select_reg;     // one-hot entry of the beat at the read pointer
   wire [ENTRIES-1:0]              entry_passthrough;
+  wire [ENTRIES*4-1:0]            entry_ihl;
   wire [ENTRIES*RECORD_BITS-1:0]  entry_record;
 
   wire [6:0] count_less_one = in_count - 7'd1;
@@ -361,6 +388,7 @@ module tpr_egress #(
       reg  [9:0]  flow;
       reg         passthrough;
       reg         unpaired;
+      reg  [3:0]  ihl;
       reg  [5:0]  last_count;
       reg  [19:0] offset;
       reg  [10:0] step;
@@ -395,6 +423,7 @@ module tpr_egress #(
         flow <= in_flow;
         passthrough <= in_passthrough;
         unpaired <= in_unpaired;
+        ihl <= in_data[3:0];
       end
 
       always @(posedge end_clock) begin
@@ -412,6 +441,7 @@ module tpr_egress #(
       end
 
       assign entry_passthrough[entry] = passthrough;
+      assign entry_ihl[4*entry +: 4] = ihl;
       assign entry_record[RECORD_BITS*entry +: RECORD_BITS] = {flow, passthrough, unpaired, last_count, offset, step,
                                                                checksum, rewritable, rejected, lost, stale};
     end
@@ -440,20 +470,42 @@ module tpr_egress #(
   wire [ENTRY_BITS-1:0] read_entry_next = read_entry_reg + 1'b1;
   wire [ENTRIES-1:0] next_select = {read_select_reg[ENTRIES-2:0], read_select_reg[ENTRIES-1]};
 
+  // LOOKAHEAD
+  // The read pointer and the read entry move only at the end of a read cycle, so the last marks of the two beats at
+  // the read pointer and the pass-through bits of the two entries there are looked up in the write cycle before,
+  // which takes the 512-way and the entry-wide selects out of the read enables. A mark or an entry written at the end
+  // of that cycle is taken from the input.
+  reg first_mark_reg;
+  reg second_mark_reg;
+  reg head_passthrough_reg;
+  reg next_passthrough_reg;
+
+  wire head_passthrough = |(read_select_reg & entry_passthrough);
+  wire first_mark_now = in_accept & (accept_pointer_reg[8:0] == read_pointer_reg[8:0]);
+  wire second_mark_now = in_accept & (accept_pointer_reg[8:0] == read_pointer_next[8:0]);
+  wire head_entry_now = in_accept & in_first & (allocate_pointer_reg == read_entry_reg);
+  wire next_entry_now = in_accept & in_first & (allocate_pointer_reg == read_entry_next);
+
+  always @(posedge clk) begin
+    first_mark_reg <= first_mark_now ? in_last : beat_last_reg[read_pointer_reg[8:0]];
+    second_mark_reg <= second_mark_now ? in_last : beat_last_reg[read_pointer_next[8:0]];
+    head_passthrough_reg <= head_entry_now ? in_passthrough : head_passthrough;
+    next_passthrough_reg <= next_entry_now ? in_passthrough : |(next_select & entry_passthrough);
+  end
+
   wire head_allocated = (read_entry_reg != allocate_pointer_reg);
   wire head_finalized = entry_behind(read_entry_reg, finalized_pointer_reg, allocate_pointer_reg);
-  wire head_passthrough = |(read_select_reg & entry_passthrough);
-  wire head_released = head_allocated & (head_passthrough | head_finalized | force_head_reg);
+  wire head_released = head_allocated & (head_passthrough_reg | head_finalized | force_head_reg);
+  wire head_waiting = head_allocated & ~(head_passthrough | head_finalized | force_head_reg);
   wire head_complete = (read_entry_reg != complete_pointer_reg);
-  wire next_passthrough = |(next_select & entry_passthrough);
   wire next_finalized = entry_behind(read_entry_next, finalized_pointer_reg, allocate_pointer_reg);
-  wire next_released = (read_entry_next != allocate_pointer_reg) & (next_passthrough | next_finalized);
+  wire next_released = (read_entry_next != allocate_pointer_reg) & (next_passthrough_reg | next_finalized);
 
   // A beat is read only once written, and its mark is written with it.
   wire first_written = (read_pointer_reg != write_pointer_reg);
   wire second_written = (read_pointer_next != write_pointer_reg);
-  wire first_is_last = beat_last_reg[read_pointer_reg[8:0]];
-  wire second_is_last = beat_last_reg[read_pointer_next[8:0]];
+  wire first_is_last = first_mark_reg;
+  wire second_is_last = second_mark_reg;
   wire second_released = ~first_is_last | next_released;
 
   wire output_take = patch_valid_reg & (~output_valid_reg | fwd_out_tready);
@@ -483,7 +535,6 @@ module tpr_egress #(
   wire [7:0]   pair_address [0:1];
   wire [511:0] pair_write_data [0:1];
 
-  genvar pair;
   generate
     for (pair = 0; pair < 2; pair = pair + 1) begin : pairs
       wire write_lead = (write_pointer_reg[0] == pair);
@@ -497,7 +548,10 @@ module tpr_egress #(
 
       assign pair_enable[pair] = write_phase_reg ? write_enable : read_enable;
       assign pair_address[pair] = write_phase_reg ? write_address : read_address;
-      assign pair_write_data[pair] = (write_lead & hold_valid_reg) ? hold_data_reg : in_data;
+      for (word = 0; word < 16; word = word + 1) begin : write_words
+        assign pair_write_data[pair][32*word +: 32] = write_hold[16*pair + word] ? hold_data_reg[32*word +: 32]
+                                                                             : in_data[32*word +: 32];
+      end
 
       reg held_last;
 
@@ -555,6 +609,7 @@ module tpr_egress #(
   always @(posedge clk) begin
     if (core_reset) begin
       write_pointer_reg <= 10'd0;
+      accept_pointer_reg <= 10'd0;
       read_pointer_reg <= 10'd0;
       allocate_pointer_reg <= {ENTRY_BITS{1'b0}};
       complete_pointer_reg <= {ENTRY_BITS{1'b0}};
@@ -569,6 +624,7 @@ module tpr_egress #(
       in_ready_reg <= 1'b0;
     end else begin
       write_pointer_reg <= write_pointer_reg + {8'd0, beats_written};
+      accept_pointer_reg <= accept_pointer_reg + {9'd0, in_accept};
       read_pointer_reg <= read_pointer_reg + {8'd0, beats_read};
       read_entry_reg <= read_entry_reg + {{(ENTRY_BITS-2){1'b0}}, segments_read};
       if (segments_read == 2'd1) begin
@@ -596,7 +652,7 @@ module tpr_egress #(
       // beats arrive so that the buffer never locks up.
       if (segments_read != 2'd0) begin
         force_head_reg <= 1'b0;
-      end else if (head_allocated & ~head_released & ~head_complete & (beats_used >= FORCE_LEVEL)) begin
+      end else if (head_waiting & ~head_complete & (beats_used >= FORCE_LEVEL)) begin
         force_head_reg <= 1'b1;
       end
 
@@ -610,7 +666,6 @@ module tpr_egress #(
   // of the take pointer does, and keep stops synthesis from merging them.
   wire [15:0] take_pair;
 
-  genvar word;
   generate
     for (word = 0; word < 16; word = word + 1) begin : take_pair_copy
       (* keep *) reg take_pair_reg;
@@ -628,13 +683,12 @@ module tpr_egress #(
   endgenerate
 
   // TAKE
-  // A beat leaves the macro outputs for the patch stage together with its entry's fields. Flags, the patch decision
-  // and the IHL are taken at the first beat and held for the segment, and fields written at the finalize count only
+  // A beat leaves the macro outputs for the patch stage together with its entry's fields. Flags and the patch
+  // decision are taken at the first beat and held for the segment, and fields written at the finalize count only
   // once it has completed.
   reg  [1:0]   take_beat_reg;            // beat of the segment: 0, 1, or 2 for any later beat
   reg  [4:0]   segment_flags_reg;
   reg          segment_patch_reg;
-  reg  [3:0]   segment_ihl_reg;
 
   reg  [511:0] take_data;
 
@@ -668,22 +722,64 @@ module tpr_egress #(
                             take_finalized & take_stale, take_finalized & take_lost};
   wire entry_patch = take_finalized & take_rewritable & ~take_passthrough;
 
+  // SEQUENCE WORD SELECT
+  // The IHL is kept in the entry from the segment's first beat, so the word that holds the sequence number in the
+  // beat at the take pointer is known a cycle ahead. Its select is registered in one copy per word, and the take
+  // crosses the beat once, in the gather of the chosen word. The register reloads while the take waits at a first
+  // beat, because that beat's entry may be written after the take pointer has reached it.
+  reg  [3:0]  current_ihl;               // entry at the take pointer
+  reg  [3:0]  following_ihl;             // the entry after it
+  reg  [3:0]  take_ihl_reg;
+  wire [15:0] sequence_select;
+
+  always @* begin : ihl_select
+    integer e;
+
+    current_ihl = 4'd0;
+    following_ihl = 4'd0;
+    for (e = 0; e < ENTRIES; e = e + 1) begin
+      current_ihl = current_ihl | ({4{take_select_reg[e]}} & entry_ihl[4*e +: 4]);
+      following_ihl = following_ihl | ({4{take_select_reg[(e + ENTRIES - 1) % ENTRIES]}} & entry_ihl[4*e +: 4]);
+    end
+  end
+
+  wire        take_moves_on = beat_take & take_is_last;
+  wire        take_stays_first = take_first & ~beat_take;
+  wire [31:0] current_word = 32'd2 << current_ihl;
+  wire [31:0] following_word = 32'd2 << following_ihl;
+
+  always @(posedge clk) begin
+    take_ihl_reg <= take_moves_on ? following_ihl : current_ihl;
+  end
+
+  generate
+    for (word = 0; word < 16; word = word + 1) begin : sequence_select_copy
+      reg sequence_select_reg;
+
+      always @(posedge clk) begin
+        sequence_select_reg <= take_moves_on    ? following_word[word]
+                             : take_stays_first ? current_word[word]
+                             :                    current_word[16 + word];
+      end
+
+      assign sequence_select[word] = sequence_select_reg;
+    end
+  endgenerate
+
   // RECEIVED HEADER FIELDS
   // The length, the IP header checksum and the sequence number are patched from the values in the beat itself, so
   // an entry keeps only the step, the tracker offset and the new TCP checksum. The sequence number is picked and
   // the length added here, and the rest is done in the patch stage.
-  wire [3:0]  take_ihl = take_first ? take_data[3:0] : segment_ihl_reg;
-  wire [31:0] take_sequence_word = 32'd2 << take_ihl;
   wire [15:0] take_length = {take_data[8*2 +: 8], take_data[8*3 +: 8]} + {{5{take_step[10]}}, take_step};
   reg  [31:0] take_seq;
 
-  always @* begin : sequence_select
+  always @* begin : sequence_gather
     integer w;
 
     take_seq = 32'd0;
     for (w = 0; w < 16; w = w + 1) begin
       take_seq = take_seq
-               | ({32{take_first ? take_sequence_word[w] : take_sequence_word[16 + w]}}
+               | ({32{sequence_select[w]}}
                   & {take_data[32*w +: 8], take_data[32*w+8 +: 8], take_data[32*w+16 +: 8], take_data[32*w+24 +: 8]});
     end
   end
@@ -696,7 +792,6 @@ module tpr_egress #(
       take_beat_reg <= 2'd0;
       segment_flags_reg <= 5'd0;
       segment_patch_reg <= 1'b0;
-      segment_ihl_reg <= 4'd0;
     end else if (beat_take) begin
       take_pointer_reg <= take_pointer_reg + 10'd1;
       if (take_is_last) begin
@@ -709,7 +804,6 @@ module tpr_egress #(
       if (take_first) begin
         segment_flags_reg <= entry_flags;
         segment_patch_reg <= entry_patch;
-        segment_ihl_reg <= take_data[3:0];
       end
     end
   end
@@ -759,7 +853,7 @@ module tpr_egress #(
     patch_count_reg <= take_count;
     patch_offset_reg <= take_offset;
     patch_checksum_reg <= take_checksum;
-    patch_ihl_reg <= take_ihl;
+    patch_ihl_reg <= take_ihl_reg;
     patch_seq_reg <= take_seq;
     patch_length_reg <= take_length;
   end
