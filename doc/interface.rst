@@ -651,8 +651,9 @@ Egress buffer
 
 Writes and reads never meet on a macro. A rewritten segment is read only when its last beat, checksum and tracker
 result are in. A pass-through segment is read as soon as its first beat is written, and its reads never overtake its
-writes. No segment overtakes another. When fwd_out_tready is low the buffer fills, and fwd_in_tready falls before any
-beat in flight would find it full. Nothing is lost or duplicated.
+writes. No segment overtakes another. While fwd_out_tready is held high, the egress never holds fwd_in_tready low,
+whatever the mix of segment lengths (specification, section Rates). When fwd_out_tready is low the buffer fills, and
+fwd_in_tready falls before any beat in flight would find it full. Nothing is lost or duplicated.
 
 Counters and interrupt status
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

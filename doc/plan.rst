@@ -41,7 +41,7 @@ Units
      - Flow records in eight 128x64 banks, the read, adjust and write loop, the reset sweep, the read port shared
        with the reverse path.
    * - ``tpr_egress``
-     - Egress buffer of four 256x256 macros, metadata for 96 segments, header patch, output register slice.
+     - Egress buffer of four 256x256 macros, metadata for 169 segments, header patch, output register slice.
    * - ``tpr_reverse``
      - Acknowledgment adjust and checksum patch on the reverse stream.
    * - ``tpr_axil``
@@ -147,22 +147,34 @@ longer than all before it adds the difference in beats once as idle output cycle
 longest rewritten segment's length minus the first one's, so a workload that starts with its longest segment keeps
 one beat per cycle.
 
-The egress keeps metadata for 96 segments, each from the arrival of its first beat until its last beat has left the
-buffer macros, and fwd_in_tready falls when 94 are in use. A rewritten segment of L beats starts to leave about 7
-cycles after its last beat arrives, so while it leaves, the segments of the next L + 5 input beats wait behind it. The
-rules are:
+The egress keeps metadata for 169 segments. A segment holds its entry from the arrival of its first beat until its
+last beat has left the buffer macros and its finalize has completed, and fwd_in_tready falls when 167 are in use,
+because the ready is registered and three entries must cover the beats already on their way. The count comes from the
+case that holds the most entries with fwd_out ready, a rewritten segment of the largest length L = 160 beats followed
+by one-beat segments that arrive one per cycle:
 
-- One beat per cycle holds while no L + 6 consecutive input beats touch more than 93 segments, where L is the longest
-  rewritten segment so far, in beats.
-- At the largest L of 160 beats, segments of two beats or more never break this (at most 84 segments in 166 beats).
-  One-beat segments may follow a 160-beat rewritten segment back to back 91 at a time.
-- A run of short segments that breaks it holds fwd_in_tready low until the segment at the output has left. The next
-  rewritten segment then waits that much longer, and the output loses about L + 6 - 93 cycles (73 at L = 160) each
-  time.
+- The rewritten segment's first beat is read in the read cycle after its finalize. From the arrival of its last beat
+  to the departure of its first, the checksum, the tracker result, the two finalize stages and the wait for a read
+  cycle take R = 5 cycles, or 4 with the other cycle parity.
+- Its last beat leaves the macros L cycles after its first. One segment arrives in each of those cycles, so at most
+  L + R = 165 one-beat segments stand behind the rewritten one, 166 entries in all. The RTL reaches exactly 166 in
+  simulation, with 165 at the other parity.
+- From then on the output leaves one beat per cycle as the input arrives, so the count stops growing. Every later
+  segment is already L + R cycles behind the input, and no rewritten segment of at most 160 beats makes the output
+  wait again.
+- Segments of two beats or more hold fewer entries over the same cycles. The 166 segments hold 165 beats of the
+  512, so the buffer does not bound the count while fwd_out is ready. When fwd_out is not ready, either limit can stop
+  the input.
 
-An endless run of one-beat segments behind a 160-beat rewritten segment would need 169 entries. An entry costs about
-160 cells (69 bits of flops and their share of the output select), so that depth would add about 19,000 cells to the
-block, while 96 entries add about 7,000 over 16. The workload run needs at most 15.
+Hence 166 + 3 = 169 entries, and one beat per cycle holds for any mix of segments with fwd_out ready, within the rate
+rules above. Behind a 160-beat rewritten segment, fwd_in_tready falls only in the cycles that the segment's growth
+costs, however many one-beat segments follow.
+
+An entry holds 73 bits of flops behind three clock gates: flow, pass-through, unpaired and IHL at the first beat, the
+byte count of the last beat, and offset, step, TCP checksum and four flags at the finalize. Every field is needed
+by a one-beat segment too, since such a segment can be rewritten, so the entry is not split by segment length.
+A synthesis of tpr_egress alone (Yosys and ABC at the slow corner, outside the flow) gives 40,049 cells at
+169 entries against 29,321 at 96, about 147 cells an entry with its share of the take's record select.
 
 Flow tracker
 ------------
@@ -526,7 +538,7 @@ Memories
      - 4
      - Single port. Beat 2r in macros 0 and 1, beat 2r+1 in macros 2 and 3, each macro pair with its own enable
        and address. 512 beats (32 KB). A last-beat mark for every beat is kept in a register beside them, and the
-       byte count of the last beat in the segment's metadata.
+       byte count of the last beat and the IHL in the segment's metadata.
 
 The egress buffer writes on even cycles and reads on odd cycles, each moving up to two beats, so it sustains one beat
 per cycle each way and a write never meets a read. The step cap bounds a rewritten segment at 9,216 + 1,023 =

@@ -1,6 +1,6 @@
 // Egress buffer with per-segment metadata, header patch and the fwd_out register slice.
 module tpr_egress #(
-  parameter ENTRIES = 96                 // segments in the buffer at once
+  parameter ENTRIES = 169                // segments in the buffer at once
 ) (
   input  wire         clk,
   input  wire         core_reset,
