@@ -324,3 +324,42 @@ The review also worked through, and found sound, the tracker's one-cycle loop wi
 the egress buffer's even and odd schedule, the per-beat checksum, the outline arithmetic, the north pin count against
 the edge, and the port budgets against registered ports. I-2 showed that two ready outputs of the RTL were
 not registered.
+
+Reset change of I-3
+-------------------
+
+We reviewed the change of I-3 against the requirements and the specification's sections Clocks and modes and Resets,
+with the reset and AXI4-Lite rows of the ports and registers description. Below, e1, e2 and e3 are the first three
+clk_axil edges after the divider restarts, or after the fall of axil_aresetn when clk_axil runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 28 28 16 14
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - R3-1
+     - serious
+     - Power-up with axil_aresetn released before rst_n or at the same edge. The synchronizer output is released at
+       e2 and stops gating the readies and valids, but the handshake flops are cleared only at e3. At e2 they were
+       clocked with axil_reset still at the first plain flop's power-up value, so for the cycle from e2 to e3 the
+       outputs come from flops that were never reset and nothing gates them. With awvalid high, an AW transfer takes
+       place at the port at e3 and is cleared inside, and the write never gets B. A bvalid that powered up at 1
+       gives a B with no write at e3. An axil_aresetn pulse that falls and rises between two clk_axil edges opens
+       the same cycle with the live handshake state, since the synchronizer is released at e2 and axil_reset clears
+       the flops at e3.
+     - Open.
+     - Not covered. The case needs axil_aresetn released before the divider restarts, and a pulse between two
+       clk_axil edges, with awvalid high from the release.
+     - Open.
+
+We also worked through power-up with axil_aresetn released after rst_n, each reset alone, a core reset and an
+AXI4-Lite reset in mid-transfer, the second reset asserted while clk_axil runs, the restart of clk_axil and its first
+edges, the phase-qualified strobes against the core-domain copy, and scan mode with the synchronizers bypassed. None
+of them failed. The plan does not say whether a commit that waits for the string store port takes the staging bytes,
+index and length into the core at its strobe, so we could not decide whether such a commit stays whole through an
+AXI4-Lite reset.
