@@ -917,7 +917,7 @@ only, so signals cross them on M5 to M7.
 
 - Egress row along the south edge, flush with the south-east corner. Two pairs, each MY then R0 so that the two
   macros face one channel, and the pairs back to back, halo to halo (4 um). A pair's macros stand 12 um apart, and
-  the row is 4 x 33.25 + 2 x 12 + 4 = 161 um long.
+  the row is 4 x 33.25 + 2 x 12 + 4 = 161 um long (see Pin channels).
 - Tracker row in the north-east, four MY and R0 pairs with 11 um channels, 8 x 8.36 + 4 x 11 + 3 x 4 = 123 um long.
   It is centred at 72% of the core width and stands 20 um below the north edge, which leaves a band for the port
   registers of rev_in, rev_out and fwd_out. The adjust logic sits at its centre, and no bank's pins are more than
@@ -929,10 +929,64 @@ only, so signals cross them on M5 to M7.
   190 um2 (532 inputs at up to five HB2 cells of 0.073 um2) out of 670 um2, and a tracker channel about 60 um2 out
   of 235 um2.
 
-An egress pair brings 1,042 signal pins into its channel. The channel's north mouth offers about 770 tracks on M3, M5
-and M7, and M5 and M7 over the two macros offer about 2,300 more. A tracker pair brings 416 pins to a mouth of about
-700 tracks, and the strings face the logic directly. The floorplan check in CI and the global route of the floorplan
-confirm this.
+Pin channels
+~~~~~~~~~~~~
+
+The macros' signal pins sit on M4 at a 0.144 um pitch, so every pin wire enters its channel on M4 and has to turn
+onto a vertical layer there. M4 is obstructed over the macros and M6 is the only horizontal layer left above them.
+A pin that does not leave through the channel's mouth therefore climbs to M6, crosses the macro and goes north on M5
+or M7 over it. The count below gives the width at which every pin can leave through the mouth, with the hop over
+the macros left as a reserve.
+
+.. list-table:: Vertical tracks per um of channel width
+   :header-rows: 1
+   :widths: 16 16 20 48
+
+   * - Layer
+     - Pitch
+     - Tracks per um
+     - Less the supply straps
+   * - M3
+     - 0.036 um
+     - 27.8
+     - 27.8 (no straps)
+   * - M5
+     - 0.048 um
+     - 20.8
+     - 19.3 (two 0.12 um straps every 5.4 um, 4 tracks each)
+   * - M7
+     - 0.064 um
+     - 15.6
+     - 11.9 (two 0.544 um straps every 5.4 um, 10 tracks each)
+   * - together
+     -
+     - 64.2
+     - 59.0
+
+The global route estimate keeps 30% of every layer in reserve, which leaves 41.3 tracks per um, and we allow 85% of
+that at a mouth, 35.1 tracks per um.
+
+- An egress pair brings 2 x 523 = 1,046 signal pins into its channel (256 write data, 256 read data, 8 address,
+  write enable, chip enable and clock on each macro), and its only mouth faces north, since the row stands on the
+  core's south edge. Every pin through the mouth needs 1,046 / 35.1 = 29.8 um. The 12 um channel takes 496 pins at
+  full use, under half of them, so the rest must cross the macros on M6, where the global routes of runs E2 and R9
+  overflowed.
+- A tracker pair brings 2 x 210 = 420 pins (64 write data, 64 read data, 64 write mask, 7 + 7 address, two enables,
+  two clocks) into an 11 um channel, which is open at both ends. One mouth takes 11 x 35.1 = 386 of them, and the
+  two together take all 420 at 46% of their tracks.
+- The string store faces the descriptor queue directly and has no channel.
+
+The band between the egress row and the tracker row is 61.0 um high (y 88.2 to 149.2 um, inside both rows' halos)
+and takes the egress logic under the placement guide: 27,279 cells of 5,391 um2 in run R8. The guide runs from 20 um
+west of the row to the core's east edge, 181.6 x 61.0 = 11,083 um2, so the cells cover 49% of it, and 76% of what the
+placer counts as free. Every egress pin net ends in the band, so its south edge takes 2,092 nets through two mouths
+and over four macros, and its north edge up to 1,680 tracker pins through four mouths.
+
+Widening the channels is not enough on its own. A row with 30.24 um channels is 197.5 um long and starts at
+x = 128.7 um. In run F1 its global route estimate overflowed 3,172 times after five passes, along the south edge
+over and west of buffer 0 and at its north-west corner, where the guide, 20 um west of the row, had put egress
+cells whose nets cross buffer 0 on M6 to reach the first channel. The floorplan keeps the 12 um channels until a
+placement without logic west of the row is judged.
 
 Pins
 ~~~~
@@ -986,14 +1040,16 @@ Power grid
      - 0.018 um rails
      - Follow the cell rows.
    * - M5
-     - 0.12 um, 5.4 um pitch
-     - Vertical straps over cells and macros, reaching the macros' M4 supply pins.
+     - 0.12 um, 5.4 um pitch; 2.16 um over the tracker banks
+     - Vertical straps over cells and macros, reaching the macros' M4 supply pins. Each tracker bank has its own
+       straps, four of each net, in place of the one that the core pitch leaves it.
    * - M6
      - 0.288 um, 5.4 um pitch
      - Horizontal straps.
    * - M7
-     - 0.544 um, 10.8 um pitch
-     - Vertical straps joining M6 to M8, which are both horizontal. They take about 10% of the M7 tracks.
+     - 0.544 um, 5.4 um pitch
+     - Vertical straps joining M6 to M8, which are both horizontal, and carrying current north and south beside M9.
+       They take about 24% of the M7 tracks.
    * - M8
      - 1.6 um, 5.4 um pitch
      - Horizontal mesh.
@@ -1049,6 +1105,13 @@ below carry each strap's current less than 11 um, and add under 1 mV.
 
 The flow runs analyze_power_grid on the floorplan with these macro powers and the 45 mW spread over the cells,
 fed at the M9 edge pins, and the sign-off ir check judges the routed base with the workload's power.
+
+The routed base draws far more than this budget assumed. Sign-off's workload power of run R9 is 167.6 mW at 0.7 V
+(240 mA), 103.0 mW of it in the macros, and each tracker bank draws 7.25 mW where the budget has 1.2. The even-load
+formula then gives about 25 mV for M9 alone and about 22 mV with the M7 straps beside it at 10.8 um, close to the 20
+to 22 mV that sign-off reads in the middle of the die. The tracker banks add a local drop on top of that, in the
+M5 straps and M5 to M6 vias over each bank (run IR2), so the grid has M5 straps of its own over the banks and M7
+straps at 5.4 um.
 
 ECO revision
 ------------

@@ -297,3 +297,25 @@ the flow's parasitic estimate unless the row says otherwise. Area is standard-ce
      - 90,208 router violations after one pass
      - n/a
      - 18,711 hold cells, 12,177 scan-input delay cells
+   * - F1
+     - scratch floorplan on this commit's grid (egress channels 30.24 um, not committed)
+     - placement, global route estimate (five passes, adjustment 0.3)
+     - 909 ps
+     - -160.4 ps (placement)
+     - -1,449.1 ns (placement)
+     - n/a
+     - 3,172 (47.13% usage), over and west of egress buffer 0
+     - n/a
+     - 17,777.0
+     - 116,321 instances
+   * - IR2
+     - this commit's grid (bank M5 straps, M7 at 5.4 um) on F1's floorplan
+     - power grid, own IR figure
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - own drop 3.32% against 3.59% on the R9 grid (0.63 V, 80 mW budget load)
