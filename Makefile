@@ -44,7 +44,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SYNTH_RESULTS = $(BUILD)/results/asap7/omolon_tpr/base
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place cts hold route gds groute ir check-floorplan check-floorplan-broken ci-flow clean-flow FORCE
+.PHONY: synth floorplan place cts hold route gds groute ir ir-db check-floorplan check-floorplan-broken ci-flow clean-flow FORCE
 
 # CONTENT STAMPS
 # A stage is redone when the content of its sources changes, not their dates, so that a checkout over a kept
@@ -239,6 +239,10 @@ ir: $(BUILD)/reports/ir.txt
 
 $(BUILD)/reports/ir.txt: $(BUILD)/pdn.odb $(STAMPS)/ir.sha256
 	$(OPENROAD) -log $(BUILD)/logs/ir.log flow/ir.tcl
+
+# The same analysis on another database (DB=), for one, a routed one against sign-off's figure.
+ir-db:
+	IR_DB=$(abspath $(DB)) $(OPENROAD) -log $(BUILD)/logs/ir_db.log flow/ir.tcl
 
 # FLOORPLAN AND SCAN TARGETS
 # CHECK_STAGE = gplaced judges the globally placed database that CI builds.

@@ -1,4 +1,8 @@
-read_db $::env(BUILD_DIR)/pdn.odb
+# IR_DB names another database, such as a routed one, whose grid and taps are
+# analysed the same way. Its reports are named ir_db.
+set ir_db [expr {[info exists ::env(IR_DB)] ? $::env(IR_DB) : "$::env(BUILD_DIR)/pdn.odb"}]
+set stem [expr {[info exists ::env(IR_DB)] ? "ir_db" : "ir"}]
+read_db $ir_db
 source $::env(FLOW_DIR)/setup.tcl
 
 set block [ord::get_db_block]
@@ -71,7 +75,8 @@ foreach inst [$block getInsts] {
 # north and south edges.
 set_pdnsim_net_voltage -net VDD -voltage $supply -corner slow
 set_pdnsim_net_voltage -net VSS -voltage 0.0 -corner slow
-set report [open $build/reports/ir.txt w]
+set report [open $build/reports/$stem.txt w]
+puts $report "database $ir_db"
 puts $report [format "supply %.2f V at the slow corner, fed at the M9 edge pins" $supply]
 puts $report [format "load: macros %.1f mW, logic %.1f mW over %d taps" \
   [expr {1e3 * $macro_total}] [expr {1e3 * $logic_power}] [llength $taps]]
@@ -79,7 +84,7 @@ set worst 0.0
 foreach net_name {VDD VSS} {
   utl::teeStringBegin
   analyze_power_grid -net $net_name -corner slow -allow_reuse \
-    -voltage_file $build/reports/ir_$net_name.csv
+    -voltage_file $build/reports/${stem}_$net_name.csv
   set log [utl::teeStringEnd]
   foreach line [split $log "\n"] {
     if {[regexp {Worstcase|Average|Total} $line]} {
@@ -92,4 +97,4 @@ foreach net_name {VDD VSS} {
 }
 puts $report [format "worst drop %.2f mV, %.2f%% of the supply" [expr {1e3 * $worst}] [expr {100 * $worst / $supply}]]
 close $report
-puts [exec cat $build/reports/ir.txt]
+puts [exec cat $build/reports/$stem.txt]

@@ -23,7 +23,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.416 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.416 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
@@ -33,9 +33,17 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# MACRO GRID
+# MACRO GRIDS
 # The SRAM supply pins are M4 stripes, reached from the M5 straps above them.
-define_pdn_grid -name macros -macro -cells $macro_masters -halo {2 2 2 2} -voltage_domains CORE
+# A tracker bank draws about 7 mW on 8.4 um of width, where the core pitch
+# leaves one M5 strap of each net and six M5 to M6 crossings. The banks get
+# their own M5 straps at 2.16 um, which replace the core ones over them.
+define_pdn_grid -name banks -macro -cells fakeregfile_128x64 -halo {2 2 2 2} -voltage_domains CORE
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
+
+define_pdn_grid -name macros -macro -cells {fakeram7_64x256 fakeram7_256x256} -halo {2 2 2 2} -voltage_domains CORE
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
