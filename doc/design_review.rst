@@ -352,9 +352,11 @@ clk_axil edges after the divider restarts, or after the fall of axil_aresetn whe
        gives a B with no write at e3. An axil_aresetn pulse that falls and rises between two clk_axil edges opens
        the same cycle with the live handshake state, since the synchronizer is released at e2 and axil_reset clears
        the flops at e3.
-     - Open.
-     - Not covered. The case needs axil_aresetn released before the divider restarts, and a pulse between two
-       clk_axil edges, with awvalid high from the release.
+     - The RTL gates every ready and valid with axil_reset as well as with the synchronizer output, and
+       axil_reset is asserted from e2, so the cycle from e2 to e3 is gated. The plan left out the axil_reset term;
+       the Resets section now states it, and the pulse between two edges.
+     - Bench run power_up_reset (releases in seven orders, a write and a read from the first clk_axil edge after
+       each). A pulse of axil_aresetn between two clk_axil edges is not yet run.
      - Open.
 
 We also worked through power-up with axil_aresetn released after rst_n, each reset alone, a core reset and an

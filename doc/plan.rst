@@ -609,13 +609,14 @@ Because clk_axil is stopped while both resets are asserted, the two plain AXI4-L
 they reset keep their power-up values until the divider runs again. Their reset values arrive only at the second
 and third clk_axil edges after it restarts. The AXI4-Lite ports therefore do not rely on axil_reset alone:
 
-- every AXI4-Lite ready and valid output is also gated with the AXI4-Lite synchronizer's output, which is asserted
-  as soon as axil_aresetn falls and needs no clock;
+- every AXI4-Lite ready and valid output is gated with axil_reset and also with the AXI4-Lite synchronizer's
+  output, which is asserted as soon as axil_aresetn falls and needs no clock;
 - the commit and register-write strobes into the core are gated with a core-domain flop copy of that output, so the
   asynchronous assertion never reaches a core register within a cycle and a commit is whole or absent.
 
 The synchronizer output stays asserted up to the second clk_axil edge after the divider restarts, axil_reset is
-asserted from that edge, and the handshake flops are cleared at the third while axil_reset still holds. No
+asserted from that edge, so one of the two gates the outputs in every cycle, and the handshake flops are cleared at
+the third while axil_reset still holds. A pulse of axil_aresetn between two clk_axil edges takes the same course. No
 AXI4-Lite transfer can therefore be accepted or presented before the AXI4-Lite reset ends, at power-up or later.
 The assertion of axil_aresetn reaches those outputs through the synchronizer's asynchronous clear, which is the one
 path from an input port to an output port, and it can only lower them.
