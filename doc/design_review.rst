@@ -318,7 +318,7 @@ Serious findings break the function, the rate or sign-off. Moderate ones cost la
        AXI4-Lite reset, once with the clock gate's latch unknown and once closed. Gate-level simulation of a new
        netlist.
      - Fixed in the RTL (run A1). xprop fails on the RTL before the fix and passes after it. The gate-level run
-       needs a new netlist. The change has not been reviewed.
+       needs a new netlist. The change was reviewed once from the requirements and the changed plan (R3-1 below).
 
 The review also worked through, and found sound, the tracker's one-cycle loop with back-to-back segments of one flow,
 the egress buffer's even and odd schedule, the per-beat checksum, the outline arithmetic, the north pin count against
