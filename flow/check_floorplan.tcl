@@ -18,9 +18,10 @@ proc um {value} {
 }
 
 # OUTLINE AND UTILIZATION
-# The core starts at 48% utilization. Scan, port buffers and repair add cells
-# after that, so the placed design may stand up to 10 points above the start,
-# and never more than 2 points below it.
+# The outline is fixed. The netlist of the current RTL starts at 51.9% of its
+# core (48% at the RTL that fixed the outline). Scan, port buffers and repair
+# add cells after that, so the placed design may stand up to 10 points above the
+# start, and never more than 2 points below it.
 set aspect [expr {double([$core dx]) / [$core dy]}]
 if {abs($aspect - 1.6) > 0.02} {
   fail [format "core aspect %.3f, not 1.6" $aspect]
@@ -32,8 +33,8 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $used_area / ([$core dx] * double([$core dy]))}]
 puts [format "utilization %.1f%%" $utilization]
-if {$utilization < 46.0 || $utilization > 58.0} {
-  fail [format "utilization %.1f%% is outside 46%% to 58%%" $utilization]
+if {$utilization < 49.9 || $utilization > 61.9} {
+  fail [format "utilization %.1f%% is outside 49.9%% to 61.9%%" $utilization]
 }
 
 # MACROS

@@ -5,9 +5,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # OUTLINE
-# The core holds the synthesized cells and the macros at 48% utilization,
-# with the north edge 1.6 times the side. Edges are snapped so that rows (0.27)
-# and the M4 and M5 track pitches (0.048) repeat at every macro corner.
+# The outline was fixed at RTL freeze: a core of 324.864 x 203.04 um, north edge
+# 1.6 times the side, which held the synthesized cells and macros of that RTL at
+# 48% utilization. Edges are snapped so that rows (0.27) and the M4 and M5 track
+# pitches (0.048) repeat at every macro corner. The starting utilization of the
+# current netlist is reported.
 set cell_area 0
 set macro_area 0
 foreach inst [$block getInsts] {
@@ -19,15 +21,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.48
-set aspect 1.6
-set x_pitch 0.432
-set y_pitch 2.16
+set core_width 324.864
+set core_height 203.04
 set margin 2.16
 
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $y_pitch) * $y_pitch}]
-set core_width [expr {round($core_height * $aspect / $x_pitch) * $x_pitch}]
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$margin + $core_width}]
@@ -156,8 +153,10 @@ channel_blockages $tracker
 
 # REPORT
 set report [open $build/reports/floorplan.txt w]
+puts $report [format "die %.3f x %.3f um, area %.1f um2" [expr {$core_x1 + $margin}] [expr {$core_y1 + $margin}] \
+  [expr {($core_x1 + $margin) * ($core_y1 + $margin)}]]
 puts $report [format "core %.3f x %.3f um, area %.1f um2" $core_width $core_height [expr {$core_width * $core_height}]]
-puts $report [format "standard cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
+puts $report [format "standard cells %.1f um2, macros %.1f um2, starting utilization %.1f%%" \
   $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $report ""
 puts $report [format "%-48s %-20s %-5s %10s %10s %10s %10s" instance master orient x0 y0 x1 y1]
