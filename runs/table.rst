@@ -298,7 +298,7 @@ the flow's parasitic estimate unless the row says otherwise. Area is standard-ce
      - n/a
      - 18,711 hold cells, 12,177 scan-input delay cells
    * - F1
-     - scratch floorplan on this commit's grid (egress channels 30.24 um, not committed)
+     - scratch floorplan with IR2's grid of 8a9d69f (egress channels 30.24 um, not committed)
      - placement, global route estimate (five passes, adjustment 0.3)
      - 909 ps
      - -160.4 ps (placement)
@@ -309,7 +309,7 @@ the flow's parasitic estimate unless the row says otherwise. Area is standard-ce
      - 17,777.0
      - 116,321 instances
    * - IR2
-     - this commit's grid (bank M5 straps, M7 at 5.4 um) on F1's floorplan
+     - 8a9d69f (bank M5 straps, M7 at 5.4 um) on F1's floorplan
      - power grid, own IR figure
      - n/a
      - n/a
@@ -319,3 +319,36 @@ the flow's parasitic estimate unless the row says otherwise. Area is standard-ce
      - n/a
      - n/a
      - own drop 3.32% against 3.59% on the R9 grid (0.63 V, 80 mW budget load)
+   * - X1
+     - 1fa7f95 (layer capacitances fitted to R9's sign-off SPEF)
+     - R9's global-route database timed again with the new estimate
+     - 909 ps
+     - -417.6 ps (global-route estimate; sign-off -425.4, kit values -318.4)
+     - -420.5 ns (sign-off -265.0)
+     - -52.6 ps slow, -34.5 ps fast
+     - n/a
+     - n/a
+     - n/a
+     - R9's netlist
+   * - H2
+     - 9157728 (scan chains ordered by clock leaf)
+     - R9's tree, scratch session, fast corner
+     - 909 ps
+     - n/a
+     - n/a
+     - 3,742 scan inputs under their margin, against 11,112 under 3 ps
+     - n/a
+     - n/a
+     - n/a
+     - 4,853 leaf-to-leaf hops against 20,936
+   * - ECO0
+     - c4369c4 and a385f8f (post-route stage, ECO round 1), dry run
+     - R9's routed database with sign-off's SPEF; repair and round 1 without the detailed route (DRT-1231 at 14.5 GB)
+     - 909 ps; 877 ps
+     - -228.3 ps at 909 (estimate, from -425.4); -340.8 ps at 877 (from -457.4)
+     - -25.9 ns at 909; -155.0 ns at 877
+     - -16.5 ps fast at 909 (from -35.3)
+     - n/a
+     - n/a
+     - n/a
+     - stage: 2,502 added, 1,580 resized; round 1: 501 added, 2,566 re-mastered
