@@ -3,218 +3,122 @@
 OMOLON-TPR is the TCP payload rewrite slice of an application-delivery controller, one block per 400GbE port, in
 ASAP7. It replaces matched byte ranges of TCP payloads with strings from its own table, renumbers each flow's sequence
 and acknowledgment numbers, and recomputes the checksums, at one 64-byte beat per cycle. It is one flat block with 14
-SRAM macros, to be closed at 1.10 GHz (909 ps) and then raised to 1.14 GHz by a timing ECO on the routed database.
+SRAM macros, closed at 1.10 GHz (909 ps) in the base revision and raised to 1.14 GHz (877 ps) by a timing ECO on the
+routed base database in the ECO revision.
 
-![Routed layout of run R9 without fill, cells coloured by unit, SRAM macros outlined](doc/routed.png)
+![Routed base, run R9, without fill: units in colour, macros outlined](doc/routed.png)
 
-**Not signed off.** The base is routed (one detailed-route pass), filled, streamed to GDS and signed off whole
-with `--record` (runs/signoff.csv). Run R8 (egress cells fenced north of the egress row for global placement) found
-two flow faults: the tree builder had left one clock gate's CLK on no net (512 registers unclocked) and the route
-stage had no slew repair after global routing. Run R9 fixes both and is the base at this commit: SIGNOFF FAIL with
-setup -425.4 ps and hold -49.6 ps (scan inputs) at the slow corner, 1,322 slew misses, IR drop 4.09% against 3%,
-3,275 DRC markers and 13,467 routing shorts left by the one router pass, clock port skew and clock slew in the dense
-egress band, and a gate-level simulation that fails with one of its four seeds; every failing item stands in
-signoff/pending. The RTL is frozen at 0de8f8e.
+**Neither revision is signed off.** The latest routed base is run R9 (one detailed-route pass): its whole sign-off
+gives SIGNOFF FAIL, and every failing item stands in signoff/pending with its figure and cause. The ECO revision has
+scripts, a sign-off configuration and a dry run on R9 (ECO0), but no routed ECO database. RTL freeze: see below.
 
 ## Targets and measured results
 
-The figures come from commit 33bdbda (runs C2 and R2) unless a row names another run or commit;
-runs H1 and R3 used the flow of commits 56653f8 and a320890, run R4 that of f4114ab on the netlist of 6a5653b's RTL,
-and the sign-off rows marked R4 the configuration of f4114ab; runs R5, T1, R6 and E2 were made at 0311ba9 and
-610daf2 on the machine that replaced R4's, run R8 at 51126b0 (flow) and bdc3ee2 (sign-off configuration), run R9 at a71950e (flow) and e40fa93 (sign-off
-configuration). The
-run table in runs/ has them all, with a record of each.
+Figures of the base come from run R9 (flow of a71950e, sign-off configuration of e40fa93, whole sign-off recorded at
+57c99c9) unless the row names another run. The run table in runs/table.rst has every run, with a record of each.
 
-| Target | Specification | Measured | Run | State |
-|---|---|---|---|---|
-| Throughput, workload, fwd_out always ready | at least 563.0 Gb/s | 563.26 Gb/s | bench `+test=workload` at df48085 | met |
-| Testbench, ten runs | all pass | all pass | `signoff --only bench` at df48085 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | `signoff --only mutants` at df48085 | met, 2 survivors listed (B1) |
-| Coverage, lines and branches | at least 90% each | 100% (1,279 of 1,279 lines, 503 of 503 branches), one written exclusion | `signoff --only coverage` at df48085 | met |
-| Synthesized cells | at most 144,000 | 104,877 | S4 | met |
-| Placed instances | about 48,000 planned | 114,327 (107,047 without taps) | P4, rebuilt in C2 | 2.4 times the plan |
-| Worst setup slack, slow corner, placed, 909 ps | at least -45 ps | -27.7 ps (TNS -3.4 ns, all on scan_en) | P4, rebuilt in C2 | met |
-| Scan chains | 16, within 5% | 16 of 1,562 to 1,563 flops | P4 | met |
-| Scan shift through every chain | all 16 shift | all 16 shift 256 bits through the clock tree | `make scan-shift` on R2's groute.odb | met before routing |
-| Control outputs known after reset (Icarus) | none unknown | 18 controls known in all 699 samples, through a reset of each domain | `make xprop` at df48085 | met |
-| Reverse path latency without contention | at most 6 cycles | 5 cycles (testbench and directed bench) | `make reverse-latency` at df48085 | met |
-| North pin order file | generated from layout | doc/north_pin_order.txt, 1,450 pins, unchanged by R2 | `make pin-order` on R2's groute.odb | met |
-| SLVT share of cells | at most 32% | 20.64% | `make slvt-share` on R2's groute.odb | met |
-| Clock tree, register arrivals, clk_core | per specification | mean 728.1 ps, spread 274.6 ps slow, 187.2 ps fast | `make clock-figures` on C2 | open |
-| clk_axil against clk_core, mean arrival | same tree | 687.3 ps against 728.1 ps (slow) | `make clock-figures` on C2 | met |
-| Worst setup slack after the tree, 909 ps | at least 0 | -33.5 ps (TNS -2.6 ns), placement estimate | C2 | open |
-| Worst hold slack after the tree | at least 0 | -234.4 ps, hold not repaired | C2 | open |
-| Hold stage on the tree (scratch) | no miss, setup kept | fast corner: 2 misses, worst -9.4 ps, with 20,792 hold cells; slow-corner setup -435.5 ps | H1 | open |
-| Endpoints failing at 877 ps (functional mode) | reported | 1,192, WNS -65.5 ps (placement estimate, propagated clocks) | `make endpoints-877` on R2's groute.odb | reported |
-| Global route overflow, M2 to M7 | none | 0, 28.99% usage | R2 | met |
-| Worst setup slack, global-route estimate | at least 0 | -819.9 ps (TNS -109.1 ns) | R2 | open |
-| Static IR drop, floorplan grid | at most 3.0% | 4.73% (estimate) | IR1 | open |
-| Detailed route, router violations | none | 93,346 after the one pass of the base (half on M2), 1,530,686 um of wire | R4 (R3's first pass the same) | open |
-| Worst setup slack, extracted, 909 ps | at least 0 | -817.7 ps slow, -615.9 typical, -530.8 fast (functional mode); 1,251 of 52,886 endpoints miss at the slow corner | sign-off timing group on R4 | open (pending) |
-| Worst hold slack, extracted | at least 0 | -306.8 ps slow, -240.6 fast; 13,292 endpoints miss at the fast corner (hold not repaired) | sign-off timing group on R4 | open (pending) |
-| Output setup and reset removal, extracted | at least 0 | scan_out in functional mode -240 ps (13 ports); rst_n removal -60.6 ps (4 endpoints), slow corner | sign-off timing group on R4 | open (pending) |
-| Slew and capacitance | Liberty's and the SDC's limits | 1,751 pins over the slew limit (worst 2.18 ns), 8 over capacitance, slow corner | sign-off timing group on R4 | open (pending) |
-| Corners, parasitics | per sign-off | pass: both modes at both corners, every loaded net extracted | sign-off timing group on R4 | met |
-| Placement, grid, macros, power | per sign-off | pass; 165.42 mW on the workload with the SRAM figures of [power] | sign-off layout group on R4 | met |
-| Routing, sign-off's checker | no marker, no open or short | 68,062 rule markers and 13,299 shorts; 0 opens; nothing above M7 (signals) or M9 | sign-off layout group on R4 | open (pending) |
-| Static IR drop, fed at the M9 edge pins | at most 3.0% | 7.61% on VDD and 7.61% on VSS (53.3 mV) | sign-off layout group on R4 | open (pending) |
-| Endpoints failing at 877 ps, extracted | reported | 2,236, WNS -849.7 ps (1,263 and -817.7 ps at 909 ps) | `make endpoints-877` on R4's final.odb with sign-off's SPEF | reported |
-| Scan shift through every chain, routed | all 16 shift | all 16 shift 256 bits, 24,997 flops on chains of 1,562 to 1,563 | `make scan-shift` on R4's final.odb | met |
-| Sign-off logic and function checks on the routed netlist | pass | size, structure, crossings, equiv, rtl, gatesim pass (on the global-route database's netlist, the same cells without fill) | R4 record | met |
-| SLVT share of cells, routed | at most 32% | 20.64% of 111,384 standard cells | `make slvt-share` on R4's final.odb | met |
-| North pin order file, routed | generated from layout | 1,450 pins, equal to doc/north_pin_order.txt | `make pin-order` on R4's final.odb | met |
-
-| Clock gate groups within 40 ps of the register mean, slow corner | balanced tree (plan) | 0 of 659 outside (63 before, worst +183.2 ps); register spread 231.0 to 133.2 ps | T1 on R5's tree, placement estimate | met before routing |
-| Hold stage on the balanced tree | no miss, setup kept | no fast-corner miss with 17,602 hold cells, none in the tracker loop; slow-corner setup -179.3 ps | T1, and R6 in the flow of 610daf2 | open (setup, not routed) |
-| Global route of the rebuilt base, M2 to M7 | no overflow | 24 overflows after 50 passes, setup -2,525.2 ps (global-route estimate); 9,018 after 5 passes, -917.6 ps | R6 and E2 at 610daf2 | open |
-| Global route with the egress placement guide, M2 to M7 | no overflow | 34 overflows after 5 passes, 31.52% usage, setup -403.0 ps (TNS -271.1 ns), global-route estimate | R8 at 51126b0 | open |
-| Whole sign-off, both modes, three corners, extracted | SIGNOFF PASS | SIGNOFF FAIL: 14 groups pass; open gatesim, routing, drc, lvs, slack, clocks, electrical; the rest failed only on R8's stale pending rows | `make signoff` on R9 at e40fa93 | open |
-| Worst setup slack, extracted, 909 ps | at least 0 | -425.4 ps slow (3,767 of 52,886 endpoints, TNS -264.9 ns), -142.2 typical, fast met | sign-off on R9 | open (pending) |
-| Worst hold slack, extracted | at least 0 | -49.6 ps slow, -35.3 ps fast (902 endpoints, nearly all scan inputs) | sign-off on R9 | open (pending) |
-| Slew, Liberty's and the SDC's limits | none over | 1,322 pins at the slow corner, worst 0.515 ns; no capacitance miss | sign-off on R9 | open (pending) |
-| Clock port skew and clock slew | per sign-off | port skew 59.1 ps against 45.45 (149 registers); 758 clock pins over 60 ps at the typical corner | sign-off on R9 | open (pending) |
-| Detailed route, router violations | none | 90,208 after one pass (R9), 91,395 (R8, 1 h 10 min on 12 threads) | R8, R9 | open |
-| Routing, sign-off's checker; DRC deck; LVS | no marker, no short | 13,467 routing shorts, no open; 3,275 deck markers over 19 rules; 3,931 shorts traced in the GDS | sign-off on R9 | open (pending) |
-| Function of the final netlist (equiv, rtl, structure, crossings, constrained) | pass | pass on R9 (R8 failed: 512 registers unclocked by the tree builder) | sign-off on R9 | met |
-| Gate-level tests on the final netlist, four seeds | all pass | seeds 1, 2 and ones pass; seed3 fails every test at cycle 18 (AXI4-Lite B valid after reset), not traced | sign-off on R9 | open (pending) |
-| Power on the workload | figure | 167.59 mW with the SRAM figures of [power] | sign-off on R9 | reported |
-| Scan shift through every chain, routed with the hold stage | all 16 shift | all 16 shift 256 bits, 24,997 flops through the HB delay cells | `make scan-shift` on R9's final.odb | met |
-| Endpoints failing at 877 ps, sign-off's SPEF | reported | 4,178, WNS -457.4 ps (3,770 and -425.4 ps at 909 ps) | `make endpoints-877` on R9 | reported |
-| SLVT share of cells, routed | at most 32% | 17.89% of 131,416 standard cells | `make slvt-share` on R9 | met |
-| Static IR drop, fed at the M9 edge pins | at most 3.0% | 4.09% on VDD (28.7 mV, tracker bank 3), 3.68% on VSS | sign-off on R9 | open (pending) |
-
-`signoff run --early` on R2's global-route database passes lock, placement, exceptions, constrained and sdc.
+| Target | Specification | Base (909 ps) | Run | ECO (877 ps) | State |
+|---|---|---|---|---|---|
+| Throughput, workload, fwd_out always ready | 563.0 Gb/s base, 583.6 Gb/s ECO | 563.26 Gb/s | bench at 313cff2 | not run at 877 ps | base met |
+| One beat per cycle for any mix of segments | 160-beat rewritten segment then 200 one-beat segments | 0.958 beats a cycle in, fwd_in_tready low 15 cycles (the growth allows 16), fwd_out without a gap | bench `+test=mixed_segments` at 313cff2 (run E6) | same RTL | met (96 entries failed: tready low 89 cycles) |
+| Testbench, mutants, coverage | all runs pass; 85% / 70% of mutants; 90% lines and branches | 15 runs pass; mutants 28 of 30 and 20 of 20; 100% of lines and branches | `signoff run --only design,bench,mutants,coverage` on the RTL of 313cff2 | same RTL | met, 2 survivors listed |
+| Synthesized cells | at most 144,000 | 118,019 with the batch's RTL (104,877 before) | synthesis of run R10 (6f07ff9) | frozen | met |
+| Outline | die at most 68,300 um2, aspect 1.58 to 1.62 | 68,259.6 um2, 329.184 x 207.36 um (1.5875), fixed in flow/floorplan.tcl; the batch's RTL starts at 51.9% | R9; floorplan at 6f07ff9 | frozen | met |
+| Setup slack, extracted, slow corner | at least 0 | -425.4 ps (3,767 of 52,886 endpoints, TNS -264.9 ns) | R9 | -457.4 ps at 877 ps on R9; -340.8 ps after round 1 (estimate) | open |
+| Hold slack, extracted | at least 0 | -49.6 ps slow, -35.3 ps fast (about 900 scan inputs) | R9 | not run | open |
+| Output budget, rev_in_ready | 48% of the period | -143.9 ps | R9 | not run | open (RTL fixed, not routed) |
+| Slew, capacitance | Liberty's and the SDC's limits | 1,322 slew misses, worst 0.515 ns | R9 | 59 after round 1 (estimate) | open |
+| Clock port skew, clock slew | 45.45 ps; 60 ps | 59.1 ps (149 registers); 758 pins over 60 ps | R9 | not run | open |
+| Clock tree, clk_core, slow corner | insertion at most 400 ps, spread at most 40 ps | 571 to 703 ps (spread 131 ps) | `make clock-figures` on R9 | frozen | open |
+| Routing, DRC, LVS | no marker, no short | 90,208 router violations after one pass; 13,467 shorts; 3,275 deck markers; 3,931 LVS shorts | R9 | not run | open |
+| Static IR drop, fed at the M9 edge pins | at most 3.0% per rail | 4.09% VDD, 3.68% VSS | R9 | not run | open |
+| Power on the workload | reported | 167.59 mW | R9 | not run | reported |
+| SLVT share of cells | at most 32% | 17.89% | `make slvt-share` on R9 | 20.09% after round 1 | met |
+| Function of the final netlist (equiv, rtl, structure, crossings, constrained) | pass | pass | R9 | frozen check passes after the repair stage | met |
+| Gate-level tests, four seeds | all pass | seed3 fails (AXI4-Lite B valid after power-up reset) | R9 | not run | open (RTL fixed, not routed) |
+| Scan chains, scan shift | 16 chains within 5%, all shift | 16 of 1,562 to 1,563 flops, all shift | `make scan-shift` on R9 | not run | met |
+| Four-state reset check | no control output unknown | 18 control outputs known in all 1,003 samples, AXI4-Lite handshakes low in reset, in both runs | `make xprop` at 1ffb04a (run A1) | same RTL | met |
+| Reverse latency without contention | at most 6 cycles | 5 cycles | `make reverse-latency` at 874d480 (run A2) | same RTL | met |
+| North pin order | generated from layout | doc/north_pin_order.txt, 1,450 pins | `make pin-order` on R9 | not checked | met |
+| ECO instance budget | at most 4,000 over all rounds | | | 3,067 in round 1 before hold and routing (ECO0) | open |
+| Endpoints failing at 877 ps | reported | 4,178, WNS -457.4 ps | `make endpoints-877` on R9 | | reported |
 
 ## Closed and open
 
-Closed at this commit:
+Closed:
 
-- The specification, the ports and registers description, the review table and the integration notes (doc/).
-- Full RTL of every unit at MERGE_UNITS = 1, with a reference model and a self-checking testbench of ten runs. All
-  pass under `signoff run --only lock,design,bench,mutants,coverage`, which CI runs.
-- Murphi models of the tracker's messages and pipeline (`make model`, outside CI), both passing.
-- The flow from synthesis through placement, with a floorplan and scan check that refuses a database with a rotated
-  macro. `signoff run --early` passes on the placed and on the global-route database.
-- Clock tree from clk through the 658 clock gates, with clk_axil on the same tree and the SRAM clock pins hung on the
-  register tree after it, and setup repair (run C2). Global route with no overflow (run R2).
-- The own scripts, each with a `-broken` twin that must fail: scan shift, four-state reset, reverse latency, SLVT
-  share, pin order, 877 ps endpoints and clock figures. Scan shift, SLVT share, pin order and the endpoints report
-  ran on R4's routed database.
-- A routed database, fill and a GDS of the base (runs R8 and R9, dirty: one detailed-route pass), and a whole
-  `signoff run` on each with `--record` (runs/signoff.csv is R9's), every failing item of R9 listed in
-  signoff/pending. The routed picture doc/routed.png is R9's, drawn without fill with the units in colour.
-- Clock pins that the tree builder leaves on no net are hung on the nearest leaf of their old net (cts.tcl, R9),
-  and slew and capacitance are repaired after global routing (`GRT_REPAIR = 1`, R9). R4's routed database went with the machine that held it.
-- Egress placement guide (`flow/place.tcl`, run R8): the egress cells are fenced between the egress row and the
-  tracker banks for global placement only, which took the five-pass global route from 9,018 overflows to 34.
-- Sign-off's logic and function checks on the base's netlist (size, structure, crossings, equiv, rtl, gatesim),
-  with the constant outputs and unread inputs listed with their reasons. RTL freeze at 0de8f8e.
-- Balance of the tree's gated branches before setup repair (`flow/tree_balance.tcl`, run T1): on R5's tree no
-  gate's registers stay more than 40 ps from the clk_core register mean (63 did, up to +183 ps), by removing six
-  buffers and moving five gates, with no delay added. The hold stage on that tree leaves no fast-corner miss, and
-  setup after it is -179.3 ps at the slow corner (placement estimate), against -435.5 ps on the unbalanced tree of
-  H1. The base now routes from the hold stage.
+- Specification, ports description, review table and integration notes (doc/), full RTL at MERGE_UNITS = 1 with a
+  reference model, a self-checking testbench and the two Murphi models (`make model`).
+- The flow from synthesis to GDS with a floorplan and scan check, the whole `make signoff` on the routed base, and
+  the own scripts with their `-broken` twins (scan shift, four-state reset, reverse latency, SLVT share, pin order,
+  877 ps endpoints, clock figures, ECO instance count).
+- Scan chains stitched again by clock leaf after the tree (flow/scan_order.tcl): on R9's tree the leaf-to-leaf hops
+  fall from 20,936 to 4,853, and the scan inputs that need a delay cell from about 11,100 to about 3,700.
+- The flow's layer capacitances fitted to sign-off's parasitics of R9 (run X1): setup at global route reads -417.6 ps
+  against sign-off's -425.4 (the kit's values read -318.4). The own timing reports read the extraction back as SPEF,
+  which was the cause of R8's -124 against -549.
+- RTL changes with their reasons (runs A1, A2, E5, E6), new bench runs mixed_segments and power_up_reset (B2), and a
+  stricter four-state reset check that fails on the old RTL. The reset change was reviewed once from the
+  requirements and the changed plan (doc/design_review.rst, R3-1, closed on a correction of the plan).
+- Post-route repair stage (`make postroute`) and ECO round 1 with its configuration (signoff/omolon_tpr_eco.toml),
+  tried as a dry run on R9 (ECO0).
 
 Open:
 
-- Sign-off of the base: the whole run on R9 fails (see the targets above and signoff/pending): setup in the
-  egress read selectors, hold on scan inputs, slew, clock skew and slew in the egress band, IR, and the one router
-  pass's DRC and shorts. From an empty build folder the flow needs about two and a half hours to the GDS (R8:
-  placement 30 minutes, tree to hold 22, global route 12, detailed route 70) and the sign-off 85 minutes more, so
-  `make signoff` still has to start early in a session.
-- Gate-level simulation of R9's final netlist fails with seed3 in every test (AXI4-Lite B valid without an accepted
-  write, cycle 18, right after reset); seeds 1, 2 and ones pass. bvalid is reset synchronously on clk_axil behind
-  the reset synchronizer; a race of clock-tree depths in the zero-delay simulation is suspected, not shown.
-- Hold after routing: the hold stage's 3 ps margin on the placement estimate leaves about 900 scan-input hold misses
-  after routing (R8, R9), up to 49.6 ps.
-- Global route congestion: R5's route overflowed over and west of egress buffer 0 (24 overflows after 50 passes,
-  30% more wire than R2, setup -2,603 ps with the global-route estimate); R6 on the balanced base the same. With five
-  passes (E2), 9,018 overflows stayed on M4 and M6 over and west of u_buffer0, where 678 write multiplexers, 341
-  read selectors and about 3,000 other egress cells stood, so that the data of all four macros crossed buffer 0. A
-  soft blockage over the channel mouths changed nothing (R7/E3). Fencing the egress cells between the egress row and
-  the tracker banks for global placement (R8) leaves 34 overflows after five passes (16 on M6, 12 on M4) with
-  1,952,572 um of wire and setup at -403 ps, but setup after the tree's repair is 69 ps worse than R6's (-186.5 ps
-  against -117.6 ps), and 1,627 pins read over the slew or capacitance limit at global route. The 34 overflows went
-  to the detailed router. The band is now dense: sign-off's clock slew misses (795 pins) and most DRC markers of R8
-  lie in it.
-- Detailed routing: the base stops after one pass of the router (R8: 1 h 10 min on 12 threads, 91,395 violations
-  left, memory up to 47.6 GB; R4: 2 h 14 min), which left 93,346 violations on R4, half of them on M2 (end-of-line keep-outs, shorts, spacing). More passes
-  did not fit a session (R3). A heavier adjustment on M2 and M3 (0.5 and 0.3) did not finish global routing in
-  2 h 37 min (E1b).
-- The repair step after global routing (`GRT_REPAIR`) is now on for slew and capacitance (1) and off for setup
-  (2): on R5's congested route `repair_design` had not ended after 47 minutes (E1); on R8's route it took eight
-  minutes and left 109 of 1,627 pins over the limits (E4, a scratch run stopped in repair_timing). No signed-off
-  route has it yet.
-- Static IR drop reads 4.09% (R9) fed at the M9 pins on the north and south edges, against 3% (7.61% on R4); the
-  worst points lie at tracker banks 3 and 5 near the north edge, so the local grid between the banks is the first
-  suspect. No grid change was tried. The
-  worst point lay between two tracker banks near the north edge, not in the middle of the die, so the local grid
-  between the banks is the first suspect. Sign-off's ir check needs a routed database (on the hold stage's database
-  it stopped with "extraction found no routed net"), and no grid change was tried.
-- Hold stage: its setup guard does not see paths that hold repair itself makes critical (the worst after T1 runs
-  from rev_in_flow[0] through three HB4 cells). The balance and hold steps estimate clock wires with the platform's
-  clock resistance, setup repair on M5. On R9, 18,711 hold cells and 12,177 scan-input delay cells add about a
-  quarter to the cell count.
-- The tree's insertion delay is about 723 ps at the slow corner (mean of clk_core's registers) after balancing,
-  with chains of up to 13 delay buffers ahead of the ungated registers.
-- Placed setup slack of P4 is -27.7 ps, all from scan_en, which the placement stage times at the functional budget.
-  From the tree on, the scan ports are budgeted against the shift period (constraints/scan_ports.sdc).
-- The block is 2.4 times the planned 48,000 placed instances. Synthesis is within the specification's bar.
-- The egress keeps metadata for 96 segments, so one beat per cycle holds only while no more than 91 one-beat
-  segments follow a 160-beat rewritten segment (specification, Rates). The requirement asks for any mix.
-- The pipeline Murphi model describes the tracker loop without the write-behind register added for timing.
-- Two mutant survivors remain. Both were shown equivalent by reasoning and by simulation of hand-mutated copies,
-  not by proof (run record B1). The ingress fate queue can hold at most nine entries, so its threshold of 16 is
-  never reached.
-- The scan shift simulation uses the kit's RVT Verilog models under LVT and SLVT names in Icarus, with 10 ps on the
-  scan flops' outputs so that a shift does not race the zero-delay clock tree. The fast-corner clk_axil figures of
-  `make clock-figures` are wrong by over 100 ps (the generated clock's source latency is taken from the slow
-  corner).
-- CI takes about 80 minutes (4,734 s at the last landing), against an aim of 20.
+- Everything in signoff/pending. No database has yet been built with this batch's RTL and flow changes, so the base
+  figures above are R9's.
+- RTL: the grouping of R9's failing setup endpoints (reports/setup_groups_r9.txt) leaves groups of more than 50
+  endpoints that this batch did not fix in the RTL: u_merge string_slot to residue_byte (1,490, -104.2 ps),
+  u_tracker sweep_active to the banks (98) and loop_bank_select to the records (113), and in u_egress patch_offset
+  to output_data (127) and the take select to patch_length. The inverters after QN-only flops (about 15,000) are
+  still in the netlist. The egress's 169 metadata entries cost about 10,700 cells.
+- A new mutant survivor in the egress (write_valid_reg stuck at 1 in an entry's finalize gate enable) needs a
+  better test.
+- Detailed routing converges nowhere near a session: one pass of the router takes 70 to 100 minutes and up to 48 GB
+  on 12 threads. The post-route stage's incremental route on R9 stopped on DRT-1231 at 14.5 GB (ECO0).
+- The ECO's instance budget: round 1 alone takes 3,067 of the 4,000 instances before any hold repair.
+- `make views` (LEF, Liberty per corner, netlist, SPEF, SDC for each revision) and doc/integration.rst's ECO notes
+  are not written yet.
+- The block is 2.4 times the planned 48,000 placed instances.
+- CI takes the flow through global placement only; it took about 30 minutes with the bench on a loaded machine,
+  against an aim of 20.
 
 ## RTL freeze
 
-The RTL is frozen at commit 0de8f8e: rtl/ as it stands there is the design that the base and every later run
-are built from. Its last change made bit 0 of fwd_out_tkeep a constant 1 in the RTL: sign-off's rtl check, run on
-the global-route netlist, found that synthesis had already replaced that reset-less register bit by a constant
-(every beat that egress sends carries its first byte), and the check then passed against the new RTL. A later RTL
-change needs a reason from a report, a review or a failing test, recorded in runs/ with the change. One such reason
-is already known and open: the egress's metadata for 96 segments against the requirement's any mix of segments
-(see Open).
+The RTL was frozen at 0de8f8e. This batch changed it for four reasons, each recorded in runs/: the AXI4-Lite
+handshakes at power-up (A1, the gate-level seed3 failure), rev_in_ready from a flop with a skid register (A2, its
+output budget), the egress take path and the other selects that crossed the beat twice (E5, R9's worst path), and
+the egress metadata for any mix of segments (E6, the failing bench run). The batch's RTL stands at 313cff2. It is
+not declared frozen again, because the structural groups listed under Open are still to be fixed in the RTL, and
+no netlist freeze for the ECO revision is declared.
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off; OpenROAD with OpenROAD-flow-scripts
-(`$FLOW_HOME`, by default /opt/orfs/flow); Yosys with read_slang; Verilator; KLayout for the layout picture; and
-Debian's rumur for `make model`.
+(`$FLOW_HOME`, by default /opt/orfs/flow); Yosys with read_slang; Verilator; Icarus Verilog; KLayout for the layout
+picture; and Debian's rumur for `make model`.
 
 ## Test command
 
 `make ci`, which `.ci/run` calls. It runs `signoff run signoff/omolon_tpr.toml --only lock,design,bench,mutants,coverage`,
-then the flow from synthesis through placement, which stops on an unconstrained endpoint, a constraint that matches
-nothing, an illegal placement or an open supply pin, then the floorplan and scan check on the placed database and on
-a copy that it must refuse, and `signoff run --early` on the placed database.
+then the flow from synthesis through global placement and the scan chains (legalized, build/flow/gplaced.odb), which
+stops on an unconstrained endpoint, a constraint that matches nothing or an open supply pin, then the floorplan and
+scan check on that database and on a copy with a rotated macro that it must refuse, and `signoff run --early` on it.
 
 ## Building
 
 | Command | Does |
 |---|---|
-| `make synth` | ORFS synthesis at the slow corner, and cells per unit in build/flow/reports/synth_units.txt |
-| `make floorplan` | outline, macros, pins and power grid |
-| `make place` | scan swap, placement, scan chains, repair, detailed placement and the layout picture |
-| `make groute` | global route estimate of the placed design |
-| `make cts` | clock tree, balance of the gated branches at the slow corner, SDC read again with the tree, setup repair |
-| `make hold` | hold stage: scan-input delay cells and repair at the fast corner, setup guard at the slow corner |
-| `make route` | global route from the hold stage (or from the tree with `HOLD_REPAIR=0`), repair with the global route's parasitics (`GRT_REPAIR`), antennas (groute.odb), then detailed routing on M2 to M7 with pin access on M1, and fill |
-| `make gds` | the GDS, streamed by the flow with the platform's layer map |
-| `make signoff` | everything above to GDS, the whole `signoff run`, and the own checks listed below |
-| `make scan-shift xprop reverse-latency` | own simulations: scan shift through every chain of a database's netlist, four-state reset check, reverse latency |
-| `make slvt-share pin-order endpoints-877 clock-figures` | own layout figures of a database (`DB=`), including the north pin order file |
-| `make <check>-broken` | each own check on a bad input, which it must refuse |
-| `make ir` | static IR drop of the floorplanned grid |
-| `make ir-db DB=...` | the same analysis on another database; on a routed one it gives no usable figure (run IR2) |
-| `make model` | the two Murphi models |
+| `make synth floorplan place` | synthesis at the slow corner, outline, macros, pins and power grid, scan swap, placement and chains |
+| `make cts hold` | clock tree, setup repair, scan chain order by leaf, hold repair at the fast corner |
+| `make route gds` | global route with repair, detailed route, fill, GDS (about 2.5 hours to the GDS from an empty build folder) |
+| `make postroute` | repair of setup, hold and slew on the routed database with sign-off's parasitics |
+| `make signoff` | everything above, the whole `signoff run` and the own checks (85 minutes more) |
+| `make eco` | the ECO rounds on a copy of the routed base, and the instance count against the base |
+| `make eco-count-broken` | the instance count on a bad input, which it must refuse |
+| `make ir`, `make ir-db DB=...` | the project's own static IR drop of the floorplanned grid, or of another database (no usable figure on a routed one, run IR2) |
+| `make scan-shift xprop reverse-latency` | own simulations |
+| `make slvt-share pin-order endpoints-877 clock-figures` | own layout figures of a database (`DB=`) |
 | `make ci` | the CI checks above |
 
-build/ holds every database and report. A stage is redone when the content of its sources changes. doc/placed.png
-and doc/routed.png are generated by flow/layout_image.py from a placed or routed DEF.
+build/ holds every database and report. A stage is redone when the content of its sources changes.
