@@ -21,6 +21,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+set x_pitch 0.432
+set y_pitch 2.16
 set core_width 324.864
 set core_height 203.04
 set margin 2.16
