@@ -27,6 +27,10 @@ GRT_REPAIR = 1
 # takes over two hours on 12 threads and its memory reaches 48 GB, so the base stops after the first pass and keeps
 # the violations that are left; the routing check of the whole sign-off lists them.
 DROUTE_END_ITER = 0
+# 1: the units are synthesized as one flat module, so that the mapper can take the inverter after each QN-only flop
+# into the logic of the next unit. It left 99,169 cells (10,056 inverters) in place of 104,827 (15,642), but placed
+# setup went from -88.2 to -169.3 ps, with 7,477 SLVT cells against 23,238 (run S5).
+FLAT_SYNTHESIS = 0
 BUILD ?= build/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 FLOW_SDC ?= constraints/omolon_tpr.sdc
@@ -40,7 +44,7 @@ export NUM_CORES
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD_DIR) FLOW_VARIANT=base \
 	NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(RTL_FILES))" SDC_FILE=$(FLOW_SDC_FILE) \
-	DONT_USE_CELLS="$(DONT_USE)"
+	DONT_USE_CELLS="$(DONT_USE)" SYNTH_HIERARCHICAL=$(if $(filter 1,$(FLAT_SYNTHESIS)),0,1)
 SYNTH_RESULTS = $(BUILD)/results/asap7/omolon_tpr/base
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
@@ -50,7 +54,7 @@ OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 # A stage is redone when the content of its sources changes, not their dates, so that a checkout over a kept
 # build folder rebuilds only what changed. A stamp is rewritten only when the checksums of its sources differ.
 STAMPS = $(BUILD)/stamps
-SOURCES_synth = $(RTL_FILES) $(FLOW_SDC) flow/config.mk
+SOURCES_synth = $(RTL_FILES) $(FLOW_SDC) flow/config.mk flow/unit_names.tcl
 SOURCES_units = flow/report_units.tcl
 SOURCES_floorplan = flow/setup.tcl flow/floorplan.tcl
 SOURCES_pins = flow/pins.tcl
@@ -80,8 +84,14 @@ FORCE:
 # SYNTHESIS
 synth: $(BUILD)/reports/synth_units.txt
 
+# ORFS redoes synthesis only for newer RTL or libraries, so its results are removed when the stamp changes. The flat
+# netlist's mapped cells are then given the unit of the logic they feed.
+STAMP_SETTINGS_synth = FLAT_SYNTHESIS=$(FLAT_SYNTHESIS)
+
 $(SYNTH_RESULTS)/1_synth.odb: $(STAMPS)/synth.sha256
+	rm -f $(SYNTH_RESULTS)/1_*
 	$(ORFS) synth
+	$(if $(filter 1,$(FLAT_SYNTHESIS)),SYNTH_DB=$@ $(OPENROAD) -log $(BUILD)/logs/unit_names.log flow/unit_names.tcl)
 
 $(BUILD)/reports/synth_units.txt: $(SYNTH_RESULTS)/1_synth.odb $(STAMPS)/units.sha256
 	mkdir -p $(BUILD)/reports $(BUILD)/logs

@@ -28,9 +28,15 @@ export SYNTH_ARGS = -noabc
 
 # Units are kept as modules, so that cell counts per unit can be read from the
 # netlist and from every later database. Constants and unused ports are still
-# optimized across the module boundaries.
-export SYNTH_HIERARCHICAL = 1
+# optimized across the module boundaries. The project Makefile's FLAT_SYNTHESIS
+# sets SYNTH_HIERARCHICAL to 0 on the command line.
+export SYNTH_HIERARCHICAL ?= 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_OPT_HIER = 1
+
+# Flat names keep the unit path with the separator that the linker uses.
+ifeq ($(SYNTH_HIERARCHICAL),0)
+export SYNTH_HIER_SEPARATOR = /
+endif
 
 export SKIP_REPORT_METRICS = 1
