@@ -128,6 +128,6 @@ when the synthesis stamp changes (ORFS itself would not redo synthesis for a cha
 flat flow can be taken up again once its mapping is understood. A hierarchical synthesis with the new Makefile gave
 104,827 cells again.
 
-Not run on S5: the clock tree, hold, routing, gate-level simulation, and sign-off's rtl check (started, see the
-report of this run's session). Nothing was tried to win back the slack, for instance a tighter ABC target or
+Not run on S5: the clock tree, hold, routing, gate-level simulation, and sign-off's rtl check (started, stopped
+unfinished after eight minutes). Nothing was tried to win back the slack, for instance a tighter ABC target or
 flattening only the merge and egress datapaths.
