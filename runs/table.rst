@@ -352,3 +352,14 @@ the flow's parasitic estimate unless the row says otherwise. Area is standard-ce
      - n/a
      - n/a
      - stage: 2,502 added, 1,580 resized; round 1: 501 added, 2,566 re-mastered
+   * - S5
+     - 967df38 (FLAT_SYNTHESIS = 1), R9's RTL
+     - flat synthesis, placement (4 threads)
+     - 909 ps
+     - -169.3 ps (placement; R9 -88.2)
+     - -954.1 ns (R9 -198.3)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 99,169 synthesized (10,056 inverters), 111,352 placed

@@ -70,8 +70,9 @@ Open:
 - RTL: the grouping of R9's failing setup endpoints (reports/setup_groups_r9.txt) leaves groups of more than 50
   endpoints that this batch did not fix in the RTL: u_merge string_slot to residue_byte (1,490, -104.2 ps),
   u_tracker sweep_active to the banks (98) and loop_bank_select to the records (113), and in u_egress patch_offset
-  to output_data (127) and the take select to patch_length. The inverters after QN-only flops (about 15,000) are
-  still in the netlist. The egress's 169 metadata entries cost about 10,700 cells.
+  to output_data (127) and the take select to patch_length. The inverters after QN-only flops (15,642) are
+  still in the netlist: flat synthesis (`FLAT_SYNTHESIS = 1`, run S5) leaves 10,056, but placed setup went from
+  -88.2 to -169.3 ps, so the default stays hierarchical. The egress's 169 metadata entries cost about 10,700 cells.
 - A new mutant survivor in the egress (write_valid_reg stuck at 1 in an entry's finalize gate enable) needs a
   better test.
 - Detailed routing converges nowhere near a session: one pass of the router takes 70 to 100 minutes and up to 48 GB
