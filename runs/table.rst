@@ -363,3 +363,14 @@ the flow's parasitic estimate unless the row says otherwise. Area is standard-ce
      - n/a
      - n/a
      - 99,169 synthesized (10,056 inverters), 111,352 placed
+   * - C3
+     - scratch copy of flow/cts.tcl (tree built by level, gates cloned to leaves), not in the flow
+     - R9's placement, tree and part of setup repair
+     - 909 ps
+     - -438.9 ps after the tree (placement estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - clk_core insertion 425 to 794 ps slow, 427 buffers and 827 gate copies

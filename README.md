@@ -29,7 +29,7 @@ Figures of the base come from run R9 (flow of a71950e, sign-off configuration of
 | Output budget, rev_in_ready | 48% of the period | -143.9 ps | R9 | not run | open (RTL fixed, not routed) |
 | Slew, capacitance | Liberty's and the SDC's limits | 1,322 slew misses, worst 0.515 ns | R9 | 59 after round 1 (estimate) | open |
 | Clock port skew, clock slew | 45.45 ps; 60 ps | 59.1 ps (149 registers); 758 pins over 60 ps | R9 | not run | open |
-| Clock tree, clk_core, slow corner | insertion at most 400 ps, spread at most 40 ps | 571 to 703 ps (spread 131 ps) | `make clock-figures` on R9 | frozen | open |
+| Clock tree, clk_core, slow corner | insertion at most 400 ps, spread at most 40 ps | 571 to 703 ps (spread 131 ps); a tree built by level with gates cloned to leaves: mean 480 ps, spread 369 ps (placement estimate, not taken) | `make clock-figures` on R9; run C3 | frozen | open |
 | Routing, DRC, LVS | no marker, no short | 90,208 router violations after one pass; 13,467 shorts; 3,275 deck markers; 3,931 LVS shorts | R9 | not run | open |
 | Static IR drop, fed at the M9 edge pins | at most 3.0% per rail | 4.09% VDD, 3.68% VSS | R9 | not run | open |
 | Power on the workload | reported | 167.59 mW | R9 | not run | reported |
