@@ -65,6 +65,75 @@ The 15 single cycles are the growth. The 74-cycle block starts once 96 metadata 
 segment, as the specification's Rates section predicts for more than 91 one-beat segments. With 85 one-beat segments
 the run passes on the same RTL.
 
+Survivor 27 on the 169-entry egress
+-----------------------------------
+
+The sign-off mutant run on c103065 leaves one survivor that is new with the 169-entry egress:
+
+.. code-block:: text
+
+   survivor 27 (all): rtl/tpr_egress.v:417: u_egress.write_valid_reg stuck at 1 in
+   'write_valid_reg & (write_entry_reg == entry)', in the logic of u_egress.entries[56].u_finalize_gate.enable
+
+It is the mutation that B1 kept as survivor 21 at line 389, moved by the deeper buffer. We checked the reasoning
+again on the RTL of 313cff2 and found no behaviour at the outputs that it changes, so no bench check can kill it and
+the bench is left as it is.
+
+- write_entry_reg and the seven write fields load together, behind the one gate enabled by finalize_valid_reg, and
+  write_valid_reg is finalize_valid_reg one cycle later. While write_entry_reg names entry 56 with no write valid,
+  the write registers still hold the values of entry 56's own last finalize, and the extra load rewrites the bits
+  the entry already holds.
+- Finalizes issue in index order (index_step modulo 169), so the next load of the write registers names entry 57, or
+  entry 0 after a core reset. Entry 56 cannot be finalized twice in a row.
+- The one case that changes state is a core reset at the edge that loads the write registers for entry 56. The
+  reset clears write_valid_reg, so the RTL drops that finalize and the mutant writes it into entry 56.
+- The reset also clears every entry pointer. The take uses the finalize fields only through entry_patch and
+  entry_flags, both gated by take_finalized, and patch_length_reg and the other patch fields reach fwd_out only
+  under patch_enable_reg. take_finalized holds for entry 56 only after a valid write for its new allocation, which
+  reloads all seven fields. The stale value is therefore overwritten before anything reads it.
+- A power-up value of 56 in write_entry_reg loads power-up values into an entry that holds power-up values, and the
+  same argument applies.
+
+We applied the mutation by hand to a private copy of tpr_egress.v, with a monitor on entry 56 that counts the
+cycles in which the mutant loads without a valid write and how many of those loads change the entry. In a second
+private copy, the core_reset run was changed to force the egress reset exactly at the edge that loads entry 56's
+write registers, then assert rst_n. That reset reaches the egress two edges ahead of the other units, which the
+real synchronizer never does. Neither copy is committed, and sign-off's design check refuses the monitored copy
+for its $display, so only the bench items of those runs count.
+The sign-off runs were started from 07d1155, whose RTL, bench and design.json are those of c103065.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Run
+     - RTL
+     - Loads without a valid write
+     - Result
+   * - ``signoff --only lock,design,bench``
+     - c103065
+     -
+     - PASS, 15 of 15 bench items
+   * - all twelve bench runs, mutant
+     - c103065 with the mutation
+     - 651 in eight runs, none changing the entry
+     - every run passes
+   * - core_reset with the forced reset, mutant
+     - c103065 with the mutation
+     - 176, one changing the entry
+     - pass
+   * - core_reset with the forced reset
+     - c103065
+     - none (176 cycles in which the mutant would load different data)
+     - pass
+   * - ``signoff --only mutants``
+     - c103065
+     -
+     - PASS in 466 s, the two survivors 0 and 27
+
+With the forced reset the mutant's entry 56 differs from the RTL's, and the core_reset run still passes against the
+model on both. This is an argument and a set of runs, not a proof.
+
 What is open
 ------------
 
@@ -73,3 +142,4 @@ What is open
 - Coverage and mutants were not run on the bench of 12ed549, nor on the egress change in progress.
 - The random power-up values depend on the simulator's seed and on the order of the RTL's variables. Seed 7 showed
   the old handshake fault, but a later RTL change can move it.
+- Survivor 27 stays. Only a formal check of the outputs with and without the mutation would close it.
