@@ -73,8 +73,8 @@ Open:
   to output_data (127) and the take select to patch_length. The inverters after QN-only flops (15,642) are
   still in the netlist: flat synthesis (`FLAT_SYNTHESIS = 1`, run S5) leaves 10,056, but placed setup went from
   -88.2 to -169.3 ps, so the default stays hierarchical. The egress's 169 metadata entries cost about 10,700 cells.
-- A new mutant survivor in the egress (write_valid_reg stuck at 1 in an entry's finalize gate enable) needs a
-  better test.
+- Two mutant survivors remain, the same two as in run B1 (the egress one has moved with the 169 entries). Both are
+  shown equivalent by reasoning and by simulation of hand-mutated copies (runs B1 and B2), not by proof.
 - Detailed routing converges nowhere near a session: one pass of the router takes 70 to 100 minutes and up to 48 GB
   on 12 threads. The post-route stage's incremental route on R9 stopped on DRT-1231 at 14.5 GB (ECO0).
 - The ECO's instance budget: round 1 alone takes 3,067 of the 4,000 instances before any hold repair.
