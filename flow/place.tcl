@@ -63,20 +63,30 @@ set guide_halo [expr {round(2.0 * $dbu)}]
 lassign [macro_bounds u_egress/*] egress_x0 egress_y0 egress_x1 egress_y1
 lassign [macro_bounds u_tracker/*] tracker_x0 tracker_y0 tracker_x1 tracker_y1
 set core [$block getCoreArea]
-set guide_west [expr {round(20.0 * $dbu)}]
+set guide_cells {}
+set guide_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match u_egress/* [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    lappend guide_cells $inst
+    set master [$inst getMaster]
+    set guide_area [expr {$guide_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+
+# The band reaches at least 20 um west of the row, and further west where the egress cells would fill more than
+# 62% of it: with 169 metadata entries (run E6) they take 8,307 um2, which the 20 um band held at 115% of its free
+# area once padding and the channel blockages were counted.
+set band_height [expr {($tracker_y0 - $guide_halo - $egress_y1 - $guide_halo) / double($dbu)}]
+set band_width [expr {$guide_area / 0.62 / $band_height}]
+set guide_west [expr {round(max(20.0, $band_width - ([$core xMax] - $egress_x0) / double($dbu)) * $dbu)}]
 set guide_box [list [expr {$egress_x0 - $guide_west}] [expr {$egress_y1 + $guide_halo}] \
   [$core xMax] [expr {$tracker_y0 - $guide_halo}]]
 set guide_region [odb::dbRegion_create $block egress_guide]
 $guide_region setRegionType EXCLUSIVE
 odb::dbBox_create $guide_region {*}$guide_box
 set guide_group [odb::dbGroup_create $guide_region egress_guide]
-set guide_area 0.0
-foreach inst [$block getInsts] {
-  if {[string match u_egress/* [$inst getName]] && ![[$inst getMaster] isBlock]} {
-    $guide_group addInst $inst
-    set master [$inst getMaster]
-    set guide_area [expr {$guide_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  }
+foreach inst $guide_cells {
+  $guide_group addInst $inst
 }
 lassign $guide_box gx0 gy0 gx1 gy1
 puts [format "egress guide %.2f %.2f %.2f %.2f um: %d cells, %.1f um2 in %.1f um2" \
