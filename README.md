@@ -75,6 +75,9 @@ Open:
   -88.2 to -169.3 ps, so the default stays hierarchical. The egress's 169 metadata entries cost about 10,700 cells.
 - Two mutant survivors remain, the same two as in run B1 (the egress one has moved with the 169 entries). Both are
   shown equivalent by reasoning and by simulation of hand-mutated copies (runs B1 and B2), not by proof.
+- The egress placement guide is now sized from the egress cell area: with the 169 metadata entries it starts about
+  58 um west of the egress row, where the 20 um band had stopped global placement at 115% of its free area. Egress
+  cells west of buffer 0 were the cause of R6's congestion (run E2), so this band has to be judged at global route.
 - Detailed routing converges nowhere near a session: one pass of the router takes 70 to 100 minutes and up to 48 GB
   on 12 threads. The post-route stage's incremental route on R9 stopped on DRT-1231 at 14.5 GB (ECO0).
 - The ECO's instance budget: round 1 alone takes 3,067 of the 4,000 instances before any hold repair.
