@@ -94,7 +94,13 @@ puts [format "egress guide %.2f %.2f %.2f %.2f um: %d cells, %.1f um2 in %.1f um
   [expr {$gy1 / double($dbu)}] [llength [$guide_group getInsts]] $guide_area \
   [expr {($gx1 - $gx0) * ($gy1 - $gy0) / double($dbu * $dbu)}]]
 
+# The scan enable tree below replaces whatever repair puts on scan_en, so its net is left alone here. With the 169
+# metadata entries it has 31,039 loads, and the timing-driven repair inside global placement rebuilt its Steiner tree
+# for each buffer, which held the first timing-driven pass for over 30 minutes.
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+$scan_enable_net setDoNotTouch 1
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+$scan_enable_net setDoNotTouch 0
 
 foreach inst [$guide_group getInsts] {
   $guide_group removeInst $inst
