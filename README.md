@@ -79,8 +79,8 @@ Open:
   58 um west of the egress row, where the 20 um band had stopped global placement at 115% of its free area. Egress
   cells west of buffer 0 were the cause of R6's congestion (run E2), so this band has to be judged at global route.
 - No database of the batch's netlist is placed yet: in the full flow the first timing-driven pass of global
-  placement had not ended its repair after 30 minutes, in three trials (with the fitted and with the kit's
-  parasitic values, and with 96 metadata entries). The cause is not found; CI places without those passes.
+  placement had not ended its repair after 30 minutes (fitted parasitic values, 169 entries), nor after 10 and 16
+  minutes in trials with the kit's values and with 96 entries, which were then stopped. The cause is not found; CI places without those passes.
 - Detailed routing converges nowhere near a session: one pass of the router takes 70 to 100 minutes and up to 48 GB
   on 12 threads. The post-route stage's incremental route on R9 stopped on DRT-1231 at 14.5 GB (ECO0).
 - The ECO's instance budget: round 1 alone takes 3,067 of the 4,000 instances before any hold repair.
