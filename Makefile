@@ -290,8 +290,10 @@ early: $(BUILD)/$(CHECK_STAGE).odb
 model:
 	$(MAKE) -C model model
 
-ci: CHECK_STAGE = gplaced
-ci: bench ci-flow early
+# CHECK_STAGE is passed down on the command line: a target-specific value would not
+# reach the prerequisite lists, which make expands when it reads this file.
+ci:
+	$(MAKE) bench ci-flow early CHECK_STAGE=gplaced
 
 # The whole sign-off on the routed database and GDS, outside CI. The
 # project's own scripts follow it, and every one of them runs even when an
