@@ -97,6 +97,11 @@ puts [format "egress guide %.2f %.2f %.2f %.2f um: %d cells, %.1f um2 in %.1f um
 # The scan enable tree below replaces whatever repair puts on scan_en (31,039 loads), so its net is left alone here.
 set scan_enable_net [[$block findBTerm scan_en] getNet]
 $scan_enable_net setDoNotTouch 1
+# Left unbuffered, that net's 31,039 loads put about -177 ns on every scan_en path (timing-driven pass of
+# the 313cff2 netlist, GPL-0106), so the timing-driven net weights went to those paths and not to the
+# datapath; placed setup came out at -665.9 ps (CI's full placement) against R9's -88.2 ps. The paths
+# from scan_en are taken out of timing for global placement only and timed again once its tree is built.
+set_false_path -from [get_ports scan_en]
 # CI (PLACE_STOP = global) places without the timing-driven passes: on the netlist of 313cff2 the first pass's
 # repair had not ended after 30 minutes, and CI judges constraints, legality and the scan and floorplan targets,
 # which that repair does not change.
@@ -305,6 +310,7 @@ while {1} {
   puts "scan enable tree level $level: [llength $points] loads in $index groups"
   incr level
 }
+unset_path_exceptions -from [get_ports scan_en]
 
 # CI STOP
 # CI ends the stage here, once the chains are stitched and the scan enable tree
