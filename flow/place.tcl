@@ -9,6 +9,7 @@ set dbu [$block getDbUnitsPerMicron]
 # stops on any warning while the SDC is read.
 utl::teeStringBegin
 read_sdc $::env(FLOW_SDC_FILE)
+source $::env(FLOW_DIR)/../constraints/scan_ports.sdc
 set sdc_log [utl::teeStringEnd]
 if {[regexp {\[WARNING STA-[0-9]+\][^\n]*} $sdc_log warning]} {
   error "the flow SDC does not read clean: $warning"
