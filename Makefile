@@ -314,3 +314,4 @@ signoff: gds
 include verify/verify.mk
 include reports/reports.mk
 include eco/eco.mk
+include flow/views.mk
