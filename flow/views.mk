@@ -58,7 +58,7 @@ views:
 	tclsh flow/views_sdc.tcl $(FLOW_SDC) $(VIEWS_DIR)/logs/model.sdc
 	for corner in $(VIEWS_CORNERS); do \
 	  $(VIEWS_ENV) VIEWS_CORNER=$$corner VIEWS_SDC=$(abspath $(VIEWS_DIR))/logs/model.sdc \
-	    VIEWS_SPEF=$(abspath $(VIEWS_DIR))/omolon_tpr_$$corner.spef \
+	    VIEWS_MODEL=$(abspath $(VIEWS_DIR))/omolon_tpr_$$corner.lib \
 	    $(call views_timed,liberty_$$corner,$(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/liberty_$$corner.log) \
 	    flow/views_timing.tcl; \
 	done
@@ -66,7 +66,6 @@ views:
 # The SDC of each sign-off mode, written out at the slow corner.
 	for mode in func shift; do \
 	  $(VIEWS_ENV) VIEWS_CORNER=slow VIEWS_MODE=$$mode VIEWS_SDC=constraints/$$mode.sdc \
-	    VIEWS_SPEF=$(abspath $(VIEWS_DIR))/omolon_tpr_slow.spef \
 	    $(call views_timed,sdc_$$mode,$(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/sdc_$$mode.log) \
 	    flow/views_timing.tcl; \
 	done
@@ -82,13 +81,19 @@ views-check:
 	tclsh flow/views_check.tcl $(VIEWS_DIR)/omolon_tpr_fast.lib $(VIEWS_DIR)/omolon_tpr_slow.lib \
 	  | tee $(VIEWS_DIR)/logs/check.txt
 
-# The slow model given as the fast one, as a session with both corners loaded would write it, must be refused.
+# The bad model is the fast one written in a session with the slow corner loaded first, from the views' own SDC
+# and SPEF, so make views must have run. It takes about 6 minutes and 4.8 GB on R9.
 views-check-broken:
-	if tclsh flow/views_check.tcl $(VIEWS_DIR)/omolon_tpr_slow.lib $(VIEWS_DIR)/omolon_tpr_slow.lib \
+	$(VIEWS_ENV) VIEWS_CORNER=fast VIEWS_EXTRA_CORNERS=slow VIEWS_SDC=$(abspath $(VIEWS_DIR))/logs/model.sdc \
+	  VIEWS_MODEL=$(abspath $(VIEWS_DIR))/logs/broken_fast.lib \
+	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/broken_fast.log flow/views_timing.tcl
+	if tclsh flow/views_check.tcl $(VIEWS_DIR)/logs/broken_fast.lib $(VIEWS_DIR)/omolon_tpr_slow.lib \
 	    > $(VIEWS_DIR)/logs/check_broken.txt; then \
-	  echo "FAIL views-check-broken: the slow model passed as the fast one"; exit 1; \
-	elif grep -q "is not below slow" $(VIEWS_DIR)/logs/check_broken.txt; then \
-	  echo "PASS views-check-broken: the slow model was refused as the fast one"; \
+	  echo "FAIL views-check-broken: a fast model written with the slow corner loaded passed"; exit 1; \
+	elif grep -q "of slow .* ps, over" $(VIEWS_DIR)/logs/check_broken.txt; then \
+	  tail -3 $(VIEWS_DIR)/logs/check_broken.txt; \
+	  echo "PASS views-check-broken: a fast model written with the slow corner loaded was refused"; \
 	else \
+	  cat $(VIEWS_DIR)/logs/check_broken.txt; \
 	  echo "FAIL views-check-broken: refused without the expected message"; exit 1; \
 	fi

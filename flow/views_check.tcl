@@ -1,5 +1,8 @@
-# Every output's clock-to-output in the fast model must lie below the slow model's. A fast model written with the
-# slow libraries also loaded carries the slow clock-to-output, which hides hold misses at the top.
+# Every clock-to-output arc of the fast model must be at most 70% of the slow model's. A fast model written with the
+# slow libraries also loaded carries the slow clock arrival, which hides hold misses at the top. On R9 such a model
+# read 99.7% to 100% of the slow one (859.6 against 861.0 ps on fwd_out_tvalid), below it by 0.1 to 2.4 ps, so a
+# plain comparison passed it. Models of sessions of their own read 58% to 66% (fast) and 73% to 78% (typical).
+set limit 0.7
 
 # CLOCK-TO-OUTPUT BY PIN
 # The first entry of cell_rise and of cell_fall, at the smallest load, of every rising_edge arc.
@@ -48,13 +51,15 @@ dict for {pin slow_arcs} $slow {
   }
   foreach {table slow_value} $slow_arcs {
     set fast_value [dict get [dict get $fast $pin] $table]
-    if {$fast_value >= $slow_value} {
+    set ratio [expr {$fast_value / $slow_value}]
+    if {$ratio > $limit} {
       if {$failures < 20} {
-        puts [format "FAIL %s %s: fast %.1f ps is not below slow %.1f ps" $pin $table $fast_value $slow_value]
+        puts [format "FAIL %s %s: fast %.1f ps is %.1f%% of slow %.1f ps, over %.0f%%" $pin $table $fast_value \
+          [expr {100 * $ratio}] $slow_value [expr {100 * $limit}]]
       }
       incr failures
-    } elseif {$margin eq "" || $slow_value - $fast_value < [lindex $margin 0]} {
-      set margin [list [expr {$slow_value - $fast_value}] $pin $table $fast_value $slow_value]
+    } elseif {$margin eq "" || $ratio > [lindex $margin 0]} {
+      set margin [list $ratio $pin $table $fast_value $slow_value]
     }
   }
 }
@@ -69,6 +74,6 @@ if {$failures} {
   puts "FAIL clock-to-output of the fast model against the slow one: $failures faults"
   exit 1
 }
-lassign $margin difference pin table fast_value slow_value
-puts [format "PASS clock-to-output below the slow model's on all %d outputs, closest %s %s: fast %.1f ps, slow %.1f ps" \
-  [dict size $slow] $pin $table $fast_value $slow_value]
+lassign $margin ratio pin table fast_value slow_value
+puts [format "PASS fast clock-to-output at most %.0f%% of the slow model's on all %d outputs, highest %s %s: %.1f of %.1f ps (%.1f%%)" \
+  [expr {100 * $limit}] [dict size $slow] $pin $table $fast_value $slow_value [expr {100 * $ratio}]]
