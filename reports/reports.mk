@@ -14,7 +14,7 @@ REPORT_OPENROAD = openroad -no_init -threads 2 -exit
 REPORT_ENV = BUILD_DIR=$(abspath $(BUILD)) FLOW_DIR=$(CURDIR)/flow FLOW_SDC_FILE=$(abspath $(REPORT_SDC)) \
 	REPORT_SPEF="$(REPORT_SPEF)"
 
-.PHONY: slvt-share slvt-share-broken pin-order pin-order-broken endpoints-877 endpoints-877-broken \
+.PHONY: slvt-share slvt-share-broken pin-order pin-order-broken pin-order-file pin-order-file-broken endpoints-877 endpoints-877-broken \
 	clock-figures clock-figures-broken reports-own reports-own-broken
 
 # Runs a target's script on a bad input and passes only when the script fails
@@ -57,6 +57,48 @@ pin-order-broken:
 	  $(REPORT_OPENROAD) -log $(OWN)/break_pins.log reports/break_pins.tcl
 	$(call expect_failure,REPORT_DB=$(OWN)/broken_pins.odb REPORT_FILE=$(OWN)/broken_north_pin_order.txt,\
 	  reports/pin_order.tcl,$(OWN)/broken_pin_order.log,FAIL fwd_in pin 0 from the west)
+
+# COMMITTED PIN ORDER
+# doc/north_pin_order.txt is written by reports/pin_order.tcl (make pin-order, then copied) and goes to the
+# pipeline's owner. The order written from DB must equal it line for line, the header line aside, which names the
+# database. The comparison runs even when the order breaks a rule, so that both faults are shown.
+PIN_ORDER_FILE = doc/north_pin_order.txt
+
+# $(call pin_order_compare,database,written file,log)
+define pin_order_compare
+status=0; \
+rm -f $(2) $(2).diff; \
+REPORT_DB=$(1) REPORT_FILE=$(2) $(REPORT_OPENROAD) -log $(3) reports/pin_order.tcl || status=1; \
+if [ ! -s $(2) ]; then \
+  echo "FAIL no pin order was written from $(1)"; status=1; \
+elif ! diff <(tail -n +2 $(PIN_ORDER_FILE)) <(tail -n +2 $(2)) > $(2).diff; then \
+  echo "FAIL the north pin order of $(1) differs from $(PIN_ORDER_FILE) ($$(grep -c '^[<>]' $(2).diff) lines, in $(2).diff)"; \
+  head -4 $(2).diff; status=1; \
+else \
+  echo "PASS the north pin order of $(1) equals $(PIN_ORDER_FILE)"; \
+fi; \
+exit $$status
+endef
+
+pin-order-file:
+	mkdir -p $(OWN)
+	$(call pin_order_compare,$(DB),$(OWN)/north_pin_order_file.txt,$(OWN)/pin_order_file.log)
+
+# Two pins trade places in the bad database.
+pin-order-file-broken:
+	mkdir -p $(OWN)
+	REPORT_DB=$(DB) BROKEN_DB=$(OWN)/broken_pins_file.odb \
+	  $(REPORT_OPENROAD) -log $(OWN)/break_pins_file.log reports/break_pins.tcl
+	if ( $(call pin_order_compare,$(OWN)/broken_pins_file.odb,$(OWN)/broken_north_pin_order_file.txt,$(OWN)/broken_pin_order_file.log) ) \
+	    > $(OWN)/broken_pin_order_file.txt; then \
+	  echo "FAIL pin-order-file-broken: a database with two pins swapped matched $(PIN_ORDER_FILE)"; exit 1; \
+	elif grep -q "differs from $(PIN_ORDER_FILE)" $(OWN)/broken_pin_order_file.txt; then \
+	  cat $(OWN)/broken_pin_order_file.txt; \
+	  echo "PASS pin-order-file-broken: a database with two pins swapped was refused"; \
+	else \
+	  cat $(OWN)/broken_pin_order_file.txt; \
+	  echo "FAIL pin-order-file-broken: refused without the expected message"; exit 1; \
+	fi
 
 # SETUP ENDPOINTS AT 877 AND 909 PS
 # Both periods run. MAX_FAILING, when given, is the most failing endpoints
