@@ -54,13 +54,75 @@ Pin order file
 --------------
 
 The north pin order is a deliverable for the pipeline's owner, who places the neighbouring logic and its pins to
-match. The pin placement step writes it from the database, one line a pin, with the edge, the position in order, the
-pin name, the layer (M5 or M7) and x in um. The buses run west to east in pipeline order: fwd_in, desc, rev_in,
-rev_out, fwd_out. Byte lane 0 of fwd_in is at the west end, and byte lane 0 of fwd_out at the east end. The pins are
-frozen with the base revision, so the ECO revision has the same file.
+match. reports/pin_order.tcl (``make pin-order``) writes it from a database, one line a pin, with the position in
+order, the pin name, its bus, signal and bit, the layer (M5 or M7) and x in um, and checks the bus order, the layers
+and the byte lanes. The buses run west to east in pipeline order: fwd_in, desc, rev_in, rev_out, fwd_out. Byte lane 0
+of fwd_in is at the west end, and byte lane 0 of fwd_out at the east end. ``make pin-order-file DB=...`` writes the
+order of a database again and fails when it differs from the committed file in any line but the first, which names the
+database. The pins are frozen with the base revision, so the ECO revision has the same file.
 
 The AXI4-Lite, clock, reset, scan and interrupt pins are on the south edge. The supply pins are the ends of the M9
 straps at the north and south edges.
+
+Clock
+-----
+
+The block has one clock port, clk, at 909 ps in the base revision and 877 ps in the ECO revision. Its tree is built
+inside the block from clk to every register, clock gate and SRAM, and the chip balances its own tree against the
+block's insertion delay. These figures were measured on the routed base of run R9 with sign-off's parasitics, one
+corner loaded in each session, from an ideal edge at clk and without derates (``make views``, logs/clock_latency_*):
+
+.. list-table:: clk_core insertion delay, run R9
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Corner
+     - Earliest sink (an SRAM)
+     - Mean over the registers
+     - Latest sink
+   * - slow (SS)
+     - 462.5 ps
+     - 576.5 ps
+     - 649.9 ps
+   * - typical (TT)
+     - 368.5 ps
+     - 445.4 ps
+     - 503.5 ps
+   * - fast (FF)
+     - 318.4 ps
+     - 372.7 ps
+     - 422.6 ps
+
+The figures are for the rising edge. They read lower than those of ``make clock-figures`` on R9 (571 to 703 ps at the
+slow corner), which include the port's BUFx4 driver and the 5% late derate. The Liberty models carry the same
+insertion in their arcs, so a chip timed with them sees it without an extra latency.
+
+Port budgets
+------------
+
+Each port gets the outside share of its clock's period that the specification gives in its section Port budgets.
+The share counts from the mean clock arrival at the block's registers, not from the clk pin, so the chip must
+launch and capture around that arrival, which the Liberty models do for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Ports
+     - Outside share
+   * - fwd_in_*, fwd_out_*
+     - 40% of clk_core
+   * - desc_*
+     - 46% of clk_core
+   * - rev_in_*, rev_out_*
+     - 48% of clk_core
+   * - axil_*, axil_aresetn
+     - 50% of clk_axil
+   * - rst_n, irq, clkdiv_phase, scan_*
+     - 50% of clk_core
+
+The hold side of every port is 0 ps outside. Sign-off times the ports with a BUFx4 driver on every input and 5 fF on
+every output, so a driver or load weaker than that uses up outside share.
 
 AXI4-Lite clock at the boundary
 -------------------------------
@@ -103,6 +165,15 @@ which ends four to five edges after the release. The two resets can be asserted 
   A commit in flight has written either the whole string or nothing, so it is repeated.
 - The upstream need not stop for a core reset. The ingress finds the next start of segment, and pairing by tag
   realigns the descriptor stream.
+
+Scan
+----
+
+Full scan has 16 chains, from scan_in[i] to scan_out[i], of 1,562 to 1,563 flops each on run R9. The chains invert,
+because the kit's scan flop has only an inverting output. The chip holds scan_en and scan_mode at 0 in functional
+use. In shift both are 1 and clk runs at 200 MHz (5 ns), with 40% of that period outside on every port. scan_mode
+also bypasses the two reset synchronizers and makes clk_axil run at the core rate, so the chip's test controller must
+not rely on rst_n or axil_aresetn while it is 1.
 
 Renumbering
 -----------
@@ -160,5 +231,81 @@ Power
 -----
 
 The block's supply pins are the ends of its M9 straps on the north and south edges, about 56 for each net on each
-edge. The chip grid must reach all of them. The block's own static drop is held to 3% per rail from those pins, and
-the chip grid's drop up to them is the chip's share.
+edge. The chip grid must reach all of them. The specification's limit of 3% static drop per rail is the block's own
+share, counted from those pins. The chip grid's drop up to the pins comes on top of it and is the chip's share.
+
+Sign-off's IR check feeds the grid at these pins, the last 2 um of each M9 strap on both edges, with the
+workload's power (167.59 mW on run R9). Run R9 reads 4.09% on VDD and 3.68% on VSS, at the tracker banks, so the
+block does not yet keep to its share.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the base revision into build/flow/views/base, and ``make views
+VIEWS_REVISION=eco`` those of the ECO revision into build/flow/views/eco. Both start from the revision's routed
+database and fail when a view cannot be written. The views are build products and are not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - omolon_tpr.gds
+     - Layout, a copy of the revision's GDS. The SRAMs stay empty cells, since the kit's views have no layout.
+   * - omolon_tpr.lef
+     - Abstract (write_abstract_lef), with the signal pins on M5 and M7 and the supply pins on M9.
+   * - omolon_tpr.v
+     - Netlist without fill, decap and tap cells.
+   * - omolon_tpr_slow.lib, _typical.lib, _fast.lib
+     - Timing models (write_timing_model), each written in a session with only its corner's libraries and SPEF.
+   * - omolon_tpr_slow.spef, _typical.spef, _fast.spef
+     - Parasitics. Sign-off's extraction when the revision has one (logs/sources.txt says which), else the kit's
+       rules.
+   * - omolon_tpr_func.sdc, omolon_tpr_shift.sdc
+     - The two sign-off modes, written out by OpenSTA with the port delays resolved.
+
+The timing models come from the flow's SDC with two changes, made when the views are written:
+
+- No driving cell on the inputs. write_timing_model would count the driver of clk into every arc, about 25 ps.
+- No clk_axil. write_timing_model writes arcs only for clocks that enter at a port, and left the AXI4-Lite ports
+  without any arc. Their registers are then timed on clk through the clock gate, and the chip times these ports
+  with the multicycle form given above (setup 2, hold 1 on clk).
+
+The models were written with the block's derates in force (5% OCV, 10% on the SRAMs), so the chip leaves the block's
+cell out of its own derates. scan_en and scan_mode are free in the models, so the scan ports have arcs too. ``make
+views`` ends with ``make views-check``, which fails when any clock-to-output arc of the fast model is over 70% of the
+slow model's. On R9 the fast model read 58% to 66% of the slow one, and a fast model written with the slow corner also
+loaded read 99.7% to 100%, since the slow corner's clock arrival had replaced the fast one's.
+
+On run R9 the base views took 13 to 16 minutes on 2 threads, most of it in the five timing sessions of 1.5 to 4
+minutes and 3 GB each (run V1).
+
+The ECO revision's views need its routed database (build/eco/final.odb), its GDS (build/eco/final.gds) and, for
+sign-off's parasitics, a sign-off run of the ECO configuration with its output in build/signoff/eco_full. None of them
+exists yet, so ``make views VIEWS_REVISION=eco`` stops at the missing database.
+
+ECO revision
+------------
+
+The ECO revision raises clk to 877 ps (1.14 GHz) on the routed base database, without resynthesis. Everything that
+the chip sees is frozen with the base: the RTL and the netlist's logic, the ports and pins and so the pin order file,
+the outline, the macros and their places, and the structure of the clock tree. Each round may only resize cells,
+swap their threshold voltage, add buffers, inverter pairs and cloned gates, and swap like pins. All rounds together
+may add, change or move at most 4,000 instances. Sign-off's ECO configuration holds a round to these rules against
+the routed base (``make eco-frozen``) and to the same limits at 877 ps.
+
+What changes for the chip:
+
+- Every port budget is the same share of the shorter period (the specification, Port budgets, gives both), and the
+  AXI4-Lite ports get 877 ps outside.
+- The tree's cells and nets are kept, but resized and swapped flops change its loads, so the insertion delay is
+  measured again on the ECO database, whose views carry it.
+- The throughput target is 583.6 Gb/s at 877 ps.
+
+The rounds are scripts in eco/, run by ``make eco`` on copies of the routed base, each with sign-off's parasitics of
+its start. Round 1 (eco/round1.tcl) repairs slew, then swaps up to 2,500 LVT cells on failing paths to SLVT.
+
+Done so far: round 1 as a dry run on run R9 (run ECO0). At 877 ps setup went from -457.4 to -340.8 ps, on the
+session's own estimate, and the round changed 3,067 instances before any hold repair or routing. No ECO database has
+been routed, sign-off has not been run on one, and no ECO views exist. Neither revision is signed off.
