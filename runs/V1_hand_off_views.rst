@@ -11,10 +11,10 @@ AXI4-Lite ports without arcs
 
 The first slow model, written from the flow's SDC without the driving cell, had no timing arc on 118 signal pins:
 every AXI4-Lite port, fwd_out_tkeep[0], scan_in[2] to [6] and scan_out[0] and [2] to [5] (not traced, presumably
-chains that start or end on AXI4-Lite registers). write_timing_model writes arcs only for clocks that enter at a port, and clk_axil is made by a clock gate
-inside the block. The models' SDC (flow/views_sdc.tcl) therefore also leaves out clk_axil and refers the AXI4-Lite
-port delays to clk_core, so that those registers are timed on clk through the gate. The arcs of the other ports did
-not change (fwd_in_tdata[5] compared in full).
+chains that start or end on AXI4-Lite registers). write_timing_model writes arcs only for clocks that enter at a
+port, and clk_axil is made by a clock gate inside the block. The models' SDC (flow/views_sdc.tcl) therefore also
+leaves out clk_axil and refers the AXI4-Lite port delays to clk_core, so that those registers are timed on clk
+through the gate. The arcs of the other ports did not change (fwd_in_tdata[5] compared in full).
 
 .. list-table::
    :header-rows: 1
