@@ -124,7 +124,15 @@ module tpr_merge #(
     wire m2_free;
     wire m3_free;
     wire m3_write;
-    wire can_write;
+
+    // Terms without out_ready, which arrives late from the checksum unit. They are kept as nets
+    // so that synthesis does not fold out_ready back into the middle of the logic.
+    (* keep = "true" *) wire write_now;           // m3_write alone
+    (* keep = "true" *) wire write_on_ready;      // m3_write with out_ready
+    (* keep = "true" *) wire write_after_emit;    // m3_free with out_ready
+    (* keep = "true" *) wire m3_free_now;
+    (* keep = "true" *) wire m2_free_now;
+    (* keep = "true" *) wire write_room;          // room for stage 3 without out_ready
     wire emit;
 
     // =====================================================================================
@@ -518,6 +526,7 @@ module tpr_merge #(
     reg [9:0]   m2_piece_position [0:UNITS-1];
     reg [5:0]   m2_piece_shift [0:UNITS-1];
     reg [6:0]   m2_piece_count [0:UNITS-1];
+    reg [7:0]   m2_string_slot [0:UNITS-1];   // one-hot ring slot of the unit's string
     reg [9:0]   m2_total;
     reg [9:0]   m2_flow;
     reg         m2_passthrough;
@@ -532,11 +541,17 @@ module tpr_merge #(
     reg         m2_several;
     reg [13:0]  m2_payload_length;
 
+    // A copy of m2_valid drives the stage 2 clock gate alone, so that the gate's enable does not wait
+    // for the buffers of m2_free, which holds the whole of stage 1.
+    (* keep = "true" *) reg m2_valid_gate;
+
     always @(posedge clk) begin
         if (core_reset) begin
             m2_valid <= 1'b0;
+            m2_valid_gate <= 1'b0;
         end else if (m2_free) begin
             m2_valid <= bytes_pass | (pops != 3'd0);
+            m2_valid_gate <= bytes_pass | (pops != 3'd0);
         end
     end
 
@@ -544,7 +559,7 @@ module tpr_merge #(
 
     tpr_clock_gate u_m2_gate (
         .clk         (clk),
-        .enable      (m2_free),
+        .enable      (~m2_valid_gate | m3_free_now | (write_after_emit & out_ready)),
         .test_enable (test_enable),
         .gated_clock (m2_clock)
     );
@@ -564,6 +579,7 @@ module tpr_merge #(
             m2_piece_position[unit_index] <= piece_position[unit_index];
             m2_piece_shift[unit_index] <= piece_shift[unit_index];
             m2_piece_count[unit_index] <= piece_count[unit_index];
+            m2_string_slot[unit_index] <= slot_rotate(view_slot, unit_index[2:0]);
         end
         m2_total <= pass_total;
         m2_flow <= beat_flow;
@@ -580,7 +596,7 @@ module tpr_merge #(
         m2_payload_length <= beat_payload_length;
     end
 
-    assign m2_free = ~m2_valid | m3_free;
+    assign m2_free = m2_free_now | (write_after_emit & out_ready);
 
     // WRITE POINTER
     // The only loop of the merge: the byte write pointer, kept as a one-hot word and a lane.
@@ -673,10 +689,7 @@ module tpr_merge #(
     reg              m3_several;
     reg [31:0]       m3_point;
 
-    // Ring slots of the strings in the pass entering stage 3
     reg  [3:0] read_pointer;
-    reg  [7:0] read_slot;
-    wire [7:0] read_slot_next = m3_write ? slot_rotate(read_slot, m3_pops) : read_slot;
 
     always @(posedge clk) begin
         if (core_reset) begin
@@ -724,16 +737,18 @@ module tpr_merge #(
     wire [NWORDS*64-1:0]  base_enable;
 
     tpr_rotator u_base_rotator (
-        .clk        (clk),
-        .load       (m3_free),
-        .shift_next (write_lane + m2_base_shift),
-        .data_in    (m3_data),
-        .data_out   (base_rotated)
+        .clk         (clk),
+        .load        (m3_free),
+        .test_enable (test_enable),
+        .shift_next  (write_lane + m2_base_shift),
+        .data_in     (m3_data),
+        .data_out    (base_rotated)
     );
 
     tpr_merge_lanes #(.NWORDS(NWORDS)) u_base_lanes (
         .clk         (clk),
         .load        (m3_free),
+        .test_enable (test_enable),
         .lane_next   (write_lane),
         .count_next  (m2_base_count),
         .word_next   (write_word),
@@ -751,8 +766,9 @@ module tpr_merge #(
             tpr_merge_unit #(.NWORDS(NWORDS)) u_unit (
                 .clk                (clk),
                 .load               (m3_free),
+                .test_enable        (test_enable),
                 .queue_strings      (queue_strings),
-                .string_slot_next   (slot_rotate(read_slot_next, u[2:0])),
+                .string_slot_next   (m2_string_slot[u]),
                 .string_shift_next  (string_lane[u]),
                 .string_lane_next   (string_lane[u]),
                 .string_count_next  (m2_string_count[u]),
@@ -794,6 +810,30 @@ module tpr_merge #(
     genvar w;
     genvar l;
 
+    // BYTE WRITE ENABLES
+    // Each 8-lane group has its own copy of m3_valid, so that out_ready reaches eight gates, each of
+    // which drives the 24 residue bytes of its group. Without the copies synthesis merges them into
+    // one net of 192 loads.
+    wire [7:0] group_write;
+
+    genvar g;
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : lane_group
+            (* keep = "true" *) reg valid_copy;
+
+            always @(posedge clk) begin
+                if (core_reset) begin
+                    valid_copy <= 1'b0;
+                end else if (m3_free) begin
+                    valid_copy <= m2_valid;
+                end
+            end
+
+            assign group_write[g] = valid_copy & (write_room | (write_after_emit & out_ready));
+        end
+    endgenerate
+
     // One clock gate per residue byte replaces the byte's hold multiplexers.
     generate
         for (w = 0; w < NWORDS; w = w + 1) begin : word
@@ -803,7 +843,7 @@ module tpr_merge #(
 
                 tpr_clock_gate u_byte_gate (
                     .clk         (clk),
-                    .enable      (m3_write & byte_enable[64*w + l]),
+                    .enable      (group_write[l/8] & byte_enable[64*w + l]),
                     .test_enable (test_enable),
                     .gated_clock (byte_clock)
                 );
@@ -871,10 +911,21 @@ module tpr_merge #(
     wire word_ready = (occupancy > 10'd64)
                     | ((occupancy == 10'd64) & (closed | (m3_valid & m3_adds_bytes)));
 
-    assign emit = word_ready & (~out_valid | out_ready);
-    assign can_write = (occupancy <= 10'd64) | (emit & (occupancy <= 10'd128));
-    assign m3_write = m3_valid & can_write;
-    assign m3_free = ~m3_valid | can_write;
+    // Each control term is split into what this unit's flops decide alone and what waits for
+    // out_ready, which enters last.
+    (* keep = "true" *) wire emit_now = word_ready & ~out_valid;
+
+    assign write_room = (occupancy <= 10'd64) | (emit_now & (occupancy <= 10'd128));
+
+    assign m3_free_now = ~m3_valid | write_room;
+    assign m2_free_now = ~m2_valid | m3_free_now;
+    assign write_after_emit = word_ready & (occupancy <= 10'd128);
+    assign write_now = m3_valid & write_room;
+    assign write_on_ready = m3_valid & write_after_emit;
+
+    assign emit = emit_now | (word_ready & out_ready);
+    assign m3_write = write_now | (write_on_ready & out_ready);
+    assign m3_free = m3_free_now | (write_after_emit & out_ready);
 
     always @(posedge clk) begin
         if (core_reset) begin
@@ -882,7 +933,6 @@ module tpr_merge #(
             closed <= 1'b1;
             read_word <= {{(NWORDS-1){1'b0}}, 1'b1};
             read_pointer <= 4'd0;
-            read_slot <= 8'd1;
         end else begin
             occupancy <= occupancy + (m3_write ? m3_occupancy_step : 10'd0) - (emit ? 10'd64 : 10'd0);
             if (m3_write & m3_bytes) begin
@@ -894,7 +944,6 @@ module tpr_merge #(
             if (m3_write) begin
                 read_pointer <= read_pointer + {1'b0, m3_pops};
             end
-            read_slot <= read_slot_next;
         end
     end
 

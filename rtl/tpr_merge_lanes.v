@@ -4,36 +4,26 @@ module tpr_merge_lanes #(
 ) (
     input  wire                 clk,
     input  wire                 load,
+    input  wire                 test_enable,
     input  wire [5:0]           lane_next,  // first lane written
     input  wire [6:0]           count_next, // bytes written, 0 to 64
     input  wire [NWORDS-1:0]    word_next,  // one-hot word of the first lane
-    output wire [NWORDS*64-1:0] lane_enable
+    output reg  [NWORDS*64-1:0] lane_enable
 );
-
-    reg [5:0]        first_lane;
-    reg [6:0]        count;
-    reg [NWORDS-1:0] word;
-
-    always @(posedge clk) begin
-        if (load) begin
-            first_lane <= lane_next;
-            count <= count_next;
-            word <= word_next;
-        end
-    end
 
     // RANGE OF LANES
     // Lanes at or above the first lane go to its word, lanes below it wrap into the next word.
-    wire [6:0]  end_lane = {1'b0, first_lane} + count;
+    wire [6:0]  end_lane = {1'b0, lane_next} + count_next;
     wire [63:0] in_range;
     wire [63:0] wrapped;
+    wire [NWORDS*64-1:0] enable_next;
 
     genvar l;
     genvar w;
 
     generate
         for (l = 0; l < 64; l = l + 1) begin : lane
-            wire at_or_above = (l >= first_lane);
+            wire at_or_above = (l >= lane_next);
             wire below_end = (l < end_lane);
             wire below_wrap = end_lane[6] & (l < end_lane[5:0]);
 
@@ -43,10 +33,25 @@ module tpr_merge_lanes #(
 
         for (w = 0; w < NWORDS; w = w + 1) begin : word_lanes
             for (l = 0; l < 64; l = l + 1) begin : lane
-                assign lane_enable[64*w + l] = in_range[l]
-                                             & (wrapped[l] ? word[(w + NWORDS - 1) % NWORDS] : word[w]);
+                assign enable_next[64*w + l] = in_range[l]
+                                             & (wrapped[l] ? word_next[(w + NWORDS - 1) % NWORDS] : word_next[w]);
             end
         end
     endgenerate
+
+    // ENABLE REGISTER
+    // The decode is done while the pass waits in stage 2, so each residue byte is gated from a flop.
+    wire enable_clock;
+
+    tpr_clock_gate u_enable_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (test_enable),
+        .gated_clock (enable_clock)
+    );
+
+    always @(posedge enable_clock) begin
+        lane_enable <= enable_next;
+    end
 
 endmodule

@@ -4,10 +4,11 @@ module tpr_merge_unit #(
 ) (
     input  wire                  clk,
     input  wire                  load,
+    input  wire                  test_enable,
 
     // REPLACEMENT STRING
     input  wire [8*512-1:0]      queue_strings,
-    input  wire [7:0]            string_slot_next,     // one-hot ring slot
+    input  wire [7:0]            string_slot_next,     // one-hot ring slot, registered
     input  wire [5:0]            string_shift_next,
     input  wire [5:0]            string_lane_next,
     input  wire [6:0]            string_count_next,
@@ -26,23 +27,32 @@ module tpr_merge_unit #(
 );
 
     // STRING SELECT
-    reg [7:0] string_slot;
-
-    always @(posedge clk) begin
-        if (load) begin
-            string_slot <= string_slot_next;
-        end
-    end
-
-    reg [511:0] string_data;
+    // The string is picked from its ring slot while the pass waits in stage 2 and registered with
+    // the pass, so that stage 3 starts at the rotator. The slot keeps its string until the pass is
+    // written, since the queue refills a slot only after its release.
+    reg [511:0] string_next;
 
     always @* begin : slot_select
         integer s;
 
-        string_data = 512'd0;
+        string_next = 512'd0;
         for (s = 0; s < 8; s = s + 1) begin
-            string_data = string_data | ({512{string_slot[s]}} & queue_strings[512*s +: 512]);
+            string_next = string_next | ({512{string_slot_next[s]}} & queue_strings[512*s +: 512]);
         end
+    end
+
+    wire        string_clock;
+    reg [511:0] string_data;
+
+    tpr_clock_gate u_string_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (test_enable),
+        .gated_clock (string_clock)
+    );
+
+    always @(posedge string_clock) begin
+        string_data <= string_next;
     end
 
     // ROTATORS AND LANES
@@ -52,16 +62,18 @@ module tpr_merge_unit #(
     wire [NWORDS*64-1:0]  payload_enable;
 
     tpr_rotator u_string_rotator (
-        .clk        (clk),
-        .load       (load),
-        .shift_next (string_shift_next),
-        .data_in    (string_data),
-        .data_out   (string_rotated)
+        .clk         (clk),
+        .load        (load),
+        .test_enable (test_enable),
+        .shift_next  (string_shift_next),
+        .data_in     (string_data),
+        .data_out    (string_rotated)
     );
 
     tpr_merge_lanes #(.NWORDS(NWORDS)) u_string_lanes (
         .clk         (clk),
         .load        (load),
+        .test_enable (test_enable),
         .lane_next   (string_lane_next),
         .count_next  (string_count_next),
         .word_next   (string_word_next),
@@ -69,16 +81,18 @@ module tpr_merge_unit #(
     );
 
     tpr_rotator u_payload_rotator (
-        .clk        (clk),
-        .load       (load),
-        .shift_next (payload_shift_next),
-        .data_in    (payload_data),
-        .data_out   (payload_rotated)
+        .clk         (clk),
+        .load        (load),
+        .test_enable (test_enable),
+        .shift_next  (payload_shift_next),
+        .data_in     (payload_data),
+        .data_out    (payload_rotated)
     );
 
     tpr_merge_lanes #(.NWORDS(NWORDS)) u_payload_lanes (
         .clk         (clk),
         .load        (load),
+        .test_enable (test_enable),
         .lane_next   (payload_lane_next),
         .count_next  (payload_count_next),
         .word_next   (payload_word_next),

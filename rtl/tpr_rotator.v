@@ -2,6 +2,7 @@
 module tpr_rotator (
     input  wire         clk,
     input  wire         load,
+    input  wire         test_enable,
     input  wire [5:0]   shift_next,
     input  wire [511:0] data_in,
     output wire [511:0] data_out            // lane l = data_in lane (l - shift) mod 64
@@ -9,8 +10,17 @@ module tpr_rotator (
 
     // SHIFT COPIES
     // One copy per 8-lane group cuts the fanout of each select to 8 lanes per level. The
-    // copies are identical, so keep attributes stop synthesis from merging them.
+    // copies are identical, so keep attributes stop synthesis from merging them. They sit
+    // behind a clock gate, so the late load reaches one gate and no hold multiplexers.
     wire [47:0] shift_group;
+    wire        shift_clock;
+
+    tpr_clock_gate u_shift_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (test_enable),
+        .gated_clock (shift_clock)
+    );
 
     genvar g;
     genvar k;
@@ -20,10 +30,8 @@ module tpr_rotator (
         for (g = 0; g < 8; g = g + 1) begin : group
             (* keep = "true" *) reg [5:0] shift_amount;
 
-            always @(posedge clk) begin
-                if (load) begin
-                    shift_amount <= shift_next;
-                end
+            always @(posedge shift_clock) begin
+                shift_amount <= shift_next;
             end
 
             assign shift_group[6*g +: 6] = shift_amount;
