@@ -312,7 +312,7 @@ module tpr_ingress (
     reg [ENTRY_BITS-1:0] entry1;
     reg                  write_select;
     reg                  read_select;
-    reg                  field_select;      // copy of read_select for the segment fields
+    reg  [3:0]           field_select;      // copies of read_select for the segment fields
 
     always @(posedge clk) begin
         if (core_reset) begin
@@ -357,11 +357,13 @@ module tpr_ingress (
         entry1 <= entry_in;
     end
 
-    // The merge decodes the segment fields at the start of its longest path, so they take their own copy of the
-    // read select rather than a buffer tree shared with the 512 data bits.
+    // The merge decodes the segment fields at the start of its longest path, so they take their own copies of
+    // the read select rather than a buffer tree shared with the 512 data bits. Each copy drives at most 37
+    // selects: the count, flags and flow (bits 87 to 69), the offset (68 to 53), the payload length with its
+    // two flags (52 to 37), and the sequence number, SYN and IHL (36 to 0), which the merge only registers.
     (* keep *) always @(posedge clk) begin
         if (core_reset) begin
-            field_select <= 1'b0;
+            field_select <= 4'd0;
         end else if (beat_ready) begin
             field_select <= ~field_select;
         end
@@ -369,8 +371,13 @@ module tpr_ingress (
 
     localparam FIELD_BITS = ENTRY_BITS - 512;
 
+    wire [FIELD_BITS-1:0] field_out = {field_select[3] ? entry1[FIELD_BITS-1:69] : entry0[FIELD_BITS-1:69],
+                                       field_select[2] ? entry1[68:53] : entry0[68:53],
+                                       field_select[1] ? entry1[52:37] : entry0[52:37],
+                                       field_select[0] ? entry1[36:0] : entry0[36:0]};
+
     wire [ENTRY_BITS-1:0] entry_out = {read_select ? entry1[ENTRY_BITS-1:FIELD_BITS] : entry0[ENTRY_BITS-1:FIELD_BITS],
-                                       field_select ? entry1[FIELD_BITS-1:0] : entry0[FIELD_BITS-1:0]};
+                                       field_out};
 
     assign beat_valid = held_one;
     assign {beat_data, beat_count, beat_first, beat_last, beat_flow, beat_offset, beat_paired,
