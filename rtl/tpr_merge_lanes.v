@@ -8,17 +8,17 @@ module tpr_merge_lanes #(
     input  wire [5:0]           lane_next,  // first lane written
     input  wire [6:0]           count_next, // bytes written, 0 to 64
     input  wire [NWORDS-1:0]    word_next,  // one-hot word of the first lane
-    output reg  [NWORDS*64-1:0] lane_enable
+    output wire [NWORDS*64-1:0] lane_enable
 );
 
     // RANGE OF LANES
     // Lanes at or above the first lane go to its word, lanes below it wrap into the next word.
     wire [6:0]  end_lane = {1'b0, lane_next} + count_next;
-    wire [63:0] in_range;
-    wire [63:0] wrapped;
-    wire [NWORDS*64-1:0] enable_next;
+    wire [63:0] first_next;
+    wire [63:0] wrap_next;
 
     genvar l;
+    genvar g;
     genvar w;
 
     generate
@@ -27,20 +27,15 @@ module tpr_merge_lanes #(
             wire below_end = (l < end_lane);
             wire below_wrap = end_lane[6] & (l < end_lane[5:0]);
 
-            assign in_range[l] = (at_or_above & below_end) | below_wrap;
-            assign wrapped[l] = ~at_or_above;
-        end
-
-        for (w = 0; w < NWORDS; w = w + 1) begin : word_lanes
-            for (l = 0; l < 64; l = l + 1) begin : lane
-                assign enable_next[64*w + l] = in_range[l]
-                                             & (wrapped[l] ? word_next[(w + NWORDS - 1) % NWORDS] : word_next[w]);
-            end
+            assign first_next[l] = at_or_above & below_end;
+            assign wrap_next[l] = ~at_or_above & below_wrap;
         end
     endgenerate
 
-    // ENABLE REGISTER
-    // The decode is done while the pass waits in stage 2, so each residue byte is gated from a flop.
+    // REGISTERED RANGE AND WORD
+    // The lane range is decoded while the pass waits in stage 2, so each residue byte is gated one
+    // select away from a flop. The word comes late in stage 2 and stays a one-hot register, with a
+    // copy per 8-lane group that drives 16 selects.
     wire enable_clock;
 
     tpr_clock_gate u_enable_gate (
@@ -50,8 +45,29 @@ module tpr_merge_lanes #(
         .gated_clock (enable_clock)
     );
 
+    reg [63:0] first_lanes;                 // written in the first lane's word
+    reg [63:0] wrap_lanes;                  // written in the next word
+
     always @(posedge enable_clock) begin
-        lane_enable <= enable_next;
+        first_lanes <= first_next;
+        wrap_lanes <= wrap_next;
     end
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : lane_group
+            (* keep = "true" *) reg [NWORDS-1:0] word;
+
+            always @(posedge enable_clock) begin
+                word <= word_next;
+            end
+
+            for (w = 0; w < NWORDS; w = w + 1) begin : word_lanes
+                for (l = 8*g; l < 8*g + 8; l = l + 1) begin : lane
+                    assign lane_enable[64*w + l] = (first_lanes[l] & word[w])
+                                                 | (wrap_lanes[l] & word[(w + NWORDS - 1) % NWORDS]);
+                end
+            end
+        end
+    endgenerate
 
 endmodule
