@@ -541,16 +541,23 @@ module tpr_merge #(
     reg         m2_several;
     reg [13:0]  m2_payload_length;
 
-    // A copy of m2_valid drives the stage 2 clock gate alone, so that the gate's enable does not wait
-    // for the buffers of m2_free, which holds the whole of stage 1.
-    (* keep = "true" *) reg m2_valid_gate;
-
     always @(posedge clk) begin
         if (core_reset) begin
             m2_valid <= 1'b0;
-            m2_valid_gate <= 1'b0;
         end else if (m2_free) begin
             m2_valid <= bytes_pass | (pops != 3'd0);
+        end
+    end
+
+    // A copy of m2_valid drives the stage 2 clock gate alone, so that the gate's enable does not wait
+    // for the buffers of m2_free, which holds the whole of stage 1. Like every copy here it keeps
+    // its process, since a keep on the register alone does not stop synthesis from merging it.
+    (* keep = "true" *) reg m2_valid_gate;
+
+    (* keep *) always @(posedge clk) begin
+        if (core_reset) begin
+            m2_valid_gate <= 1'b0;
+        end else if (m2_free) begin
             m2_valid_gate <= bytes_pass | (pops != 3'd0);
         end
     end
@@ -811,18 +818,18 @@ module tpr_merge #(
     genvar l;
 
     // BYTE WRITE ENABLES
-    // Each 8-lane group has its own copy of m3_valid, so that out_ready reaches eight gates, each of
-    // which drives the 24 residue bytes of its group. Without the copies synthesis merges them into
-    // one net of 192 loads.
-    wire [7:0] group_write;
+    // Each 4-lane group has its own copy of m3_valid, so that out_ready reaches 16 gates, each of
+    // which drives the residue bytes of its four lanes in every word. Without the copies synthesis
+    // merges them into one net of 192 loads.
+    wire [15:0] group_write;
 
     genvar g;
 
     generate
-        for (g = 0; g < 8; g = g + 1) begin : lane_group
+        for (g = 0; g < 16; g = g + 1) begin : lane_group
             (* keep = "true" *) reg valid_copy;
 
-            always @(posedge clk) begin
+            (* keep *) always @(posedge clk) begin
                 if (core_reset) begin
                     valid_copy <= 1'b0;
                 end else if (m3_free) begin
@@ -843,7 +850,7 @@ module tpr_merge #(
 
                 tpr_clock_gate u_byte_gate (
                     .clk         (clk),
-                    .enable      (group_write[l/8] & byte_enable[64*w + l]),
+                    .enable      (group_write[l/4] & byte_enable[64*w + l]),
                     .test_enable (test_enable),
                     .gated_clock (byte_clock)
                 );

@@ -57,7 +57,7 @@ module tpr_merge_lanes #(
         for (g = 0; g < 8; g = g + 1) begin : lane_group
             (* keep = "true" *) reg [NWORDS-1:0] word;
 
-            always @(posedge enable_clock) begin
+            (* keep *) always @(posedge enable_clock) begin
                 word <= word_next;
             end
 

@@ -10,7 +10,8 @@ module tpr_rotator (
 
     // SHIFT COPIES
     // One copy per 8-lane group cuts the fanout of each select to 8 lanes per level. The
-    // copies are identical, so keep attributes stop synthesis from merging them. They sit
+    // copies are identical, so keep attributes on the registers and their processes stop
+    // synthesis from merging them (on the register alone the copies were merged). They sit
     // behind a clock gate, so the late load reaches one gate and no hold multiplexers.
     wire [47:0] shift_group;
     wire        shift_clock;
@@ -30,7 +31,7 @@ module tpr_rotator (
         for (g = 0; g < 8; g = g + 1) begin : group
             (* keep = "true" *) reg [5:0] shift_amount;
 
-            always @(posedge shift_clock) begin
+            (* keep *) always @(posedge shift_clock) begin
                 shift_amount <= shift_next;
             end
 
