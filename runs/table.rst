@@ -374,3 +374,58 @@ the flow's parasitic estimate unless the row says otherwise. Area is standard-ce
      - n/a
      - n/a
      - clk_core insertion 425 to 794 ps slow, 427 buffers and 827 gate copies
+   * - R10
+     - 313cff2 RTL, flow of 5f0b6e5
+     - synthesis to hold; global route stopped (GRT-0228)
+     - 909 ps
+     - -674.1 ps placed (-381.1 ps datapath only); -317.8 ps after the tree's repair
+     - -2,299.3 ns placed
+     - 7,447 scan input delay cells and 13,041 hold cells
+     - stopped at an edge usage of 3,414 against 3,300 in the egress band
+     - n/a
+     - n/a
+     - 118,019 synthesized, 131,655 placed
+   * - R10b
+     - 313cff2 RTL, flow of 6aafee7
+     - placement and tree; the rest was lost when the machine was replaced
+     - 909 ps
+     - -184.0 ps placed; -255.5 ps at the start of the tree's repair
+     - -45.9 ns placed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 130,243 placed
+   * - R11r
+     - R10b with a routability-driven timing pass (not committed)
+     - lost in the first timing-driven pass when the machine was replaced
+     - 909 ps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - M1
+     - 6e08bef to 8dc2ae5 (merge and ingress RTL)
+     - synthesis of ingress, merge and checksum alone, and a placement of that slice alone
+     - 909 ps
+     - residue_byte from anywhere 518.7 ps arrival placed (752.2 before)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6,965 for the slice (6,718 before)
+     - 51,983 for the slice (51,895 before)
+   * - V1
+     - b0593ed and 7dcb6f9 (make views on R9's database and sign-off's SPEF)
+     - hand-off views of the base
+     - 909 ps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
