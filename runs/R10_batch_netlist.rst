@@ -92,9 +92,19 @@ The congestion report written before the stop lists 10,993 congested gcells, mos
 metadata entries, about 10,700 cells, and 20,488 hold and delay cells) does not route in this outline with this
 placement. R10 did not reach detailed routing, and no figure of it is a sign-off figure.
 
+Tree (R10b)
+-----------
+
+On R10b's placement the tree builder left the clk_core registers at a mean of 787.2 ps at the slow corner (placement
+estimate) with 73 clock gates more than 40 ps from it. After the balance step the mean was 785.9 ps for clk_core and
+804.7 ps for clk_axil, with 2 gates outside 40 ps. Setup repair after the tree started from -255.5 ps. The hold and
+route stages of R10b, and run R11r (R10b's flow with ``-routability_driven`` on the timing-driven pass, to judge the
+egress band), were running when the machine was replaced, and their results were lost with the build folders. The
+batch's netlist was placed again from an empty build folder in run R12.
+
 Not checked
 -----------
 
-- R10b's tree, hold and global route, and whether routability-driven placement relieves the band (run R11r).
+- R10b's hold and global route, and whether routability-driven placement relieves the band (both taken up in R12).
 - Why each timing-driven repair takes 35 minutes.
 - The -909 ps worst slack that global placement reports in R10b, which matches no path in the placed database.
