@@ -508,13 +508,26 @@ module tpr_egress #(
   wire second_is_last = second_mark_reg;
   wire second_released = ~first_is_last | next_released;
 
-  wire output_take = patch_valid_reg & (~output_valid_reg | fwd_out_tready);
-  wire beat_take = (held_beats != 2'd0) & (~patch_valid_reg | output_take);
+  // READY OUTCOMES
+  // fwd_out_tready arrives with 40% of the period spent outside the block. Every enable and next state that depends
+  // on it is formed from flops for both of its values, and the ready picks one last. The pick is written as AND-OR
+  // gates, because Yosys moves a multiplexer of two like cells in front of them (opt_share), which put the ready
+  // back at the start of the outcome logic. keep holds the outcomes as nets of their own.
+  wire ready = fwd_out_tready;
+  wire waiting = ~fwd_out_tready;
+  wire held_any = (held_beats != 2'd0);
+
+  (* keep *) wire output_take_ready = patch_valid_reg;
+  (* keep *) wire output_take_waiting = patch_valid_reg & ~output_valid_reg;
+  (* keep *) wire beat_take_ready = held_any;
+  (* keep *) wire beat_take_waiting = held_any & (~patch_valid_reg | ~output_valid_reg);
+
+  (* keep *) wire output_take = (ready & output_take_ready) | (waiting & output_take_waiting);
+  (* keep *) wire beat_take = (ready & beat_take_ready) | (waiting & beat_take_waiting);
 
   // READ ENABLES
-  // The output ready arrives late in the cycle, so each read enable is formed for both of its values and the ready
-  // selects one last. With the ready asserted a held beat always moves on, so the first read always has room and
-  // the second has room unless two beats are held.
+  // With the ready asserted a held beat always moves on, so the first read always has room and the second has room
+  // unless two beats are held.
   wire read_allowed = read_phase & first_written & head_released;
   wire second_allowed = second_written & second_released;
   wire take_waiting = (held_beats != 2'd0) & (~patch_valid_reg | ~output_valid_reg);
@@ -522,12 +535,34 @@ module tpr_egress #(
   wire second_space_waiting = (held_beats == 2'd0) | ((held_beats == 2'd1) & take_waiting);
   wire second_space_ready = (held_beats == 2'd0) | (held_beats == 2'd1);
 
-  wire read_first_ready = read_allowed;
-  wire read_second_ready = read_allowed & second_allowed & second_space_ready;
-  wire read_first_waiting = read_allowed & first_space_waiting;
-  wire read_second_waiting = read_allowed & second_allowed & second_space_waiting;
-  wire read_first = fwd_out_tready ? read_first_ready : read_first_waiting;
-  wire read_second = fwd_out_tready ? read_second_ready : read_second_waiting;
+  (* keep *) wire read_first_ready = read_allowed;
+  (* keep *) wire read_second_ready = read_allowed & second_allowed & second_space_ready;
+  (* keep *) wire read_first_waiting = read_allowed & first_space_waiting;
+  (* keep *) wire read_second_waiting = read_allowed & second_allowed & second_space_waiting;
+
+  // READ POINTER OUTCOMES
+  wire [1:0] beats_read_ready = {1'b0, read_first_ready} + {1'b0, read_second_ready};
+  wire [1:0] beats_read_waiting = {1'b0, read_first_waiting} + {1'b0, read_second_waiting};
+  wire [1:0] segments_read_ready = {1'b0, read_first_ready & first_is_last}
+                                 + {1'b0, read_second_ready & second_is_last};
+  wire [1:0] segments_read_waiting = {1'b0, read_first_waiting & first_is_last}
+                                   + {1'b0, read_second_waiting & second_is_last};
+
+  (* keep *) wire [9:0] read_pointer_ready = read_pointer_reg + {8'd0, beats_read_ready};
+  (* keep *) wire [9:0] read_pointer_waiting = read_pointer_reg + {8'd0, beats_read_waiting};
+  (* keep *) wire [ENTRY_BITS-1:0] read_entry_ready = read_entry_reg + {{(ENTRY_BITS-2){1'b0}}, segments_read_ready};
+  (* keep *) wire [ENTRY_BITS-1:0] read_entry_waiting = read_entry_reg
+                                                      + {{(ENTRY_BITS-2){1'b0}}, segments_read_waiting};
+  (* keep *) wire read_moves_ready = (segments_read_ready != 2'd0);
+  (* keep *) wire read_moves_waiting = (segments_read_waiting != 2'd0);
+  (* keep *) wire read_shift_one_ready = (segments_read_ready == 2'd1);
+  (* keep *) wire read_shift_one_waiting = (segments_read_waiting == 2'd1);
+  (* keep *) wire read_shift_two_ready = (segments_read_ready == 2'd2);
+  (* keep *) wire read_shift_two_waiting = (segments_read_waiting == 2'd2);
+
+  (* keep *) wire read_moves = (ready & read_moves_ready) | (waiting & read_moves_waiting);
+  (* keep *) wire read_shift_one = (ready & read_shift_one_ready) | (waiting & read_shift_one_waiting);
+  (* keep *) wire read_shift_two = (ready & read_shift_two_ready) | (waiting & read_shift_two_waiting);
 
   // BUFFER MACROS
   wire [511:0] pair_read_data [0:1];
@@ -540,13 +575,15 @@ module tpr_egress #(
       wire write_lead = (write_pointer_reg[0] == pair);
       wire read_lead = (read_pointer_reg[0] == pair);
       wire write_enable = write_lead ? write_first : write_second;
-      wire read_enable_ready = read_lead ? read_first_ready : read_second_ready;
-      wire read_enable_waiting = read_lead ? read_first_waiting : read_second_waiting;
-      wire read_enable = fwd_out_tready ? read_enable_ready : read_enable_waiting;
+      (* keep *) wire read_enable_ready = read_lead ? read_first_ready : read_second_ready;
+      (* keep *) wire read_enable_waiting = read_lead ? read_first_waiting : read_second_waiting;
+      (* keep *) wire enable_ready = write_phase_reg ? write_enable : read_enable_ready;
+      (* keep *) wire enable_waiting = write_phase_reg ? write_enable : read_enable_waiting;
+      (* keep *) wire read_enable = (ready & read_enable_ready) | (waiting & read_enable_waiting);
       wire [7:0] write_address = write_lead ? write_pointer_reg[8:1] : write_pointer_next[8:1];
       wire [7:0] read_address = read_lead ? read_pointer_reg[8:1] : read_pointer_next[8:1];
 
-      assign pair_enable[pair] = write_phase_reg ? write_enable : read_enable;
+      assign pair_enable[pair] = (ready & enable_ready) | (waiting & enable_waiting);
       assign pair_address[pair] = write_phase_reg ? write_address : read_address;
       for (word = 0; word < 16; word = word + 1) begin : write_words
         assign pair_write_data[pair][32*word +: 32] = write_hold[16*pair + word] ? hold_data_reg[32*word +: 32]
@@ -603,8 +640,6 @@ module tpr_egress #(
 
   // POINTER UPDATES
   wire [1:0] beats_written = {1'b0, write_first} + {1'b0, write_second};
-  wire [1:0] beats_read = {1'b0, read_first} + {1'b0, read_second};
-  wire [1:0] segments_read = {1'b0, read_first & first_is_last} + {1'b0, read_second & second_is_last};
 
   always @(posedge clk) begin
     if (core_reset) begin
@@ -625,11 +660,11 @@ module tpr_egress #(
     end else begin
       write_pointer_reg <= write_pointer_reg + {8'd0, beats_written};
       accept_pointer_reg <= accept_pointer_reg + {9'd0, in_accept};
-      read_pointer_reg <= read_pointer_reg + {8'd0, beats_read};
-      read_entry_reg <= read_entry_reg + {{(ENTRY_BITS-2){1'b0}}, segments_read};
-      if (segments_read == 2'd1) begin
+      read_pointer_reg <= ({10{ready}} & read_pointer_ready) | ({10{waiting}} & read_pointer_waiting);
+      read_entry_reg <= ({ENTRY_BITS{ready}} & read_entry_ready) | ({ENTRY_BITS{waiting}} & read_entry_waiting);
+      if (read_shift_one) begin
         read_select_reg <= next_select;
-      end else if (segments_read == 2'd2) begin
+      end else if (read_shift_two) begin
         read_select_reg <= {read_select_reg[ENTRIES-3:0], read_select_reg[ENTRIES-1:ENTRIES-2]};
       end
       if (in_accept & in_first) begin
@@ -650,7 +685,7 @@ module tpr_egress #(
 
       // A segment that cannot end inside the buffer is outside the specification; it is sent unpatched as its
       // beats arrive so that the buffer never locks up.
-      if (segments_read != 2'd0) begin
+      if (read_moves) begin
         force_head_reg <= 1'b0;
       end else if (head_waiting & ~head_complete & (beats_used >= FORCE_LEVEL)) begin
         force_head_reg <= 1'b1;
@@ -718,6 +753,17 @@ module tpr_egress #(
   assign {take_flow, take_passthrough, take_unpaired, take_count, take_offset, take_step, take_checksum,
           take_rewritable, take_rejected, take_lost, take_stale} = take_record;
 
+  // The take moves to the next entry on a last beat, and holds the select at a first beat it did not take.
+  (* keep *) wire take_advance_ready = beat_take_ready & take_is_last;
+  (* keep *) wire take_advance_waiting = beat_take_waiting & take_is_last;
+  (* keep *) wire take_holds_first_ready = take_first & ~beat_take_ready;
+  (* keep *) wire take_holds_first_waiting = take_first & ~beat_take_waiting;
+  (* keep *) wire take_advance = (ready & take_advance_ready) | (waiting & take_advance_waiting);
+
+  wire [ENTRY_BITS-1:0] take_entry_next = take_entry_reg + 1'b1;
+  (* keep *) wire [ENTRY_BITS-1:0] take_entry_ready = take_advance_ready ? take_entry_next : take_entry_reg;
+  (* keep *) wire [ENTRY_BITS-1:0] take_entry_waiting = take_advance_waiting ? take_entry_next : take_entry_reg;
+
   wire [4:0] entry_flags = {take_finalized & take_rejected, take_passthrough, take_unpaired,
                             take_finalized & take_stale, take_finalized & take_lost};
   wire entry_patch = take_finalized & take_rewritable & ~take_passthrough;
@@ -743,23 +789,26 @@ module tpr_egress #(
     end
   end
 
-  wire        take_moves_on = beat_take & take_is_last;
-  wire        take_stays_first = take_first & ~beat_take;
   wire [31:0] current_word = 32'd2 << current_ihl;
   wire [31:0] following_word = 32'd2 << following_ihl;
 
   always @(posedge clk) begin
-    take_ihl_reg <= take_moves_on ? following_ihl : current_ihl;
+    take_ihl_reg <= take_advance ? following_ihl : current_ihl;
   end
 
   generate
     for (word = 0; word < 16; word = word + 1) begin : sequence_select_copy
       reg sequence_select_reg;
 
+      (* keep *) wire select_ready = take_advance_ready       ? following_word[word]
+                                   : take_holds_first_ready ? current_word[word]
+                                   :                          current_word[16 + word];
+      (* keep *) wire select_waiting = take_advance_waiting       ? following_word[word]
+                                     : take_holds_first_waiting ? current_word[word]
+                                     :                            current_word[16 + word];
+
       always @(posedge clk) begin
-        sequence_select_reg <= take_moves_on    ? following_word[word]
-                             : take_stays_first ? current_word[word]
-                             :                    current_word[16 + word];
+        sequence_select_reg <= (ready & select_ready) | (waiting & select_waiting);
       end
 
       assign sequence_select[word] = sequence_select_reg;
@@ -792,18 +841,22 @@ module tpr_egress #(
       take_beat_reg <= 2'd0;
       segment_flags_reg <= 5'd0;
       segment_patch_reg <= 1'b0;
-    end else if (beat_take) begin
-      take_pointer_reg <= take_pointer_reg + 10'd1;
-      if (take_is_last) begin
-        take_entry_reg <= take_entry_reg + 1'b1;
-        take_select_reg <= {take_select_reg[ENTRIES-2:0], take_select_reg[ENTRIES-1]};
-        take_beat_reg <= 2'd0;
-      end else if (take_beat_reg != 2'd2) begin
-        take_beat_reg <= take_beat_reg + 2'd1;
+    end else begin
+      if (beat_take) begin
+        take_pointer_reg <= take_pointer_reg + 10'd1;
+        if (take_is_last) begin
+          take_beat_reg <= 2'd0;
+        end else if (take_beat_reg != 2'd2) begin
+          take_beat_reg <= take_beat_reg + 2'd1;
+        end
+        if (take_first) begin
+          segment_flags_reg <= entry_flags;
+          segment_patch_reg <= entry_patch;
+        end
       end
-      if (take_first) begin
-        segment_flags_reg <= entry_flags;
-        segment_patch_reg <= entry_patch;
+      take_entry_reg <= ({ENTRY_BITS{ready}} & take_entry_ready) | ({ENTRY_BITS{waiting}} & take_entry_waiting);
+      if (take_advance) begin
+        take_select_reg <= {take_select_reg[ENTRIES-2:0], take_select_reg[ENTRIES-1]};
       end
     end
   end
