@@ -131,7 +131,7 @@ chain), which accounts for the 46 ps.
 
 The ready now reaches the register enables in fewer levels, but not in one or two. On the take side ABC still
 derives the entry advance from the picked take enable and the last mark (NOR2, OR2, OR2, then an inverter) before
-the buffer tree of the 200 loads. On the read side the shift enables are an AO and an OR4 past the ready. The
+the buffer tree of the 200 loads. On the read side the shift enables are an OA21 and an OR4 past the ready. The
 ready cannot be made late for ABC from the RTL, and cutting it with a kept cell or a module of its own was outside
 this change.
 
