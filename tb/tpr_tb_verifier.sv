@@ -84,6 +84,8 @@ module tpr_tb_verifier
                                      "UNPAIRED", "FLOW_LOST", "STALE", "GROUPS_DROPPED", "REV_HEADERS",
                                      "REV_INEXACT"};
 
+  localparam real POWER_UP_FALL_NS = 0.005;   // both resets fall here in the power-up run
+
   // RUN STATE
   TprModel     model;
   Prng         rng;
@@ -282,8 +284,8 @@ module tpr_tb_verifier
   end
 
   // INPUTS AT TIME ZERO
-  // The resets start high and fall just after time zero, so that the synchronizers see an asserting edge whatever
-  // state the simulator starts them in.
+  // The resets start high and fall after time zero, so that the synchronizers see an asserting edge whatever state
+  // the simulator starts them in.
   initial begin
     rst_n = 1'b1;
     axil_aresetn = 1'b1;
@@ -426,10 +428,12 @@ module tpr_tb_verifier
     if ($test$plusargs("verbose"))
       model.verbose = 1;
 
-    // The power-up run asserts both resets at time zero. The zero delay gives the synchronizers an asserting edge,
-    // as the level does in silicon, because the simulator applies no asynchronous clear that is low from the start.
+    // The power-up run asserts both resets in a time step of their own, before the first clock edge, because the
+    // simulator applies no asynchronous clear that is low from the start. A fall after #0 was an edge only on nets
+    // already evaluated high in time zero, which depends on the order of the processes, so a synchronizer could keep
+    // its power-up value.
     if (test_name == "power_up_reset") begin
-      #0;
+      #(POWER_UP_FALL_NS);
       rst_n = 1'b0;
       axil_aresetn = 1'b0;
     end
@@ -3176,6 +3180,8 @@ module tpr_tb_verifier
     Segment s;
     int orders[7][2] = '{'{0, 20}, '{1, 20}, '{0, 0}, '{0, 1}, '{1, 1}, '{0, 3}, '{1, 3}};
     int number;
+    if (rst_n !== 1'b0 || axil_aresetn !== 1'b0 || cycle != 0)
+      fail_now("the power-up resets did not fall before the first clock edge");
     check_axil_quiet("power-up, before the first clock edge");
     power_up_watch = 1;
     number = 0;
