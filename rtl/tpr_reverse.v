@@ -265,8 +265,10 @@ module tpr_reverse (
         .gated_clock (output_clock)
     );
 
+    // A waiting spare entry always leaves first, so the data select follows the spare count alone and
+    // rev_out_ready reaches only the valid and enable logic.
     always @(posedge output_clock) begin
-        if (spare_pop) begin
+        if (~spare_empty) begin
             {rev_out_flags, rev_out_flow, rev_out_header} <= spare[108*spare_read +: 108];
         end else begin
             {rev_out_flags, rev_out_flow, rev_out_header} <= {patch_flags, patch_flow, patched_header};
