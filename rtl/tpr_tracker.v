@@ -30,7 +30,7 @@ module tpr_tracker (
     input  wire [7:0]  reverse_bank,       // one-hot reverse_flow[2:0]
     output wire        reverse_grant,
     output reg         reverse_record_valid,
-    output reg  [63:0] reverse_record
+    output wire [63:0] reverse_record
 );
 
     localparam [1:0] STATE_TRACKING = 2'd1;
@@ -118,11 +118,11 @@ module tpr_tracker (
     // LOOP STAGE REGISTERS
     reg        loop_valid;
     reg  [9:0] loop_flow;
-    reg [31:0] loop_seq;
+    (* keep *) reg [31:0] loop_seq;      // kept apart from the bank pairs' copies
     reg        loop_syn;
     reg        loop_rejected;
     reg        loop_several;
-    reg [10:0] loop_step;
+    (* keep *) reg [10:0] loop_step;
     reg [31:0] loop_point;
     reg        loop_forward;             // take the newest record from the loop
     reg        loop_written;             // take the record written to the bank at the read edge
@@ -171,13 +171,16 @@ module tpr_tracker (
             loop_open_plain <= input_clean & ~input_nonzero & ~input_several;
         end
         loop_flow <= input_flow;
-        loop_seq <= input_seq;
         loop_syn <= input_syn;
         loop_rejected <= input_rejected;
         loop_several <= input_several;
-        loop_step <= input_step;
         loop_point <= input_point;
         loop_syn_state <= input_rejected ? STATE_LOST : (input_several ? STATE_STEPPED : STATE_TRACKING);
+    end
+
+    (* keep *) always @(posedge clk) begin
+        loop_seq <= input_seq;
+        loop_step <= input_step;
     end
 
     wire [18:0] loop_step_wide = {{8{loop_step[10]}}, loop_step};
@@ -187,7 +190,8 @@ module tpr_tracker (
     // data and enable cross the tracker row in a cycle of their own.
     reg  [63:0] forward_record;          // newest record of the last completed lookup
     reg  [63:0] written_record;          // record written to its bank at this cycle's start
-    reg  [7:0]  write_bank;              // one-hot bank written at the next edge
+    reg  [7:0]  write_bank;              // one-hot bank of the lookup written at the next edge
+    reg         write_changed;           // that lookup changed its record
     wire [63:0] next_record;
     wire        record_changed;
     wire [63:0] write_data = forward_record & {64{~sweep_active}};
@@ -205,7 +209,7 @@ module tpr_tracker (
                 .read_enable   (forward_read | reverse_read),
                 .read_address  (forward_read ? input_flow[9:3] : reverse_flow[9:3]),
                 .read_data     (bank_read_data[64*b+63:64*b]),
-                .write_enable  (sweep_active | write_bank[b]),
+                .write_enable  (sweep_active | (write_changed & write_bank[b])),
                 .write_address (sweep_active ? sweep_row : written_flow[9:3]),
                 .write_data    (write_data)
             );
@@ -216,25 +220,20 @@ module tpr_tracker (
     // A forward lookup that repeats the previous flow reads no bank, so the reverse path may use that port.
     assign reverse_grant = reverse_request & ~(|(input_read_bank & reverse_bank));
 
-    // FORWARDING MUX
-    reg [63:0] record;
+    // RECORD SOURCES
+    // Sources 0 to 3 are the bank pairs, 4 the forwarded record and 5 the written record. Each source selects its
+    // record and works out the sequence compare, the stepped delta and the retransmit offset beside its own data,
+    // so that within the loop a bank's read data crosses the tracker row once, already compared and selected. An
+    // unselected source gives zeros, and keep holds each source's results as nets of their own.
+    wire [6*64-1:0] source_record;
+    wire [5:0]      source_at_least;     // low 30 bits of s at or after those of P
+    wire [5:0]      source_equal;        // low 30 bits of s equal to those of P
+    wire [6*19-1:0] source_delta_sum;    // D + T
+    wire [5:0]      source_overflow;     // D + T leaves 19 bits
+    wire [6*20-1:0] source_retransmit;   // D - S
 
-    always @(*) begin
-        record = (forward_record & {64{loop_forward}}) | (written_record & {64{loop_written}});
-        for (i = 0; i < 8; i = i + 1) begin
-            record = record | (bank_read_data[64*i +: 64] & {64{loop_bank_select[i]}});
-        end
-    end
-
-    wire [1:0]  state = record[63:62];
-    wire [10:0] last_step = record[61:51];
-    wire [18:0] delta = record[50:32];
-    wire [31:0] point = record[31:0];
-
-    // SEQUENCE COMPARE
-    // The carry into bit 30 of s - P sets the length of the loop, so it is formed from every bank's read data and
-    // from the forwarded and written records at once, and the one-hot source select picks a single bit behind the
-    // compare. The top two bits are resolved for both carries beside it and selected at the end.
+    // The carry into bit 30 of s - P sets the length of the loop, so the compare is a prefix tree on the low 30
+    // bits, and the top two bits are resolved for both carries in the adjust logic and selected at the end.
     function automatic at_least_30;
         input [29:0] left;
         input [29:0] right;
@@ -259,19 +258,95 @@ module tpr_tracker (
         end
     endfunction
 
-    wire [9:0] source_at_least;
-
+    genvar source;
     generate
-        for (b = 0; b < 8; b = b + 1) begin : bank_compare
-            assign source_at_least[b] = at_least_30(loop_seq[29:0], bank_read_data[64*b +: 30]);
+        for (source = 0; source < 6; source = source + 1) begin : record_source
+            wire        selected;
+            wire [63:0] data;            // zero when not selected
+            wire [29:0] seq;
+            wire [10:0] step;
+
+            if (source < 4) begin : bank_pair
+                // Copies of s and T for each pair, so that its compare and add start from flops beside it
+                (* keep *) reg [29:0] seq_copy;
+                (* keep *) reg [10:0] step_copy;
+
+                (* keep *) always @(posedge clk) begin
+                    seq_copy <= input_seq[29:0];
+                    step_copy <= input_step;
+                end
+
+                wire [1:0] pair_select = loop_bank_select[2*source +: 2];
+
+                assign selected = |pair_select;
+                assign data = (bank_read_data[128*source +: 64] & {64{pair_select[0]}})
+                            | (bank_read_data[128*source + 64 +: 64] & {64{pair_select[1]}});
+                assign seq = seq_copy;
+                assign step = step_copy;
+            end else begin : loop_record
+                assign selected = (source == 4) ? loop_forward : loop_written;
+                assign data = ((source == 4) ? forward_record : written_record) & {64{selected}};
+                assign seq = loop_seq[29:0];
+                assign step = loop_step;
+            end
+
+            wire [18:0] source_delta = data[50:32];
+            wire [10:0] source_last_step = data[61:51];
+
+            // The step moves the top 8 bits of D by at most one, so they are incremented and decremented beside
+            // the add on the low 11 bits, whose carry then picks one. Overflow follows from the same carry.
+            wire [11:0] low_sum = {1'b0, source_delta[10:0]} + {1'b0, step};
+            wire        top_raise = low_sum[11] & ~step[10];
+            wire        top_lower = ~low_sum[11] & step[10];
+            wire [7:0]  top_up = source_delta[18:11] + 8'd1;
+            wire [7:0]  top_down = source_delta[18:11] - 8'd1;
+            wire [7:0]  top_sum = top_raise ? top_up : (top_lower ? top_down : source_delta[18:11]);
+
+            (* keep *) wire [63:0] record_out = data;
+            (* keep *) wire        at_least_out = selected & at_least_30(seq, data[29:0]);
+            (* keep *) wire        equal_out = selected & (seq == data[29:0]);
+            (* keep *) wire [18:0] delta_sum_out = {19{selected}} & {top_sum, low_sum[10:0]};
+            (* keep *) wire        overflow_out = selected & ((top_raise & (source_delta[18:11] == 8'h7f))
+                                                           | (top_lower & (source_delta[18:11] == 8'h80)));
+            (* keep *) wire [19:0] retransmit_out = {source_delta[18], source_delta}
+                                                  - {{9{source_last_step[10]}}, source_last_step};
+
+            assign source_record[64*source +: 64] = record_out;
+            assign source_at_least[source] = at_least_out;
+            assign source_equal[source] = equal_out;
+            assign source_delta_sum[19*source +: 19] = delta_sum_out;
+            assign source_overflow[source] = overflow_out;
+            assign source_retransmit[20*source +: 20] = retransmit_out;
         end
     endgenerate
 
-    assign source_at_least[8] = at_least_30(loop_seq[29:0], forward_record[29:0]);
-    assign source_at_least[9] = at_least_30(loop_seq[29:0], written_record[29:0]);
+    // FORWARDING MUX
+    // At most one source is selected, so the sources are simply ORed.
+    reg [63:0] record;
+    reg [18:0] delta_sum;
+    reg [19:0] retransmit_offset;
 
-    wire low_at_least = |(source_at_least & {loop_written, loop_forward, loop_bank_select});
-    wire low_equal = loop_seq[29:0] == point[29:0];
+    always @(*) begin
+        record = 64'd0;
+        delta_sum = 19'd0;
+        retransmit_offset = 20'd0;
+        for (i = 0; i < 6; i = i + 1) begin
+            record = record | source_record[64*i +: 64];
+            delta_sum = delta_sum | source_delta_sum[19*i +: 19];
+            retransmit_offset = retransmit_offset | source_retransmit[20*i +: 20];
+        end
+    end
+
+    wire low_at_least = |source_at_least;
+    wire low_equal = |source_equal;
+    wire delta_overflow = |source_overflow;
+
+    wire [1:0]  state = record[63:62];
+    wire [10:0] last_step = record[61:51];
+    wire [18:0] delta = record[50:32];
+    wire [31:0] point = record[31:0];
+
+    // SEQUENCE COMPARE
     wire same_30 = ~(loop_seq[30] ^ point[30]);
     wire same_31 = ~(loop_seq[31] ^ point[31]);
 
@@ -284,18 +359,6 @@ module tpr_tracker (
 
     wire ahead = low_at_least ? ahead_carry : ahead_plain;
     wire far_behind = low_at_least ? far_behind_carry : far_behind_plain;
-
-    // DELTA UPDATE
-    // The step moves the top 8 bits of D by at most one, so they are incremented and decremented beside the add
-    // on the low 11 bits, whose carry then picks one. Overflow follows from the same carry.
-    wire [11:0] low_sum = {1'b0, delta[10:0]} + {1'b0, loop_step};
-    wire        top_raise = low_sum[11] & ~loop_step[10];
-    wire        top_lower = ~low_sum[11] & loop_step[10];
-    wire [7:0]  top_up = delta[18:11] + 8'd1;
-    wire [7:0]  top_down = delta[18:11] - 8'd1;
-    wire [7:0]  top_sum = top_raise ? top_up : (top_lower ? top_down : delta[18:11]);
-    wire [18:0] delta_sum = {top_sum, low_sum[10:0]};
-    wire        delta_overflow = (top_raise & (delta[18:11] == 8'h7f)) | (top_lower & (delta[18:11] == 8'h80));
 
     // RECORD UPDATE
     // Every case that does not need the record was decided in the input stage, so the record only gates
@@ -374,15 +437,19 @@ module tpr_tracker (
     end
 
     // WRITE-BEHIND
+    // The bank's one-hot select is registered from the flow alone, and only the single write_changed flag ends the
+    // loop, so no loop register has to sit beside a far bank.
     always @(posedge clk) begin
         if (core_reset) begin
             written_valid <= 1'b0;
             write_bank <= 8'd0;
+            write_changed <= 1'b0;
         end else begin
             written_valid <= loop_valid;
             for (i = 0; i < 8; i = i + 1) begin
-                write_bank[i] <= loop_valid & record_changed & (loop_flow[2:0] == i[2:0]);
+                write_bank[i] <= loop_valid & (loop_flow[2:0] == i[2:0]);
             end
+            write_changed <= loop_valid & record_changed;
         end
         written_flow <= loop_flow;
     end
@@ -401,7 +468,6 @@ module tpr_tracker (
     end
 
     // RESULT
-    wire [19:0] retransmit_offset = {delta[18], delta} - {{9{last_step[10]}}, last_step};
     wire [19:0] tracked_offset = ahead ? {delta[18], delta} : retransmit_offset;
 
     always @(posedge clk) begin
@@ -417,7 +483,9 @@ module tpr_tracker (
 
     // REVERSE RECORD
     // The bank lags the loop by up to two lookups, so the reverse read takes, newest first, the loop's new record
-    // at its capture edge, the forwarded record, or the record written to the bank at its read edge.
+    // at its capture edge, the forwarded record, or the record written to the bank at its read edge. The loop's new
+    // record is the forwarded record for the cycle after that edge, so it is selected there and the reverse
+    // register stays out of the loop.
     reg       reverse_pending;
     reg [7:0] reverse_bank_select;
     reg       reverse_from_loop;
@@ -438,14 +506,20 @@ module tpr_tracker (
         reverse_from_written <= written_valid & (written_flow == reverse_flow);
     end
 
-    reg [63:0] reverse_read_record;
+    // Bank pairs first, as in the loop
+    wire [4*64-1:0] reverse_pair_record;
 
-    always @(*) begin
-        reverse_read_record = 64'd0;
-        for (i = 0; i < 8; i = i + 1) begin
-            reverse_read_record = reverse_read_record | (bank_read_data[64*i +: 64] & {64{reverse_bank_select[i]}});
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : reverse_pair
+            (* keep *) wire [63:0] pair_record = (bank_read_data[128*b +: 64] & {64{reverse_bank_select[2*b]}})
+                                               | (bank_read_data[128*b + 64 +: 64] & {64{reverse_bank_select[2*b+1]}});
+
+            assign reverse_pair_record[64*b +: 64] = pair_record;
         end
-    end
+    endgenerate
+
+    wire [63:0] reverse_read_record = reverse_pair_record[63:0] | reverse_pair_record[127:64]
+                                    | reverse_pair_record[191:128] | reverse_pair_record[255:192];
 
     wire reverse_clock;
 
@@ -456,16 +530,20 @@ module tpr_tracker (
         .gated_clock (reverse_clock)
     );
 
+    reg        reverse_take_forward;
+    reg [63:0] reverse_held;
+
     always @(posedge reverse_clock) begin
-        if (reverse_from_loop) begin
-            reverse_record <= next_record;
-        end else if (reverse_from_forward) begin
-            reverse_record <= forward_record;
+        reverse_take_forward <= reverse_from_loop;
+        if (reverse_from_forward) begin
+            reverse_held <= forward_record;
         end else if (reverse_from_written) begin
-            reverse_record <= written_record;
+            reverse_held <= written_record;
         end else begin
-            reverse_record <= reverse_read_record;
+            reverse_held <= reverse_read_record;
         end
     end
+
+    assign reverse_record = reverse_take_forward ? forward_record : reverse_held;
 
 endmodule
