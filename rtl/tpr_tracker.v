@@ -118,11 +118,11 @@ module tpr_tracker (
     // LOOP STAGE REGISTERS
     reg        loop_valid;
     reg  [9:0] loop_flow;
-    (* keep *) reg [31:0] loop_seq;      // kept apart from the bank pairs' copies
+    reg [31:0] loop_seq;
     reg        loop_syn;
     reg        loop_rejected;
     reg        loop_several;
-    (* keep *) reg [10:0] loop_step;
+    reg [10:0] loop_step;
     reg [31:0] loop_point;
     reg        loop_forward;             // take the newest record from the loop
     reg        loop_written;             // take the record written to the bank at the read edge
@@ -171,16 +171,13 @@ module tpr_tracker (
             loop_open_plain <= input_clean & ~input_nonzero & ~input_several;
         end
         loop_flow <= input_flow;
+        loop_seq <= input_seq;
         loop_syn <= input_syn;
         loop_rejected <= input_rejected;
         loop_several <= input_several;
+        loop_step <= input_step;
         loop_point <= input_point;
         loop_syn_state <= input_rejected ? STATE_LOST : (input_several ? STATE_STEPPED : STATE_TRACKING);
-    end
-
-    (* keep *) always @(posedge clk) begin
-        loop_seq <= input_seq;
-        loop_step <= input_step;
     end
 
     wire [18:0] loop_step_wide = {{8{loop_step[10]}}, loop_step};
@@ -220,20 +217,25 @@ module tpr_tracker (
     // A forward lookup that repeats the previous flow reads no bank, so the reverse path may use that port.
     assign reverse_grant = reverse_request & ~(|(input_read_bank & reverse_bank));
 
-    // RECORD SOURCES
-    // Sources 0 to 3 are the bank pairs, 4 the forwarded record and 5 the written record. Each source selects its
-    // record and works out the sequence compare, the stepped delta and the retransmit offset beside its own data,
-    // so that within the loop a bank's read data crosses the tracker row once, already compared and selected. An
-    // unselected source gives zeros, and keep holds each source's results as nets of their own.
-    wire [6*64-1:0] source_record;
-    wire [5:0]      source_at_least;     // low 30 bits of s at or after those of P
-    wire [5:0]      source_equal;        // low 30 bits of s equal to those of P
-    wire [6*19-1:0] source_delta_sum;    // D + T
-    wire [5:0]      source_overflow;     // D + T leaves 19 bits
-    wire [6*20-1:0] source_retransmit;   // D - S
+    // FORWARDING MUX
+    reg [63:0] record;
 
-    // The carry into bit 30 of s - P sets the length of the loop, so the compare is a prefix tree on the low 30
-    // bits, and the top two bits are resolved for both carries in the adjust logic and selected at the end.
+    always @(*) begin
+        record = (forward_record & {64{loop_forward}}) | (written_record & {64{loop_written}});
+        for (i = 0; i < 8; i = i + 1) begin
+            record = record | (bank_read_data[64*i +: 64] & {64{loop_bank_select[i]}});
+        end
+    end
+
+    wire [1:0]  state = record[63:62];
+    wire [10:0] last_step = record[61:51];
+    wire [18:0] delta = record[50:32];
+    wire [31:0] point = record[31:0];
+
+    // SEQUENCE COMPARE
+    // The carry into bit 30 of s - P sets the length of the loop, so it is formed from every bank's read data and
+    // from the forwarded and written records at once, and the one-hot source select picks a single bit behind the
+    // compare. The top two bits are resolved for both carries beside it and selected at the end.
     function automatic at_least_30;
         input [29:0] left;
         input [29:0] right;
@@ -258,95 +260,19 @@ module tpr_tracker (
         end
     endfunction
 
-    genvar source;
+    wire [9:0] source_at_least;
+
     generate
-        for (source = 0; source < 6; source = source + 1) begin : record_source
-            wire        selected;
-            wire [63:0] data;            // zero when not selected
-            wire [29:0] seq;
-            wire [10:0] step;
-
-            if (source < 4) begin : bank_pair
-                // Copies of s and T for each pair, so that its compare and add start from flops beside it
-                (* keep *) reg [29:0] seq_copy;
-                (* keep *) reg [10:0] step_copy;
-
-                (* keep *) always @(posedge clk) begin
-                    seq_copy <= input_seq[29:0];
-                    step_copy <= input_step;
-                end
-
-                wire [1:0] pair_select = loop_bank_select[2*source +: 2];
-
-                assign selected = |pair_select;
-                assign data = (bank_read_data[128*source +: 64] & {64{pair_select[0]}})
-                            | (bank_read_data[128*source + 64 +: 64] & {64{pair_select[1]}});
-                assign seq = seq_copy;
-                assign step = step_copy;
-            end else begin : loop_record
-                assign selected = (source == 4) ? loop_forward : loop_written;
-                assign data = ((source == 4) ? forward_record : written_record) & {64{selected}};
-                assign seq = loop_seq[29:0];
-                assign step = loop_step;
-            end
-
-            wire [18:0] source_delta = data[50:32];
-            wire [10:0] source_last_step = data[61:51];
-
-            // The step moves the top 8 bits of D by at most one, so they are incremented and decremented beside
-            // the add on the low 11 bits, whose carry then picks one. Overflow follows from the same carry.
-            wire [11:0] low_sum = {1'b0, source_delta[10:0]} + {1'b0, step};
-            wire        top_raise = low_sum[11] & ~step[10];
-            wire        top_lower = ~low_sum[11] & step[10];
-            wire [7:0]  top_up = source_delta[18:11] + 8'd1;
-            wire [7:0]  top_down = source_delta[18:11] - 8'd1;
-            wire [7:0]  top_sum = top_raise ? top_up : (top_lower ? top_down : source_delta[18:11]);
-
-            (* keep *) wire [63:0] record_out = data;
-            (* keep *) wire        at_least_out = selected & at_least_30(seq, data[29:0]);
-            (* keep *) wire        equal_out = selected & (seq == data[29:0]);
-            (* keep *) wire [18:0] delta_sum_out = {19{selected}} & {top_sum, low_sum[10:0]};
-            (* keep *) wire        overflow_out = selected & ((top_raise & (source_delta[18:11] == 8'h7f))
-                                                           | (top_lower & (source_delta[18:11] == 8'h80)));
-            (* keep *) wire [19:0] retransmit_out = {source_delta[18], source_delta}
-                                                  - {{9{source_last_step[10]}}, source_last_step};
-
-            assign source_record[64*source +: 64] = record_out;
-            assign source_at_least[source] = at_least_out;
-            assign source_equal[source] = equal_out;
-            assign source_delta_sum[19*source +: 19] = delta_sum_out;
-            assign source_overflow[source] = overflow_out;
-            assign source_retransmit[20*source +: 20] = retransmit_out;
+        for (b = 0; b < 8; b = b + 1) begin : bank_compare
+            assign source_at_least[b] = at_least_30(loop_seq[29:0], bank_read_data[64*b +: 30]);
         end
     endgenerate
 
-    // FORWARDING MUX
-    // At most one source is selected, so the sources are simply ORed.
-    reg [63:0] record;
-    reg [18:0] delta_sum;
-    reg [19:0] retransmit_offset;
+    assign source_at_least[8] = at_least_30(loop_seq[29:0], forward_record[29:0]);
+    assign source_at_least[9] = at_least_30(loop_seq[29:0], written_record[29:0]);
 
-    always @(*) begin
-        record = 64'd0;
-        delta_sum = 19'd0;
-        retransmit_offset = 20'd0;
-        for (i = 0; i < 6; i = i + 1) begin
-            record = record | source_record[64*i +: 64];
-            delta_sum = delta_sum | source_delta_sum[19*i +: 19];
-            retransmit_offset = retransmit_offset | source_retransmit[20*i +: 20];
-        end
-    end
-
-    wire low_at_least = |source_at_least;
-    wire low_equal = |source_equal;
-    wire delta_overflow = |source_overflow;
-
-    wire [1:0]  state = record[63:62];
-    wire [10:0] last_step = record[61:51];
-    wire [18:0] delta = record[50:32];
-    wire [31:0] point = record[31:0];
-
-    // SEQUENCE COMPARE
+    wire low_at_least = |(source_at_least & {loop_written, loop_forward, loop_bank_select});
+    wire low_equal = loop_seq[29:0] == point[29:0];
     wire same_30 = ~(loop_seq[30] ^ point[30]);
     wire same_31 = ~(loop_seq[31] ^ point[31]);
 
@@ -359,6 +285,18 @@ module tpr_tracker (
 
     wire ahead = low_at_least ? ahead_carry : ahead_plain;
     wire far_behind = low_at_least ? far_behind_carry : far_behind_plain;
+
+    // DELTA UPDATE
+    // The step moves the top 8 bits of D by at most one, so they are incremented and decremented beside the add
+    // on the low 11 bits, whose carry then picks one. Overflow follows from the same carry.
+    wire [11:0] low_sum = {1'b0, delta[10:0]} + {1'b0, loop_step};
+    wire        top_raise = low_sum[11] & ~loop_step[10];
+    wire        top_lower = ~low_sum[11] & loop_step[10];
+    wire [7:0]  top_up = delta[18:11] + 8'd1;
+    wire [7:0]  top_down = delta[18:11] - 8'd1;
+    wire [7:0]  top_sum = top_raise ? top_up : (top_lower ? top_down : delta[18:11]);
+    wire [18:0] delta_sum = {top_sum, low_sum[10:0]};
+    wire        delta_overflow = (top_raise & (delta[18:11] == 8'h7f)) | (top_lower & (delta[18:11] == 8'h80));
 
     // RECORD UPDATE
     // Every case that does not need the record was decided in the input stage, so the record only gates
@@ -468,6 +406,7 @@ module tpr_tracker (
     end
 
     // RESULT
+    wire [19:0] retransmit_offset = {delta[18], delta} - {{9{last_step[10]}}, last_step};
     wire [19:0] tracked_offset = ahead ? {delta[18], delta} : retransmit_offset;
 
     always @(posedge clk) begin
@@ -506,7 +445,7 @@ module tpr_tracker (
         reverse_from_written <= written_valid & (written_flow == reverse_flow);
     end
 
-    // Bank pairs first, as in the loop
+    // Selected per bank pair, then across the pairs
     wire [4*64-1:0] reverse_pair_record;
 
     generate
