@@ -97,21 +97,35 @@ puts [format "egress guide %.2f %.2f %.2f %.2f um: %d cells, %.1f um2 in %.1f um
 
 # The scan enable tree below replaces whatever repair puts on scan_en (31,039 loads), so its net is left alone here.
 set scan_enable_net [[$block findBTerm scan_en] getNet]
+# Its scan inputs are also taken off the net for global placement and put back after it. Each flop that the
+# timing-driven repair resized changed a load of that net, so the estimate rebuilt its Steiner tree of 32,000 pins
+# and the timer reduced it again (stack samples of R12 in primDijkstra and reduceElmoreDfs under repairNet); each
+# timing-driven pass took about 35 minutes in repair_design.
+set scan_enable_loads [lmap iterm [$scan_enable_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set iterm
+}]
+foreach iterm $scan_enable_loads {
+  $iterm disconnect
+}
+puts "scan enable loads off the net for global placement: [llength $scan_enable_loads]"
 $scan_enable_net setDoNotTouch 1
-# Left unbuffered, that net's 31,039 loads put about -177 ns on every scan_en path (timing-driven pass of
-# the 313cff2 netlist, GPL-0106), so the timing-driven net weights went to those paths and not to the
-# datapath; placed setup came out at -665.9 ps (CI's full placement) against R9's -88.2 ps. The paths
-# from scan_en are taken out of timing for global placement only and timed again once its tree is built.
+# With its loads on the net and unbuffered, scan_en put about -177 ns on its paths (GPL-0106), so the timing-driven
+# net weights went there and not to the datapath. The false path stays as a guard until its tree is built.
 set_false_path -from [get_ports scan_en]
-# CI (PLACE_STOP = global) places without the timing-driven passes: on the netlist of 313cff2 the first pass's
-# repair had not ended after 30 minutes, and CI judges constraints, legality and the scan and floorplan targets,
-# which that repair does not change.
+# CI (PLACE_STOP = global) places without the timing-driven passes, since it judges constraints, legality and the
+# scan and floorplan targets, which their repair does not change.
+# The routability-driven passes spread the egress band, where R10's global route stopped on an edge used 3,414
+# times against 3,300 (GRT-0228) and R9's deck markers and clock slew misses lay.
 if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
   global_placement -density 0.60 -pad_left 1 -pad_right 1
 } else {
-  global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+  global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 }
 $scan_enable_net setDoNotTouch 0
+foreach iterm $scan_enable_loads {
+  $iterm connect $scan_enable_net
+}
 
 foreach inst [$guide_group getInsts] {
   $guide_group removeInst $inst
