@@ -114,6 +114,48 @@ therefore set by the root, the top tree, the gate and the deepest gated subtree 
 chains only spread that to the rest. A tree that meets 400 ps needs the gates at the leaves of one shared tree, so
 that a gated subtree is one leaf deep (cloned gates, as C3 tried), and a shorter root.
 
+Gate copies with the stock tree builder (TX1)
+---------------------------------------------
+
+On R14's placed database, a scratch copy of flow/cts.tcl cut every clock gate with more than 24 registers (221
+gates, up to 678 registers each, the divider's gate left alone) into copies of at most 24 registers, placed at the
+centre of their registers and legalized (902 copies), and then ran the same tree builder. We measured both trees the
+same way (rising clock arrival at every clk_core register pin, slow corner, placement estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree on R14's placement
+     - min
+     - 2nd percentile
+     - mean
+     - 98th percentile
+     - max
+     - Clock buffers
+   * - Tree builder (R14's cts_tree.odb)
+     - 747.4 ps
+     - 765.6 ps
+     - 800.5 ps
+     - 858.0 ps
+     - 912.9 ps
+     - 5,912
+   * - Gate copies of at most 24, then the tree builder
+     - 784.3 ps
+     - 798.8 ps
+     - 838.5 ps
+     - 873.6 ps
+     - 912.0 ps
+     - 6,404
+
+The copies made the tree later, not earlier. The builder still puts two levels of its own under every copy, even
+one with 24 registers, and still pads the rest to the deepest branch. In R14's tree the ungated registers hang on a
+register tree of their own (clkbuf_regs_0_clk_core) behind 14 delay buffers (360 ps), and a gated branch is
+root (172 ps), five levels and a leaf (about 230 ps), the gate (92 to 97 ps on ICGx1) and a subtree of three levels
+(about 95 ps). The AXI4-Lite staging gates sit behind the divider's gate, so their registers are two gates deep.
+The flow keeps the stock tree; the copies were not taken. A tree that meets the targets has to be built, not
+balanced: a root at the die's centre, every gate at leaf level and sized for its load, and no gate behind another
+gate on the same clock.
+
 Not checked
 -----------
 
