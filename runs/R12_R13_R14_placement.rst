@@ -85,6 +85,43 @@ synthesized to 115,802 cells and starts at 52.1% utilization; its tree builder l
 145 gates outside 40 ps. The routability passes cost R13 about 36 ps of worst slack against R12, within the spread of two
 placements of this netlist that we have seen (up to about 60 ps on a path).
 
+Global route of the placed databases
+------------------------------------
+
+Each placed database was routed globally with the route stage's settings (adjustment 0.15 on M2 to M7, five
+congestion iterations, signals on M2 to M7, clocks on M4 to M7), before the tree and the hold cells, on three
+threads. Each took about 240 s. R14's final congestion report::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1423884        546867           38.41%             0 /  0 /  0
+    M3             1947660        790022           40.56%             0 /  0 /  0
+    M4             1532075        597318           38.99%             1 /  0 /  7
+    M5             1684580        406627           24.14%             0 /  0 /  0
+    M6             1266387        345819           27.31%             1 /  0 /  2
+    M7             1128614         81992            7.26%             0 /  0 /  0
+    Total          8983200       2768645           30.82%             2 /  0 /  9
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placed database
+     - Overflow after five iterations
+     - Wirelength
+   * - R12 (no routability passes)
+     - 14
+     - 1,891,961 um
+   * - R13 (routability passes)
+     - 6
+     - 1,884,015 um
+   * - R14 (routability passes, E7 and M2)
+     - 9
+     - 1,880,774 um
+
+The overflows lie in the egress band and at the mouths of the channels between the egress buffers (for example
+(211.5, 53.0) and (279.3, 53.0) um, macro pin nets of u_buffer2 and u_buffer3). The placed netlist therefore routes
+with a handful of overflows. R10's stop on GRT-0228 came after the tree and 20,488 hold and delay cells, which is
+where the band has to be judged again (R14's route stage).
+
 Clock tree of R13
 -----------------
 
@@ -159,8 +196,7 @@ gate on the same clock.
 Not checked
 -----------
 
-- The global route of R12 and R13 (estimate of the placed databases, flow/groute.tcl) and R13's hold and global
-  route stages: see below once they end.
+- R13's hold and route stages: R13 was stopped in its tree balance step once R14 had passed it.
 - Why global placement's timing-driven passes report a worst slack of exactly -909 ps (GPL-0106) in every run. A
   timing of the scan netlist before placement, with the flow's constraints and no wires, gives +109.1 ps worst.
 

@@ -35,7 +35,7 @@ The run table in runs/table.rst has every run, with a record of each.
 | Slew, capacitance | Liberty's and the SDC's limits | 1,322 slew misses, worst 0.515 ns | R9 | 59 after round 1 (estimate) | open |
 | Clock port skew, clock slew | 45.45 ps; 60 ps | 59.1 ps (149 registers); 758 pins over 60 ps | R9 | not run | open |
 | Clock tree, clk_core, slow corner | insertion at most 400 ps, spread at most 40 ps | register mean 817.5 ps after the tree builder, 87 gates outside 40 ps before the balance step (R13, estimate); R9 571 to 703 ps with sign-off's parasitics | R13; `make clock-figures` on R9 | frozen | open |
-| Global route | no overflow | stopped on GRT-0228 in the egress band (an edge used 3,414 times against 3,300) | R10 (313cff2 RTL) | | open |
+| Global route | no overflow | placed database before the tree: 9 overflows (M4 7, M6 2) after five iterations; after the tree and hold cells R10 stopped on GRT-0228 in the egress band | R14 placement, route stage's settings; R10 | | open |
 | Routing, DRC, LVS | no marker, no short | 90,208 router violations after one pass; 13,467 shorts; 3,275 deck markers; 3,931 LVS shorts | R9 | not run | open |
 | Static IR drop, fed at the M9 edge pins | at most 3.0% per rail | 4.09% VDD, 3.68% VSS | R9 | not run | open |
 | Power on the workload | reported | 167.59 mW | R9 | not run | reported |
@@ -80,7 +80,8 @@ Open:
 - Everything in signoff/pending. No routed database has been built with the batch's RTL, so the sign-off figures
   above are R9's.
 - Setup at placement: after E7 and M2, placement leaves the tracker loop at -42.1 ps (38 endpoints, bank read data through the tag compare to the forward record, R14); the tree and hold repair have still to take it.
-- Global route of the batch's netlist: R10 stopped on GRT-0228 in the egress band. R13 and R14 place with routability-driven passes (weighted congestion 1.40 to 1.21 in R13), and their global routes are still to be judged.
+- Global route of the batch's netlist: R14's placed database routes with 9 overflows, but R10, after the tree and
+  20,488 hold and delay cells, stopped on GRT-0228 in the egress band. R14's route stage judges it again.
 - Clock tree: the tree builder's tree of R13 has a register mean of 817.5 ps against 400 ps. The root takes 175 ps,
   every clock gate gets a subtree of its own two to four levels deep, and the ungated branches are padded with
   delay chains of about 210 ps to match (record R12_R13_R14). The designed tree of run C3 met none of the targets.
