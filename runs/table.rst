@@ -429,3 +429,80 @@ the flow's parasitic estimate unless the row says otherwise. Area is standard-ce
      - n/a
      - n/a
      - n/a
+   * - B3
+     - 3c13580 (testbench)
+     - bench, mutants and coverage; the mutant check's harness at seeds 1 to 30
+     - 909 ps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - E7
+     - 124e4b0 (egress RTL)
+     - synthesis of the egress alone
+     - 909 ps
+     - latest fwd_out_tready arrival 634.4 ps (721.8 before)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 18,453.7 for the egress
+     - 42,255 for the egress
+   * - M2
+     - dda1ab1 to e3fae4a (tracker and reverse RTL)
+     - synthesis of tracker and reverse, and a placement of them alone
+     - 909 ps
+     - worst tracker endpoint 781.3 ps arrival placed (791.9 before)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 8,510 for the two units
+   * - R12
+     - 4fda083
+     - placement (126 min); stopped before the tree
+     - 909 ps
+     - -100.9 ps
+     - -33.2 ns
+     - n/a
+     - 14 after five iterations (placed database)
+     - n/a
+     - 20,785.5
+     - 126,542 placed
+   * - R13
+     - 4fda083 RTL, placement of dac6cbc
+     - placement (41 min) and tree; stopped in the balance step
+     - 909 ps
+     - -137.4 ps
+     - -48.5 ns
+     - n/a
+     - 6 after five iterations (placed database)
+     - n/a
+     - 20,798.5
+     - 126,679 placed
+   * - R14
+     - dac6cbc
+     - placement (38 min) and tree; hold and global route running
+     - 909 ps
+     - -42.1 ps placed
+     - -0.6 ns placed
+     - n/a
+     - 9 after five iterations (placed database)
+     - n/a
+     - 20,855.2 placed
+     - 115,802 synthesized, 127,093 placed
+   * - TX1
+     - scratch copy of flow/cts.tcl (gate copies of at most 24), not in the flow
+     - R14's placement and tree
+     - 909 ps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - clk_core register mean 838.5 ps against 800.5 ps, 902 gate copies
