@@ -151,6 +151,30 @@ therefore set by the root, the top tree, the gate and the deepest gated subtree 
 chains only spread that to the rest. A tree that meets 400 ps needs the gates at the leaves of one shared tree, so
 that a gated subtree is one leaf deep (cloned gates, as C3 tried), and a shorter root.
 
+Setup after R14's tree
+----------------------
+
+With the tree built, R14's worst slack went to -239.0 ps, and the setup repair after the tree brought it to
+-149.4 ps (TNS -25.6 ns, cts_timing.txt). The worst paths are clock gating checks and SRAM inputs, which the tree
+clocks ahead of the registers::
+
+    Startpoint: fwd_out_tready (input port clocked by clk_core)
+    Endpoint: u_egress/u_patch_gate/u_icg (rising clock gating-check end-point clocked by clk_core)
+                          755.8  755.8   clock network delay (propagated)
+                          363.6 1119.4 v input external delay
+                                1420.1   data arrival time
+                          429.4 1338.4   clock network delay (propagated)
+                                -149.4   slack (VIOLATED)
+
+The input delay counts from the registers' clock (755.8 ps), while the gate's clock pin sees the clock 326 ps
+earlier, ahead of its own subtree. Every enable of a gate with a deep subtree loses that time, so the gate depth of
+the tree costs setup as well as insertion. The SRAM clock pins hang on the nearest leaf of the tree that carries
+the gates, not of the register tree (cts_macro_clocks.txt: clknet_leaf_*_clk). Timed at the slow corner alone on
+R14's cts.odb, they receive the clock 33 to 139 ps ahead of the clk_core register mean of 786.0 ps (egress buffers
+646.9 to 729.3 ps, string store 688.6 and 740.8 ps, tracker banks 660.2 to 752.7 ps). That helps their read paths
+and costs their input setup (tready to u_buffer3's ce_in, -136.9 ps). The amount is what the tree gives, not a
+chosen one.
+
 Gate copies with the stock tree builder (TX1)
 ---------------------------------------------
 
