@@ -29,6 +29,90 @@ if {[llength $clocked_macros] != 14} {
   error "expected clock pins on 14 SRAMs, found them on [llength $clocked_macros]"
 }
 
+# GATE COPIES
+# The tree builder moves each clock gate to the centre of its registers and builds its subtree from there. The
+# registers of one egress entry (16, 6 and 52 behind its three gates) lie along the whole band, so in R14 the 507
+# entry gates' subtrees all started near (190, 140) um and crossed the band side by side: the global route stopped
+# on an edge used 3,621 times against 3,300 (GRT-0228), with the entries' gated clock nets as its sources. Every
+# gate whose registers spread over more than 30 um, or number more than 64, is split into copies on the same enable
+# and test enable, one for each group of nearby registers, so that each gated net stays local. The divider's gate
+# carries clk_axil and keeps its registers.
+proc split_by_place {points size extent} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] <= $size && max($width, $height) <= $extent} {
+    return [list $points]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
+  set middle [expr {[llength $points] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$middle - 1}]] $size $extent] \
+                 [split_by_place [lrange $sorted $middle end] $size $extent]]
+}
+
+set copy_extent [expr {30 * $dbu}]
+set split_gates 0
+set gate_copies 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] eq "u_clock_reset/u_axil_gate/u_icg"} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} {
+    continue
+  }
+  set points {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend points [list $iterm $x $y]
+    }
+  }
+  set groups [split_by_place $points 64 $copy_extent]
+  if {[llength $groups] == 1} {
+    continue
+  }
+  incr split_gates
+  set index 0
+  foreach group $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $group {
+      set sum_x [expr {$sum_x + [lindex $point 1]}]
+      set sum_y [expr {$sum_y + [lindex $point 2]}]
+    }
+    set x [expr {round($sum_x / [llength $group])}]
+    set y [expr {round($sum_y / [llength $group])}]
+    if {$index == 0} {
+      $inst setLocation $x $y
+      incr index
+      continue
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$index"]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    foreach pin {CLK ENA SE} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        [$copy findITerm $pin] connect $net
+      }
+    }
+    set copy_net [odb::dbNet_create $block "[$gated_net getName]_copy$index"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach point $group {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    incr gate_copies
+    incr index
+  }
+}
+puts "clock gates split: $split_gates, copies added: $gate_copies"
+detailed_placement
+
 # CLOCK TREE
 # The tree builder balances each gated branch against the clock's other sinks by the latency that timing reports
 # for it. A generated clock hides the AXI4-Lite registers behind the divider's gate from that trace (CTS-0179), so
@@ -57,7 +141,10 @@ puts "clock pins of cells before the tree: [llength $clock_pins]"
 # The platform estimates clock wires at 51 ohm/um, M5 has 19.
 set_wire_rc -clock -layer M5
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+# No non-default rules: with the gate copies the builder gave 6,627 clock nets double spacing, and the global router
+# then spent over 30 minutes taking them off one at a time in the egress band (GRT-0273); without them that tree
+# routed with 376 overflows in six minutes.
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr none \
   -buf_list {BUFx12_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
 
 # CLOCK PINS LEFT WITHOUT A NET
