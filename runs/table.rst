@@ -486,12 +486,12 @@ the flow's parasitic estimate unless the row says otherwise. Area is standard-ce
      - 126,679 placed
    * - R14
      - dac6cbc
-     - placement (38 min) and tree; hold and global route running
+     - placement (38 min), tree, hold; global route stopped on GRT-0228
      - 909 ps
-     - -42.1 ps placed
-     - -0.6 ns placed
-     - n/a
-     - 9 after five iterations (placed database)
+     - -42.1 ps placed; -149.4 ps after the tree's repair
+     - -0.6 ns placed; -25.6 ns after the tree's repair
+     - 6,515 scan input delay cells and 10,966 hold cells, 2 fast misses left
+     - 9 after five iterations (placed database); the route stage stopped at an edge usage of 3,621 against 3,300
      - n/a
      - 20,855.2 placed
      - 115,802 synthesized, 127,093 placed

@@ -30,12 +30,12 @@ The run table in runs/table.rst has every run, with a record of each.
 | Setup slack at placement (estimate) | at least 0 | -42.1 ps, TNS -0.6 ns, one group (u_tracker loop, 38 endpoints) (R13 on the RTL before E7 and M2: -137.4 ps) | R14, R13 | | open |
 | Setup slack, extracted, slow corner | at least 0 | -425.4 ps (3,767 of 52,886 endpoints, TNS -264.9 ns) | R9 | -457.4 ps at 877 ps on R9; -340.8 ps after round 1 (estimate) | open |
 | Hold slack, extracted | at least 0 | -49.6 ps slow, -35.3 ps fast (about 900 scan inputs) | R9 | not run | open |
-| Hold and scan input delay cells | below 8,000 | 20,488 (7,447 scan input delay cells and 13,041 hold cells, 292 of them on SRAM inputs, none in the tracker loop) | R10 (313cff2 RTL) | frozen | open |
+| Hold and scan input delay cells | below 8,000 | 17,481 (6,515 scan input delay cells and 10,966 hold cells, 12 of them on SRAM inputs, none in the tracker loop); 2 fast-corner misses left | R14 | frozen | open |
 | Output budget, rev_in_ready | 48% of the period | -143.9 ps | R9 | not run | open (RTL fixed in A2, not routed) |
 | Slew, capacitance | Liberty's and the SDC's limits | 1,322 slew misses, worst 0.515 ns | R9 | 59 after round 1 (estimate) | open |
 | Clock port skew, clock slew | 45.45 ps; 60 ps | 59.1 ps (149 registers); 758 pins over 60 ps | R9 | not run | open |
-| Clock tree, clk_core, slow corner | insertion at most 400 ps, spread at most 40 ps | register mean 817.5 ps after the tree builder, 87 gates outside 40 ps before the balance step (R13, estimate); R9 571 to 703 ps with sign-off's parasitics | R13; `make clock-figures` on R9 | frozen | open |
-| Global route | no overflow | placed database before the tree: 9 overflows (M4 7, M6 2) after five iterations; after the tree and hold cells R10 stopped on GRT-0228 in the egress band | R14 placement, route stage's settings; R10 | | open |
+| Clock tree, clk_core, slow corner | insertion at most 400 ps, spread at most 40 ps | register mean 799.0 ps after the balance step, registers from 747.4 to 912.9 ps after the builder (estimate); with the gate copies of 214185e 843.9 ps; R9 571 to 703 ps with sign-off's parasitics | R14; `make clock-figures` on R9 | frozen | open |
+| Global route | no overflow | R14 stopped on GRT-0228 in the egress band, where the tree builder gathered the egress entry gates; with gates split by extent and no non-default rules, R14's tree alone routes with 376 overflows (placed, before the tree: 9) | R14; probes on R14's tree (record R14_R15) | | open |
 | Routing, DRC, LVS | no marker, no short | 90,208 router violations after one pass; 13,467 shorts; 3,275 deck markers; 3,931 LVS shorts | R9 | not run | open |
 | Static IR drop, fed at the M9 edge pins | at most 3.0% per rail | 4.09% VDD, 3.68% VSS | R9 | not run | open |
 | Power on the workload | reported | 167.59 mW | R9 | not run | reported |
@@ -79,13 +79,18 @@ Open:
 
 - Everything in signoff/pending. No routed database has been built with the batch's RTL, so the sign-off figures
   above are R9's.
-- Setup at placement: after E7 and M2, placement leaves the tracker loop at -42.1 ps (38 endpoints, bank read data through the tag compare to the forward record, R14); the tree and hold repair have still to take it.
-- Global route of the batch's netlist: R14's placed database routes with 9 overflows, but R10, after the tree and
-  20,488 hold and delay cells, stopped on GRT-0228 in the egress band. R14's route stage judges it again.
-- Clock tree: the tree builder's tree of R13 has a register mean of 817.5 ps against 400 ps. The root takes 175 ps,
-  every clock gate gets a subtree of its own two to four levels deep, and the ungated branches are padded with
-  delay chains of about 210 ps to match (record R12_R13_R14). The designed tree of run C3 met none of the targets.
-- Hold: R10 needed 20,488 hold and scan input delay cells against 8,000, 4,930 of them in u_egress.
+- Setup: placement leaves the tracker loop at -42.1 ps (38 endpoints), and after the tree R14 is at -149.4 ps, on
+  gate enables whose gate sees the clock about 326 ps before its registers and on SRAM inputs (tready to u_buffer3).
+  The SRAM clocks are 33 to 139 ps ahead of the register mean, an amount that the tree gives, not a chosen one.
+- Global route of the batch's netlist: R10 and R14 stopped on GRT-0228 in the egress band, where the tree builder
+  gathered the egress entry gates and their subtrees crossed the band side by side. From 214185e gates are split by
+  the spread of their registers and the tree has no non-default rules; R14's tree then routes with 376 overflows
+  (record R14_R15). R15 takes that flow from R14's placement through hold to global route.
+- Clock tree: the tree builder's trees of R13 and R14 have register means of 817.5 and 800.5 ps against 400 ps. The
+  root takes 172 ps, every clock gate gets a subtree of its own two to four levels deep, and the ungated registers
+  are padded with chains of up to 14 delay buffers to match (record R12_R13_R14). The gate copies that let the
+  band route add 43 ps. The designed tree of run C3 met none of the targets.
+- Hold: R14 needed 17,481 hold and scan input delay cells against 8,000, 4,077 of the hold cells in u_egress.
 - The inverters after QN-only flops (15,642 in R9's netlist) are still there: flat synthesis (`FLAT_SYNTHESIS = 1`,
   run S5) leaves 10,056, but placed setup went from -88.2 to -169.3 ps, so the default stays hierarchical.
 - Two mutant survivors remain, the same two as in run B1. Both are shown equivalent by reasoning and by simulation of
