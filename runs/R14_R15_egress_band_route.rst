@@ -76,7 +76,24 @@ clock buffers (12,148 against 5,912), since the builder still puts two levels un
 R15
 ---
 
-R15 runs the flow of 214185e from R14's placed database. It was started at 01:43 UTC on 2026-12-25; its figures are added below as its stages end.
+R15 runs the flow of 214185e from R14's placed database, from 01:43 UTC on 2026-12-25. Its tree split 416 gates
+into 2,446 copies and left the clk_core register mean at 843.9 ps with 105 gates outside 40 ps; the balance step
+took about 60 minutes and ended at 843.6 ps with 5 gates outside (clk_axil 854.9 ps).
+
+R15b is R15 without the balance step (its tree database copied as the balanced one), started at 02:05 to reach the
+global route sooner. Its timing after the tree, before repair, is -697.0 ps (TNS -217.3 ns, against R14's -239.0 ps).
+The worst path is a new cost of the copies: one enable net now reaches every copy of a gate across the die::
+
+    Startpoint: u_desc_queue/write_pointer[0]$_SDFFE_PP0P_
+    Endpoint: u_desc_queue/slot[7].u_string_gate/u_icg_copy7 (rising clock gating-check end-point clocked by clk_core)
+     95.8 1268.4 v u_desc_queue/_10379_/Y (AND2x2_ASAP7_75t_L)
+    646.4 1914.8 v u_desc_queue/slot[7].u_string_gate/u_icg_copy7/ENA (ICGx1_ASAP7_75t_L)
+   -306.4 1217.8   library setup time
+          -697.0   slack (VIOLATED)
+
+The enable is still unbuffered at that point; the repair after the tree has to buffer it. When this record was
+committed, R15 was in the repair after the tree and R15b had been in it for 40 minutes, so neither had reached the
+hold or route stages, and the effect of the copies on setup after repair and on the route is not known.
 
 Not checked
 -----------
