@@ -10,8 +10,8 @@ timing ECO on the routed base database.
 
 **Neither revision is signed off.** The latest routed base is run R9 (one detailed-route pass): its whole sign-off
 gives SIGNOFF FAIL, and every failing item stands in signoff/pending with its figure and cause. The batch's RTL
-(frozen at e3fae4a) has been placed and taken through the tree (runs R13 and R14) but not routed, so no sign-off
-figure of it exists. The ECO revision has scripts, a sign-off configuration and a dry run on R9 (ECO0), but no routed ECO
+(frozen at e3fae4a) has been placed and taken through the tree and hold (run R14), but its global route stopped
+in the egress band and it is not routed, so no sign-off figure of it exists. The ECO revision has scripts, a sign-off configuration and a dry run on R9 (ECO0), but no routed ECO
 database.
 
 ## Targets and measured results
@@ -85,7 +85,9 @@ Open:
 - Global route of the batch's netlist: R10 and R14 stopped on GRT-0228 in the egress band, where the tree builder
   gathered the egress entry gates and their subtrees crossed the band side by side. From 214185e gates are split by
   the spread of their registers and the tree has no non-default rules; R14's tree then routes with 376 overflows
-  (record R14_R15). R15 takes that flow from R14's placement through hold to global route.
+  (record R14_R15). R15 runs that flow from R14's placement and was in the repair after the tree at this commit,
+  so whether the band routes after the hold cells is not known yet. The copies' enable nets cost setup before
+  repair (-697.0 ps in R15b, on an unbuffered enable reaching the copies of a descriptor queue gate).
 - Clock tree: the tree builder's trees of R13 and R14 have register means of 817.5 and 800.5 ps against 400 ps. The
   root takes 172 ps, every clock gate gets a subtree of its own two to four levels deep, and the ungated registers
   are padded with chains of up to 14 delay buffers to match (record R12_R13_R14). The gate copies that let the
