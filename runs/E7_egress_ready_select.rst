@@ -57,7 +57,7 @@ Results
 Quick synthesis of tpr_egress alone, with the flow's settings (ORFS synthesis script, hierarchical, LVT and SLVT SS
 libraries, ABC at 909 ps, the flow's dont-use list), then OpenROAD with ideal clocks and ideal wires: fwd_out_tready
 with 363.6 ps input delay, 25 ps setup uncertainty and the 5% derate. ``repair_design`` changed nothing on these
-netlists. Before is the RTL of 4fda083, after is 67b55c2.
+netlists. Before is the RTL of 4fda083, after is 124e4b0.
 
 .. list-table::
    :header-rows: 1
@@ -138,7 +138,7 @@ this change.
 Checks
 ------
 
-``signoff run signoff/omolon_tpr.toml --only lock,design,bench,mutants,coverage -j 3`` on 67b55c2:
+``signoff run signoff/omolon_tpr.toml --only lock,design,bench,mutants,coverage -j 3`` on 124e4b0:
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +156,7 @@ Checks
    * - coverage
      - pass, lines 1,325 of 1,325 and branches 527 of 527
    * - lock
-     - not applicable, the clone has no lock folder beside it
+     - not applicable in that working copy
 
 Not checked
 -----------
@@ -168,3 +168,10 @@ Not checked
 - Register copies of the take and read select state per group of select flops, which would shorten the buffer
   tree behind the pick. They were not needed for the bench figures and were not tried.
 - Hold, the flat synthesis (FLAT_SYNTHESIS = 1) and the rest of the block.
+
+Placement of the block
+----------------------
+
+Run R14 placed the block with this RTL (record R12_R13_R14): the fwd_out_tready group, 397 endpoints at -137.4 ps in
+R13, is gone from the placed reports. After R14's tree the ready is again on the worst path, into the patch gate's
+enable, because that gate sees the clock about 326 ps before its registers (-149.4 ps after the tree's repair).

@@ -32,11 +32,11 @@ Fix
 - tpr_reverse loads its output register from the spare head whenever the spare queue is not empty. A load then
   always pops, so ``rev_out_ready`` drives only the valid, count and clock gate enables.
 
-We also tried the per-pair structure (ee4f066): each bank pair selected its record and computed the compare, the
+We also tried the per-pair structure (e92a346): each bank pair selected its record and computed the compare, the
 stepped delta with its overflow and the retransmit offset beside its banks from kept copies of s and T, with keep on
 each pair's results. It made the loop longer in both looks below (681.9 ps in synthesis, 846.2 ps placed), since the
 kept boundaries stop the mapper from folding the select into the compare and the central logic then ORs six
-sources of every condition. 84d3676 takes it out again. Note that without keep on ``loop_seq`` and ``loop_step``,
+sources of every condition. e3fae4a takes it out again. Note that without keep on ``loop_seq`` and ``loop_step``,
 Yosys merged them into one pair's copies.
 
 Results
@@ -108,7 +108,7 @@ shows the row's wires but none of the rest of the block. Arrival times:
      -
      -
 
-The per-pair structure of ee4f066 read 681.9 ps (synthesis) and 846.2 ps (placed) at ``forward_record``, with
+The per-pair structure of e92a346 read 681.9 ps (synthesis) and 846.2 ps (placed) at ``forward_record``, with
 6,105 tracker cells and 636 flops.
 
 Two placements of the same logic differ by up to 60 ps on a path, so the placed figures for the forward record and
@@ -123,10 +123,10 @@ and 2^30 away, SYNs, rejected sites, steps and core resets. Results, reverse rec
 cycle, with about 2,000 reverse reads from the loop, 4,600 from the forwarded record and 540 from the written record
 per run.
 
-``signoff run --only lock,design,bench,mutants,coverage`` on 84d3676: design 14 of 14, bench 15 of 15, mutants 28
+``signoff run --only lock,design,bench,mutants,coverage`` on e3fae4a: design 14 of 14, bench 15 of 15, mutants 28
 of 30 and 20 of 20 (main's two survivors, in tpr_ingress and tpr_egress), coverage 100% of 1,317 lines and 521
-branches. The same run on ee4f066 gave the same results (1,326 lines and 523 branches). The no-mutant harness run of ``+test=power_up_reset`` passed. The lock check was not applicable, because
-the clone has no shared lock folder beside it. The bench figures equal main's (563.26 Gb/s, 0.958 beats a cycle in
+branches. The same run on e92a346 gave the same results (1,326 lines and 523 branches). The no-mutant harness run of ``+test=power_up_reset`` passed. The lock check was not applicable in
+that working copy. The bench figures equal main's (563.26 Gb/s, 0.958 beats a cycle in
 the mixed run, fwd_in_tready low for 15 cycles), and the back-to-back run reports a reverse latency of 5 cycles for
 another bank and 5 to 6 for the same bank.
 
@@ -137,7 +137,14 @@ Not checked
   is not known, since R10b's path report was not at hand. The bank-to-adjust wire of the loop is unchanged, and on
   R10b's figures it may still fail by part of that margin.
 - The endpoint count of the group after the change. From the RTL it is the 64 forwarded record bits, the result
-  registers and ``write_changed``, against 157 before. The figure of 87 in ee4f066's message is that count from the
+  registers and ``write_changed``, against 157 before. The figure of 87 in e92a346's message is that count from the
   RTL, not from a report.
 - ``sweep_active`` to the banks (R9: 98 endpoints, -225.2 ps) was not touched.
 - ``make xprop`` and ``make reverse-latency`` were not run.
+
+Placement of the block
+----------------------
+
+Run R14 placed the block with this RTL (record R12_R13_R14): the u_tracker group fell from 157 endpoints at -108.2 ps
+(R13, the RTL before this change and E7) to 38 endpoints at -42.1 ps, the bank read data through the tag compare to
+the forward record.

@@ -11,8 +11,8 @@ timing ECO on the routed base database.
 **Neither revision is signed off.** The latest routed base is run R9 (one detailed-route pass): its whole sign-off
 gives SIGNOFF FAIL, and every failing item stands in signoff/pending with its figure and cause. The batch's RTL
 (frozen at e3fae4a) has been placed and taken through the tree and hold (run R14), but its global route stopped
-in the egress band and it is not routed, so no sign-off figure of it exists. The ECO revision has scripts, a sign-off configuration and a dry run on R9 (ECO0), but no routed ECO
-database.
+in the egress band and it is not routed, so no sign-off figure of it exists. The ECO revision has scripts, a
+sign-off configuration and a dry run on R9 (ECO0), but no routed ECO database.
 
 ## Targets and measured results
 
