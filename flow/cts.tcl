@@ -29,14 +29,19 @@ if {[llength $clocked_macros] != 14} {
   error "expected clock pins on 14 SRAMs, found them on [llength $clocked_macros]"
 }
 
-# GATE COPIES
-# The tree builder moves each clock gate to the centre of its registers and builds its subtree from there. The
-# registers of one egress entry (16, 6 and 52 behind its three gates) lie along the whole band, so in R14 the 507
-# entry gates' subtrees all started near (190, 140) um and crossed the band side by side: the global route stopped
-# on an edge used 3,621 times against 3,300 (GRT-0228), with the entries' gated clock nets as its sources. Every
-# gate whose registers spread over more than 30 um, or number more than 64, is split into copies on the same enable
-# and test enable, one for each group of nearby registers, so that each gated net stays local. The divider's gate
-# carries clk_axil and keeps its registers.
+# GATED LEAF BUFFERS
+# The tree builder puts the root of each gate's subtree at the middle of its registers. The registers of one egress
+# entry (16, 6 and 52 behind its three gates) lie along the whole band, so in R14 the 507 entry subtrees all started
+# near (190, 140) um and crossed the band side by side: the global route stopped on an edge used 3,621 times against
+# 3,300 (GRT-0228), with the entries' gated clock nets as its sources. Copies of the gates (214185e, R15) moved the
+# roots to the copies but added 1,939 gates, an enable net to every copy (-697.0 ps before repair) and 6,236 clock
+# buffers, and the band could no longer be legalized (DPL-0036 on 300 and 325 cells in R15 and R15b).
+# Here the subtree of every gate whose registers spread over more than 30 um, or number more than 48, is built
+# without a middle: the registers are split into groups of at most 48 within 30 um, each group gets a leaf buffer
+# at its own centre, and one BUFx24 beside the gate drives the leaf buffers. The gate stays where placement put it,
+# so the trunks start at as many points as there are gates, and the enable keeps its one load. The tree builder
+# skips these nets and builds the tree down to the gates' clock pins. The divider's gate carries clk_axil and is
+# left to the tree builder.
 proc split_by_place {points size extent} {
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
@@ -51,9 +56,18 @@ proc split_by_place {points size extent} {
                  [split_by_place [lrange $sorted $middle end] $size $extent]]
 }
 
-set copy_extent [expr {30 * $dbu}]
-set split_gates 0
-set gate_copies 0
+set leaf_extent [expr {30 * $dbu}]
+set leaf_size 48
+set trunk_size 8
+set middle_buffers 0
+set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+if {$leaf_master eq "NULL" || $trunk_master eq "NULL"} {
+  error "BUFx12_ASAP7_75t_L or BUFx24_ASAP7_75t_L is not in the libraries"
+}
+set skipped_nets {}
+set built_gates 0
+set leaf_buffers 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] eq "u_clock_reset/u_axil_gate/u_icg"} {
     continue
@@ -69,12 +83,25 @@ foreach inst [$block getInsts] {
       lappend points [list $iterm $x $y]
     }
   }
-  set groups [split_by_place $points 64 $copy_extent]
+  set groups [split_by_place $points $leaf_size $leaf_extent]
   if {[llength $groups] == 1} {
     continue
   }
-  incr split_gates
+  incr built_gates
+  lassign [$inst getLocation] gate_x gate_y
+  # Names without backslashes or brackets: the tree builder matches its skip list word by word.
+  set base [string map {\\ "" / _ [ _ ] _ . _} [$inst getName]]
+  set trunk [odb::dbInst_create $block $trunk_master "gtrunk_$base"]
+  $trunk setLocation $gate_x $gate_y
+  $trunk setPlacementStatus PLACED
+  [$trunk findITerm A] connect $gated_net
+  set trunk_net [odb::dbNet_create $block "gtrunk_net_$base"]
+  $trunk_net setSigType CLOCK
+  [$trunk findITerm Y] connect $trunk_net
+  # The gated net now has the trunk buffer as its one load, which the tree builder leaves alone (CTS-0041).
+  lappend skipped_nets [$trunk_net getName]
   set index 0
+  set leaf_points {}
   foreach group $groups {
     set sum_x 0.0
     set sum_y 0.0
@@ -82,35 +109,56 @@ foreach inst [$block getInsts] {
       set sum_x [expr {$sum_x + [lindex $point 1]}]
       set sum_y [expr {$sum_y + [lindex $point 2]}]
     }
-    set x [expr {round($sum_x / [llength $group])}]
-    set y [expr {round($sum_y / [llength $group])}]
-    if {$index == 0} {
-      $inst setLocation $x $y
-      incr index
-      continue
-    }
-    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$index"]
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    foreach pin {CLK ENA SE} {
-      set net [[$inst findITerm $pin] getNet]
-      if {$net ne "NULL"} {
-        [$copy findITerm $pin] connect $net
-      }
-    }
-    set copy_net [odb::dbNet_create $block "[$gated_net getName]_copy$index"]
-    $copy_net setSigType CLOCK
-    [$copy findITerm GCLK] connect $copy_net
+    set leaf [odb::dbInst_create $block $leaf_master "gleaf_${index}_$base"]
+    $leaf setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
+    $leaf setPlacementStatus PLACED
+    [$leaf findITerm A] connect $trunk_net
+    set leaf_net [odb::dbNet_create $block "gleaf_net_${index}_$base"]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm Y] connect $leaf_net
     foreach point $group {
       set iterm [lindex $point 0]
       $iterm disconnect
-      $iterm connect $copy_net
+      $iterm connect $leaf_net
     }
-    incr gate_copies
+    lappend skipped_nets [$leaf_net getName]
+    lappend leaf_points [list [$leaf findITerm A] {*}[$leaf getLocation]]
+    incr leaf_buffers
     incr index
   }
+  # A trunk with more than 8 leaves (the checksum's stage gate has 24 across the die, with 250 ps of slew at the
+  # far leaf in the first try) gets a middle level: the leaves are split into groups of at most 8, each behind a
+  # BUFx24 at its own centre. On R14's placement 128 gates get 304 middle buffers; 107 of those gates are egress
+  # entry gates with 9 to 12 leaves (366 of the 507 entry gates get leaves, 6.2 on average).
+  if {[llength $leaf_points] > $trunk_size} {
+    set middle 0
+    foreach group [split_by_place $leaf_points $trunk_size [expr {1000000 * $dbu}]] {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach point $group {
+        set sum_x [expr {$sum_x + [lindex $point 1]}]
+        set sum_y [expr {$sum_y + [lindex $point 2]}]
+      }
+      set mid [odb::dbInst_create $block $trunk_master "gmid_${middle}_$base"]
+      $mid setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
+      $mid setPlacementStatus PLACED
+      [$mid findITerm A] connect $trunk_net
+      set mid_net [odb::dbNet_create $block "gmid_net_${middle}_$base"]
+      $mid_net setSigType CLOCK
+      [$mid findITerm Y] connect $mid_net
+      foreach point $group {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $mid_net
+      }
+      lappend skipped_nets [$mid_net getName]
+      incr middle_buffers
+      incr middle
+    }
+  }
 }
-puts "clock gates split: $split_gates, copies added: $gate_copies"
+puts "gates with leaf buffers of their own: $built_gates, leaf buffers: $leaf_buffers, middle buffers: $middle_buffers,\
+  nets left to them: [llength $skipped_nets]"
 detailed_placement
 
 # CLOCK TREE
@@ -144,6 +192,12 @@ repair_clock_inverters
 # No non-default rules: with the gate copies the builder gave 6,627 clock nets double spacing, and the global router
 # then spent over 30 minutes taking them off one at a time in the egress band (GRT-0273); without them that tree
 # routed with 376 overflows in six minutes.
+set_cts_config -skip_nets $skipped_nets
+# With the gates' subtrees left out, the builder's own latency balancing put 2,116 delay buffers (535 of them in the
+# middle of the egress band) ahead of the other branches in the first try. A derate of 0 cuts that to 1,610 on R14's
+# placement; it does not turn the balancing off. Taking those 1,610 out after the tree raised the register mean
+# (541.3 against 523.9 ps, placement estimate), so they stay, and the balance step that follows moves the gates.
+set_cts_config -delay_buffer_derate 0
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr none \
   -buf_list {BUFx12_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
 

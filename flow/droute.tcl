@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/setup.tcl
 # DETAILED ROUTE
 # The layers come from the global route's guides, M2 to M7 with pin access on M1.
 # The router stops after DROUTE_END_ITER passes and keeps what violations are left, which the DRC report lists.
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M2-M7
 detailed_route -output_drc $build/reports/route_drc.rpt -save_guide_updates -verbose 1 \
   -droute_end_iter $::env(DROUTE_END_ITER)
 # The routed database is written before fill, so that a later step that stops keeps the route.

@@ -32,7 +32,7 @@ if {[llength $adjustment] == 1} {
 foreach {layers value} $adjustment {
   set_global_routing_layer_adjustment $layers $value
 }
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M2-M7
 global_route -start_incremental
 set wires 0
 dict for {name net} $dirty {

@@ -6,7 +6,10 @@ source $::env(FLOW_DIR)/../constraints/scan_ports.sdc
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
-# Signals stay on M1 to M7, since M8 and M9 carry the power mesh. Overflow left
+# Signals stay on M1 to M7, since M8 and M9 carry the power mesh. Clock nets may use M2 to M7 as well: with the
+# gated leaf buffers of flow/cts.tcl, 417 gated trunks cross the egress band, and with clocks held to M4 to M7 the
+# tree of R14's placement routed with 5,431 overflows, 5,261 of them on M4 and M6; on M2 to M7, with 298 (run R16).
+# Overflow left
 # by the global router is kept and reported, so that detailed routing shows
 # where it lands as DRC.
 # ROUTE_ADJUSTMENT is one value for M2 to M7, or pairs of layers and values.
@@ -17,7 +20,7 @@ if {[llength $adjustment] == 1} {
 foreach {layers value} $adjustment {
   set_global_routing_layer_adjustment $layers $value
 }
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M2-M7
 global_route -congestion_report_file $build/reports/route_congestion.rpt -allow_congestion -verbose \
   -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS)
 estimate_parasitics -global_routing
