@@ -506,3 +506,36 @@ the flow's parasitic estimate unless the row says otherwise. Area is standard-ce
      - n/a
      - n/a
      - clk_core register mean 838.5 ps against 800.5 ps, 902 gate copies
+   * - R15
+     - 214185e (gate copies), R14's placement
+     - tree and balance; stopped in detailed placement at the end of the balance step (DPL-0036, 300 cells)
+     - 909 ps
+     - n/a
+     - n/a
+     - n/a
+     - 376 for the tree alone (probe, no non-default rules)
+     - n/a
+     - n/a
+     - 2,446 gate copies; clk_core register mean 843.6 ps after the balance step
+   * - R15b
+     - as R15, balance step skipped
+     - repair after the tree; stopped in detailed placement (DPL-0036, 325 cells)
+     - 909 ps
+     - -697.0 ps after the tree, before repair
+     - -217.3 ns
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as R15
+   * - LB1, LB2
+     - d4ac8b2 before its comments (LB1 with the skip list broken), R14's placement
+     - tree alone, and global route probes
+     - 909 ps
+     - -277.5 ps after the tree (LB1)
+     - -53.4 ns (LB1)
+     - n/a
+     - LB2: 5,431 with clocks on M4 to M7, 298 on M2 to M7
+     - n/a
+     - n/a
+     - LB2: 2,902 leaf buffers, 304 middle buffers, 1,610 builder delay buffers; register mean 523.9 ps (probe)

@@ -1,0 +1,131 @@
+R16: gated leaf buffers instead of gate copies
+=============================================
+
+How R15 ended
+-------------
+
+R15 (the gate copies of 214185e, from R14's placed database) and R15b (the same without the balance step) both
+stopped in detailed placement, R15 at the end of the balance step and R15b at the end of the repair after the tree::
+
+    [INFO DPL-0034] Detailed placement failed on the following 325 instances:
+    [ERROR DPL-0036] Detailed placement failed.
+
+The cells that found no site within 500 sites and 100 rows are egress entry registers, ``take_select_reg`` bits and
+gate copies (``u_egress/entries[149].u_start_gate/u_icg_copy1``) in the egress band. The copies had added 1,939 gates
+and 6,236 clock buffers to a band that global placement fills at a target density of 0.92 (GPL-0302, R14's
+place.log), and the delay buffers of the balance step and the buffers of the repair found no room left. Neither run
+reached the hold or route stages.
+
+The change (d4ac8b2)
+--------------------
+
+The stop of R14 (GRT-0228) came from the tree builder putting the root of every gate's subtree at the middle of its
+registers: the registers of each egress entry lie along the whole band, so the 507 entry subtrees started in one
+place. The probe below counts cells in the box x 180 to 260 um, y 80 to 150 um of the band:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Clock gates
+     - Tree buffers
+     - Other cells
+   * - R14 placed
+     - 2
+     - 0
+     - 15,853 (3,302.8 um2)
+   * - R14's tree
+     - 340
+     - 1,130 (397.9 um2) and 35 delay buffers
+     - 15,853
+   * - the leaf buffers below, first try (LB1)
+     - 2
+     - 1,091 leaf and trunk buffers (254.9 um2), 44 builder buffers, 535 builder delay buffers
+     - 16,011
+
+flow/cts.tcl now builds the subtree of every gate whose registers spread over 30 um or number over 48 itself: the
+registers are split into groups of at most 48 within 30 um, each group gets a BUFx12 at its own centre, and a
+BUFx24 beside the gate drives the leaves (through a middle level of BUFx24 when there are more than 8 leaves). The
+gate stays where placement put it and keeps its one enable; the tree builder is told to skip these nets
+(``set_cts_config -skip_nets``) and builds the tree down to the gates' clock pins. On R14's placement 417 gates get
+2,902 leaf buffers, and 128 of them 304 middle buffers.
+
+Two mistakes of the first try are fixed in the committed script: names with backslashes did not match the skip
+list, so the builder still built subtrees for 98 trunk nets (found by its CTS-0010 lines), and the checksum's stage
+gate drove 24 leaves from one BUFx24 with 250 ps of slew at the far leaf (hence the middle level).
+
+Figures on R14's placement
+--------------------------
+
+Register clock arrivals are measured by a probe script (late rising arrival at every clk_core register clock pin,
+slow corner, placement estimate, clock wires at M5's resistance). It is not the balance step's measure: on LB1 the
+probe gave a mean of 740.4 ps where the balance step reported 816.6 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Register mean (probe)
+     - p5 to p95
+     - Min to max
+     - Builder's delay buffers
+   * - LB1 (skip list broken for bracketed names)
+     - 740.4 ps
+     - n/a
+     - 537.1 to 900.8 ps
+     - 2,116
+   * - LB2 (the committed script)
+     - 523.9 ps
+     - 433.1 to 591.8 ps
+     - 326.0 to 648.9 ps
+     - 1,610
+   * - LB2 with the builder's delay buffers taken out
+     - 541.3 ps
+     - 414.9 to 661.6 ps
+     - 384.2 to 769.6 ps
+     - 0
+
+Global route of each tree alone, with the route stage's settings (adjustment 0.15, five congestion iterations),
+before hold cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Clock layers
+     - Overflow (M2 / M4 / M6)
+   * - R14 placed, no tree
+     - M4 to M7
+     - 9
+   * - R14's tree
+     - M4 to M7
+     - GRT-0228 stop
+   * - gate copies, no non-default rules (R15's tree)
+     - M4 to M7
+     - 376 (90 / 189 / 90)
+   * - LB1
+     - M4 to M7
+     - 5,002 (37 / 3,027 / 1,729)
+   * - LB2
+     - M4 to M7
+     - 5,431 (43 / 3,282 / 1,979)
+   * - LB2
+     - M2 to M7
+     - 298 (80 / 138 / 77)
+
+With clocks held to M4 to M7 the 417 trunks, which cross the band like the enables of the copies did, fell on the
+two horizontal clock layers; the copies' enables were signal nets and used M2 to M7. The route stage, the detailed
+route and the post-route stage now route clock nets on M2 to M7 (the placement estimate of flow/groute.tcl too).
+The floorplan script keeps M4 to M7, since changing it would place the design again and it routes no clock.
+
+R16
+---
+
+R16 runs the flow of d4ac8b2 from R14's placed database (placement reused by content), from 04:31 UTC.
+
+Not checked
+-----------
+
+- Clock slew at the typical corner with sign-off's parasitics on the leaf and trunk nets (the probe saw 16 register
+  clock pins over 60 ps at the slow corner on LB1).
+- Whether the 298 overflows go away in the route stage's five iterations once hold cells are in.
