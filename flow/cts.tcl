@@ -61,9 +61,13 @@ set leaf_size 48
 set trunk_size 8
 set middle_buffers 0
 set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set leaf_medium [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set leaf_small [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-if {$leaf_master eq "NULL" || $trunk_master eq "NULL"} {
-  error "BUFx12_ASAP7_75t_L or BUFx24_ASAP7_75t_L is not in the libraries"
+foreach master [list $leaf_master $leaf_medium $leaf_small $trunk_master] {
+  if {$master eq "NULL"} {
+    error "a leaf or trunk buffer (BUFx4, BUFx8, BUFx12, BUFx24 of the L library) is not in the libraries"
+  }
 }
 set skipped_nets {}
 set built_gates 0
@@ -109,7 +113,11 @@ foreach inst [$block getInsts] {
       set sum_x [expr {$sum_x + [lindex $point 1]}]
       set sum_y [expr {$sum_y + [lindex $point 2]}]
     }
-    set leaf [odb::dbInst_create $block $leaf_master "gleaf_${index}_$base"]
+    # The leaf's size follows its load: BUFx12 leaves took 807 um2, 6% of the egress band, in R16b, where most
+    # leaves drive 5 to 10 registers.
+    set size [llength $group]
+    set master [expr {$size <= 12 ? $leaf_small : ($size <= 24 ? $leaf_medium : $leaf_master)}]
+    set leaf [odb::dbInst_create $block $master "gleaf_${index}_$base"]
     $leaf setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
     $leaf setPlacementStatus PLACED
     [$leaf findITerm A] connect $trunk_net

@@ -75,10 +75,13 @@ foreach inst [$block getInsts] {
 }
 
 # The band reaches at least 20 um west of the row, and further west where the egress cells would fill more than
-# 62% of it: with 169 metadata entries (run E6) they take 8,307 um2, which the 20 um band held at 115% of its free
-# area once padding and the channel blockages were counted.
+# 50% of it: with 169 metadata entries (run E6) they take 8,307 um2, which the 20 um band held at 115% of its free
+# area once padding and the channel blockages were counted. At 62% (R14) the band held 66% of its area in cells
+# after placement and 82% after the tree and hold cells (R16b), and the global route overflowed 16,226 times, 11,800
+# of them in the band between x = 120 and 240 um.
+set band_fill 0.50
 set band_height [expr {($tracker_y0 - $guide_halo - $egress_y1 - $guide_halo) / double($dbu)}]
-set band_width [expr {$guide_area / 0.62 / $band_height}]
+set band_width [expr {$guide_area / $band_fill / $band_height}]
 set guide_west [expr {round(max(20.0, $band_width - ([$core xMax] - $egress_x0) / double($dbu)) * $dbu)}]
 set guide_box [list [expr {$egress_x0 - $guide_west}] [expr {$egress_y1 + $guide_halo}] \
   [$core xMax] [expr {$tracker_y0 - $guide_halo}]]
