@@ -118,10 +118,92 @@ two horizontal clock layers; the copies' enables were signal nets and used M2 to
 route and the post-route stage now route clock nets on M2 to M7 (the placement estimate of flow/groute.tcl too).
 The floorplan script keeps M4 to M7, since changing it would place the design again and it routes no clock.
 
-R16
----
+R16 and R16b
+------------
 
-R16 runs the flow of d4ac8b2 from R14's placed database (placement reused by content), from 04:31 UTC.
+R16 runs the flow of d4ac8b2 from R14's placed database (placement reused by content), from 04:31 UTC. R16b is the
+same from the same tree database without the balance step (the tree copied as the balanced database), to reach the
+global route sooner. The tree is the same in both (the database has the same size to the byte as LB2's).
+
+The balance step's own measure (clock wires at the resistance fitted in flow/setup.tcl, not M5's) reads the leaf
+tree very differently from the probe above::
+
+    before: clk_core register mean 816.5 ps, clk_axil 721.5 ps, 110 gates outside 40 ps
+    after 35 moves (32 buffers removed, 23 gates moved): clk_core register mean 813.7 ps, clk_axil 819.8 ps, 7 gates outside 40 ps
+
+With that resistance the wire from a trunk buffer to its farthest leaf takes 24.0 ps at the median and 77.8 ps at
+most (417 trunks), so the trunks are not what keeps the mean at 814 ps; the builder's tree above the gates and its
+1,610 delay buffers are. The insertion target of 400 ps is not approached by this tree.
+
+R16b, slow corner, placement estimate unless noted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - after the tree, before repair
+     - -194.7 ps, TNS -31.9 ns (worst: u_egress/u_patch_gate ENA)
+   * - after the repair after the tree
+     - -124.9 ps, TNS -30.1 ns (worst: u_tracker/result_offset[9]); legalized without a failure
+   * - scan input delay cells
+     - 8,025
+   * - hold cells (none in the tracker loop)
+     - 16,797 (u_egress 7,263, u_merge 2,713, top level 1,718, u_ingress 1,427, u_strings SRAM inputs 491)
+   * - hold and delay cells together, against 8,000
+     - 24,822 (R14 with the builder's tree and the balance step: 17,481)
+   * - fast-corner hold misses after the stage
+     - 31
+   * - global route, five iterations, clocks on M2 to M7
+     - 16,226 overflows (M2 2,669, M3 4,651, M4 2,560, M5 3,218, M6 1,608, M7 1,520), 2,673,302 um
+   * - setup at global route, before its repair
+     - -860.1 ps, TNS -402.2 ns; 943 ps of slew on a scan hold cell input in u_egress
+
+Where the overflows lie, in 40 x 30 um tiles (x to the right, y upward; the congestion report's gcells summed)::
+
+     y \ x   0     40     80    120    160    200    240    280    320
+     180      0      0      0      0    133     93      0      0      0
+     150      0      0      0     33     93    327      0     15      0
+     120      0      0      0    319   4192   4646    973    384     27
+      90      0      0      0     70    533   2477    945    329     31
+      60      0      0      0      0    106    205     73     33      0
+      30      0      0      0      0     36    100     48      4      0
+
+11,800 of them lie in the egress band between x = 120 and 240 um. A count of the cells whose origin lies in the band
+(x 106.8 to 327.0 um, y 88.2 to 149.2 um, 13,432 um2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Logic, hold and repair cells
+     - Clock gates
+     - Tree buffers
+     - Builder's delay buffers
+     - Leaf, middle and trunk buffers
+     - Share of the band
+   * - R14 placed
+     - 43,501 (8,745.2 um2)
+     - 520 (136.5 um2)
+     - 0
+     - 0
+     - 0
+     - 66%
+   * - R16b after hold
+     - 48,347 (9,245.2 um2)
+     - 392 (102.9 um2)
+     - 678 (247.6 um2)
+     - 1,293 (565.6 um2)
+     - 2,928 (806.7 um2)
+     - 82%
+
+R16b was stopped in the repair after the global route (by hand, at 06:03 UTC), since a database with that overflow
+does not meet the entry figures for detailed routing. R16 goes on with the balance step; a watcher stops detailed
+routing of R16 and R16b if the make reaches it.
+
+R17 (69b48d3) places the design again with the egress band sized for 50% fill instead of 62% (the guide now reaches
+x = 54.0 um: 16,667.9 um2 against 13,441.9) and sizes each leaf buffer by its load (BUFx4 up to 12 registers, BUFx8
+up to 24, BUFx12 above), from 05:58 UTC.
 
 Not checked
 -----------
