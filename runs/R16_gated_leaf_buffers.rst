@@ -197,9 +197,45 @@ Where the overflows lie, in 40 x 30 um tiles (x to the right, y upward; the cong
      - 2,928 (806.7 um2)
      - 82%
 
+R16, with the balance step, slow corner, placement estimate unless noted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - after the tree and the balance step, before repair
+     - -195.8 ps, TNS -38.2 ns
+   * - after the repair after the tree
+     - -103.6 ps, TNS -28.5 ns
+   * - scan input delay cells
+     - 7,901
+   * - hold cells (none in the tracker loop)
+     - 15,036 (u_egress 6,632, u_merge 2,630, top level 1,558, u_ingress 1,423, u_strings SRAM inputs 131)
+   * - hold and delay cells together, against 8,000
+     - 22,937
+   * - fast-corner hold misses after the stage
+     - 20
+   * - global route, five iterations, clocks on M2 to M7
+     - 15,191 overflows (M2 2,568, M3 4,278, M4 2,259, M5 3,062, M6 1,414, M7 1,610), 2,679,183 um
+   * - setup at global route, before its repair
+     - -725.6 ps, TNS -387.6 ns
+
+The balance step saved 1,885 hold and delay cells and about 1,000 overflows; the band is full either way. A hold
+path of R16's repaired tree (fast corner, before the hold stage) shows where the egress hold cells come from, and the
+builder's delay chains::
+
+    clkbuf_1_0_1_clk -> delaybuf_1587 ... delaybuf_1591 (five BUFx24, about 70 ps) -> ... clkbuf_leaf_28_clk
+      -> four delay buffers -> u_egress/u_write_gate -> gtrunk -> gleaf_0 -> u_egress/write_lost_reg (launch, 463.8 ps)
+    ... clkbuf_leaf_42_clk -> u_egress/entries[159].u_finalize_gate -> gtrunk -> wire19706 -> delaybuf_1137,
+      delaybuf_1138 -> gmid_0 -> gleaf_0 -> u_egress/entries[159].lost (capture, 593.6 ps)
+    -38.2   slack (VIOLATED)
+
+The capture leaf is 130 ps later than the launch leaf, through a trunk that the repair gave a wire buffer and two
+delay buffers.
+
 R16b was stopped in the repair after the global route (by hand, at 06:03 UTC), since a database with that overflow
-does not meet the entry figures for detailed routing. R16 goes on with the balance step; a watcher stops detailed
-routing of R16 and R16b if the make reaches it.
+does not meet the entry figures for detailed routing; R16 was stopped the same way at 06:37 UTC.
 
 R17 (69b48d3) places the design again with the egress band sized for 50% fill instead of 62% (the guide now reaches
 x = 54.0 um: 16,667.9 um2 against 13,441.9) and sizes each leaf buffer by its load (BUFx4 up to 12 registers, BUFx8

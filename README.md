@@ -10,8 +10,9 @@ timing ECO on the routed base database.
 
 **Neither revision is signed off.** The latest routed base is run R9 (one detailed-route pass): its whole sign-off
 gives SIGNOFF FAIL, and every failing item stands in signoff/pending with its figure and cause. The batch's RTL
-(frozen at e3fae4a) has been placed and taken through the tree and hold (run R14), but its global route stopped
-in the egress band and it is not routed, so no sign-off figure of it exists. The ECO revision has scripts, a
+(frozen at e3fae4a) has been placed and taken through the tree, hold and global route (runs R14, R16, R16b), but
+once the hold cells are in, the global route overflows about 15,000 times in the egress band, so no detailed route
+was started and no sign-off figure of it exists. The ECO revision has scripts, a
 sign-off configuration and a dry run on R9 (ECO0), but no routed ECO database.
 
 ## Targets and measured results
@@ -30,12 +31,12 @@ The run table in runs/table.rst has every run, with a record of each.
 | Setup slack at placement (estimate) | at least 0 | -42.1 ps, TNS -0.6 ns, one group (u_tracker loop, 38 endpoints) (R13 on the RTL before E7 and M2: -137.4 ps) | R14, R13 | | open |
 | Setup slack, extracted, slow corner | at least 0 | -425.4 ps (3,767 of 52,886 endpoints, TNS -264.9 ns) | R9 | -457.4 ps at 877 ps on R9; -340.8 ps after round 1 (estimate) | open |
 | Hold slack, extracted | at least 0 | -49.6 ps slow, -35.3 ps fast (about 900 scan inputs) | R9 | not run | open |
-| Hold and scan input delay cells | below 8,000 | 17,481 (6,515 scan input delay cells and 10,966 hold cells, 12 of them on SRAM inputs, none in the tracker loop); 2 fast-corner misses left | R14 | frozen | open |
+| Hold and scan input delay cells | below 8,000 | 17,481 (6,515 scan input delay cells and 10,966 hold cells, 12 of them on SRAM inputs, none in the tracker loop); 2 fast-corner misses left. With the gated leaf buffers of d4ac8b2: 22,937 (7,901 and 15,036, 131 on SRAM inputs, 6,632 in u_egress), 20 misses left | R14; R16 | frozen | open |
 | Output budget, rev_in_ready | 48% of the period | -143.9 ps | R9 | not run | open (RTL fixed in A2, not routed) |
 | Slew, capacitance | Liberty's and the SDC's limits | 1,322 slew misses, worst 0.515 ns | R9 | 59 after round 1 (estimate) | open |
 | Clock port skew, clock slew | 45.45 ps; 60 ps | 59.1 ps (149 registers); 758 pins over 60 ps | R9 | not run | open |
-| Clock tree, clk_core, slow corner | insertion at most 400 ps, spread at most 40 ps | register mean 799.0 ps after the balance step, registers from 747.4 to 912.9 ps after the builder (estimate); with the gate copies of 214185e 843.9 ps; R9 571 to 703 ps with sign-off's parasitics | R14; `make clock-figures` on R9 | frozen | open |
-| Global route | no overflow | R14 stopped on GRT-0228 in the egress band, where the tree builder gathered the egress entry gates; with gates split by extent and no non-default rules, R14's tree alone routes with 376 overflows (placed, before the tree: 9) | R14; probes on R14's tree (record R14_R15) | | open |
+| Clock tree, clk_core, slow corner | insertion at most 400 ps, spread at most 40 ps | register mean 799.0 ps after the balance step, registers from 747.4 to 912.9 ps after the builder (estimate); with the gate copies of 214185e 843.9 ps; with the gated leaf buffers of d4ac8b2 813.7 ps after the balance step, 7 gates outside 40 ps; R9 571 to 703 ps with sign-off's parasitics | R14; R16; `make clock-figures` on R9 | frozen | open |
+| Global route | no overflow | 15,191 overflows after five iterations, 11,800 of R16b's 16,226 in the egress band; setup at global route -725.6 ps (R16). R14 stopped on GRT-0228; R14's placement routes with 9, its tree with the gated leaf buffers with 298 before hold cells | R16, R16b; probes (records R14_R15, R16) | | open |
 | Routing, DRC, LVS | no marker, no short | 90,208 router violations after one pass; 13,467 shorts; 3,275 deck markers; 3,931 LVS shorts | R9 | not run | open |
 | Static IR drop, fed at the M9 edge pins | at most 3.0% per rail | 4.09% VDD, 3.68% VSS | R9 | not run | open |
 | Power on the workload | reported | 167.59 mW | R9 | not run | reported |
@@ -49,7 +50,7 @@ The run table in runs/table.rst has every run, with a record of each.
 | Hand-off views | GDS, LEF, Liberty of three corners, netlist, SPEF, SDC | all eleven written, `make views-check` passes | `make views` on R9 (V1) | not written (no routed ECO database) | base written |
 | ECO instance budget | at most 4,000 over all rounds | | | 3,067 in round 1 before hold and routing (ECO0) | open |
 | Endpoints failing at 877 ps | reported | 4,178, WNS -457.4 ps | `make endpoints-877` on R9 | | reported |
-| CI time | about 20 minutes | 26 min 4 s with flow runs beside it (19 min 21 s alone at f62b693) | clean clone of 214185e, `.ci/run` with an empty HOME | | open |
+| CI time | about 20 minutes | 29 min 57 s with flow runs beside it (19 min 21 s alone at f62b693) | clean clone of c751657, `.ci/run` with an empty HOME | | open |
 
 ## Closed and open
 
@@ -79,20 +80,28 @@ Open:
 
 - Everything in signoff/pending. No routed database has been built with the batch's RTL, so the sign-off figures
   above are R9's.
+- The egress band: after placement its cells fill 66% of it, after the tree and hold cells 82% (R16b), and the
+  global route overflows there about 15,000 times (R16, R16b; record R16). The band is a fence for global
+  placement between the egress row and the tracker banks; R17 (69b48d3) sizes it for 50% fill by reaching further
+  west, which at placement costs setup (-255.8 ps, u_egress to u_egress, against R14's -42.1 ps).
 - Setup: placement leaves the tracker loop at -42.1 ps (38 endpoints), and after the tree R14 is at -149.4 ps, on
   gate enables whose gate sees the clock about 326 ps before its registers and on SRAM inputs (tready to u_buffer3).
   The SRAM clocks are 33 to 139 ps ahead of the register mean, an amount that the tree gives, not a chosen one.
 - Global route of the batch's netlist: R10 and R14 stopped on GRT-0228 in the egress band, where the tree builder
-  gathered the egress entry gates and their subtrees crossed the band side by side. From 214185e gates are split by
-  the spread of their registers and the tree has no non-default rules; R14's tree then routes with 376 overflows
-  (record R14_R15). R15 runs that flow from R14's placement and was in the repair after the tree at this commit,
-  so whether the band routes after the hold cells is not known yet. The copies' enable nets cost setup before
-  repair (-697.0 ps in R15b, on an unbuffered enable reaching the copies of a descriptor queue gate).
+  put the roots of the 507 egress entry subtrees in one place. Gate copies (214185e) removed the stop but filled the
+  band until detailed placement failed (R15, R15b). From d4ac8b2 each widely spread gate stays in place and drives
+  leaf buffers at its registers through a trunk buffer, and clock nets route on M2 to M7; the tree then routes
+  with 298 overflows before hold cells, and about 15,000 after them (R16, R16b).
 - Clock tree: the tree builder's trees of R13 and R14 have register means of 817.5 and 800.5 ps against 400 ps. The
   root takes 172 ps, every clock gate gets a subtree of its own two to four levels deep, and the ungated registers
   are padded with chains of up to 14 delay buffers to match (record R12_R13_R14). The gate copies that let the
-  band route add 43 ps. The designed tree of run C3 met none of the targets.
-- Hold: R14 needed 17,481 hold and scan input delay cells against 8,000, 4,077 of the hold cells in u_egress.
+  band route add 43 ps. The designed tree of run C3 met none of the targets. With the gated leaf buffers the
+  builder still inserts 1,610 delay buffers (chains of five at the top of the tree in R16), and the balance
+  step ends at 813.7 ps.
+- Hold: R14 needed 17,481 hold and scan input delay cells against 8,000, 4,077 of the hold cells in u_egress; R16
+  needed 22,937, 6,632 of the hold cells in u_egress, where entry registers on a leaf buffer capture data launched
+  from an earlier leaf (the worst in R16: u_egress/write_lost_reg to entries[159].lost, -38.2 ps at the fast corner
+  before repair).
 - The inverters after QN-only flops (15,642 in R9's netlist) are still there: flat synthesis (`FLAT_SYNTHESIS = 1`,
   run S5) leaves 10,056, but placed setup went from -88.2 to -169.3 ps, so the default stays hierarchical.
 - Two mutant survivors remain, the same two as in run B1. Both are shown equivalent by reasoning and by simulation of
