@@ -231,8 +231,9 @@ builder's delay chains::
       delaybuf_1138 -> gmid_0 -> gleaf_0 -> u_egress/entries[159].lost (capture, 593.6 ps)
     -38.2   slack (VIOLATED)
 
-The capture leaf is 130 ps later than the launch leaf, through a trunk that the repair gave a wire buffer and two
-delay buffers.
+The capture leaf is 130 ps later than the launch leaf. Its trunk, which the tree builder was told to skip, carries
+a long-wire buffer (wire19706) and two buffers named as the builder's delay buffers; which step put them there was
+not traced.
 
 R16b was stopped in the repair after the global route (by hand, at 06:03 UTC), since a database with that overflow
 does not meet the entry figures for detailed routing; R16 was stopped the same way at 06:37 UTC.
