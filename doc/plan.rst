@@ -983,6 +983,14 @@ west of the row to the core's east edge, 181.6 x 61.0 = 11,083 um2, so the cells
 placer counts as free. Every egress pin net ends in the band, so its south edge takes 2,092 nets through two mouths
 and over four macros, and its north edge up to 1,680 tracker pins through four mouths.
 
+With the frozen RTL (169 metadata entries) the egress logic is 39,463 cells of 8,334 um2, and the guide is sized
+from it: at most a set fill of the band's area, reaching west of the row as far as that takes. At 62% fill (run
+R14: 220.2 x 61.0 = 13,432 um2) the cells in the band covered 66% of it after placement. The tree and the hold
+cells then add about 2,100 um2 there (run R16b: 2,928 leaf, middle and trunk buffers of 807 um2, 1,293 of the tree
+builder's delay buffers of 566 um2, and about 500 um2 of hold and repair cells), 82% in all, and the global route overflows
+about 15,000 times, three quarters of it in the band between x = 120 and 240 um. The band therefore needs room for
+about a quarter more than the egress logic alone, or less of the tree and hold cells in it.
+
 Widening the channels is not enough on its own. A row with 30.24 um channels is 197.5 um long and starts at
 x = 128.7 um. In run F1 its global route estimate overflowed 3,172 times after five passes, along the south edge
 over and west of buffer 0 and at its north-west corner, where the guide, 20 um west of the row, had put egress
