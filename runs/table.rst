@@ -539,3 +539,47 @@ the flow's parasitic estimate unless the row says otherwise. Area is standard-ce
      - n/a
      - n/a
      - LB2: 2,902 leaf buffers, 304 middle buffers, 1,610 builder delay buffers; register mean 523.9 ps (probe)
+   * - R16
+     - d4ac8b2 (gated leaf buffers, clocks on M2 to M7), R14's placement
+     - tree, balance, repair, hold, global route; stopped in the repair after global route
+     - 909 ps
+     - -103.6 ps after the tree's repair; -725.6 ps at global route
+     - -28.5 ns after the tree's repair; -387.6 ns at global route
+     - 7,901 scan input delay cells and 15,036 hold cells, 20 fast misses left
+     - 15,191 after five iterations
+     - n/a
+     - n/a
+     - register mean 813.7 ps after the balance step (its measure), 7 gates outside 40 ps
+   * - R16b
+     - as R16, balance step skipped
+     - repair, hold, global route; stopped in the repair after global route
+     - 909 ps
+     - -124.9 ps after the tree's repair; -860.1 ps at global route
+     - -30.1 ns; -402.2 ns
+     - 8,025 scan input delay cells and 16,797 hold cells, 31 fast misses left
+     - 16,226 after five iterations, 11,800 in the egress band
+     - n/a
+     - n/a
+     - band at 82% of its area after hold
+   * - R17
+     - 69b48d3 (egress band for 50% fill, leaf buffers sized by load)
+     - placement, tree, balance, repair (hold and global route not reached when recorded)
+     - 909 ps
+     - -255.8 ps placed
+     - -38.1 ns placed
+     - n/a
+     - 225 for the tree alone (probe)
+     - n/a
+     - 21,210.3 placed
+     - 128,992 placed instances; register mean 728.5 ps after the balance step, 16 gates outside 40 ps
+   * - R17b
+     - as R17, balance step skipped
+     - repair, hold, global route
+     - 909 ps
+     - -342.8 ps after the tree's repair; -662.5 ps at global route
+     - -64.2 ns; -250.6 ns
+     - 8,700 scan input delay cells and 21,437 hold cells, 175 fast misses left
+     - 2,163 after five iterations, 1,972 over and beside egress buffer 0
+     - n/a
+     - n/a
+     - guide 16,667.9 um2 from x = 53.96 um
