@@ -12,7 +12,7 @@ timing ECO on the routed base database.
 gives SIGNOFF FAIL, and every failing item stands in signoff/pending with its figure and cause. The batch's RTL
 (frozen at e3fae4a) has been placed and taken through the tree, hold and global route (runs R14, R16, R16b), but
 once the hold cells are in, the global route overflows about 15,000 times in the egress band, so no detailed route
-was started and no sign-off figure of it exists. The ECO revision has scripts, a
+was started and no sign-off figure of it exists (records R16, R17). The ECO revision has scripts, a
 sign-off configuration and a dry run on R9 (ECO0), but no routed ECO database.
 
 ## Targets and measured results
@@ -36,7 +36,7 @@ The run table in runs/table.rst has every run, with a record of each.
 | Slew, capacitance | Liberty's and the SDC's limits | 1,322 slew misses, worst 0.515 ns | R9 | 59 after round 1 (estimate) | open |
 | Clock port skew, clock slew | 45.45 ps; 60 ps | 59.1 ps (149 registers); 758 pins over 60 ps | R9 | not run | open |
 | Clock tree, clk_core, slow corner | insertion at most 400 ps, spread at most 40 ps | register mean 799.0 ps after the balance step, registers from 747.4 to 912.9 ps after the builder (estimate); with the gate copies of 214185e 843.9 ps; with the gated leaf buffers of d4ac8b2 813.7 ps after the balance step, 7 gates outside 40 ps; R9 571 to 703 ps with sign-off's parasitics | R14; R16; `make clock-figures` on R9 | frozen | open |
-| Global route | no overflow | 15,191 overflows after five iterations, 11,800 of R16b's 16,226 in the egress band; setup at global route -725.6 ps (R16). R14 stopped on GRT-0228; R14's placement routes with 9, its tree with the gated leaf buffers with 298 before hold cells | R16, R16b; probes (records R14_R15, R16) | | open |
+| Global route | no overflow | 2,163 overflows after five iterations, 1,972 of them over and beside egress buffer 0; setup at global route -662.5 ps (R17b, egress band for 50% fill). With the band for 62% fill: 15,191 (R16), 11,800 of R16b's 16,226 in the band. R14 stopped on GRT-0228 | R17b (69b48d3); R16, R16b (d4ac8b2); records R16, R17 | | open |
 | Routing, DRC, LVS | no marker, no short | 90,208 router violations after one pass; 13,467 shorts; 3,275 deck markers; 3,931 LVS shorts | R9 | not run | open |
 | Static IR drop, fed at the M9 edge pins | at most 3.0% per rail | 4.09% VDD, 3.68% VSS | R9 | not run | open |
 | Power on the workload | reported | 167.59 mW | R9 | not run | reported |
@@ -82,8 +82,12 @@ Open:
   above are R9's.
 - The egress band: after placement its cells fill 66% of it, after the tree and hold cells 82% (R16b), and the
   global route overflows there about 15,000 times (R16, R16b; record R16). The band is a fence for global
-  placement between the egress row and the tracker banks; R17 (69b48d3) sizes it for 50% fill by reaching further
-  west, which at placement costs setup (-255.8 ps, u_egress to u_egress, against R14's -42.1 ps).
+  placement between the egress row and the tracker banks; from 69b48d3 it is sized for 50% fill by reaching further
+  west. Then the band routes, and R17b's 2,163 overflows lie over egress buffer 0, which nets from egress cells west
+  of the row cross to the narrow channel between buffers 0 and 1 (as in run E2). It costs setup at placement
+  (-255.8 ps against R14's -42.1 ps) and hold cells (30,137 in R17b against 24,822 in R16b). The next step is the
+  macro placement of the egress row (its channels), which the specification's Floorplan section already finds too
+  narrow.
 - Setup: placement leaves the tracker loop at -42.1 ps (38 endpoints), and after the tree R14 is at -149.4 ps, on
   gate enables whose gate sees the clock about 326 ps before its registers and on SRAM inputs (tready to u_buffer3).
   The SRAM clocks are 33 to 139 ps ahead of the register mean, an amount that the tree gives, not a chosen one.
