@@ -10,9 +10,10 @@ timing ECO on the routed base database.
 
 **Neither revision is signed off.** The latest routed base is run R9 (one detailed-route pass): its whole sign-off
 gives SIGNOFF FAIL, and every failing item stands in signoff/pending with its figure and cause. The batch's RTL
-(frozen at e3fae4a) has been placed and taken through the tree, hold and global route (runs R14, R16, R16b), but
-once the hold cells are in, the global route overflows about 15,000 times in the egress band, so no detailed route
-was started and no sign-off figure of it exists (records R16, R17). The ECO revision has scripts, a
+(frozen at e3fae4a) has been placed and taken through the tree, hold and global route (runs R16, R16b, R17b), but
+once the hold cells are in, the global route overflows 2,163 times at best (R17b, over egress buffer 0; about
+15,000 in the egress band with the narrower band of R16) and setup at global route is -662.5 ps, so no detailed
+route was started and no sign-off figure of it exists (records R16, R17). The ECO revision has scripts, a
 sign-off configuration and a dry run on R9 (ECO0), but no routed ECO database.
 
 ## Targets and measured results
