@@ -991,6 +991,12 @@ builder's delay buffers of 566 um2, and about 500 um2 of hold and repair cells),
 about 15,000 times, three quarters of it in the band between x = 120 and 240 um. The band therefore needs room for
 about a quarter more than the egress logic alone, or less of the tree and hold cells in it.
 
+The guide is therefore sized for 50% fill, which takes it 111.5 um west of the row (16,668 um2). In run R17b the band
+then routes, and 1,972 of the 2,163 overflows lie over egress buffer 0 and along its west side: nets from the egress
+cells west of the row cross that macro to the pins in the channel between buffers 0 and 1, as in run E2. Both
+constraints meet at the row: the band needs the room west of the row, and the row's channels cannot take the pins
+of the logic placed there. The macro placement of the egress row is the open item.
+
 Widening the channels is not enough on its own. A row with 30.24 um channels is 197.5 um long and starts at
 x = 128.7 um. In run F1 its global route estimate overflowed 3,172 times after five passes, along the south edge
 over and west of buffer 0 and at its north-west corner, where the guide, 20 um west of the row, had put egress
