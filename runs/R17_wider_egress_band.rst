@@ -80,7 +80,15 @@ the tree gains almost nothing (-343.7 to -342.8 ps). Hold needs 5,315 more cells
 u_egress. The tree's mean is lower (728.5 against 813.7 ps after the balance step), partly from the smaller leaf
 buffers; the two changes were made together, so their shares are not separated.
 
-R17 (with the balance step) was in the hold stage when this record was written.
+R17 with the balance step reached the same place: after the tree's repair -339.7 ps (TNS -61.2 ns); 21,211 hold
+cells (u_egress 10,579) and 8,675 scan input delay cells, 29,886 together, with 179 fast-corner misses left; global
+route 2,056 overflows and -656.5 ps. R17b's route stage ended (groute.odb written): after repair_design at global
+route -482.3 ps (TNS -208.1 ns), with pins still over the slew limit (worst 581 ps on an egress entry register's SI).
+Neither was routed in detail, since the entry figures (no overflow, setup no worse than -30 ps) are far off.
+
+doc/placed_r17.png is R17's placed database, drawn by flow/layout_image.py (``make place`` writes it as
+reports/placed.png): the egress band (red) now reaches from the west string macros' edge to the east edge, and the
+merge (green) is split above and below it.
 
 Other probes of this session
 ----------------------------
@@ -97,6 +105,5 @@ Other probes of this session
 Not checked
 -----------
 
-- R17's own hold and global route (with the balance step).
 - Whether the channel column at x = 160 to 200 um routes with more congestion iterations.
 - Setup after the route stage's repair.

@@ -563,12 +563,12 @@ the flow's parasitic estimate unless the row says otherwise. Area is standard-ce
      - band at 82% of its area after hold
    * - R17
      - 69b48d3 (egress band for 50% fill, leaf buffers sized by load)
-     - placement, tree, balance, repair (hold and global route not reached when recorded)
+     - placement, tree, balance, repair, hold, global route (stopped by hand in the repair after global route)
      - 909 ps
-     - -255.8 ps placed
-     - -38.1 ns placed
-     - n/a
-     - 225 for the tree alone (probe)
+     - -255.8 ps placed; -339.7 ps after the tree's repair; -656.5 ps at global route
+     - -38.1 ns placed; -61.2 ns after the tree's repair
+     - 8,675 scan input delay cells and 21,211 hold cells, 179 fast misses left
+     - 225 for the tree alone (probe); 2,056 after five iterations
      - n/a
      - 21,210.3 placed
      - 128,992 placed instances; register mean 728.5 ps after the balance step, 16 gates outside 40 ps

@@ -36,7 +36,7 @@ The run table in runs/table.rst has every run, with a record of each.
 | Output budget, rev_in_ready | 48% of the period | -143.9 ps | R9 | not run | open (RTL fixed in A2, not routed) |
 | Slew, capacitance | Liberty's and the SDC's limits | 1,322 slew misses, worst 0.515 ns | R9 | 59 after round 1 (estimate) | open |
 | Clock port skew, clock slew | 45.45 ps; 60 ps | 59.1 ps (149 registers); 758 pins over 60 ps | R9 | not run | open |
-| Clock tree, clk_core, slow corner | insertion at most 400 ps, spread at most 40 ps | register mean 799.0 ps after the balance step, registers from 747.4 to 912.9 ps after the builder (estimate); with the gate copies of 214185e 843.9 ps; with the gated leaf buffers of d4ac8b2 813.7 ps after the balance step, 7 gates outside 40 ps; R9 571 to 703 ps with sign-off's parasitics | R14; R16; `make clock-figures` on R9 | frozen | open |
+| Clock tree, clk_core, slow corner | insertion at most 400 ps, spread at most 40 ps | register mean 799.0 ps after the balance step, registers from 747.4 to 912.9 ps after the builder (estimate); with the gate copies of 214185e 843.9 ps; with the gated leaf buffers of d4ac8b2 813.7 ps after the balance step, 7 gates outside 40 ps (R16), and 728.5 ps with leaves sized by load and the wider band of 69b48d3 (R17); R9 571 to 703 ps with sign-off's parasitics | R14; R16; R17; `make clock-figures` on R9 | frozen | open |
 | Global route | no overflow | 2,163 overflows after five iterations, 1,972 of them over and beside egress buffer 0; setup at global route -662.5 ps (R17b, egress band for 50% fill). With the band for 62% fill: 15,191 (R16), 11,800 of R16b's 16,226 in the band. R14 stopped on GRT-0228 | R17b (69b48d3); R16, R16b (d4ac8b2); records R16, R17 | | open |
 | Routing, DRC, LVS | no marker, no short | 90,208 router violations after one pass; 13,467 shorts; 3,275 deck markers; 3,931 LVS shorts | R9 | not run | open |
 | Static IR drop, fed at the M9 edge pins | at most 3.0% per rail | 4.09% VDD, 3.68% VSS | R9 | not run | open |
@@ -51,7 +51,7 @@ The run table in runs/table.rst has every run, with a record of each.
 | Hand-off views | GDS, LEF, Liberty of three corners, netlist, SPEF, SDC | all eleven written, `make views-check` passes | `make views` on R9 (V1) | not written (no routed ECO database) | base written |
 | ECO instance budget | at most 4,000 over all rounds | | | 3,067 in round 1 before hold and routing (ECO0) | open |
 | Endpoints failing at 877 ps | reported | 4,178, WNS -457.4 ps | `make endpoints-877` on R9 | | reported |
-| CI time | about 20 minutes | 29 min 57 s with flow runs beside it (19 min 21 s alone at f62b693) | clean clone of c751657, `.ci/run` with an empty HOME | | open |
+| CI time | about 20 minutes | 28 min 33 s with flow runs beside it (19 min 21 s alone at f62b693) | clean clone of cbd8d43, `.ci/run` with an empty HOME | | open |
 
 ## Closed and open
 
