@@ -100,7 +100,8 @@ Other probes of this session
   inserts no delay buffers (1,397 in R17) and gives a register mean of 638.0 ps with setup.tcl's clock wire
   resistance, against 727.6 ps for R17's tree by the same probe, but a spread of 442.4 to 801.6 ps from the 5th to
   the 95th percentile against 682.9 to 778.5 ps; the balance step found 716 gates outside 40 ps before its first
-  move. Its balance step was still running when this record was written.
+  move, made 20 moves in about 65 minutes and was stopped. Whether a tree without the builder's delay buffers can be
+  balanced is not known; the balance step, which measures after every move, is too slow for that many gates.
 
 Not checked
 -----------
