@@ -51,7 +51,7 @@ The run table in runs/table.rst has every run, with a record of each.
 | Hand-off views | GDS, LEF, Liberty of three corners, netlist, SPEF, SDC | all eleven written, `make views-check` passes | `make views` on R9 (V1) | not written (no routed ECO database) | base written |
 | ECO instance budget | at most 4,000 over all rounds | | | 3,067 in round 1 before hold and routing (ECO0) | open |
 | Endpoints failing at 877 ps | reported | 4,178, WNS -457.4 ps | `make endpoints-877` on R9 | | reported |
-| CI time | about 20 minutes | 28 min 33 s with flow runs beside it (19 min 21 s alone at f62b693) | clean clone of cbd8d43, `.ci/run` with an empty HOME | | open |
+| CI time | about 20 minutes | 26 min 3 s alone (28 min 33 s at cbd8d43 beside flow runs; 19 min 21 s at f62b693) | clean clone of ec8f774, `.ci/run` with an empty HOME | | open |
 
 ## Closed and open
 
