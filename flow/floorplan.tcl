@@ -93,6 +93,7 @@ proc row_width {names channel gap} {
 
 set halo 2.0
 set back_to_back [expr {2 * $halo}]
+set egress_channel 12.0
 set tracker_channel 11.0
 set north_band 20.0
 
@@ -100,44 +101,17 @@ set strings [find_macros fakeram7_64x256 *u_strings* 2]
 set egress [find_macros fakeram7_256x256 *u_egress* 4]
 set tracker [find_macros fakeregfile_128x64 *u_tracker* 8]
 
+# Egress buffer along the south edge, flush with the south-east corner.
+set egress_x [expr {$core_x1 - [row_width $egress $egress_channel $back_to_back] - $x_pitch}]
+set placement [place_pairs $egress [expr {floor($egress_x / $x_pitch) * $x_pitch}] $core_y0 \
+  $egress_channel $back_to_back]
+
 # Tracker banks below the north-east pins, centred in the east half.
 set tracker_width [row_width $tracker $tracker_channel $back_to_back]
 set bank_height [expr {[[[$block findInst [lindex $tracker 0]] getMaster] getHeight] / double($dbu)}]
 set tracker_x [expr {$core_x0 + 0.72 * $core_width - $tracker_width / 2}]
 set tracker_y [expr {floor(($core_y1 - $north_band - $bank_height) / $y_pitch) * $y_pitch}]
-set placement [place_pairs $tracker $tracker_x $tracker_y $tracker_channel $back_to_back]
-
-# Egress buffer along the south edge, flush with the south-east corner. Each pair's channel is wide enough to hold
-# egress logic, and the egress placement guide (flow/place.tcl) is the rectangle from the west halo of buffer 0 to
-# the east edge and from the south edge to the tracker banks' halo, so no egress cell stands west of the row. The
-# channel width C follows from the egress cells' area A at a set fill f of the guide's free area:
-#   guide width  W = (A / f + B) / H, with H the guide's height and B the macros' and halos' area in it,
-#   channel      C = (W - halo - 4 x 33.25 - 4 - x pitch) / 2.
-# With 12 um channels and the guide over the band only (runs R16 to R17b), nets from egress cells west of the row
-# crossed buffer 0 on M6 to the first channel, and the band needed the room west of the row (R17b: 1,972 of 2,163
-# global route overflows over buffer 0).
-# The area is taken from the synthesized netlist, and scan insertion raises it by 12.5% (run R17: 7,410.1 to
-# 8,334.0 um2), so a fill of 44% here is 50% at placement.
-set egress_fill 0.44
-set egress_area 0.0
-foreach inst [$block getInsts] {
-  if {[string match u_egress/* [$inst getName]] && ![[$inst getMaster] isBlock]} {
-    set master [$inst getMaster]
-    set egress_area [expr {$egress_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  }
-}
-set egress_macro [[$block findInst [lindex $egress 0]] getMaster]
-set egress_w [expr {[$egress_macro getWidth] / double($dbu)}]
-set egress_h [expr {[$egress_macro getHeight] / double($dbu)}]
-set guide_height [expr {$tracker_y - $halo - $core_y0}]
-set guide_blocked [expr {4 * ($egress_w + 2 * $halo) * ($egress_h + $halo)}]
-set guide_width [expr {($egress_area / $egress_fill + $guide_blocked) / $guide_height}]
-set egress_channel [expr {floor(($guide_width - $halo - 4 * $egress_w - $back_to_back - $x_pitch) / 2 / $x_pitch) * $x_pitch}]
-set egress_x [expr {$core_x1 - [row_width $egress $egress_channel $back_to_back] - $x_pitch}]
-lappend placement {*}[place_pairs $egress [expr {floor($egress_x / $x_pitch) * $x_pitch}] $core_y0 \
-  $egress_channel $back_to_back]
-puts [format "egress cells %.1f um2 at %.0f%% of a guide %.2f um wide: channels %.3f um" $egress_area \
-  [expr {100 * $egress_fill}] $guide_width $egress_channel]
+lappend placement {*}[place_pairs $tracker $tracker_x $tracker_y $tracker_channel $back_to_back]
 
 # String store against the west edge, pins east, stacked at mid height.
 set string_height [expr {[[[$block findInst [lindex $strings 0]] getMaster] getHeight] / double($dbu)}]
@@ -154,7 +128,6 @@ foreach name $strings {
 # stand in it. Row pieces shorter than the M5 strap pitch would get no supply
 # and go too. Pin channels get a soft blockage: global placement keeps logic
 # out, and the hold buffers placed later by timing repair still fit there.
-# The egress channels hold egress logic and get none.
 set halo_dbu [expr {round($halo * $dbu)}]
 foreach item $placement {
   set inst [$block findInst [lindex $item 0]]
@@ -177,6 +150,7 @@ proc channel_blockages {names} {
     create_blockage -region [list $x0 $y0 $x1 $y1] -soft
   }
 }
+channel_blockages $egress
 channel_blockages $tracker
 
 # REPORT

@@ -34,9 +34,9 @@ remove_buffers
 # selectors west of egress buffer 0 (678 and 341 cells on run R6), so that
 # about 2,000 data nets crossed that macro to the pin channels on M6, the one
 # horizontal layer open over it, and global routing overflowed there (run E2).
-# The egress logic is fenced into the egress row's channels and the band
-# between the row and the tracker banks, for global placement only. The fence
-# is taken away afterwards,
+# The egress logic is fenced into the band between the egress row and the
+# tracker banks, from 20 um west of the row to the east edge, for global
+# placement only (about half of the band is egress cells). The fence is taken away afterwards,
 # so that repair, hold and clock buffers, which join no group, are legalized
 # freely, channels included.
 proc macro_bounds {pattern} {
@@ -74,31 +74,29 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The guide is the rectangle from the west halo of egress buffer 0 to the east edge and from the south edge to the
-# tracker banks' halo: the band above the egress row and the two channels between the pairs, which flow/floorplan.tcl
-# sizes for the egress cells at 50% of the guide's free area. No egress cell stands west of the row, whose nets would
-# cross buffer 0 on M6 (runs E2 and R17b). The placer takes the region's bounding box as free area and does not count
-# the macros in it, so without more it put egress cells on buffers 0 to 2 (run R18); a placement blockage over each
-# egress macro and its halo, for global placement only, takes them out (13,798 um2 fixed in the region, R18c).
-set guide_box [list [expr {$egress_x0 - $guide_halo}] [$core yMin] [$core xMax] [expr {$tracker_y0 - $guide_halo}]]
+# The band reaches at least 20 um west of the row, and further west where the egress cells would fill more than
+# 50% of it: with 169 metadata entries (run E6) they take 8,307 um2, which the 20 um band held at 115% of its free
+# area once padding and the channel blockages were counted. At 62% (R14) the band held 66% of its area in cells
+# after placement and 82% after the tree and hold cells (R16b), and the global route overflowed 16,226 times, 11,800
+# of them in the band between x = 120 and 240 um.
+set band_fill 0.50
+set band_height [expr {($tracker_y0 - $guide_halo - $egress_y1 - $guide_halo) / double($dbu)}]
+set band_width [expr {$guide_area / $band_fill / $band_height}]
+set guide_west [expr {round(max(20.0, $band_width - ([$core xMax] - $egress_x0) / double($dbu)) * $dbu)}]
+set guide_box [list [expr {$egress_x0 - $guide_west}] [expr {$egress_y1 + $guide_halo}] \
+  [$core xMax] [expr {$tracker_y0 - $guide_halo}]]
 set guide_region [odb::dbRegion_create $block egress_guide]
 $guide_region setRegionType EXCLUSIVE
 odb::dbBox_create $guide_region {*}$guide_box
-set guide_blockages {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || ![string match u_egress/* [$inst getName]]} continue
-  set box [$inst getBBox]
-  lappend guide_blockages [odb::dbBlockage_create $block [expr {[$box xMin] - $guide_halo}] [$box yMin] \
-    [expr {[$box xMax] + $guide_halo}] [expr {[$box yMax] + $guide_halo}]]
-}
 set guide_group [odb::dbGroup_create $guide_region egress_guide]
 foreach inst $guide_cells {
   $guide_group addInst $inst
 }
 lassign $guide_box gx0 gy0 gx1 gy1
-puts [format "egress guide %.2f %.2f %.2f %.2f um: %d cells, %.1f um2" [expr {$gx0 / double($dbu)}] \
-  [expr {$gy0 / double($dbu)}] [expr {$gx1 / double($dbu)}] [expr {$gy1 / double($dbu)}] \
-  [llength [$guide_group getInsts]] $guide_area]
+puts [format "egress guide %.2f %.2f %.2f %.2f um: %d cells, %.1f um2 in %.1f um2" \
+  [expr {$gx0 / double($dbu)}] [expr {$gy0 / double($dbu)}] [expr {$gx1 / double($dbu)}] \
+  [expr {$gy1 / double($dbu)}] [llength [$guide_group getInsts]] $guide_area \
+  [expr {($gx1 - $gx0) * ($gy1 - $gy0) / double($dbu * $dbu)}]]
 
 # The scan enable tree below replaces whatever repair puts on scan_en (31,039 loads), so its net is left alone here.
 set scan_enable_net [[$block findBTerm scan_en] getNet]
@@ -137,9 +135,6 @@ foreach inst [$guide_group getInsts] {
 }
 odb::dbGroup_destroy $guide_group
 odb::dbRegion_destroy $guide_region
-foreach blockage $guide_blockages {
-  odb::dbBlockage_destroy $blockage
-}
 estimate_parasitics -placement
 
 # SCAN CHAINS
