@@ -292,8 +292,10 @@ model:
 
 # CHECK_STAGE is passed down on the command line: a target-specific value would not
 # reach the prerequisite lists, which make expands when it reads this file.
+# The bench and the flow share no file and run side by side (six workers and six threads), and the early sign-off
+# follows the globally placed database; alone they took 26 min 3 s one after the other (clean clone of ec8f774).
 ci:
-	$(MAKE) bench ci-flow early CHECK_STAGE=gplaced
+	$(MAKE) -j3 --output-sync=target bench ci-flow early CHECK_STAGE=gplaced
 
 # The whole sign-off on the routed database and GDS, outside CI. The
 # project's own scripts follow it, and every one of them runs even when an
