@@ -1000,8 +1000,15 @@ of the logic placed there. The macro placement of the egress row is the open ite
 Widening the channels is not enough on its own. A row with 30.24 um channels is 197.5 um long and starts at
 x = 128.7 um. In run F1 its global route estimate overflowed 3,172 times after five passes, along the south edge
 over and west of buffer 0 and at its north-west corner, where the guide, 20 um west of the row, had put egress
-cells whose nets cross buffer 0 on M6 to reach the first channel. The floorplan keeps the 12 um channels until a
-placement without logic west of the row is judged.
+cells whose nets cross buffer 0 on M6 to reach the first channel.
+
+Nor is putting the egress logic into wide channels. Run R18c sized both channels for the egress cells at 50% of a
+guide that held the band and the channels and nothing west of the row (31.1 um channels, the row from x = 127.0 um),
+with a placement blockage over each egress macro during global placement, since the placer takes a region's bounding
+box as free and otherwise puts cells on the macros (run R18). The placed design overflowed 11,945 times in the
+global route estimate, nine tenths of it over and west of buffer 0, where the checksum and merge cells west of it
+meet the egress cells of the first channel, and setup at placement fell to -616.6 ps (R17: -255.8 ps), with the
+tracker loop at -455.9 ps. The floorplan keeps the 12 um channels and the 50% band.
 
 Pins
 ~~~~

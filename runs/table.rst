@@ -583,3 +583,36 @@ the flow's parasitic estimate unless the row says otherwise. Area is standard-ce
      - n/a
      - n/a
      - guide 16,667.9 um2 from x = 53.96 um
+   * - R18
+     - 3b2da86 with fill 0.44 (31.104 um egress channels, guide over the row's rectangle)
+     - placement (detailed placement failed on 75 cells)
+     - 909 ps
+     - -1,242.0 ps at the start of repair_timing, -587.7 ps at its end
+     - n/a
+     - n/a
+     - 161 on the global placement alone (probe, no timing-driven passes)
+     - n/a
+     - n/a
+     - placer counted the macros in the guide as free
+   * - R18b
+     - as R18 with fill 0.55 (19.440 um channels)
+     - placement (detailed placement failed on 1,095 cells)
+     - 909 ps
+     - -139.2 ps at the start of repair_timing, -31.1 ps at its end, cells on the macros
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R18c
+     - 3b2da86 (blockages over the egress macros for global placement)
+     - placement; global route probe of the placed design
+     - 909 ps
+     - -616.6 ps placed
+     - -347.2 ns placed
+     - n/a
+     - 11,945 after five iterations (probe), nine tenths over and west of buffer 0
+     - n/a
+     - 22,587.3 placed
+     - 132,857 placed instances

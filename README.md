@@ -13,7 +13,8 @@ gives SIGNOFF FAIL, and every failing item stands in signoff/pending with its fi
 (frozen at e3fae4a) has been placed and taken through the tree, hold and global route (runs R16, R16b, R17b), but
 once the hold cells are in, the global route overflows 2,163 times at best (R17b, over egress buffer 0; about
 15,000 in the egress band with the narrower band of R16) and setup at global route is -662.5 ps, so no detailed
-route was started and no sign-off figure of it exists (records R16, R17). The ECO revision has scripts, a
+route was started and no sign-off figure of it exists (records R16, R17). Egress logic in wide pair channels (R18c)
+was worse at placement in both setup and routing (record R18). The ECO revision has scripts, a
 sign-off configuration and a dry run on R9 (ECO0), but no routed ECO database.
 
 ## Targets and measured results
@@ -37,7 +38,7 @@ The run table in runs/table.rst has every run, with a record of each.
 | Slew, capacitance | Liberty's and the SDC's limits | 1,322 slew misses, worst 0.515 ns | R9 | 59 after round 1 (estimate) | open |
 | Clock port skew, clock slew | 45.45 ps; 60 ps | 59.1 ps (149 registers); 758 pins over 60 ps | R9 | not run | open |
 | Clock tree, clk_core, slow corner | insertion at most 400 ps, spread at most 40 ps | register mean 799.0 ps after the balance step, registers from 747.4 to 912.9 ps after the builder (estimate); with the gate copies of 214185e 843.9 ps; with the gated leaf buffers of d4ac8b2 813.7 ps after the balance step, 7 gates outside 40 ps (R16), and 728.5 ps with leaves sized by load and the wider band of 69b48d3 (R17); R9 571 to 703 ps with sign-off's parasitics | R14; R16; R17; `make clock-figures` on R9 | frozen | open |
-| Global route | no overflow | 2,163 overflows after five iterations, 1,972 of them over and beside egress buffer 0; setup at global route -662.5 ps (R17b, egress band for 50% fill). With the band for 62% fill: 15,191 (R16), 11,800 of R16b's 16,226 in the band. R14 stopped on GRT-0228 | R17b (69b48d3); R16, R16b (d4ac8b2); records R16, R17 | | open |
+| Global route | no overflow | 2,163 overflows after five iterations, 1,972 of them over and beside egress buffer 0; setup at global route -662.5 ps (R17b, egress band for 50% fill). With the band for 62% fill: 15,191 (R16), 11,800 of R16b's 16,226 in the band. R14 stopped on GRT-0228. Egress logic in 31 um pair channels: 11,945 on the placed design (R18c) | R17b (69b48d3); R16, R16b (d4ac8b2); R18c (3b2da86); records R16, R17, R18 | | open |
 | Routing, DRC, LVS | no marker, no short | 90,208 router violations after one pass; 13,467 shorts; 3,275 deck markers; 3,931 LVS shorts | R9 | not run | open |
 | Static IR drop, fed at the M9 edge pins | at most 3.0% per rail | 4.09% VDD, 3.68% VSS | R9 | not run | open |
 | Power on the workload | reported | 167.59 mW | R9 | not run | reported |
@@ -86,9 +87,10 @@ Open:
   placement between the egress row and the tracker banks; from 69b48d3 it is sized for 50% fill by reaching further
   west. Then the band routes, and R17b's 2,163 overflows lie over egress buffer 0, which nets from egress cells west
   of the row cross to the narrow channel between buffers 0 and 1 (as in run E2). It costs setup at placement
-  (-255.8 ps against R14's -42.1 ps) and hold cells (30,137 in R17b against 24,822 in R16b). The next step is the
-  macro placement of the egress row (its channels), which the specification's Floorplan section already finds too
-  narrow.
+  (-255.8 ps against R14's -42.1 ps) and hold cells (30,137 in R17b against 24,822 in R16b). The macro placement
+  of the egress row stays open: egress logic in 31 um pair channels with nothing west of the row (R18c, 3b2da86,
+  reverted) placed at -616.6 ps and overflowed 11,945 times over and west of buffer 0 before any tree or hold cell
+  (record R18).
 - Setup: placement leaves the tracker loop at -42.1 ps (38 endpoints), and after the tree R14 is at -149.4 ps, on
   gate enables whose gate sees the clock about 326 ps before its registers and on SRAM inputs (tready to u_buffer3).
   The SRAM clocks are 33 to 139 ps ahead of the register mean, an amount that the tree gives, not a chosen one.
