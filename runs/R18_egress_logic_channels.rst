@@ -83,7 +83,8 @@ Result
      - 21,210.3 um2, 128,992
      - 22,587.3 um2, 132,857
    * - global route of the placed design, five iterations, clocks on M2 to M7 (probe)
-     - not run on the placed design; 2,163 after hold (R17b)
+     - 77 overflows (M2 14, M3 10, M4 24, M5 3, M6 24, M7 2), 72 of them over and beside buffer 0; 6 min 17 s on six
+       threads (probe of R17's placed.odb, run for this comparison); 2,163 after the tree and hold (R17b)
      - 11,945 overflows (M2 1,494, M3 95, M4 4,588, M5 89, M6 5,623, M7 56), 3,227,163 um, 13 min 18 s on six
        threads
 
@@ -113,6 +114,11 @@ A global route probe of R18's placement without the timing-driven passes (no rep
 
 Decision
 --------
+
+The same probe on R17's placed design shows what R17b's 2,163 overflows come from: before the tree and the hold cells
+the 50% band west of the row routes with 77 overflows, so the crossing of buffer 0 fills only once the 3,327 leaf
+buffers, 1,397 delay buffers and 29,886 hold and scan input delay cells of R17 are in. The hold cells (items 2 and 3
+of the closure: a tree that does not need them) are the larger lever there, not the row.
 
 The arrangement neither routes nor times: its placed design overflows 11,945 times before the tree and hold cells
 are in, and it loses 361 ps of setup at placement and spreads the loss to the tracker and merge, which R17 did not

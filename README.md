@@ -52,7 +52,7 @@ The run table in runs/table.rst has every run, with a record of each.
 | Hand-off views | GDS, LEF, Liberty of three corners, netlist, SPEF, SDC | all eleven written, `make views-check` passes | `make views` on R9 (V1) | not written (no routed ECO database) | base written |
 | ECO instance budget | at most 4,000 over all rounds | | | 3,067 in round 1 before hold and routing (ECO0) | open |
 | Endpoints failing at 877 ps | reported | 4,178, WNS -457.4 ps | `make endpoints-877` on R9 | | reported |
-| CI time | about 20 minutes | 26 min 3 s alone (28 min 33 s at cbd8d43 beside flow runs; 19 min 21 s at f62b693) | clean clone of ec8f774, `.ci/run` with an empty HOME | | open |
+| CI time | about 20 minutes | 23 min 35 s with the bench and the flow side by side, beside a placement and a global route probe on the machine (ec8f774, one after the other: 26 min 3 s alone) | clean clone of ebabee4, `.ci/run` with an empty HOME | | open |
 
 ## Closed and open
 
@@ -90,7 +90,8 @@ Open:
   (-255.8 ps against R14's -42.1 ps) and hold cells (30,137 in R17b against 24,822 in R16b). The macro placement
   of the egress row stays open: egress logic in 31 um pair channels with nothing west of the row (R18c, 3b2da86,
   reverted) placed at -616.6 ps and overflowed 11,945 times over and west of buffer 0 before any tree or hold cell
-  (record R18).
+  (record R18). R17's own placed design routes with 77 overflows, so its 2,163 come with the tree's buffers and
+  the 29,886 hold and scan input delay cells: the hold count (items of the tree and hold below) is the larger lever.
 - Setup: placement leaves the tracker loop at -42.1 ps (38 endpoints), and after the tree R14 is at -149.4 ps, on
   gate enables whose gate sees the clock about 326 ps before its registers and on SRAM inputs (tready to u_buffer3).
   The SRAM clocks are 33 to 139 ps ahead of the register mean, an amount that the tree gives, not a chosen one.
@@ -137,8 +138,8 @@ picture; and Debian's rumur for `make model`.
 
 ## Test command
 
-`make ci`, which `.ci/run` calls. It runs `signoff run signoff/omolon_tpr.toml --only lock,design,bench,mutants,coverage`,
-then the flow from synthesis through global placement (without its timing-driven passes) and the scan chains
+`make ci`, which `.ci/run` calls. It runs `signoff run signoff/omolon_tpr.toml --only lock,design,bench,mutants,coverage`
+and, beside it (`make -j3`, output kept per target), the flow from synthesis through global placement (without its timing-driven passes) and the scan chains
 (legalized, build/flow/gplaced.odb), which stops on an unconstrained endpoint, a constraint that matches nothing
 or an open supply pin, then the floorplan and scan check on that database and on a copy with a rotated macro that it
 must refuse, and `signoff run --early` on it.
