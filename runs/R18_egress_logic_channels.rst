@@ -57,7 +57,8 @@ The placer then counts the macros::
     [INFO GPL-0019] Utilization:                    62.924 %
     [INFO GPL-1003] Available Free Area         15906.1393
 
-and the egress cells fill the band and both channels and stay off the macros (doc/placed_r18c.png).
+and the egress cells fill the band and both channels and stay off the macros (doc/placed_r18c.png, drawn from R18c's
+placed.def by flow/layout_image.py).
 
 Result
 ------
