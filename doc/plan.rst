@@ -916,9 +916,13 @@ Macros
 Every macro signal pin is on M4 along one edge, at x = 0 in R0. Macros keep R0 or MY. The macros obstruct M1 to M4
 only, so signals cross them on M5 to M7.
 
-- Egress row along the south edge, flush with the south-east corner. Two pairs, each MY then R0 so that the two
-  macros face one channel, and the pairs back to back, halo to halo (4 um). A pair's macros stand 12 um apart, and
-  the row is 4 x 33.25 + 2 x 12 + 4 = 161 um long (see Pin channels).
+- Egress row along the south edge, ending one channel short of the south-east corner: R0, MY, channel, R0, MY,
+  channel from west to east. Buffer 0 turns its pins west, to the open side of the row where the band's western
+  part and the checksum stand; buffers 1 and 2 face each other across one 12 um channel; buffer 3 turns its pins
+  east, to a channel against the core edge (10.8 um after snapping). Back-to-back macros stand halo to halo (4 um),
+  and the row is 4 x 33.25 + 2 x 4 + 2 x 12 = 165 um long. Until run R19 the row was two MY and R0 pairs, each
+  facing one channel, flush with the corner; nets from the egress cells west of the row then crossed buffer 0 to
+  its pins (see Pin channels and the band below).
 - Tracker row in the north-east, four MY and R0 pairs with 11 um channels, 8 x 8.36 + 4 x 11 + 3 x 4 = 123 um long.
   It is centred at 72% of the core width and stands 20 um below the north edge, which leaves a band for the port
   registers of rev_in, rev_out and fwd_out. The adjust logic sits at its centre, and no bank's pins are more than
@@ -972,6 +976,9 @@ that at a mouth, 35.1 tracks per um.
   core's south edge. Every pin through the mouth needs 1,046 / 35.1 = 29.8 um. The 12 um channel takes 496 pins at
   full use, under half of them, so the rest must cross the macros on M6, where the global routes of runs E2 and R9
   overflowed.
+- Since run R19 only buffers 1 and 2 share a channel in this way. Buffer 0's 523 pins face the open west side of
+  the row, and buffer 3's 523 face a channel of its own against the core edge, whose north mouth takes
+  10.8 x 35.1 = 379 of them.
 - A tracker pair brings 2 x 210 = 420 pins (64 write data, 64 read data, 64 write mask, 7 + 7 address, two enables,
   two clocks) into an 11 um channel, which is open at both ends. One mouth takes 11 x 35.1 = 386 of them, and the
   two together take all 420 at 46% of their tracks.
@@ -1009,6 +1016,11 @@ box as free and otherwise puts cells on the macros (run R18). The placed design 
 global route estimate, nine tenths of it over and west of buffer 0, where the checksum and merge cells west of it
 meet the egress cells of the first channel, and setup at placement fell to -616.6 ps (R17: -255.8 ps), with the
 tracker loop at -455.9 ps. The floorplan keeps the 12 um channels and the 50% band.
+
+Run R19 keeps the band and turns the row instead (see Macros): buffer 0's pins face the band's western part, so
+those nets no longer cross it. At placement setup reads -284.9 ps with 2.7 ns TNS (R17: -255.8 ps, 38.1 ns), the
+fwd_out_tready paths pass within 6.7 ps (R17: -194.8 ps), and the placed design's global route estimate overflows
+58 times (R17: 77). Record R19 has the figures after the tree and hold.
 
 Pins
 ~~~~

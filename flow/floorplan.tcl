@@ -101,10 +101,31 @@ set strings [find_macros fakeram7_64x256 *u_strings* 2]
 set egress [find_macros fakeram7_256x256 *u_egress* 4]
 set tracker [find_macros fakeregfile_128x64 *u_tracker* 8]
 
-# Egress buffer along the south edge, flush with the south-east corner.
-set egress_x [expr {$core_x1 - [row_width $egress $egress_channel $back_to_back] - $x_pitch}]
-set placement [place_pairs $egress [expr {floor($egress_x / $x_pitch) * $x_pitch}] $core_y0 \
-  $egress_channel $back_to_back]
+# Egress buffer along the south edge. Buffer 0 turns its pins west, to the open side of the row, buffers 1 and 2
+# face each other across the one inner channel, and buffer 3 turns its pins east to a channel against the core
+# edge: R0, MY, channel, R0, MY, channel. Nets from the egress cells west of the row reach buffer 0 without crossing
+# it (R17b: 1,972 of 2,163 global-route overflows over buffer 0, with buffers 0 and 1 facing one channel).
+proc place_row {names x y orientations gaps} {
+  global x_pitch y_pitch
+  set y [snap $y $y_pitch]
+  set placed {}
+  foreach name $names orientation $orientations gap $gaps {
+    set inst [[ord::get_db_block] findInst $name]
+    set width [expr {[[$inst getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set x [snap $x $x_pitch]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+    lappend placed [list $name $x $y $orientation]
+    set x [expr {$x + $width + $gap}]
+  }
+  return $placed
+}
+set egress_gaps [list $back_to_back $egress_channel $back_to_back $egress_channel]
+set egress_width 0
+foreach name $egress gap $egress_gaps {
+  set egress_width [expr {$egress_width + [[[$block findInst $name] getMaster] getWidth] / double($dbu) + $gap}]
+}
+set egress_x [expr {$core_x1 - $egress_width}]
+set placement [place_row $egress [expr {ceil($egress_x / $x_pitch) * $x_pitch}] $core_y0 {R0 MY R0 MY} $egress_gaps]
 
 # Tracker banks below the north-east pins, centred in the east half.
 set tracker_width [row_width $tracker $tracker_channel $back_to_back]
@@ -150,7 +171,12 @@ proc channel_blockages {names} {
     create_blockage -region [list $x0 $y0 $x1 $y1] -soft
   }
 }
-channel_blockages $egress
+create_blockage -region [list [expr {[[[$block findInst [lindex $egress 1]] getBBox] xMax] / double($dbu) + $halo}] \
+  [expr {$core_y0 - $halo}] [expr {[[[$block findInst [lindex $egress 2]] getBBox] xMin] / double($dbu) - $halo}] \
+  [expr {$core_y0 + [[[$block findInst [lindex $egress 1]] getBBox] getDY] / double($dbu) + $halo}]] -soft
+set east_box [[$block findInst [lindex $egress 3]] getBBox]
+create_blockage -region [list [expr {[$east_box xMax] / double($dbu) + $halo}] [expr {$core_y0 - $halo}] $core_x1 \
+  [expr {[$east_box yMax] / double($dbu) + $halo}]] -soft
 channel_blockages $tracker
 
 # REPORT
