@@ -41,7 +41,10 @@ export FLOW_SDC_FILE = $(abspath $(FLOW_SDC))
 export FLOW_DIR = $(CURDIR)/flow
 export NUM_CORES
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS's own stages share files (its synthesis writes and reads a memory list in one folder) and run one at a time:
+# under the jobserver of `make -j3` (make ci) two of them ran together and synthesis read an empty file (CI at
+# 3ac8046, mem_dump.py JSONDecodeError).
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD_DIR) FLOW_VARIANT=base \
 	NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(RTL_FILES))" SDC_FILE=$(FLOW_SDC_FILE) \
 	DONT_USE_CELLS="$(DONT_USE)" SYNTH_HIERARCHICAL=$(if $(filter 1,$(FLAT_SYNTHESIS)),0,1)
