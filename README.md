@@ -30,7 +30,7 @@ The run table in runs/table.rst has every run, with a record of each.
 | Testbench, mutants, coverage | all runs pass; 85% / 70% of mutants; 90% lines and branches | 15 runs pass; mutants 28 of 30 and 20 of 20; 100% of lines and branches | `make bench` at dac6cbc | same RTL | met, 2 survivors listed |
 | Synthesized cells | at most 144,000 | 115,802 | synthesis of R14 (dac6cbc) | frozen | met |
 | Outline | die at most 68,300 um2, aspect 1.58 to 1.62 | 68,259.6 um2, 329.184 x 207.36 um (1.5875), fixed in flow/floorplan.tcl; 52.1% starting utilization | R14 | frozen | met |
-| Setup slack at placement (estimate) | at least 0 | -42.1 ps, TNS -0.6 ns, one group (u_tracker loop, 38 endpoints) (R13 on the RTL before E7 and M2: -137.4 ps) | R14, R13 | | open |
+| Setup slack at placement (estimate) | at least 0 | -284.9 ps, TNS -2.7 ns (25 u_egress endpoints at -284.9 ps, fwd_out_tready to u_egress -6.7 ps) with the turned egress row and the 50% band (R19, 3ac8046); -255.8 ps, TNS -38.1 ns with the row of pairs (R17); -42.1 ps, TNS -0.6 ns with the 62% band, whose global route overflowed after hold (R14) | R19, R17, R14 | | open |
 | Setup slack, extracted, slow corner | at least 0 | -425.4 ps (3,767 of 52,886 endpoints, TNS -264.9 ns) | R9 | -457.4 ps at 877 ps on R9; -340.8 ps after round 1 (estimate) | open |
 | Hold slack, extracted | at least 0 | -49.6 ps slow, -35.3 ps fast (about 900 scan inputs) | R9 | not run | open |
 | Hold and scan input delay cells | below 8,000 | 17,481 (6,515 scan input delay cells and 10,966 hold cells, 12 of them on SRAM inputs, none in the tracker loop); 2 fast-corner misses left. With the gated leaf buffers of d4ac8b2: 22,937 (7,901 and 15,036, 131 on SRAM inputs, 6,632 in u_egress), 20 misses left | R14; R16 | frozen | open |
@@ -52,7 +52,7 @@ The run table in runs/table.rst has every run, with a record of each.
 | Hand-off views | GDS, LEF, Liberty of three corners, netlist, SPEF, SDC | all eleven written, `make views-check` passes | `make views` on R9 (V1) | not written (no routed ECO database) | base written |
 | ECO instance budget | at most 4,000 over all rounds | | | 3,067 in round 1 before hold and routing (ECO0) | open |
 | Endpoints failing at 877 ps | reported | 4,178, WNS -457.4 ps | `make endpoints-877` on R9 | | reported |
-| CI time | about 20 minutes | 23 min 35 s with the bench and the flow side by side, beside a placement and a global route probe on the machine (ec8f774, one after the other: 26 min 3 s alone) | clean clone of ebabee4, `.ci/run` with an empty HOME | | open |
+| CI time | about 20 minutes | 22 min 42 s with the bench and the flow side by side, beside a flow run on the machine (ec8f774, one after the other: 26 min 3 s alone) | clean clone of 0cf4418, `.ci/run` with an empty HOME | | open |
 
 ## Closed and open
 
