@@ -1,0 +1,64 @@
+R19: egress buffer 0 with its pins to the west
+==============================================
+
+In R17b, 1,972 of the 2,163 global-route overflows after hold lay over egress buffer 0 and along its west side: the
+50% band reaches 111.5 um west of the egress row, and with buffers 0 and 1 facing one channel, the nets from the
+egress cells west of the row cross buffer 0 on M6 to reach its pins (record R17). R19 keeps the band of R17 and turns
+the row instead, so that the pins that the western cells reach first face them.
+
+Change
+------
+
+flow/floorplan.tcl places the egress row as R0, MY, channel, R0, MY, channel, from east to west flush with the core
+edge less its last channel:
+
+- buffer 0 turns its pins west, to the open side of the row, where the band's western part and the checksum stand;
+- buffers 1 and 2 face each other across the one inner 12 um channel (12.11 um after snapping);
+- buffer 3 turns its pins east, to a channel against the core edge (10.81 um after snapping, x 316.21 to 327.02 um);
+- the inner and the east channels keep their soft blockages; nothing else changes (guide, tree, hold, route).
+
+The floorplan check passes it (every pin edge faces at least 10 um). Buffers stand at x 162.43, 200.02, 245.38 and
+282.96 um (R17: 165.46, 210.82, 248.40, 293.76 um). The run is a clone of ebabee4 with this floorplan, which is the flow
+of 3ac8046 (the two differ in the floorplan only), with its own build folder, from R17's synthesis (reused by content), placement on six threads, then the tree (12 threads), the
+tree's repair and hold without the balance step, as R17b, and the global route probe (five iterations, clocks on M2
+to M7) of flow figures. Figures at the slow corner with the placement estimate unless noted.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R17 / R17b (buffers 0 and 1 facing one channel)
+     - R19 (buffer 0's pins west, buffer 3's pins east)
+   * - worst setup at the start of placement's repair_timing
+     - -596.3 ps, 625 endpoints
+     - -502.5 ps, 480 endpoints
+   * - setup after placement
+     - -255.8 ps, TNS -38.1 ns: u_egress to u_egress -255.8 ps (158 endpoints), fwd_out_tready to u_egress
+       -194.8 ps (355), fwd_out_tready to u_counters -119.1 ps (6), u_egress to fwd_out_tdata -108.4 ps (2)
+     - -284.9 ps, TNS -2.7 ns: u_egress to u_egress -284.9 ps (25 endpoints), u_tracker to u_tracker -11.6 ps (3),
+       fwd_out_tready to u_egress -6.7 ps (123), u_merge to u_merge -4.8 ps (3)
+   * - standard cell area, instances, placed
+     - 21,210.3 um2, 128,992
+     - 21,251.8 um2, 128,838
+   * - global route probe of the placed design
+     - 77 overflows, 72 over and beside buffer 0; 2,314,210 um
+     - 58 overflows (M2 5, M3 11, M4 6, M5 8, M6 28), 44 in the tile x 160 to 200 um, y 30 to 90 um; 2,365,234 um
+   * - worst setup at the start of the tree's repair (R17b / R19)
+     - -347.6 ps, 1,292 endpoints, endpoint TNS -117.3 ns
+     - -325.9 ps, 1,807 endpoints, endpoint TNS -109.5 ns
+   * - leaf, middle buffers; builder's delay buffers
+     - 3,327, 452 (400 gates with leaves); 1,397
+     - 3,131, 444 (394 gates with leaves); 1,386
+   * - setup after the tree's repair (R17b / R19), repair_timing's final line
+     - -342.6 ps, endpoint TNS -64.6 ns, 1,068 endpoints
+     - -269.8 ps, endpoint TNS -52.2 ns, 1,241 endpoints
+
+The placed design is drawn in doc/placed_r19.png (from R19's placed.def by flow/layout_image.py): the band holds
+the egress cells from x = 54 um to the east edge, the checksum stands against buffer 0's pin edge, and the inner
+and east channels hold only repair buffers.
+
+The hold stage and the global route of R19 after hold were still running when this record was written; their
+figures are not in it.
