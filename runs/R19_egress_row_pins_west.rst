@@ -57,8 +57,9 @@ Result
      - -269.8 ps, endpoint TNS -52.2 ns, 1,241 endpoints
 
 The placed design is drawn in doc/placed_r19.png (from R19's placed.def by flow/layout_image.py): the band holds
-the egress cells from x = 54 um to the east edge, the checksum stands against buffer 0's pin edge, and the inner
-and east channels hold only repair buffers.
+the egress cells from x = 54 um to the east edge, the checksum stands against buffer 0's pin edge, the inner
+channel holds a column of egress cells legalized there after global placement (its soft blockage binds global
+placement only), and the east channel is empty.
 
 The hold stage and the global route of R19 after hold were still running when this record was written; their
 figures are not in it.
