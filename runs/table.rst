@@ -616,3 +616,14 @@ the flow's parasitic estimate unless the row says otherwise. Area is standard-ce
      - n/a
      - 22,587.3 placed
      - 132,857 placed instances
+   * - R19
+     - 3ac8046 (egress row R0, MY, channel, R0, MY, channel; run from ebabee4 with that floorplan)
+     - placement, tree, the tree's repair, hold, global route probe (balance step skipped)
+     - 909 ps
+     - -284.9 ps placed; -269.8 ps after the tree's repair
+     - -2.7 ns placed; -52.2 ns after the tree's repair
+     - see record R19
+     - 58 on the placed design (probe)
+     - n/a
+     - 21,251.8 placed
+     - 128,838 placed instances; 1,386 builder delay buffers

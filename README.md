@@ -92,6 +92,9 @@ Open:
   reverted) placed at -616.6 ps and overflowed 11,945 times over and west of buffer 0 before any tree or hold cell
   (record R18). R17's own placed design routes with 77 overflows, so its 2,163 come with the tree's buffers and
   the 29,886 hold and scan input delay cells: the hold count (items of the tree and hold below) is the larger lever.
+  From 3ac8046 the row is turned so that buffer 0's pins face the band's western part (R19): 58 overflows on the
+  placed design, setup -284.9 ps with TNS -2.7 ns at placement and -269.8 ps after the tree's repair (R17b:
+  -342.6 ps); its figures after hold are in record R19.
 - Setup: placement leaves the tracker loop at -42.1 ps (38 endpoints), and after the tree R14 is at -149.4 ps, on
   gate enables whose gate sees the clock about 326 ps before its registers and on SRAM inputs (tready to u_buffer3).
   The SRAM clocks are 33 to 139 ps ahead of the register mean, an amount that the tree gives, not a chosen one.
