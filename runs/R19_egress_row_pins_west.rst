@@ -55,6 +55,12 @@ Result
    * - setup after the tree's repair (R17b / R19), repair_timing's final line
      - -342.6 ps, endpoint TNS -64.6 ns, 1,068 endpoints
      - -269.8 ps, endpoint TNS -52.2 ns, 1,241 endpoints
+   * - hold cells and scan input delay cells (R17b / R19)
+     - 21,437 and 8,700 (30,137); u_egress 10,563, its SRAM inputs 769
+     - 17,232 and 8,081 (25,313); u_egress 6,812, its SRAM inputs 11; none in the tracker loop
+   * - fast-corner hold misses after the hold stage
+     - 175
+     - 76
 
 The placed design is drawn in doc/placed_r19.png (from R19's placed.def by flow/layout_image.py): the band holds
 the egress cells from x = 54 um to the east edge, the checksum stands against buffer 0's pin edge, the inner

@@ -622,7 +622,7 @@ the flow's parasitic estimate unless the row says otherwise. Area is standard-ce
      - 909 ps
      - -284.9 ps placed; -269.8 ps after the tree's repair
      - -2.7 ns placed; -52.2 ns after the tree's repair
-     - see record R19
+     - 8,081 scan input delay cells and 17,232 hold cells, 76 fast misses left
      - 58 on the placed design (probe)
      - n/a
      - 21,251.8 placed
