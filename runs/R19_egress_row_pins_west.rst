@@ -61,11 +61,36 @@ Result
    * - fast-corner hold misses after the hold stage
      - 175
      - 76
+   * - global route after hold, five iterations, clocks on M2 to M7
+     - 2,163 overflows (R17b, the route stage), 1,972 over and beside buffer 0; 2,837,988 um
+     - 623 overflows (M2 101, M3 81, M4 104, M5 47, M6 257, M7 33), 2,885,015 um; 13 min 16 s on eight threads
+       (probe on hold.odb, the route stage's settings)
 
 The placed design is drawn in doc/placed_r19.png (from R19's placed.def by flow/layout_image.py): the band holds
 the egress cells from x = 54 um to the east edge, the checksum stands against buffer 0's pin edge, the inner
 channel holds a column of egress cells legalized there after global placement (its soft blockage binds global
 placement only), and the east channel is empty.
 
-The hold stage and the global route of R19 after hold were still running when this record was written; their
-figures are not in it.
+Where R19's overflows after hold lie, in 40 x 30 um tiles (the congestion report's gcells summed)::
+
+     y \ x   0     40     80    120    160    200    240    280    320
+     180      0      0      0      0      0      0      0      1      0
+     150      0      0      0      0      0      0      0      0      0
+     120      0      2     15      9     96     18      2     12      0
+      90      0      0      1      0     94      7      0      1      0
+      60      0      0      0     67    194      1      0      0      0
+      30      0      0      0      0     94      6      0      0      0
+       0      0      0      0      0      3      0      0      0      0
+
+481 of the 623 lie in the column x = 160 to 200 um, over buffer 0 (x 162.4 to 195.7 um) and in the band above it.
+The probe reports no timing; setup at global route of R19 was not measured.
+
+Decision
+--------
+
+The turned row is better than the row of pairs at every stage measured: setup TNS at placement (-2.7 against
+-38.1 ns), setup after the tree's repair (-269.8 against -342.6 ps), hold and scan input delay cells (25,313 against
+30,137), and the global route after hold (623 against 2,163 overflows). It is main's floorplan from 3ac8046. Item 6's
+entry figures are still not met (623 overflows, setup far below -30 ps, 76 fast hold misses), so no detailed route
+was started. What is left over buffer 0 and the setup of the patch_length paths (u_egress to u_egress, -284.9 ps at
+placement) are the next causes to read.

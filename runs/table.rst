@@ -623,7 +623,7 @@ the flow's parasitic estimate unless the row says otherwise. Area is standard-ce
      - -284.9 ps placed; -269.8 ps after the tree's repair
      - -2.7 ns placed; -52.2 ns after the tree's repair
      - 8,081 scan input delay cells and 17,232 hold cells, 76 fast misses left
-     - 58 on the placed design (probe)
+     - 58 on the placed design (probe); 623 after hold (probe, five iterations)
      - n/a
      - 21,251.8 placed
      - 128,838 placed instances; 1,386 builder delay buffers

@@ -14,7 +14,8 @@ gives SIGNOFF FAIL, and every failing item stands in signoff/pending with its fi
 once the hold cells are in, the global route overflows 2,163 times at best (R17b, over egress buffer 0; about
 15,000 in the egress band with the narrower band of R16) and setup at global route is -662.5 ps, so no detailed
 route was started and no sign-off figure of it exists (records R16, R17). Egress logic in wide pair channels (R18c)
-was worse at placement in both setup and routing (record R18). The ECO revision has scripts, a
+was worse at placement in both setup and routing (record R18). With the egress row turned (R19, 3ac8046) the
+global route after hold overflows 623 times, still short of item 6's entry figures. The ECO revision has scripts, a
 sign-off configuration and a dry run on R9 (ECO0), but no routed ECO database.
 
 ## Targets and measured results
@@ -33,12 +34,12 @@ The run table in runs/table.rst has every run, with a record of each.
 | Setup slack at placement (estimate) | at least 0 | -284.9 ps, TNS -2.7 ns (25 u_egress endpoints at -284.9 ps, fwd_out_tready to u_egress -6.7 ps) with the turned egress row and the 50% band (R19, 3ac8046); -255.8 ps, TNS -38.1 ns with the row of pairs (R17); -42.1 ps, TNS -0.6 ns with the 62% band, whose global route overflowed after hold (R14) | R19, R17, R14 | | open |
 | Setup slack, extracted, slow corner | at least 0 | -425.4 ps (3,767 of 52,886 endpoints, TNS -264.9 ns) | R9 | -457.4 ps at 877 ps on R9; -340.8 ps after round 1 (estimate) | open |
 | Hold slack, extracted | at least 0 | -49.6 ps slow, -35.3 ps fast (about 900 scan inputs) | R9 | not run | open |
-| Hold and scan input delay cells | below 8,000 | 17,481 (6,515 scan input delay cells and 10,966 hold cells, 12 of them on SRAM inputs, none in the tracker loop); 2 fast-corner misses left. With the gated leaf buffers of d4ac8b2: 22,937 (7,901 and 15,036, 131 on SRAM inputs, 6,632 in u_egress), 20 misses left | R14; R16 | frozen | open |
+| Hold and scan input delay cells | below 8,000 | 17,481 (6,515 scan input delay cells and 10,966 hold cells, 12 of them on SRAM inputs, none in the tracker loop); 2 fast-corner misses left. With the gated leaf buffers of d4ac8b2: 22,937 (7,901 and 15,036, 131 on SRAM inputs, 6,632 in u_egress), 20 misses left. With the 50% band and the turned egress row of 3ac8046: 25,313 (8,081 and 17,232, 254 on SRAM inputs, 6,812 in u_egress), 76 misses left | R14; R16; R19 | frozen | open |
 | Output budget, rev_in_ready | 48% of the period | -143.9 ps | R9 | not run | open (RTL fixed in A2, not routed) |
 | Slew, capacitance | Liberty's and the SDC's limits | 1,322 slew misses, worst 0.515 ns | R9 | 59 after round 1 (estimate) | open |
 | Clock port skew, clock slew | 45.45 ps; 60 ps | 59.1 ps (149 registers); 758 pins over 60 ps | R9 | not run | open |
 | Clock tree, clk_core, slow corner | insertion at most 400 ps, spread at most 40 ps | register mean 799.0 ps after the balance step, registers from 747.4 to 912.9 ps after the builder (estimate); with the gate copies of 214185e 843.9 ps; with the gated leaf buffers of d4ac8b2 813.7 ps after the balance step, 7 gates outside 40 ps (R16), and 728.5 ps with leaves sized by load and the wider band of 69b48d3 (R17); R9 571 to 703 ps with sign-off's parasitics | R14; R16; R17; `make clock-figures` on R9 | frozen | open |
-| Global route | no overflow | 2,163 overflows after five iterations, 1,972 of them over and beside egress buffer 0; setup at global route -662.5 ps (R17b, egress band for 50% fill). With the band for 62% fill: 15,191 (R16), 11,800 of R16b's 16,226 in the band. R14 stopped on GRT-0228. Egress logic in 31 um pair channels: 11,945 on the placed design (R18c) | R17b (69b48d3); R16, R16b (d4ac8b2); R18c (3b2da86); records R16, R17, R18 | | open |
+| Global route | no overflow | 2,163 overflows after five iterations, 1,972 of them over and beside egress buffer 0; setup at global route -662.5 ps (R17b, egress band for 50% fill). With the band for 62% fill: 15,191 (R16), 11,800 of R16b's 16,226 in the band. R14 stopped on GRT-0228. Egress logic in 31 um pair channels: 11,945 on the placed design (R18c). Turned egress row: 623 after hold (probe, five iterations), 481 over buffer 0 (R19) | R19 (3ac8046); R17b (69b48d3); R16, R16b (d4ac8b2); R18c (3b2da86); records R16 to R19 | | open |
 | Routing, DRC, LVS | no marker, no short | 90,208 router violations after one pass; 13,467 shorts; 3,275 deck markers; 3,931 LVS shorts | R9 | not run | open |
 | Static IR drop, fed at the M9 edge pins | at most 3.0% per rail | 4.09% VDD, 3.68% VSS | R9 | not run | open |
 | Power on the workload | reported | 167.59 mW | R9 | not run | reported |
@@ -94,7 +95,8 @@ Open:
   the 29,886 hold and scan input delay cells: the hold count (items of the tree and hold below) is the larger lever.
   From 3ac8046 the row is turned so that buffer 0's pins face the band's western part (R19): 58 overflows on the
   placed design, setup -284.9 ps with TNS -2.7 ns at placement and -269.8 ps after the tree's repair (R17b:
-  -342.6 ps); its figures after hold are in record R19.
+  -342.6 ps), 25,313 hold and scan input delay cells (R17b: 30,137) and 623 global-route overflows after hold
+  (R17b: 2,163), 481 of them still over buffer 0 and the band above it (record R19).
 - Setup: placement leaves the tracker loop at -42.1 ps (38 endpoints), and after the tree R14 is at -149.4 ps, on
   gate enables whose gate sees the clock about 326 ps before its registers and on SRAM inputs (tready to u_buffer3).
   The SRAM clocks are 33 to 139 ps ahead of the register mean, an amount that the tree gives, not a chosen one.
