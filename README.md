@@ -10,12 +10,11 @@ timing ECO on the routed base database.
 
 **Neither revision is signed off.** The latest routed base is run R9 (one detailed-route pass): its whole sign-off
 gives SIGNOFF FAIL, and every failing item stands in signoff/pending with its figure and cause. The batch's RTL
-(frozen at e3fae4a) has been placed and taken through the tree, hold and global route (runs R16, R16b, R17b), but
-once the hold cells are in, the global route overflows 2,163 times at best (R17b, over egress buffer 0; about
-15,000 in the egress band with the narrower band of R16) and setup at global route is -662.5 ps, so no detailed
-route was started and no sign-off figure of it exists (records R16, R17). Egress logic in wide pair channels (R18c)
-was worse at placement in both setup and routing (record R18). With the egress row turned (R19, 3ac8046) the
-global route after hold overflows 623 times, still short of item 6's entry figures. The ECO revision has scripts, a
+(frozen at e3fae4a) has been placed and taken through the tree, hold and global route (runs R16, R16b, R17b, R19),
+but once the hold cells are in, the global route overflows 623 times at best (R19, with the egress row turned,
+3ac8046; 2,163 in R17b, about 15,000 with the narrower band of R16), setup after the tree's repair is -269.8 ps
+(R19) and -662.5 ps at global route in R17b, so no detailed route was started and no sign-off figure of it exists
+(records R16 to R19). Egress logic in wide pair channels (R18c) was worse at placement in both setup and routing. The ECO revision has scripts, a
 sign-off configuration and a dry run on R9 (ECO0), but no routed ECO database.
 
 ## Targets and measured results
