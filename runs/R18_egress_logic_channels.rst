@@ -118,15 +118,14 @@ Decision
 
 The same probe on R17's placed design shows what R17b's 2,163 overflows come from: before the tree and the hold cells
 the 50% band west of the row routes with 77 overflows, so the crossing of buffer 0 fills only once the 3,327 leaf
-buffers, 1,397 delay buffers and 29,886 hold and scan input delay cells of R17 are in. The hold cells (items 2 and 3
-of the closure: a tree that does not need them) are the larger lever there, not the row.
+buffers, 1,397 delay buffers and 29,886 hold and scan input delay cells of R17 are in. The hold cells, and a tree that
+does not need them, are the larger lever there, not the row.
 
 The arrangement neither routes nor times: its placed design overflows 11,945 times before the tree and hold cells
 are in, and it loses 361 ps of setup at placement and spreads the loss to the tracker and merge, which R17 did not
 touch. Without the timing-driven passes and the repair buffers it routed with 161 overflows; which of the two fills the
-crossing was not examined further. The item 6 entry figures (setup at global route
-no worse than -30 ps) are further away, so main goes back to the 12 um channels and the 50% band of 69b48d3 (revert
-commit after 3b2da86), and the egress row's macro placement stays open: neither arrangement meets both the global
+crossing was not examined further. The entry figures for a detailed route (setup at global route
+no worse than -30 ps) are further away, so main goes back to the 12 um channels and the 50% band of 69b48d3 (70ef9d1), and the egress row's macro placement stays open: neither arrangement meets both the global
 route and setup at placement with the frozen RTL. Read from the paths, the band's wire length rather than its cell
 area is what limits setup: the worst paths are chains of wire buffers across the band in R17 and R18c.
 

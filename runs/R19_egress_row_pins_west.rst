@@ -88,9 +88,10 @@ The probe reports no timing; setup at global route of R19 was not measured.
 Decision
 --------
 
-The turned row is better than the row of pairs at every stage measured: setup TNS at placement (-2.7 against
+The turned row is better than the row of pairs in every figure measured but one, the worst setup slack at
+placement (-284.9 against -255.8 ps): setup TNS at placement (-2.7 against
 -38.1 ns), setup after the tree's repair (-269.8 against -342.6 ps), hold and scan input delay cells (25,313 against
-30,137), and the global route after hold (623 against 2,163 overflows). It is main's floorplan from 3ac8046. Item 6's
-entry figures are still not met (623 overflows, setup far below -30 ps, 76 fast hold misses), so no detailed route
+30,137), and the global route after hold (623 against 2,163 overflows). It is main's floorplan from 3ac8046. The entry
+figures for a detailed route are still not met (623 overflows, setup far below -30 ps, 76 fast hold misses), so no detailed route
 was started. What is left over buffer 0 and the setup of the patch_length paths (u_egress to u_egress, -284.9 ps at
 placement) are the next causes to read.
