@@ -52,7 +52,7 @@ The run table in runs/table.rst has every run, with a record of each.
 | Hand-off views | GDS, LEF, Liberty of three corners, netlist, SPEF, SDC | all eleven written, `make views-check` passes | `make views` on R9 (V1) | not written (no routed ECO database) | base written |
 | ECO instance budget | at most 4,000 over all rounds | | | 3,067 in round 1 before hold and routing (ECO0) | open |
 | Endpoints failing at 877 ps | reported | 4,178, WNS -457.4 ps | `make endpoints-877` on R9 | | reported |
-| CI time | about 20 minutes | 22 min 42 s with the bench and the flow side by side, beside a flow run on the machine (ec8f774, one after the other: 26 min 3 s alone) | clean clone of 0cf4418, `.ci/run` with an empty HOME | | open |
+| CI time | about 20 minutes | 21 min 34 s with the bench and the flow side by side, nothing else running (0cf4418 beside a flow run: 22 min 42 s; ec8f774, one after the other: 26 min 3 s) | clean clone of de3a8c2, `.ci/run` with an empty HOME | | open |
 
 ## Closed and open
 
