@@ -51,7 +51,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 SYNTH_RESULTS = $(BUILD)/results/asap7/omolon_tpr/base
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place cts hold route gds groute ir ir-db check-floorplan check-floorplan-broken ci-flow clean-flow FORCE
+.PHONY: synth floorplan place cts hold route gds groute ir ir-db check-floorplan check-floorplan-broken check-supply-broken ci-flow clean-flow FORCE
 
 # CONTENT STAMPS
 # A stage is redone when the content of its sources changes, not their dates, so that a checkout over a kept
@@ -63,18 +63,18 @@ SOURCES_floorplan = flow/setup.tcl flow/floorplan.tcl
 SOURCES_pins = flow/pins.tcl
 SOURCES_pdn = flow/pdn.tcl
 SOURCES_scan = flow/scan.tcl
-SOURCES_place = flow/place.tcl $(FLOW_SDC) constraints/scan_ports.sdc
+SOURCES_place = flow/place.tcl flow/supply.tcl $(FLOW_SDC) constraints/scan_ports.sdc
 SOURCES_image = flow/layout_image.py
 SOURCES_ir = flow/ir.tcl
 SOURCES_groute = flow/groute.tcl
 SOURCES_cts = flow/cts.tcl $(FLOW_SDC) constraints/scan_ports.sdc
 SOURCES_tree_balance = flow/tree_balance.tcl flow/setup.tcl $(FLOW_SDC) constraints/scan_ports.sdc
-SOURCES_cts_repair = flow/cts_repair.tcl flow/setup.tcl $(FLOW_SDC) constraints/scan_ports.sdc
-SOURCES_hold_scan = flow/hold_scan.tcl flow/scan_order.tcl flow/hold_common.tcl flow/setup.tcl $(FLOW_SDC) constraints/scan_ports.sdc
+SOURCES_cts_repair = flow/cts_repair.tcl flow/supply.tcl flow/setup.tcl $(FLOW_SDC) constraints/scan_ports.sdc
+SOURCES_hold_scan = flow/hold_scan.tcl flow/supply.tcl flow/scan_order.tcl flow/hold_common.tcl flow/setup.tcl $(FLOW_SDC) constraints/scan_ports.sdc
 SOURCES_hold_guard = flow/hold_guard.tcl flow/hold_common.tcl flow/setup.tcl $(FLOW_SDC) constraints/scan_ports.sdc
-SOURCES_hold = flow/hold.tcl flow/hold_common.tcl flow/setup.tcl $(FLOW_SDC) constraints/scan_ports.sdc
+SOURCES_hold = flow/hold.tcl flow/supply.tcl flow/hold_common.tcl flow/setup.tcl $(FLOW_SDC) constraints/scan_ports.sdc
 SOURCES_route = flow/route.tcl constraints/scan_ports.sdc
-SOURCES_droute = flow/droute.tcl
+SOURCES_droute = flow/droute.tcl flow/supply.tcl
 SOURCES_gds = flow/config.mk
 
 $(STAMPS)/%.sha256: FORCE
@@ -273,7 +273,17 @@ check-floorplan-broken: $(BUILD)/$(CHECK_STAGE).odb
 	  echo "check_floorplan refused the rotated macro, as it must"; \
 	fi
 
-ci-flow: check-floorplan check-floorplan-broken
+# The supply count of the placement stage must refuse a database with one cell left unconnected.
+check-supply-broken: $(BUILD)/$(CHECK_STAGE).odb
+	if CHECK_DB=$(BUILD)/$(CHECK_STAGE).odb $(OPENROAD) -log $(BUILD)/logs/check_supply_broken.log flow/break_supply.tcl; then \
+	  echo "connect_supplies passed a database with an unconnected buffer"; exit 1; \
+	elif grep -q "supply pins are unconnected with one buffer left unconnected" $(BUILD)/logs/check_supply_broken.log; then \
+	  echo "connect_supplies refused the unconnected buffer, as it must"; \
+	else \
+	  echo "break_supply.tcl failed before the supply count"; exit 1; \
+	fi
+
+ci-flow: check-floorplan check-floorplan-broken check-supply-broken
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -20,6 +20,7 @@
     "rtl/tpr_sram_string.v",
     "rtl/tpr_strings.v",
     "rtl/tpr_sync.v",
+    "rtl/tpr_sync_level.v",
     "rtl/tpr_tracker.v"
   ],
   "inc": [],

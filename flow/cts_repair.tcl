@@ -1,5 +1,6 @@
 read_db $::env(BUILD_DIR)/tree_balance.odb
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/supply.tcl
 set_wire_rc -clock -layer M5
 
 # TIMING WITH THE TREE
@@ -36,5 +37,5 @@ report_tns -digits 1 >> $timing_report
 report_clock_skew -digits 1 >> $timing_report
 report_clock_min_period >> $timing_report
 
-global_connect
+connect_supplies "after the tree repair"
 write_db $build/cts.odb

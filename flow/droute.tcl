@@ -1,5 +1,6 @@
 read_db $::env(BUILD_DIR)/groute.odb
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/supply.tcl
 
 # DETAILED ROUTE
 # The layers come from the global route's guides, M2 to M7 with pin access on M1.
@@ -21,7 +22,7 @@ foreach vt {L R SL} {
 }
 filler_placement $fill_masters
 check_placement -verbose
-global_connect
+connect_supplies "after the fill"
 
 write_db $build/final.odb
 write_def $build/final.def

@@ -1,6 +1,7 @@
 read_db $::env(BUILD_DIR)/hold_scan.odb
 # FLOW_CORNERS = fast: this session loads the fast corner alone.
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/supply.tcl
 if {$flow_corners ne "fast"} {
   error "the hold step runs with FLOW_CORNERS = fast, not '$flow_corners'"
 }
@@ -158,5 +159,5 @@ if {$in_loop} {
 
 detailed_placement
 check_placement -verbose
-global_connect
+connect_supplies "after hold repair"
 write_db $build/hold.odb

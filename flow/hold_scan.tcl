@@ -1,6 +1,7 @@
 read_db $::env(BUILD_DIR)/cts.odb
 # FLOW_CORNERS = fast: this session loads the fast corner alone.
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/supply.tcl
 if {$flow_corners ne "fast"} {
   error "the scan hold step runs with FLOW_CORNERS = fast, not '$flow_corners'"
 }
@@ -70,5 +71,5 @@ close $hold_report
 
 detailed_placement
 check_placement -verbose
-global_connect
+connect_supplies "after the scan input delay cells"
 write_db $build/hold_scan.odb

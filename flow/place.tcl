@@ -1,5 +1,6 @@
 read_db $::env(BUILD_DIR)/scan.odb
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/supply.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -337,6 +338,7 @@ if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
   require_clean_setup "after global placement"
   detailed_placement
   check_placement -verbose
+  connect_supplies "after global placement"
   write_db $build/gplaced.odb
   exit
 }
@@ -425,19 +427,7 @@ puts [exec cat $build/reports/placed_summary.txt]
 require_clean_setup "in the placed design"
 
 # SUPPLY
-# Cells added by repair come without supply connections.
-global_connect
-set open_supplies 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      incr open_supplies
-    }
-  }
-}
-if {$open_supplies > 0} {
-  error "$open_supplies supply pins are unconnected"
-}
+connect_supplies "in the placed design"
 
 write_db $build/placed.odb
 write_def $build/placed.def

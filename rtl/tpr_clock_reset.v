@@ -11,7 +11,7 @@ module tpr_clock_reset (
   output wire [8:0] core_reset,  // one copy for each unit
   output wire axil_reset,
   output wire axil_sync_reset,  // asserted with axil_aresetn, without a clock edge
-  output wire axil_strobe_hold, // axil_sync_reset on a core flop
+  output wire axil_strobe_hold, // axil_sync_reset through a two-flop core synchronizer
   output wire test_enable       // opens the register gates in shift
 );
 
@@ -23,7 +23,6 @@ module tpr_clock_reset (
   reg  core_reset_stage_reg;
   reg  axil_reset_stage_reg;
   reg  axil_reset_reg;
-  reg  axil_strobe_hold_reg;
 
   // RESET SYNCHRONIZERS
   tpr_sync u_core_sync (
@@ -72,15 +71,17 @@ module tpr_clock_reset (
 
   // At power-up clk_axil is stopped for the whole reset, so axil_reset and the flops behind it keep their power-up
   // values until the divider runs. The synchronizer output asserts without a clock, so it holds the AXI4-Lite
-  // handshake outputs low until axil_reset has been clocked. Its core-flop copy holds the strobes into the core, so
-  // that the asynchronous assertion reaches no core register within a cycle.
+  // handshake outputs low until axil_reset has been clocked. The same output, taken through a two-flop core
+  // synchronizer, holds the strobes into the core: its assertion is asynchronous to clk, so the first core flop
+  // may go metastable, and only the second, which had a whole cycle to settle, reaches the strobes. The hold
+  // thus equals the synchronizer output two core edges earlier.
   assign axil_sync_reset = ~axil_sync_n;
 
-  always @(posedge clk) begin
-    axil_strobe_hold_reg <= ~axil_sync_n;
-  end
-
-  assign axil_strobe_hold = axil_strobe_hold_reg;
+  tpr_sync_level u_axil_hold_sync (
+    .clk       (clk),
+    .level_in  (~axil_sync_n),
+    .level_out (axil_strobe_hold)
+  );
 
   // DIVIDER
   // The divider is cleared from the synchronizer outputs rather than the plain flops after them, because the
