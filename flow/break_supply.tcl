@@ -1,8 +1,8 @@
-# Adds one buffer that the global connection rules no longer reach, then runs the shared supply procedure, which
-# must stop on its open supply pins. The database is read and not written.
 read_db $::env(CHECK_DB)
 source $::env(FLOW_DIR)/supply.tcl
 
+# ONE BUFFER OUTSIDE THE CONNECTION RULES
+# The database is read and not written.
 set block [ord::get_db_block]
 clear_global_connect
 set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
@@ -10,4 +10,5 @@ if {$master eq "NULL"} {
   error "no BUFx2_ASAP7_75t_R master"
 }
 odb::dbInst_create $block $master supply_probe_buffer
+
 connect_supplies "with one buffer left unconnected"

@@ -1,7 +1,6 @@
-# SUPPLY CONNECTIONS
-# Cells added after the floorplan (port buffers, the scan enable tree built with odb::dbInst_create, repair and
-# hold cells) come without supply connections. connect_supplies connects them by the global connection rules kept
-# in the database and then stops the stage if any POWER or GROUND pin is still without a net.
+# Cells added after the floorplan (port buffers, the scan enable tree, repair and hold cells) come without supply
+# connections, so each stage that adds cells connects them by the rules kept in the database and stops on any
+# POWER or GROUND pin still without a net.
 proc connect_supplies {stage} {
   global_connect
   set open_supplies 0
