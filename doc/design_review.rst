@@ -311,8 +311,8 @@ Serious findings break the function, the rate or sign-off. Moderate ones cost la
        never reset, axil_bvalid and axil_awready were high through the reset window, and B was valid with no write
        at cycle 18.
      - clk_axil stays stopped in that reset. The AXI4-Lite readies and valids are also gated with the AXI4-Lite
-       synchronizer's output, which asserts without a clock, and the commit and register-write strobes with a
-       core-domain flop of it. The handshake flops are cleared at the third clk_axil edge after the divider
+       synchronizer's output, which asserts without a clock, and the commit and register-write strobes with that
+       output taken through a two-flop core synchronizer. The handshake flops are cleared at the third clk_axil edge after the divider
        restarts, while axil_reset still holds.
      - ``make xprop``: AXI4-Lite outputs judged from the first edge of the power-up reset and low in every
        AXI4-Lite reset, once with the clock gate's latch unknown and once closed. Gate-level simulation of a new

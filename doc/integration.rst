@@ -11,7 +11,9 @@ Streams
 
 - The match engine sends one descriptor group for every segment, in segment order, with the segment's tag. Tags are
   consecutive modulo 256. A segment without sites gets one no-site descriptor. A lost group or a lost segment costs
-  only that segment (flag unpaired) or that group (counter GROUPS_DROPPED).
+  only that segment (flag unpaired) or that group (counter GROUPS_DROPPED). This holds while at most 127
+  consecutive tags lose their segment or their group. A longer run can pair later segments with the wrong groups,
+  without a flag.
 - The ingress waits at a segment's first beat until a group head is there. A group that arrives after its segment's
   first beat stalls fwd_in, so the match engine sends each group no later than its segment.
 - fwd_in_tready falls whenever a segment grows, whenever a beat has more sites than MERGE_UNITS, and whenever
@@ -36,7 +38,8 @@ runs at half rate, 282 Gb/s at 1.10 GHz. Traffic over the limit is slowed throug
 nothing is lost. Segments of one beat each need one descriptor per cycle, which is exactly the limit.
 
 Shrinking segments leave gaps on fwd_out, and growing ones slow fwd_in. A rewritten segment leaves only when it is
-complete, so each new longest segment costs the output its extra length once.
+complete, so each new longest segment costs the output its extra length once, and the read parity at most one
+cycle more.
 
 SACK-permitted
 --------------

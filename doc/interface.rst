@@ -129,7 +129,8 @@ and tag must be equal on every beat of a segment. The block takes them from the 
 fwd_in_tready falls while the input register holds a beat that cannot move into the parse stage. This happens when
 the merge holds its input, when the egress buffer has no room for another beat or another segment (specification,
 section Rates, for both), and when the first beat of a segment waits for a descriptor group head (specification,
-section Pairing).
+section Pairing). The first beat waits for its group head in the parse stage, so fwd_in takes one more beat before
+fwd_in_tready falls.
 
 Descriptors
 ~~~~~~~~~~~
@@ -463,7 +464,7 @@ they are undefined until first committed.
      - Set when
    * - 0
      - Flow lost
-     - a segment with flag flow lost leaves on fwd_out (its tlast transfer)
+     - a segment with flag flow lost leaves on fwd_out (at the core edge after its tlast transfer)
    * - 1
      - Unpaired segment
      - a segment with flag unpaired leaves on fwd_out
@@ -564,12 +565,14 @@ while clk_axil is stopped and the AXI4-Lite flops still hold their power-up valu
      - axil_awready and axil_arready are high, with no transfer in progress, by the eighth clk_axil edge after
        axil_aresetn rises.
 
-A write that sees the core reset asserted at any clk_axil edge from its first transfer until it is carried out
-ends with SLVERR and has no effect. A read whose AR transfer comes with the core reset asserted ends with SLVERR and
-returns 0. Every other transfer ends with OKAY, and a response already presented keeps its value when a core reset
-comes while it waits for BREADY or RREADY. An OKAY write has therefore always taken effect. A core-domain register
-read while the core reset clears it returns its old value or its reset value. A write abandoned by an AXI4-Lite
-reset may or may not take effect, and a commit then writes the whole string or nothing.
+A write that sees the core reset asserted at any clk_axil edge from its first transfer until it is carried out ends
+with SLVERR and has no effect. A write is carried out at the clk_axil edge after both AW and W have been taken. A
+read ends with SLVERR and returns 0 when the core reset is asserted at its AR transfer or at the clk_axil edge after
+it. In these two rules the core reset counts as asserted at the clk_axil edges from the third core edge after rst_n
+falls until it ends. Every other transfer ends with OKAY, and a response already presented keeps its value when a
+core reset comes while it waits for BREADY or RREADY. An OKAY write has therefore always taken effect. A core-domain
+register read while the core reset clears it returns its old value or its reset value. A write abandoned by an
+AXI4-Lite reset may or may not take effect, and a commit then writes the whole string or nothing.
 
 After a core reset every flow record is empty. Until a flow restarts with a SYN its segments carry flag flow lost
 with offset 0, and its reverse headers carry untracked. A group of which some descriptors were accepted before the
@@ -658,13 +661,15 @@ fwd_in_tready falls before any beat in flight would find it full. Nothing is los
 Counters and interrupt status
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A counter read returns the counter's value after one core edge between the AR transfer and the first cycle of
-RVALID. Events in that window may or may not be included. Two reads of one counter with no wrap in between never
-decrease.
+A counter or IRQ_STATUS bit takes an event at the core edge after it, and REV_HEADERS and REV_INEXACT take a header
+at the second core edge after its rev_out transfer. A counter read returns the counter's value after one core edge
+between the AR transfer and the first cycle of RVALID. Events in that window may or may not be included. Two reads
+of one counter with no wrap in between never decrease.
 
-A write to IRQ_STATUS clears the bits written as 1 at one core edge between its W and B transfers. An event at that
-edge leaves its bit set, and an event after it sets the bit again. irq follows one core cycle later. A read of
-IRQ_STATUS in flight together with such a write returns the value from before or after it.
+irq rises one core cycle after an enabled IRQ_STATUS bit is set. A write to IRQ_STATUS clears the bits written as 1
+at one core edge between its W and B transfers. An event at that edge leaves its bit set, and an event after it sets
+the bit again. irq follows the clear one core cycle later. A read of IRQ_STATUS in flight together with such a write
+returns the value from before or after it.
 
 String changed while flows use it
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -684,5 +689,6 @@ next segment or descriptor group that follows the rules is handled normally.
 - A segment whose byte count differs from its IP total length.
 - tkeep other than all ones on a beat that is not the last, or not contiguous from bit 0.
 - Start of segment missing on a first beat or set on a later one, or flow and tag changing within a segment.
-- A descriptor group out of segment order, tags that are not consecutive, or a no-site descriptor without last.
+- A descriptor group out of segment order, or tags that are not consecutive.
+- A no-site descriptor without last, which takes the next group into its own, so that group counts as lost.
 - A descriptor that names a string never committed.

@@ -144,8 +144,9 @@ The margin is therefore 0.046% of the cycles, which is 10 idle cycles in a 22,00
 A rewritten segment leaves the egress buffer only when its last beat, checksum and tracker result are in. The output's
 lag behind the input is therefore set by the longest rewritten segment so far. Every rewritten segment that is
 longer than all before it adds the difference in beats once as idle output cycles. Over a run the output loses the
-longest rewritten segment's length minus the first one's, so a workload that starts with its longest segment keeps
-one beat per cycle.
+longest rewritten segment's length minus the first one's, and one cycle more when a later segment meets R = 5 after a
+first that met R = 4 (R is the wait from a rewritten segment's last beat in to its first beat out, below). A workload
+that starts with its longest segment therefore keeps one beat per cycle apart from that one cycle.
 
 The egress keeps metadata for 169 segments. A segment holds its entry from the arrival of its first beat until its
 last beat has left the buffer macros and its finalize has completed, and fwd_in_tready falls when 167 are in use,
@@ -161,7 +162,7 @@ by one-beat segments that arrive one per cycle:
   simulation, with 165 at the other parity.
 - From then on the output leaves one beat per cycle as the input arrives, so the count stops growing. Every later
   segment is already L + R cycles behind the input, and no rewritten segment of at most 160 beats makes the output
-  wait again.
+  wait again, apart from the one cycle that R = 5 adds after R = 4.
 - Segments of two beats or more hold fewer entries over the same cycles. The 166 segments hold 165 beats of the
   512, so the buffer does not bound the count while fwd_out is ready. When fwd_out is not ready, either limit can stop
   the input.
@@ -611,8 +612,11 @@ and third clk_axil edges after it restarts. The AXI4-Lite ports therefore do not
 
 - every AXI4-Lite ready and valid output is gated with axil_reset and also with the AXI4-Lite synchronizer's
   output, which is asserted as soon as axil_aresetn falls and needs no clock;
-- the commit and register-write strobes into the core are gated with a core-domain flop copy of that output, so the
-  asynchronous assertion never reaches a core register within a cycle and a commit is whole or absent.
+- the commit and register-write strobes into the core are gated with that output taken through a two-flop core
+  synchronizer (u_axil_hold_sync in tpr_clock_reset), so the hold equals the synchronizer output two core edges
+  earlier, the asynchronous assertion never reaches a core register within a cycle, and a commit is whole or absent.
+  The first of the two flops can go metastable, and the second gives it a whole cycle to settle, at the cost of
+  strobes that stop one core cycle later than behind a single flop.
 
 The synchronizer output stays asserted up to the second clk_axil edge after the divider restarts, axil_reset is
 asserted from that edge, so one of the two gates the outputs in every cycle, and the handshake flops are cleared at
@@ -652,8 +656,9 @@ Test
 Full scan uses the mux-D scan flop SDFH, which has only an inverting output, so chains invert. There are 16 chains,
 scan_in[i] through chain i to scan_out[i], balanced within 5% and stitched by placement after global placement.
 Synthesis counts 18,726 flops (run S3), so a chain holds about 1,170 flops and loads in about 5.9 us at 200 MHz. The
-four synchronizer flops are not scanned, and no chain ends on a synchronizer's first stage. scan_out is tied to 0 in
-the RTL and scan_in is unused there.
+four flops of the two reset synchronizers have an asynchronous reset and are not scanned. The two flops of the level
+synchronizer that holds the AXI4-Lite strobes are plain flops and are scanned like every other plain flop. No chain
+ends on the first stage of any synchronizer. scan_out is tied to 0 in the RTL and scan_in is unused there.
 
 The kit's flop has no enable, so the wide registers that load only on an enable are clocked through clock gates
 instead of holding their value through a multiplexer:
