@@ -181,24 +181,34 @@ $(BUILD)/groute.odb: $(BUILD)/$(ROUTE_BASE).odb $(STAMPS)/route.sha256
 $(BUILD)/final.odb: $(BUILD)/groute.odb $(STAMPS)/droute.sha256
 	DROUTE_END_ITER=$(DROUTE_END_ITER) $(OPENROAD_ROUTE) -log $(BUILD)/logs/droute.log flow/droute.tcl
 
-# The stock fakeram and fakeregfile views have no layout, so they stay empty
+# HAND-OFF DATABASE AND GDS
+# The base is handed off after the repair on the routed database below: handoff.odb is postroute.odb, and sign-off,
+# the own checks and the views read it. The stock fakeram and fakeregfile views have no layout, so they stay empty
 # cells in the GDS.
-gds: $(BUILD)/final.gds $(BUILD)/reports/final.png
+HANDOFF_DB = $(BUILD)/handoff.odb
+HANDOFF_GDS = $(BUILD)/handoff.gds
 
-$(BUILD)/final.gds: $(BUILD)/final.odb $(STAMPS)/gds.sha256
-	cp $(BUILD)/final.def $(SYNTH_RESULTS)/6_final.def
+gds: $(HANDOFF_GDS) $(BUILD)/reports/handoff.png
+
+$(HANDOFF_DB): $(BUILD)/postroute.odb $(BUILD)/reports/postroute_count.txt
+	cp $(BUILD)/postroute.odb $@
+	cp $(BUILD)/postroute.def $(BUILD)/handoff.def
+
+$(HANDOFF_GDS): $(HANDOFF_DB) $(STAMPS)/gds.sha256
+	cp $(BUILD)/handoff.def $(SYNTH_RESULTS)/6_final.def
 	$(ORFS) do-gds GDS_ALLOW_EMPTY='fake.*'
 	cp $(SYNTH_RESULTS)/6_final.gds $@
 
-$(BUILD)/reports/final.png: $(BUILD)/final.odb $(STAMPS)/image.sha256
-	klayout -zz -r flow/layout_image.py -rd def_file=$(BUILD)/final.def -rd image=$@
+$(BUILD)/reports/handoff.png: $(HANDOFF_DB) $(STAMPS)/image.sha256
+	klayout -zz -r flow/layout_image.py -rd def_file=$(BUILD)/handoff.def -rd image=$@
 
 # REPAIR ON THE ROUTED DATABASE
 # Three sessions on the routed database before fill, each with sign-off's parasitics of one corner: slew and setup
 # at the slow corner, hold at the fast corner, then the changed nets routed again and fill. Only changed cells are
 # legalized. The same sessions run the ECO rounds below, with a round's edits in place of the stock repair.
+# The parasitics come from sign-off's extraction of the routed database (final.odb), in a run of its own.
 POSTROUTE_CORES = 4
-POSTROUTE_SPEF ?= $(SIGNOFF_OUT)/full/parasitics
+POSTROUTE_SPEF ?= $(SIGNOFF_OUT)/routed/parasitics
 POSTROUTE_SETUP_MARGIN = 5
 POSTROUTE_HOLD_MARGIN = 5
 POSTROUTE_SETUP_PASSES = 4
@@ -237,6 +247,22 @@ postroute: $(BUILD)/reports/postroute_count.txt
 
 $(eval $(call postroute_sessions,$(BUILD),postroute,$(BUILD)/route.odb,$$(POSTROUTE_SPEF),,909))
 
+# droute.tcl and postroute.tcl write the routed databases before fill beside their final ones.
+$(BUILD)/route.odb: $(BUILD)/final.odb
+	test -f $@
+
+$(BUILD)/postroute_route.odb: $(BUILD)/postroute.odb
+	test -f $@
+
+# The extraction run judges parasitics alone; its verdict is not the base's, which the whole sign-off gives on the
+# handed-off database, so only missing parasitics stop the build here.
+$(BUILD)/postroute_setup.odb: $(SIGNOFF_OUT)/routed/parasitics/SS.spef
+
+$(SIGNOFF_OUT)/routed/parasitics/SS.spef: $(BUILD)/final.odb
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D odb=$(abspath $(BUILD)/final.odb) -j $(SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/routed || echo "the extraction run of final.odb did not pass; its parasitics are used if written"
+	test -f $@ && test -f $(@D)/FF.spef
+
 $(BUILD)/reports/postroute_count.txt: $(BUILD)/postroute.odb eco/count_changes.tcl
 	COUNT_BASE=$(BUILD)/final.odb COUNT_DB=$< COUNT_LIMIT= COUNT_REPORT=$@ \
 	  $(COUNT_OPENROAD) -log $(BUILD)/logs/postroute_count.log eco/count_changes.tcl
@@ -273,6 +299,26 @@ check-floorplan-broken: $(BUILD)/$(CHECK_STAGE).odb
 	  echo "check_floorplan refused the rotated macro, as it must"; \
 	fi
 
+# ECO REVISION'S DESIGN FILE
+# designs/omolon_tpr_eco.json is written from design.json (period apart), so that the two testbench lists cannot drift.
+.PHONY: eco-design eco-design-check eco-design-check-broken
+
+eco-design:
+	python3 designs/eco_design.py
+
+eco-design-check:
+	python3 designs/eco_design.py --check
+
+# The check must refuse a copy that lacks one testbench run.
+eco-design-check-broken:
+	mkdir -p $(BUILD)
+	python3 -c 'import json,sys; d=json.load(open("designs/omolon_tpr_eco.json")); d["bench"]["plusargs"].pop(); json.dump(d,open(sys.argv[1],"w"),indent=2)' $(BUILD)/eco_design_broken.json
+	if python3 designs/eco_design.py --check design.json $(BUILD)/eco_design_broken.json; then \
+	  echo "eco_design.py passed a design file that lacks a testbench run"; exit 1; \
+	else \
+	  echo "eco_design.py refused the design file that lacks a testbench run, as it must"; \
+	fi
+
 # The supply count of the placement stage must refuse a database with one cell left unconnected.
 check-supply-broken: $(BUILD)/$(CHECK_STAGE).odb
 	if CHECK_DB=$(BUILD)/$(CHECK_STAGE).odb $(OPENROAD) -log $(BUILD)/logs/check_supply_broken.log flow/break_supply.tcl; then \
@@ -283,7 +329,7 @@ check-supply-broken: $(BUILD)/$(CHECK_STAGE).odb
 	  echo "break_supply.tcl failed before the supply count"; exit 1; \
 	fi
 
-ci-flow: check-floorplan check-floorplan-broken check-supply-broken
+ci-flow: check-floorplan check-floorplan-broken check-supply-broken eco-design-check eco-design-check-broken
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -319,9 +365,11 @@ SIGNOFF_CORES = 12
 SIGNOFF_SPEF = slow=$(SIGNOFF_OUT)/full/parasitics/SS.spef fast=$(SIGNOFF_OUT)/full/parasitics/FF.spef
 OWN_CHECKS ?= scan-shift xprop reverse-latency slvt-share pin-order endpoints-877 clock-figures
 
+# The judged database is the hand-off database, built through the post-route repair. The ECO revision is not built
+# by this target.
 signoff: gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D odb=$(abspath $(HANDOFF_DB)) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/full || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check REPORT_SPEF="$(SIGNOFF_SPEF)" || status=1; done; \
 	exit $$status
 

@@ -64,7 +64,9 @@
       "+test=axil_reset",
       "+test=backpressure",
       "+test=registers",
-      "+test=random"
+      "+test=random",
+      "+test=mixed_segments",
+      "+test=power_up_reset +verilator+rand+reset+2 +verilator+seed+7"
     ],
     "timescale": "1ns/1ps"
   },
@@ -89,5 +91,6 @@
   "lineage": {
     "kind": "own",
     "documents": []
-  }
+  },
+  "generated": "written by designs/eco_design.py from design.json; edit design.json, not this file"
 }

@@ -1,6 +1,6 @@
 # ECO REVISION AT 877 PS
 # Each round runs the repair sessions of the routed database with its own edits, starting from a copy of the
-# routed base for the first round and from the round before for the next, with sign-off's parasitics of that start.
+# handed-off base before fill (postroute_route.odb) for the first round and from the round before for the next, with sign-off's parasitics of that start.
 # No round resynthesizes. The instance count is held against the base database after every round.
 BUILD ?= build/flow
 ECO_BUILD = $(abspath $(BUILD)/..)/eco
@@ -18,7 +18,7 @@ ECO_LAST = $(ECO_BUILD)/$(lastword $(ECO_ROUNDS))
 
 eco: $(ECO_BUILD)/final.odb eco-count
 
-$(ECO_BUILD)/base_route.odb: $(BUILD)/route.odb
+$(ECO_BUILD)/base_route.odb: $(BUILD)/postroute_route.odb
 	mkdir -p $(ECO_BUILD)/reports $(ECO_BUILD)/logs
 	cp $< $@
 
@@ -30,7 +30,7 @@ $(ECO_BUILD)/final.odb: $(ECO_LAST).odb
 
 # COUNT AGAINST THE BASE
 eco-count: $(ECO_BUILD)/final.odb
-	COUNT_BASE=$(BUILD)/final.odb COUNT_DB=$(ECO_BUILD)/final.odb COUNT_LIMIT=$(ECO_LIMIT) \
+	COUNT_BASE=$(HANDOFF_DB) COUNT_DB=$(ECO_BUILD)/final.odb COUNT_LIMIT=$(ECO_LIMIT) \
 	  COUNT_REPORT=$(ECO_BUILD)/reports/count.txt \
 	  $(COUNT_OPENROAD) -log $(ECO_BUILD)/logs/count.log eco/count_changes.tcl
 
@@ -39,11 +39,11 @@ eco-count: $(ECO_BUILD)/final.odb
 ECO_BROKEN_COUNT = $(shell echo $$(($(ECO_LIMIT) + 1)))
 eco-count-broken:
 	mkdir -p $(ECO_BUILD)/reports $(ECO_BUILD)/logs
-	COUNT_BASE=$(BUILD)/final.odb COUNT_LIMIT=$(ECO_LIMIT) BROKEN_DB=$(ECO_BUILD)/broken_count.odb \
+	COUNT_BASE=$(HANDOFF_DB) COUNT_LIMIT=$(ECO_LIMIT) BROKEN_DB=$(ECO_BUILD)/broken_count.odb \
 	  $(COUNT_OPENROAD) -log $(ECO_BUILD)/logs/break_count.log eco/break_count.tcl
-	$(call expect_failure,COUNT_BASE=$(BUILD)/final.odb COUNT_DB=$(ECO_BUILD)/broken_count.odb COUNT_LIMIT=$(ECO_LIMIT) \
+	$(call expect_failure,COUNT_BASE=$(HANDOFF_DB) COUNT_DB=$(ECO_BUILD)/broken_count.odb COUNT_LIMIT=$(ECO_LIMIT) \
 	  COUNT_REPORT=$(ECO_BUILD)/reports/broken_count.txt,eco/count_changes.tcl,$(ECO_BUILD)/logs/broken_count.log,FAIL $(ECO_BROKEN_COUNT) changed instances)
-	$(call expect_failure,COUNT_BASE=$(BUILD)/final.odb COUNT_DB=$(ECO_BUILD)/missing.odb COUNT_LIMIT=$(ECO_LIMIT) \
+	$(call expect_failure,COUNT_BASE=$(HANDOFF_DB) COUNT_DB=$(ECO_BUILD)/missing.odb COUNT_LIMIT=$(ECO_LIMIT) \
 	  COUNT_REPORT=$(ECO_BUILD)/reports/missing_count.txt,eco/count_changes.tcl,$(ECO_BUILD)/logs/missing_count.log,cannot be read)
 
 # FROZEN NETLIST

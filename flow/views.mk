@@ -2,8 +2,8 @@
 # VIEWS_REVISION = eco writes the ECO revision's views from its own routed database. Neither database is a
 # prerequisite, so that writing views never starts the flow; a database or GDS that is missing fails the target.
 VIEWS_REVISION ?= base
-VIEWS_DB_base = $(BUILD)/final.odb
-VIEWS_GDS_base = $(BUILD)/final.gds
+VIEWS_DB_base = $(HANDOFF_DB)
+VIEWS_GDS_base = $(HANDOFF_GDS)
 VIEWS_SPEF_base = $(SIGNOFF_OUT)/full/parasitics
 VIEWS_PERIOD_base = 909
 VIEWS_DB_eco = $(ECO_BUILD)/final.odb

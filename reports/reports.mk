@@ -4,7 +4,7 @@
 # cannot read its inputs. Each has a -broken twin that feeds it a bad input
 # and expects it to fail.
 BUILD ?= build/flow
-DB ?= $(BUILD)/final.odb
+DB ?= $(HANDOFF_DB)
 REPORT_SPEF ?=
 MAX_FAILING ?=
 # Functional mode, in which the scan ports are held at 0.

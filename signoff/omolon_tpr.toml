@@ -4,12 +4,12 @@ patience = 4
 
 # The database under judgement; a scratch run on an earlier stage sets -D odb=...
 [vars]
-odb = "build/flow/final.odb"
+odb = "build/flow/handoff.odb"
 
 [files]
 synth = "build/flow/results/asap7/omolon_tpr/base/1_2_yosys.v"
 odb = "$odb"
-gds = "build/flow/final.gds"
+gds = "build/flow/handoff.gds"
 
 # MODES
 [[mode]]

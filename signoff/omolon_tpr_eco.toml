@@ -15,7 +15,7 @@ gds = "build/eco/final.gds"
 # The routed base is the start. Sizes, Vt swaps and buffers may differ from it, and cells may move, so placement and
 # netlist are not kept; the 4,000-instance limit is the goal below.
 [frozen]
-start = "build/flow/final.odb"
+start = "build/flow/handoff.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 
 # MODES

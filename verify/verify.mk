@@ -49,7 +49,7 @@ reverse-latency-broken:
 	fi
 
 # SCAN SHIFT
-SCAN_DB = $(BUILD)/final.odb
+SCAN_DB = $(HANDOFF_DB)
 
 scan-shift:
 	verify/scan_shift.sh $(SCAN_DB) $(VERIFY_BUILD)/scan
