@@ -145,8 +145,11 @@ picture; and Debian's rumur for `make model`.
 `make ci`, which `.ci/run` calls. It runs `signoff run signoff/omolon_tpr.toml --only lock,design,bench,mutants,coverage`
 and, beside it (`make -j3`, output kept per target), the flow from synthesis through global placement (without its timing-driven passes) and the scan chains
 (legalized, build/flow/gplaced.odb), which stops on an unconstrained endpoint, a constraint that matches nothing
-or an open supply pin, then the floorplan and scan check on that database and on a copy with a rotated macro that it
-must refuse, and `signoff run --early` on it.
+or an open supply pin (counted on that database after the scan enable tree and the port buffers), then the floorplan
+and scan check on that database and on a copy with a rotated macro that it must refuse, the supply count on a copy
+with one buffer outside the connection rules that it must refuse, the check that the ECO design file is the one
+written from design.json (and its refusal of a copy without one testbench run), and `signoff run --early` on the
+database.
 
 ## Building
 
@@ -154,16 +157,18 @@ must refuse, and `signoff run --early` on it.
 |---|---|
 | `make synth floorplan place` | synthesis at the slow corner, outline, macros, pins and power grid, scan swap, placement and chains (about an hour) |
 | `make cts hold` | clock tree, setup repair, scan chain order by leaf, hold repair at the fast corner |
-| `make route gds` | global route with repair, detailed route, fill, GDS (about 2.5 hours to the GDS from an empty build folder) |
-| `make postroute` | repair of setup, hold and slew on the routed database with sign-off's parasitics |
-| `make signoff` | everything above, the whole `signoff run` and the own checks (85 minutes more) |
-| `make eco` | the ECO rounds on a copy of the routed base, and the instance count against the base |
+| `make route` | global route with repair, detailed route and fill (build/flow/final.odb) |
+| `make postroute` | sign-off's extraction of final.odb in a run of its own, then repair of setup, hold and slew on the routed database with those parasitics (build/flow/postroute.odb) |
+| `make gds` | the hand-off database build/flow/handoff.odb (postroute.odb), its GDS and picture |
+| `make signoff` | everything above, the whole `signoff run` on handoff.odb and the own checks on it; it does not build the ECO revision |
+| `make eco` | the ECO rounds on a copy of the handed-off base before fill, and the instance count against the base |
+| `make eco-design` | designs/omolon_tpr_eco.json, written from design.json with the ECO period |
 | `make eco-count-broken` | the instance count on a bad input, which it must refuse |
 | `make ir`, `make ir-db DB=...` | the project's own static IR drop of the floorplanned grid, or of another database (no usable figure on a routed one, run IR2) |
 | `make scan-shift xprop reverse-latency` | own simulations |
 | `make slvt-share pin-order endpoints-877 clock-figures` | own layout figures of a database (`DB=`) |
 | `make views`, `make views-check` | the hand-off views of a revision (`VIEWS_REVISION=base` or `eco`), and the check that the fast model is faster |
-| `make pin-order-file` | doc/north_pin_order.txt from the routed base |
+| `make pin-order-file` | doc/north_pin_order.txt from the handed-off base |
 | `make ci` | the CI checks above |
 
 build/ holds every database and report. A stage is redone when the content of its sources changes.
