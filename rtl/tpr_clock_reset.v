@@ -83,6 +83,18 @@ module tpr_clock_reset (
     .level_out (axil_strobe_hold)
   );
 
+  // STROBE HOLD CHECK
+  // The comparison waits for two core edges after time zero and for a known history.
+  reg [1:0] core_edges_seen = 2'b00;
+  reg [1:0] axil_sync_reset_seen;
+
+  always @(posedge clk) begin
+    core_edges_seen <= {core_edges_seen[0], 1'b1};
+    axil_sync_reset_seen <= {axil_sync_reset_seen[0], axil_sync_reset};
+    if (core_edges_seen[1] && (axil_sync_reset_seen[1] === 1'b0 || axil_sync_reset_seen[1] === 1'b1))
+      assert (axil_strobe_hold === axil_sync_reset_seen[1]);
+  end
+
   // DIVIDER
   // The divider is cleared from the synchronizer outputs rather than the plain flops after them, because the
   // AXI4-Lite plain flops only clock once clk_axil runs, and at power-up clk_axil depends on this divider.
