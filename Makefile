@@ -321,9 +321,10 @@ eco-design-check-broken:
 
 # The supply count of the placement stage must refuse a database with one cell left unconnected.
 check-supply-broken: $(BUILD)/$(CHECK_STAGE).odb
-	if CHECK_DB=$(BUILD)/$(CHECK_STAGE).odb $(OPENROAD) -log $(BUILD)/logs/check_supply_broken.log flow/break_supply.tcl; then \
+	if CHECK_DB=$(BUILD)/$(CHECK_STAGE).odb $(OPENROAD) flow/break_supply.tcl > $(BUILD)/logs/check_supply_broken.log 2>&1; then \
 	  echo "connect_supplies passed a database with an unconnected buffer"; exit 1; \
 	elif grep -q "supply pins are unconnected with one buffer left unconnected" $(BUILD)/logs/check_supply_broken.log; then \
+	  grep "supply pins are unconnected" $(BUILD)/logs/check_supply_broken.log; \
 	  echo "connect_supplies refused the unconnected buffer, as it must"; \
 	else \
 	  echo "break_supply.tcl failed before the supply count"; exit 1; \

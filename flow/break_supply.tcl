@@ -5,9 +5,9 @@ source $::env(FLOW_DIR)/supply.tcl
 # The database is read and not written.
 set block [ord::get_db_block]
 clear_global_connect
-set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 if {$master eq "NULL"} {
-  error "no BUFx2_ASAP7_75t_R master"
+  error "no BUFx2_ASAP7_75t_L master"
 }
 odb::dbInst_create $block $master supply_probe_buffer
 
