@@ -27,7 +27,7 @@ The run table in runs/table.rst has every run, with a record of each.
 |---|---|---|---|---|---|
 | Throughput, workload, fwd_out always ready | 563.0 Gb/s base, 583.6 Gb/s ECO | 563.26 Gb/s | `make bench` at dac6cbc | not run at 877 ps | base met |
 | One beat per cycle for any mix of segments | 160-beat rewritten segment then 200 one-beat segments | 0.958 beats a cycle in, fwd_in_tready low 15 cycles (the growth allows 16), fwd_out without a gap | `make bench` at dac6cbc (`+test=mixed_segments`, run E6) | same RTL | met |
-| Testbench, mutants, coverage | all runs pass; 85% / 70% of mutants; 90% lines and branches | 15 runs pass; mutants 28 of 30 and 20 of 20; 100% of lines and branches | `make bench` at dac6cbc | same RTL | met, 2 survivors listed |
+| Testbench, mutants, coverage | all runs pass; 85% / 70% of mutants; 90% lines and branches | 15 runs pass; mutants 27 of 30 and 20 of 20; 100% of lines and branches; 563.26 Gb/s | `signoff run --only design,bench,mutants,coverage` on 2687331 (CI clone) and mutants again on fcffc65 | same RTL | met, 3 survivors listed |
 | Synthesized cells | at most 144,000 | 115,802 | synthesis of R14 (dac6cbc) | frozen | met |
 | Outline | die at most 68,300 um2, aspect 1.58 to 1.62 | 68,259.6 um2, 329.184 x 207.36 um (1.5875), fixed in flow/floorplan.tcl; 52.1% starting utilization | R14 | frozen | met |
 | Setup slack at placement (estimate) | at least 0 | -284.9 ps, TNS -2.7 ns (25 u_egress endpoints at -284.9 ps, fwd_out_tready to u_egress -6.7 ps) with the turned egress row and the 50% band (R19, 3ac8046); -255.8 ps, TNS -38.1 ns with the row of pairs (R17); -42.1 ps, TNS -0.6 ns with the 62% band, whose global route overflowed after hold (R14) | R19, R17, R14 | | open |
@@ -116,8 +116,13 @@ Open:
   before repair).
 - The inverters after QN-only flops (15,642 in R9's netlist) are still there: flat synthesis (`FLAT_SYNTHESIS = 1`,
   run S5) leaves 10,056, but placed setup went from -88.2 to -169.3 ps, so the default stays hierarchical.
-- Two mutant survivors remain, the same two as in run B1. Both are shown equivalent by reasoning and by simulation of
-  hand-mutated copies (runs B1 and B2), not by proof.
+- Three mutant survivors remain. Two are the same as in run B1, shown equivalent by reasoning and by simulation of
+  hand-mutated copies (runs B1 and B2), not by proof. The third (the AXI4-Lite synchronizer output stuck inactive at
+  the input of the strobe hold's synchronizer, tpr_clock_reset) lets a commit or register write through that an
+  AXI4-Lite reset abandons in the one core cycle between the transfers and the clk_axil edge that carries it out.
+  The ports and registers description lets such a write take effect or not, so no testbench check within it can
+  catch the mutant; a directed scratch simulation showed the difference only on the internal strobes. The RTL
+  assertion on the hold catches it in every bench run, but mutants are drawn without assertions.
 - Detailed routing converges nowhere near a session: one pass of the router takes 70 to 100 minutes and up to 48 GB
   on 12 threads. The post-route stage's incremental route on R9 stopped on DRT-1231 at 14.5 GB (ECO0).
 - The ECO's instance budget: round 1 alone takes 3,067 of the 4,000 instances before any hold repair. The ECO's
