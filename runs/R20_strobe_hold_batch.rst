@@ -1,0 +1,65 @@
+R20: the batch with the two-flop strobe hold, laid out to global route
+======================================================================
+
+The batch adds the second flop of the AXI4-Lite strobe hold (tpr_sync_level), the supply count before CI's exit
+and in every stage that adds cells, the ECO design file written from design.json, and a sign-off target that
+judges the handed-off database. Only the first changes the netlist, so the layout starts again from synthesis: the
+machine was new and no build folder was kept. R20 runs the flow of 26a7711 in a clone with its own build folder,
+every stage as committed (the balance step included), on the pinned thread counts of the Makefile.
+
+Result
+------
+
+Figures are at the slow corner with the flow's estimate unless noted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R19 (3ac8046, balance step skipped)
+     - R20 (26a7711, every stage)
+   * - worst setup at the start of placement's repair_timing
+     - -502.5 ps, 480 endpoints
+     - -251.9 ps, 373 endpoints
+   * - setup after placement
+     - -284.9 ps, TNS -2.7 ns
+     - -34.7 ps, TNS -2.4 ns: u_egress to u_egress -34.7 ps (33 endpoints), fwd_out_tready to u_egress -32.7 ps
+       (161), u_tracker to u_tracker -21.8 ps (24)
+   * - placed instances, standard cell area
+     - 128,838, 21,251.8 um2
+     - 128,641, 21,206.8 um2
+   * - leaf, middle buffers; builder's delay buffers
+     - 3,131, 444; 1,386
+     - 2,922, 420; 1,353
+   * - balance step
+     - skipped
+     - register mean 715.1 ps before, 715.4 ps after 15 moves; gates outside 40 ps from 84 to 5
+   * - setup after the tree's repair, repair_timing's final line
+     - -269.8 ps, endpoint TNS -52.2 ns
+     - -191.7 ps, endpoint TNS -15.1 ns, 586 endpoints, worst at u_egress/u_buffer0/u_macro/ce_in
+   * - scan input delay cells and hold cells
+     - 8,081 and 17,232 (25,313)
+     - 7,577 and 17,317 (24,894); u_egress 7,708, its SRAM inputs 394; none in the tracker loop
+   * - fast-corner hold misses after the hold stage
+     - 76
+     - 2
+   * - supply count
+     - not in these stages
+     - none unconnected after placement, the tree's repair and both hold stages
+
+Where the hold cells come from
+------------------------------
+
+A probe of the balanced tree database at the fast corner alone (the hold stage's setting, before the tree's repair)
+counted 24,965 hold misses. Apart from the scan inputs, which the hold stage reorders by leaf first, and the input
+ports, the misses are between registers of sibling gated branches, with the capturing register's clock 60 to 150 ps
+after the launching one's (median bucket -110 to -100 ps). One example, slack -47.1 ps::
+
+    launch  u_ingress/segment_payload_length[4]  clock at 387.1 ps: gate u_segment_gate, trunk, one builder delay buffer, leaf
+    capture u_ingress/entry1[41]                 clock at 480.8 ps: gate u_entry1_gate, trunk, three builder delay buffers, middle, leaf
+    data    33.0 ps clock to QN, 6.7 ps OAI21
+
+The balance step measures and moves the gates at the slow corner, where both branches lie within 40 ps; at the fast
+corner the chains of BUFx24 delay buffers that the builder put under the trunks keep up to about 100 ps of the
+difference. The tree's spread at the fast corner, not the data paths, sets the hold count. This was read on R20 and
+not yet acted on.

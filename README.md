@@ -6,16 +6,16 @@ and acknowledgment numbers, and recomputes the checksums, at one 64-byte beat pe
 SRAM macros. The base revision targets 1.10 GHz (909 ps), and the ECO revision raises it to 1.14 GHz (877 ps) by a
 timing ECO on the routed base database.
 
-![Routed base, run R9, without fill: units in colour, macros outlined](doc/routed.png)
+![Placed base, run R20: units in colour, macros outlined](doc/placed_r20.png)
 
 **Neither revision is signed off.** The latest routed base is run R9 (one detailed-route pass): its whole sign-off
-gives SIGNOFF FAIL, and every failing item stands in signoff/pending with its figure and cause. The batch's RTL
-(frozen at e3fae4a) has been placed and taken through the tree, hold and global route (runs R16, R16b, R17b, R19),
-but once the hold cells are in, the global route overflows 623 times at best (R19, with the egress row turned,
-3ac8046; 2,163 in R17b, about 15,000 with the narrower band of R16), setup after the tree's repair is -269.8 ps
-(R19) and -662.5 ps at global route in R17b, so no detailed route was started and no sign-off figure of it exists
-(records R16 to R19). Egress logic in wide pair channels (R18c) was worse at placement in both setup and routing. The ECO revision has scripts, a
-sign-off configuration and a dry run on R9 (ECO0), but no routed ECO database.
+gives SIGNOFF FAIL, and every failing item stands in signoff/pending with its figure and cause. The current RTL,
+with the AXI4-Lite strobe hold taken through a two-flop synchronizer, has been laid out to global route as run R20
+(flow and RTL of 26a7711): setup -34.7 ps after placement and -191.7 ps after the tree's repair, 24,894 hold and
+scan input delay cells with 2 fast-corner misses left, and a global route with 350 overflows and setup at
+-304.8 ps. Those figures miss the entry figures for a detailed route (no overflow, setup no worse than -30 ps at
+global route, no fast hold miss), so the batch was not routed in detail and has no sign-off figure (record R20).
+The ECO revision has scripts, a sign-off configuration and a dry run on R9 (ECO0), but no routed ECO database.
 
 ## Targets and measured results
 
@@ -30,15 +30,15 @@ The run table in runs/table.rst has every run, with a record of each.
 | Testbench, mutants, coverage | all runs pass; 85% / 70% of mutants; 90% lines and branches | 15 runs pass; mutants 27 of 30 and 20 of 20; 100% of lines and branches; 563.26 Gb/s | `signoff run --only design,bench,mutants,coverage` on 2687331 (CI clone) and mutants again on fcffc65 | same RTL | met, 3 survivors listed |
 | Synthesized cells | at most 144,000 | 115,802 | synthesis of R14 (dac6cbc) | frozen | met |
 | Outline | die at most 68,300 um2, aspect 1.58 to 1.62 | 68,259.6 um2, 329.184 x 207.36 um (1.5875), fixed in flow/floorplan.tcl; 52.1% starting utilization | R14 | frozen | met |
-| Setup slack at placement (estimate) | at least 0 | -284.9 ps, TNS -2.7 ns (25 u_egress endpoints at -284.9 ps, fwd_out_tready to u_egress -6.7 ps) with the turned egress row and the 50% band (R19, 3ac8046); -255.8 ps, TNS -38.1 ns with the row of pairs (R17); -42.1 ps, TNS -0.6 ns with the 62% band, whose global route overflowed after hold (R14) | R19, R17, R14 | | open |
+| Setup slack at placement (estimate) | at least 0 | -34.7 ps, TNS -2.4 ns (u_egress to u_egress -34.7 ps, 33 endpoints; fwd_out_tready to u_egress -32.7 ps; u_tracker to u_tracker -21.8 ps); R19 with the same floorplan and the one-flop hold: -284.9 ps | R20 (26a7711) | | open |
 | Setup slack, extracted, slow corner | at least 0 | -425.4 ps (3,767 of 52,886 endpoints, TNS -264.9 ns) | R9 | -457.4 ps at 877 ps on R9; -340.8 ps after round 1 (estimate) | open |
 | Hold slack, extracted | at least 0 | -49.6 ps slow, -35.3 ps fast (about 900 scan inputs) | R9 | not run | open |
-| Hold and scan input delay cells | below 8,000 | 17,481 (6,515 scan input delay cells and 10,966 hold cells, 12 of them on SRAM inputs, none in the tracker loop); 2 fast-corner misses left. With the gated leaf buffers of d4ac8b2: 22,937 (7,901 and 15,036, 131 on SRAM inputs, 6,632 in u_egress), 20 misses left. With the 50% band and the turned egress row of 3ac8046: 25,313 (8,081 and 17,232, 254 on SRAM inputs, 6,812 in u_egress), 76 misses left | R14; R16; R19 | frozen | open |
+| Hold and scan input delay cells | below 8,000 | 24,894 (7,577 scan input delay cells and 17,317 hold cells, 7,708 of them in u_egress and 394 on its SRAM inputs, none in the tracker loop); 2 fast-corner misses left. The capturing registers' clocks in sibling gated branches come 60 to 150 ps after the launching ones at the fast corner (record R20) | R20 | frozen | open |
 | Output budget, rev_in_ready | 48% of the period | -143.9 ps | R9 | not run | open (RTL fixed in A2, not routed) |
 | Slew, capacitance | Liberty's and the SDC's limits | 1,322 slew misses, worst 0.515 ns | R9 | 59 after round 1 (estimate) | open |
 | Clock port skew, clock slew | 45.45 ps; 60 ps | 59.1 ps (149 registers); 758 pins over 60 ps | R9 | not run | open |
-| Clock tree, clk_core, slow corner | insertion at most 400 ps, spread at most 40 ps | register mean 799.0 ps after the balance step, registers from 747.4 to 912.9 ps after the builder (estimate); with the gate copies of 214185e 843.9 ps; with the gated leaf buffers of d4ac8b2 813.7 ps after the balance step, 7 gates outside 40 ps (R16), and 728.5 ps with leaves sized by load and the wider band of 69b48d3 (R17); R9 571 to 703 ps with sign-off's parasitics | R14; R16; R17; `make clock-figures` on R9 | frozen | open |
-| Global route | no overflow | 2,163 overflows after five iterations, 1,972 of them over and beside egress buffer 0; setup at global route -662.5 ps (R17b, egress band for 50% fill). With the band for 62% fill: 15,191 (R16), 11,800 of R16b's 16,226 in the band. R14 stopped on GRT-0228. Egress logic in 31 um pair channels: 11,945 on the placed design (R18c). Turned egress row: 623 after hold (probe, five iterations), 481 over buffer 0 (R19) | R19 (3ac8046); R17b (69b48d3); R16, R16b (d4ac8b2); R18c (3b2da86); records R16 to R19 | | open |
+| Clock tree, clk_core, slow corner | insertion at most 400 ps, spread at most 40 ps | register mean 715.4 ps after the balance step (715.1 ps before it), 5 gates outside 40 ps (84 before); 1,353 builder delay buffers, 2,922 leaf and 420 middle buffers under 388 gates; R9 571 to 703 ps with sign-off's parasitics | R20 (estimate); `make clock-figures` on R9 | frozen | open |
+| Global route | no overflow | 350 overflows after five iterations (M6 169), 246 of them in the column x = 160 to 200 um over egress buffer 0; setup at global route -304.8 ps, TNS -143.7 ns; 3,119 slew and 91 capacitance misses before the route stage's repair | R20 (26a7711); records R16 to R20 for the earlier floorplans | | open |
 | Routing, DRC, LVS | no marker, no short | 90,208 router violations after one pass; 13,467 shorts; 3,275 deck markers; 3,931 LVS shorts | R9 | not run | open |
 | Static IR drop, fed at the M9 edge pins | at most 3.0% per rail | 4.09% VDD, 3.68% VSS | R9 | not run | open |
 | Power on the workload | reported | 167.59 mW | R9 | not run | reported |
@@ -52,7 +52,7 @@ The run table in runs/table.rst has every run, with a record of each.
 | Hand-off views | GDS, LEF, Liberty of three corners, netlist, SPEF, SDC | all eleven written, `make views-check` passes | `make views` on R9 (V1) | not written (no routed ECO database) | base written |
 | ECO instance budget | at most 4,000 over all rounds | | | 3,067 in round 1 before hold and routing (ECO0) | open |
 | Endpoints failing at 877 ps | reported | 4,178, WNS -457.4 ps | `make endpoints-877` on R9 | | reported |
-| CI time | about 20 minutes | 21 min 34 s with the bench and the flow side by side, nothing else running (0cf4418 beside a flow run: 22 min 42 s; ec8f774, one after the other: 26 min 3 s) | clean clone of de3a8c2, `.ci/run` with an empty HOME | | open |
+| CI time | about 20 minutes | 19 min 0 s with the bench and the flow side by side, beside a flow run's tree repair and hold stages | clean clone of 4a30fd4, `.ci/run` with an empty HOME | | met beside other work; not timed alone |
 
 ## Closed and open
 
