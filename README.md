@@ -80,40 +80,24 @@ Closed:
 
 Open:
 
-- Everything in signoff/pending. No routed database has been built with the batch's RTL, so the sign-off figures
-  above are R9's.
-- The egress band: after placement its cells fill 66% of it, after the tree and hold cells 82% (R16b), and the
-  global route overflows there about 15,000 times (R16, R16b; record R16). The band is a fence for global
-  placement between the egress row and the tracker banks; from 69b48d3 it is sized for 50% fill by reaching further
-  west. Then the band routes, and R17b's 2,163 overflows lie over egress buffer 0, which nets from egress cells west
-  of the row cross to the narrow channel between buffers 0 and 1 (as in run E2). It costs setup at placement
-  (-255.8 ps against R14's -42.1 ps) and hold cells (30,137 in R17b against 24,822 in R16b). The macro placement
-  of the egress row stays open: egress logic in 31 um pair channels with nothing west of the row (R18c, 3b2da86,
-  reverted) placed at -616.6 ps and overflowed 11,945 times over and west of buffer 0 before any tree or hold cell
-  (record R18). R17's own placed design routes with 77 overflows, so its 2,163 come with the tree's buffers and
-  the 29,886 hold and scan input delay cells: the hold count (items of the tree and hold below) is the larger lever.
-  From 3ac8046 the row is turned so that buffer 0's pins face the band's western part (R19): 58 overflows on the
-  placed design, setup -284.9 ps with TNS -2.7 ns at placement and -269.8 ps after the tree's repair (R17b:
-  -342.6 ps), 25,313 hold and scan input delay cells (R17b: 30,137) and 623 global-route overflows after hold
-  (R17b: 2,163), 481 of them still over buffer 0 and the band above it (record R19).
-- Setup: placement leaves the tracker loop at -42.1 ps (38 endpoints), and after the tree R14 is at -149.4 ps, on
-  gate enables whose gate sees the clock about 326 ps before its registers and on SRAM inputs (tready to u_buffer3).
-  The SRAM clocks are 33 to 139 ps ahead of the register mean, an amount that the tree gives, not a chosen one.
-- Global route of the batch's netlist: R10 and R14 stopped on GRT-0228 in the egress band, where the tree builder
-  put the roots of the 507 egress entry subtrees in one place. Gate copies (214185e) removed the stop but filled the
-  band until detailed placement failed (R15, R15b). From d4ac8b2 each widely spread gate stays in place and drives
-  leaf buffers at its registers through a trunk buffer, and clock nets route on M2 to M7; the tree then routes
-  with 298 overflows before hold cells, and about 15,000 after them (R16, R16b).
-- Clock tree: the tree builder's trees of R13 and R14 have register means of 817.5 and 800.5 ps against 400 ps. The
-  root takes 172 ps, every clock gate gets a subtree of its own two to four levels deep, and the ungated registers
-  are padded with chains of up to 14 delay buffers to match (record R12_R13_R14). The gate copies that let the
-  band route add 43 ps. The designed tree of run C3 met none of the targets. With the gated leaf buffers the
-  builder still inserts 1,610 delay buffers (chains of five at the top of the tree in R16), and the balance
-  step ends at 813.7 ps.
-- Hold: R14 needed 17,481 hold and scan input delay cells against 8,000, 4,077 of the hold cells in u_egress; R16
-  needed 22,937, 6,632 of the hold cells in u_egress, where entry registers on a leaf buffer capture data launched
-  from an earlier leaf (the worst in R16: u_egress/write_lost_reg to entries[159].lost, -38.2 ps at the fast corner
-  before repair).
+- Everything in signoff/pending. No routed database has been built with the current RTL, so the sign-off figures
+  above are R9's. The batch of the two-flop strobe hold, the supply count, the ECO design file and the sign-off of
+  the handed-off database was laid out to global route only (R20), and `make signoff` has not been run on a
+  handed-off database.
+- Global route: R20 overflows 350 times after hold, 246 of them in the column over egress buffer 0 (x = 160 to
+  200 um), where nets from the egress band, the checksum and the merge meet the pins of the egress row. The egress
+  band is a fence for global placement sized for 50% fill, and the row is turned so that buffer 0's pins face west
+  (3ac8046). Earlier arrangements are in records R16 to R19: a denser band overflowed about 15,000 times, egress
+  logic in wide pair channels 11,945 times before any tree or hold cell.
+- Setup: -34.7 ps after placement, -191.7 ps after the tree's repair (worst on the egress SRAM enables,
+  u_egress/u_buffer0/u_macro/ce_in) and -304.8 ps at global route (R20). The placed worst paths run from the egress
+  take select through the 169-entry record multiplexer to patch_length_reg, with most of their delay in wire.
+- Clock tree: register mean 715.4 ps against 400 ps (R20). The builder pads the ungated registers with a chain of
+  eleven BUFx24 delay buffers (about 190 ps at the fast corner) to match the gated branches, and inserts 1,353 delay
+  buffers in all. The designed tree of run C3 met none of the targets.
+- Hold: 24,894 hold and scan input delay cells against 8,000 (R20). At the fast corner, registers of sibling gated
+  branches see their clocks 60 to 150 ps apart before repair, while the data paths between them are a
+  clock-to-output and one gate; the balance step measures and moves the gates at the slow corner only (record R20).
 - The inverters after QN-only flops (15,642 in R9's netlist) are still there: flat synthesis (`FLAT_SYNTHESIS = 1`,
   run S5) leaves 10,056, but placed setup went from -88.2 to -169.3 ps, so the default stays hierarchical.
 - Three mutant survivors remain. Two are the same as in run B1, shown equivalent by reasoning and by simulation of
@@ -137,7 +121,12 @@ The RTL was frozen at 0de8f8e. The batch changed it for the reasons recorded in 
 power-up (A1, the gate-level seed3 failure), rev_in_ready from a flop with a skid register (A2, its output budget),
 the egress take path and the other selects that crossed the beat twice (E5, R9's worst path), the egress metadata
 for any mix of segments (E6, the failing bench run), and the setup groups of R9 and R10b that were structural (M1,
-E7, M2). The batch ends at e3fae4a, which is declared the new RTL freeze: R14 placed it with one setup group left, of 38 endpoints, and every later change to rtl/ needs a reason recorded in runs/. No netlist freeze for the ECO revision is declared.
+E7, M2). That batch ended at e3fae4a. The next batch takes the AXI4-Lite strobe hold through a two-flop
+synchronizer (tpr_sync_level, 898358b and 26a7711), because a single flop of the asynchronously asserted
+synchronizer output could go metastable and tear a commit, and adds the assertion on that hold (ade419a). R20 was
+laid out from 26a7711's RTL. The assertion is removed in synthesis, but the synthesized netlist of ade419a has
+103,350 cell instances against 102,820 for 26a7711 (CI clones of 4a30fd4 and 2687331), so R20's netlist is not
+the current RTL's; run R20b places the current RTL. No netlist freeze for the ECO revision is declared.
 
 ## Tools
 
