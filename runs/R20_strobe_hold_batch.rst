@@ -43,9 +43,29 @@ Figures are at the slow corner with the flow's estimate unless noted.
    * - fast-corner hold misses after the hold stage
      - 76
      - 2
+   * - global route after hold, five iterations, clocks on M2 to M7
+     - 623 overflows (probe), 481 over buffer 0 and the band above it
+     - 350 overflows (M2 57, M3 23, M4 68, M5 27, M6 169, M7 6), 2,703,716 um, 10 min 19 s on six threads (the
+       route stage)
+   * - setup at global route, before the stage's repair
+     - not measured
+     - -304.8 ps, TNS -143.7 ns; 3,119 slew and 91 capacitance misses, the worst on hold cells before the egress
+       SRAM inputs (u_egress/u_buffer2/hold32888, 709.7 ps against 320 ps)
    * - supply count
      - not in these stages
      - none unconnected after placement, the tree's repair and both hold stages
+
+Where R20's overflows lie after hold, in 40 x 30 um tiles (the congestion report's gcells summed)::
+
+     y \ x   0     40     80    120    160    200    240    280    320
+     150      0      0      0      0      7      0      0      2      0
+     120      0      0      2      1     34      8      1     17      0
+      90      0      0      1      0     37     28      0      3      0
+      60      0      0      0     11    145     11      0      0      0
+      30      0      0      0      0     23     19      0      0      0
+
+246 of the 350 lie in the column x = 160 to 200 um, over buffer 0 (x 162.4 to 195.7 um) and the band above it, as
+in R19.
 
 Where the hold cells come from
 ------------------------------

@@ -627,3 +627,14 @@ the flow's parasitic estimate unless the row says otherwise. Area is standard-ce
      - n/a
      - 21,251.8 placed
      - 128,838 placed instances; 1,386 builder delay buffers
+   * - R20
+     - 26a7711 (two-flop strobe hold; flow of 3ac8046 with the supply count)
+     - placement, tree with the balance step, the tree's repair, hold, global route
+     - 909 ps
+     - -34.7 ps placed; -191.7 ps after the tree's repair; -304.8 ps at global route
+     - -2.4 ns placed; -15.1 ns after the tree's repair; -143.7 ns at global route
+     - 7,577 scan input delay cells and 17,317 hold cells, 2 fast misses left
+     - 350 after hold (route stage, five iterations)
+     - n/a
+     - 21,206.8 placed
+     - 128,641 placed instances; 1,353 builder delay buffers
