@@ -51,6 +51,10 @@ Figures are at the slow corner with the flow's estimate unless noted.
      - not measured
      - -304.8 ps, TNS -143.7 ns; 3,119 slew and 91 capacitance misses, the worst on hold cells before the egress
        SRAM inputs (u_egress/u_buffer2/hold32888, 709.7 ps against 320 ps)
+   * - the route stage's repair with the global route's parasitics (repair_design, incremental route)
+     - not run
+     - 984 buffers in 722 nets, 503 cells resized; setup -303.4 ps, TNS -75.5 ns; 155 slew misses left; the stage
+       took 46 minutes in all (from 02:29 to 03:15 UTC); the incremental route wrote no congestion report
    * - supply count
      - not in these stages
      - none unconnected after placement, the tree's repair and both hold stages
@@ -83,3 +87,12 @@ The balance step measures and moves the gates at the slow corner, where both bra
 corner the chains of BUFx24 delay buffers that the builder put under the trunks keep up to about 100 ps of the
 difference. The tree's spread at the fast corner, not the data paths, sets the hold count. This was read on R20 and
 not yet acted on.
+
+Decision
+--------
+
+R20 improves on R19 in every figure measured, but the entry figures for a detailed route (no overflow, setup no
+worse than -30 ps at global route, no fast hold miss) are not met: 350 overflows, setup at -304.8 ps at global
+route, 2 fast hold misses. No detailed route was started, so the batch has no routed database and no sign-off
+figure. The next causes to act on are the tree's spread at the fast corner, which sets the hold count and with it
+the cells over buffer 0, and the egress record multiplexer's wire delay.
