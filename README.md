@@ -74,6 +74,13 @@ Closed:
   changed plan (doc/design_review.rst, R3-1).
 - The bench's power-up reset run no longer depends on the simulator's order at time zero (B3): the mutant check's
   own harness passes it at 30 of 30 seeds, and the RTL from before A1 still fails it.
+- The AXI4-Lite strobe hold through a two-flop core synchronizer (tpr_sync_level), with an assertion in
+  tpr_clock_reset that the hold equals the synchronizer output two core edges earlier; the assertion fails every
+  bench run on the single-flop RTL of eeadea8.
+- The supply count (flow/supply.tcl) before CI's exit after global placement and in every stage that adds cells,
+  with a twin database that it must refuse; the ECO design file written from design.json (designs/eco_design.py),
+  checked in CI; `make signoff` building and judging the handed-off database with the post-route repair (not yet
+  run, since no routed database of the current RTL exists).
 - Placement in 41 minutes instead of 126: the scan enable loads are off their net during global placement (R13).
 - Post-route repair stage (`make postroute`) and ECO round 1 with its configuration (signoff/omolon_tpr_eco.toml),
   tried as a dry run on R9 (ECO0). The base's hand-off views (`make views`, run V1).
