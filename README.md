@@ -60,7 +60,7 @@ Closed:
 
 - Specification, ports description, review table and integration notes (doc/), full RTL at MERGE_UNITS = 1 with a
   reference model, a self-checking testbench and the two Murphi models (`make model`).
-- The flow from synthesis to GDS with a floorplan and scan check, the whole `make signoff` on the routed base, and
+- The flow from synthesis to GDS with a floorplan and scan check, the whole sign-off run on the routed base R9, and
   the own scripts with their `-broken` twins (scan shift, four-state reset, reverse latency, SLVT share, pin order,
   877 ps endpoints, clock figures, ECO instance count, views check, pin order file).
 - Scan chains stitched again by clock leaf after the tree (flow/scan_order.tcl): on R9's tree the leaf-to-leaf hops
