@@ -52,7 +52,7 @@ The run table in runs/table.rst has every run, with a record of each.
 | Hand-off views | GDS, LEF, Liberty of three corners, netlist, SPEF, SDC | all eleven written, `make views-check` passes | `make views` on R9 (V1) | not written (no routed ECO database) | base written |
 | ECO instance budget | at most 4,000 over all rounds | | | 3,067 in round 1 before hold and routing (ECO0) | open |
 | Endpoints failing at 877 ps | reported | 4,178, WNS -457.4 ps | `make endpoints-877` on R9 | | reported |
-| CI time | about 20 minutes | 19 min 0 s with the bench and the flow side by side, beside a flow run's tree repair and hold stages | clean clone of 4a30fd4, `.ci/run` with an empty HOME | | met beside other work; not timed alone |
+| CI time | about 20 minutes | 19 min 0 s and 22 min 38 s with the bench and the flow side by side, each beside other flow runs | clean clones of 4a30fd4 and 79aeac9, `.ci/run` with an empty HOME | | not timed alone |
 
 ## Closed and open
 
