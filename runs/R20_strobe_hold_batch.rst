@@ -88,6 +88,56 @@ corner the chains of BUFx24 delay buffers that the builder put under the trunks 
 difference. The tree's spread at the fast corner, not the data paths, sets the hold count. This was read on R20 and
 not yet acted on.
 
+R20 with thirty congestion iterations
+--------------------------------------
+
+The route stage's global route was run again on R20's hold database with 30 congestion iterations in place of 5,
+without the stage's repair (GRT_REPAIR = 0), on four threads, to learn whether the overflow is removable::
+
+    iterations   overflow   wirelength     setup at global route       slew / capacitance misses   time
+    5            350        2,703,716 um   -304.8 ps, TNS -143.7 ns    3,119 / 91                  10 min 19 s (six threads)
+    30           0          2,854,630 um   -977.6 ps, TNS -394.6 ns    4,860 / 150                 1 h 21 min 54 s
+
+The router removed the last overflow in its 24th extra iteration, by detours that add 150,914 um of wire and take
+setup at global route from -304.8 to -977.6 ps. The overflow over buffer 0 is therefore a shortage of tracks there,
+which more iterations trade for timing. The extra iterations are not adopted.
+
+R20b: the current RTL
+---------------------
+
+The assertion on the strobe hold (ade419a) is removed in synthesis, yet the synthesized netlist differs from
+26a7711's: 103,350 cell instances against 102,820 (counted in 1_2_yosys.v of the CI clones of 4a30fd4 and
+2687331; two syntheses of 26a7711's RTL gave the same counts). R20b runs the flow of 4a30fd4 from that CI clone's
+synthesis, floorplan and scan databases (reused by content) in a build folder of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R20 (26a7711)
+     - R20b (4a30fd4)
+   * - worst setup at the start of placement's repair_timing
+     - -251.9 ps, 373 endpoints
+     - -220.6 ps, 516 endpoints, at u_egress/patch_length_reg[15]
+   * - setup after placement
+     - -34.7 ps, TNS -2.4 ns
+     - -50.8 ps, TNS -0.5 ns: u_egress to u_egress -50.8 ps (16 endpoints), fwd_out_tready to u_egress -24.9 ps (2)
+   * - placed instances, standard cell area
+     - 128,641, 21,206.8 um2
+     - 129,311, 21,257.9 um2
+   * - leaf, middle buffers; builder's delay buffers
+     - 2,922, 420; 1,353
+     - 3,012, 422; 1,312
+   * - balance step
+     - register mean 715.1 to 715.4 ps; gates outside 40 ps from 84 to 5
+     - register mean 734.6 to 733.8 ps; gates outside 40 ps from 103 to 5
+   * - worst setup at the start of the tree's repair
+     - -247.2 ps, 866 endpoints
+     - -247.8 ps, 1,076 endpoints
+   * - setup after the tree's repair, repair_timing's final line
+     - -191.7 ps, endpoint TNS -15.1 ns, 586 endpoints
+     - -228.8 ps, endpoint TNS -43.6 ns, 1,038 endpoints, worst at u_egress/u_buffer0/u_macro/ce_in
+R20B_MORE
 Decision
 --------
 

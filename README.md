@@ -38,7 +38,7 @@ The run table in runs/table.rst has every run, with a record of each.
 | Slew, capacitance | Liberty's and the SDC's limits | 1,322 slew misses, worst 0.515 ns | R9 | 59 after round 1 (estimate) | open |
 | Clock port skew, clock slew | 45.45 ps; 60 ps | 59.1 ps (149 registers); 758 pins over 60 ps | R9 | not run | open |
 | Clock tree, clk_core, slow corner | insertion at most 400 ps, spread at most 40 ps | register mean 715.4 ps after the balance step (715.1 ps before it), 5 gates outside 40 ps (84 before); 1,353 builder delay buffers, 2,922 leaf and 420 middle buffers under 388 gates; R9 571 to 703 ps with sign-off's parasitics | R20 (estimate); `make clock-figures` on R9 | frozen | open |
-| Global route | no overflow | 350 overflows after five iterations (M6 169), 246 of them in the column x = 160 to 200 um over egress buffer 0; setup at global route -304.8 ps, TNS -143.7 ns; 3,119 slew and 91 capacitance misses before the route stage's repair | R20 (26a7711); records R16 to R20 for the earlier floorplans | | open |
+| Global route | no overflow | 350 overflows after five iterations (M6 169), 246 of them in the column x = 160 to 200 um over egress buffer 0; setup at global route -304.8 ps, TNS -143.7 ns, and -303.4 ps after the route stage's repair. With 30 iterations the router removes every overflow, by detours that take setup to -977.6 ps | R20 (26a7711); records R16 to R20 for the earlier floorplans | | open |
 | Routing, DRC, LVS | no marker, no short | 90,208 router violations after one pass; 13,467 shorts; 3,275 deck markers; 3,931 LVS shorts | R9 | not run | open |
 | Static IR drop, fed at the M9 edge pins | at most 3.0% per rail | 4.09% VDD, 3.68% VSS | R9 | not run | open |
 | Power on the workload | reported | 167.59 mW | R9 | not run | reported |
@@ -92,7 +92,8 @@ Open:
   the handed-off database was laid out to global route only (R20), and `make signoff` has not been run on a
   handed-off database.
 - Global route: R20 overflows 350 times after hold, 246 of them in the column over egress buffer 0 (x = 160 to
-  200 um), where nets from the egress band, the checksum and the merge meet the pins of the egress row. The egress
+  200 um), where nets from the egress band, the checksum and the merge meet the pins of the egress row. Thirty
+  congestion iterations remove them all, but by detours that take setup at global route from -304.8 to -977.6 ps. The egress
   band is a fence for global placement sized for 50% fill, and the row is turned so that buffer 0's pins face west
   (3ac8046). Earlier arrangements are in records R16 to R19: a denser band overflowed about 15,000 times, egress
   logic in wide pair channels 11,945 times before any tree or hold cell.
