@@ -137,12 +137,21 @@ synthesis, floorplan and scan databases (reused by content) in a build folder of
    * - setup after the tree's repair, repair_timing's final line
      - -191.7 ps, endpoint TNS -15.1 ns, 586 endpoints
      - -228.8 ps, endpoint TNS -43.6 ns, 1,038 endpoints, worst at u_egress/u_buffer0/u_macro/ce_in
-R20B_MORE
+   * - scan input delay cells and hold cells
+     - 7,577 and 17,317 (24,894); u_egress 7,708
+     - 7,239 and 16,144 (23,383); u_egress 6,358; none in the tracker loop
+   * - fast-corner hold misses after the hold stage
+     - 2
+     - 17
+   * - global route after hold, five iterations (without the stage's repair)
+     - 350 overflows; setup -304.8 ps, TNS -143.7 ns
+     - 467 overflows (M6 188); 2,716,576 um; setup -422.9 ps, TNS -163.9 ns; 2,962 slew misses; 12 min 19 s
 Decision
 --------
 
-R20 improves on R19 in every figure measured, but the entry figures for a detailed route (no overflow, setup no
+R20 improves on R19 in every figure measured, and R20b, the current RTL, lands near it (worse after the tree's
+repair and at global route, with fewer hold cells), but the entry figures for a detailed route (no overflow, setup no
 worse than -30 ps at global route, no fast hold miss) are not met: 350 overflows, setup at -304.8 ps at global
-route, 2 fast hold misses. No detailed route was started, so the batch has no routed database and no sign-off
+route, 2 fast hold misses (R20b: 467, -422.9 ps, 17). No detailed route was started, so the batch has no routed database and no sign-off
 figure. The next causes to act on are the tree's spread at the fast corner, which sets the hold count and with it
 the cells over buffer 0, and the egress record multiplexer's wire delay.

@@ -638,3 +638,14 @@ the flow's parasitic estimate unless the row says otherwise. Area is standard-ce
      - n/a
      - 21,206.8 placed
      - 128,641 placed instances; 1,353 builder delay buffers
+   * - R20b
+     - 4a30fd4 (R20 with the assertion on the strobe hold, which changes the synthesized netlist)
+     - placement, tree with the balance step, the tree's repair, hold, global route without the stage's repair
+     - 909 ps
+     - -50.8 ps placed; -228.8 ps after the tree's repair; -422.9 ps at global route
+     - -0.5 ns placed; -43.6 ns after the tree's repair; -163.9 ns at global route
+     - 7,239 scan input delay cells and 16,144 hold cells, 17 fast misses left
+     - 467 after hold (five iterations)
+     - n/a
+     - 21,257.9 placed
+     - 129,311 placed instances; 1,312 builder delay buffers

@@ -14,7 +14,9 @@ with the AXI4-Lite strobe hold taken through a two-flop synchronizer, has been l
 (flow and RTL of 26a7711): setup -34.7 ps after placement and -191.7 ps after the tree's repair, 24,894 hold and
 scan input delay cells with 2 fast-corner misses left, and a global route with 350 overflows and setup at
 -304.8 ps. Those figures miss the entry figures for a detailed route (no overflow, setup no worse than -30 ps at
-global route, no fast hold miss), so the batch was not routed in detail and has no sign-off figure (record R20).
+global route, no fast hold miss), so the batch was not routed in detail and has no sign-off figure. The current
+RTL, whose assertion changes the synthesized netlist, gives 467 overflows and -422.9 ps at global route (R20b,
+record R20).
 The ECO revision has scripts, a sign-off configuration and a dry run on R9 (ECO0), but no routed ECO database.
 
 ## Targets and measured results
@@ -30,15 +32,15 @@ The run table in runs/table.rst has every run, with a record of each.
 | Testbench, mutants, coverage | all runs pass; 85% / 70% of mutants; 90% lines and branches | 15 runs pass; mutants 27 of 30 and 20 of 20; 100% of lines and branches; 563.26 Gb/s | `signoff run --only design,bench,mutants,coverage` on 2687331 (CI clone) and mutants again on fcffc65 | same RTL | met, 3 survivors listed |
 | Synthesized cells | at most 144,000 | 115,802 | synthesis of R14 (dac6cbc) | frozen | met |
 | Outline | die at most 68,300 um2, aspect 1.58 to 1.62 | 68,259.6 um2, 329.184 x 207.36 um (1.5875), fixed in flow/floorplan.tcl; 52.1% starting utilization | R14 | frozen | met |
-| Setup slack at placement (estimate) | at least 0 | -34.7 ps, TNS -2.4 ns (u_egress to u_egress -34.7 ps, 33 endpoints; fwd_out_tready to u_egress -32.7 ps; u_tracker to u_tracker -21.8 ps); R19 with the same floorplan and the one-flop hold: -284.9 ps | R20 (26a7711) | | open |
+| Setup slack at placement (estimate) | at least 0 | -34.7 ps, TNS -2.4 ns (u_egress to u_egress -34.7 ps, 33 endpoints; fwd_out_tready to u_egress -32.7 ps; u_tracker to u_tracker -21.8 ps); with the current RTL -50.8 ps, TNS -0.5 ns (R20b) | R20 (26a7711), R20b (4a30fd4) | | open |
 | Setup slack, extracted, slow corner | at least 0 | -425.4 ps (3,767 of 52,886 endpoints, TNS -264.9 ns) | R9 | -457.4 ps at 877 ps on R9; -340.8 ps after round 1 (estimate) | open |
 | Hold slack, extracted | at least 0 | -49.6 ps slow, -35.3 ps fast (about 900 scan inputs) | R9 | not run | open |
-| Hold and scan input delay cells | below 8,000 | 24,894 (7,577 scan input delay cells and 17,317 hold cells, 7,708 of them in u_egress and 394 on its SRAM inputs, none in the tracker loop); 2 fast-corner misses left. The capturing registers' clocks in sibling gated branches come 60 to 150 ps after the launching ones at the fast corner (record R20) | R20 | frozen | open |
+| Hold and scan input delay cells | below 8,000 | 24,894 (7,577 scan input delay cells and 17,317 hold cells, 7,708 of them in u_egress and 394 on its SRAM inputs, none in the tracker loop); 2 fast-corner misses left. The capturing registers' clocks in sibling gated branches come 60 to 150 ps after the launching ones at the fast corner (record R20). With the current RTL 23,383 (7,239 and 16,144), 17 misses left (R20b) | R20, R20b | frozen | open |
 | Output budget, rev_in_ready | 48% of the period | -143.9 ps | R9 | not run | open (RTL fixed in A2, not routed) |
 | Slew, capacitance | Liberty's and the SDC's limits | 1,322 slew misses, worst 0.515 ns | R9 | 59 after round 1 (estimate) | open |
 | Clock port skew, clock slew | 45.45 ps; 60 ps | 59.1 ps (149 registers); 758 pins over 60 ps | R9 | not run | open |
 | Clock tree, clk_core, slow corner | insertion at most 400 ps, spread at most 40 ps | register mean 715.4 ps after the balance step (715.1 ps before it), 5 gates outside 40 ps (84 before); 1,353 builder delay buffers, 2,922 leaf and 420 middle buffers under 388 gates; R9 571 to 703 ps with sign-off's parasitics | R20 (estimate); `make clock-figures` on R9 | frozen | open |
-| Global route | no overflow | 350 overflows after five iterations (M6 169), 246 of them in the column x = 160 to 200 um over egress buffer 0; setup at global route -304.8 ps, TNS -143.7 ns, and -303.4 ps after the route stage's repair. With 30 iterations the router removes every overflow, by detours that take setup to -977.6 ps | R20 (26a7711); records R16 to R20 for the earlier floorplans | | open |
+| Global route | no overflow | 350 overflows after five iterations (M6 169), 246 of them in the column x = 160 to 200 um over egress buffer 0; setup at global route -304.8 ps, TNS -143.7 ns, and -303.4 ps after the route stage's repair. With 30 iterations the router removes every overflow, by detours that take setup to -977.6 ps. With the current RTL: 467 overflows, setup -422.9 ps (R20b) | R20 (26a7711), R20b (4a30fd4); records R16 to R20 for the earlier floorplans | | open |
 | Routing, DRC, LVS | no marker, no short | 90,208 router violations after one pass; 13,467 shorts; 3,275 deck markers; 3,931 LVS shorts | R9 | not run | open |
 | Static IR drop, fed at the M9 edge pins | at most 3.0% per rail | 4.09% VDD, 3.68% VSS | R9 | not run | open |
 | Power on the workload | reported | 167.59 mW | R9 | not run | reported |
@@ -134,7 +136,8 @@ synchronizer (tpr_sync_level, 898358b and 26a7711), because a single flop of the
 synchronizer output could go metastable and tear a commit, and adds the assertion on that hold (ade419a). R20 was
 laid out from 26a7711's RTL. The assertion is removed in synthesis, but the synthesized netlist of ade419a has
 103,350 cell instances against 102,820 for 26a7711 (CI clones of 4a30fd4 and 2687331), so R20's netlist is not
-the current RTL's; run R20b places the current RTL. No netlist freeze for the ECO revision is declared.
+the current RTL's. Run R20b takes the current RTL through placement, the tree, hold and global route (record
+R20). No netlist freeze for the ECO revision is declared.
 
 ## Tools
 
