@@ -9,8 +9,8 @@ timing ECO on the routed base database.
 ![Placed base, run R20: units in colour, macros outlined](doc/placed_r20.png)
 
 **Neither revision is signed off.** The latest routed base is run R9 (one detailed-route pass): its whole sign-off
-gives SIGNOFF FAIL, and every failing item stands in signoff/pending with its figure and cause. The current RTL,
-with the AXI4-Lite strobe hold taken through a two-flop synchronizer, has been laid out to global route as run R20
+gives SIGNOFF FAIL, and every failing item stands in signoff/pending with its figure and cause. The RTL with
+the AXI4-Lite strobe hold taken through a two-flop synchronizer has been laid out to global route as run R20
 (flow and RTL of 26a7711): setup -34.7 ps after placement and -191.7 ps after the tree's repair, 24,894 hold and
 scan input delay cells with 2 fast-corner misses left, and a global route with 350 overflows and setup at
 -304.8 ps. Those figures miss the entry figures for a detailed route (no overflow, setup no worse than -30 ps at
