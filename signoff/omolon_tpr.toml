@@ -45,7 +45,7 @@ reason = "the scan flops are swapped in and stitched into 16 chains after global
 scheme = "reset"
 from = ["rst_n", "axil_aresetn"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through a synchronizer in their own domain"
+reason = "both resets are asserted asynchronously and released through a synchronizer in their own domain; the AXI4-Lite synchronizer output reaches the core strobes only through a second two-flop synchronizer in clk_core (u_axil_hold_sync), so a metastable first flop has a cycle to settle"
 
 [[crossing]]
 scheme = "other"
