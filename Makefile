@@ -185,14 +185,26 @@ $(BUILD)/final.odb: $(BUILD)/groute.odb $(STAMPS)/droute.sha256
 # The base is handed off after the repair on the routed database below: handoff.odb is postroute.odb, and sign-off,
 # the own checks and the views read it. The stock fakeram and fakeregfile views have no layout, so they stay empty
 # cells in the GDS.
+# HANDOFF_FROM = route hands off final.odb, the detailed route without that repair, and is for a sign-off of the
+# route alone; the run record and the README then say that the post-route repair did not run.
 HANDOFF_DB = $(BUILD)/handoff.odb
 HANDOFF_GDS = $(BUILD)/handoff.gds
+HANDOFF_FROM = postroute
+ifeq ($(filter postroute route,$(HANDOFF_FROM)),)
+$(error HANDOFF_FROM is postroute or route, not '$(HANDOFF_FROM)')
+endif
 
 gds: $(HANDOFF_GDS) $(BUILD)/reports/handoff.png
 
-$(HANDOFF_DB): $(BUILD)/postroute.odb $(BUILD)/reports/postroute_count.txt
-	cp $(BUILD)/postroute.odb $@
-	cp $(BUILD)/postroute.def $(BUILD)/handoff.def
+ifeq ($(HANDOFF_FROM),route)
+$(HANDOFF_DB): $(BUILD)/final.odb FORCE
+	cmp -s $(BUILD)/final.odb $@ || cp $(BUILD)/final.odb $@
+	cmp -s $(BUILD)/final.def $(BUILD)/handoff.def || cp $(BUILD)/final.def $(BUILD)/handoff.def
+else
+$(HANDOFF_DB): $(BUILD)/postroute.odb $(BUILD)/reports/postroute_count.txt FORCE
+	cmp -s $(BUILD)/postroute.odb $@ || cp $(BUILD)/postroute.odb $@
+	cmp -s $(BUILD)/postroute.def $(BUILD)/handoff.def || cp $(BUILD)/postroute.def $(BUILD)/handoff.def
+endif
 
 $(HANDOFF_GDS): $(HANDOFF_DB) $(STAMPS)/gds.sha256
 	cp $(BUILD)/handoff.def $(SYNTH_RESULTS)/6_final.def

@@ -164,7 +164,7 @@ database.
 | `make cts hold` | clock tree, setup repair, scan chain order by leaf, hold repair at the fast corner |
 | `make route` | global route with repair, detailed route and fill (build/flow/final.odb) |
 | `make postroute` | sign-off's extraction of final.odb in a run of its own, then repair of setup, hold and slew on the routed database with those parasitics (build/flow/postroute.odb) |
-| `make gds` | the hand-off database build/flow/handoff.odb (postroute.odb), its GDS and picture |
+| `make gds` | the hand-off database build/flow/handoff.odb (postroute.odb), its GDS and picture; with `HANDOFF_FROM=route` it is final.odb, the detailed route without the post-route repair |
 | `make signoff` | everything above, the whole `signoff run` on handoff.odb and the own checks on it; it does not build the ECO revision |
 | `make eco` | the ECO rounds on a copy of the handed-off base before fill, and the instance count against the base |
 | `make eco-design` | designs/omolon_tpr_eco.json, written from design.json with the ECO period |
