@@ -227,6 +227,7 @@ POSTROUTE_SETUP_PASSES = 4
 # The start database keeps the violations of the base's one router pass, and the router works on all of them, so
 # it runs one pass (0) here too.
 POSTROUTE_DROUTE_END_ITER = 0
+POSTROUTE_ACCESS_RETRIES = 20
 POSTROUTE_SOURCES = flow/postroute_setup.tcl flow/postroute_hold.tcl flow/postroute.tcl flow/postroute_common.tcl \
 	flow/setup.tcl $(FLOW_SDC) constraints/scan_ports.sdc
 OPENROAD_POSTROUTE = openroad -no_init -threads $(POSTROUTE_CORES) -exit
@@ -235,7 +236,7 @@ COUNT_OPENROAD = openroad -no_init -threads 1 -exit
 # $(call postroute_env,folder,name,start database,parasitics folder,edits,core period in ps)
 postroute_env = POSTROUTE_DIR=$(1) POSTROUTE_NAME=$(2) POSTROUTE_START=$(3) POSTROUTE_SPEF=$(4) POSTROUTE_EDITS=$(5) \
 	CORE_PERIOD_PS=$(6) POSTROUTE_SETUP_MARGIN=$(POSTROUTE_SETUP_MARGIN) POSTROUTE_HOLD_MARGIN=$(POSTROUTE_HOLD_MARGIN) \
-	POSTROUTE_SETUP_PASSES=$(POSTROUTE_SETUP_PASSES) POSTROUTE_DROUTE_END_ITER=$(POSTROUTE_DROUTE_END_ITER) \
+	POSTROUTE_SETUP_PASSES=$(POSTROUTE_SETUP_PASSES) POSTROUTE_DROUTE_END_ITER=$(POSTROUTE_DROUTE_END_ITER) POSTROUTE_ACCESS_RETRIES=$(POSTROUTE_ACCESS_RETRIES) \
 	ROUTE_ADJUSTMENT='$(ROUTE_ADJUSTMENT)' REPAIR_THREADS=$(POSTROUTE_CORES)
 
 # $(call postroute_sessions,folder,name,start database,parasitics folder,edits,core period in ps)

@@ -55,9 +55,48 @@ close $file
 # DETAILED ROUTE
 # The start database keeps the violations of the base's one router pass, and the router works on them too, so its
 # passes are limited by POSTROUTE_DROUTE_END_ITER (0 is one pass).
+# The router can stop at its start with DRT-1231 on a pin of a net that was not changed, next to a legalized cell
+# (run ECO0). That net's wire is destroyed too, and the router started again from its guides, at most
+# POSTROUTE_ACCESS_RETRIES times; any other error, or one more stop, ends the stage.
 set start [clock seconds]
-detailed_route -output_drc $out_dir/reports/${stage}_route_drc.rpt -save_guide_updates -verbose 1 \
-  -droute_end_iter $::env(POSTROUTE_DROUTE_END_ITER)
+set retries 0
+# The error of a Tcl command carries only the message's number, so the router's output is kept to read the pin.
+while {1} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $out_dir/reports/${stage}_route_drc.rpt -save_guide_updates -verbose 1 \
+      -droute_end_iter $::env(POSTROUTE_DROUTE_END_ITER)
+  } message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
+    error $message
+  }
+  set message "DRT-1231 at $pin"
+  if {[incr retries] > $::env(POSTROUTE_ACCESS_RETRIES)} {
+    error "detailed route: still no access point after $::env(POSTROUTE_ACCESS_RETRIES) retries: $message"
+  }
+  # The router prints the database's name, whose brackets may or may not carry escapes.
+  set cut [string last / $pin]
+  set inst_name [string range $pin 0 [expr {$cut - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "detailed route: no instance for the pin in '$message'"
+  }
+  set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    error "detailed route: the pin in '$message' has no routed net to destroy"
+  }
+  odb::dbWire_destroy [$net getWire]
+  set file [open $report a]
+  puts $file "no access point at $pin: wire of [$net getName] destroyed, router started again"
+  close $file
+}
 set file [open $report a]
 puts $file "detailed route: [expr {[clock seconds] - $start}] s"
 close $file
