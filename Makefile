@@ -219,7 +219,7 @@ $(BUILD)/reports/handoff.png: $(HANDOFF_DB) $(STAMPS)/image.sha256
 # at the slow corner, hold at the fast corner, then the changed nets routed again and fill. Only changed cells are
 # legalized. The same sessions run the ECO rounds below, with a round's edits in place of the stock repair.
 # The parasitics come from sign-off's extraction of the routed database (final.odb), in a run of its own.
-POSTROUTE_CORES = 4
+POSTROUTE_CORES = 8
 POSTROUTE_SPEF ?= $(SIGNOFF_OUT)/routed/parasitics
 POSTROUTE_SETUP_MARGIN = 5
 POSTROUTE_HOLD_MARGIN = 5
