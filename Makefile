@@ -34,6 +34,9 @@ FLAT_SYNTHESIS = 0
 BUILD ?= build/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 FLOW_SDC ?= constraints/omolon_tpr.sdc
+# Defined ahead of every rule that names them in a target or prerequisite, which make expands as it reads.
+SIGNOFF_CONFIG = signoff/omolon_tpr.toml
+SIGNOFF_OUT = $(abspath $(BUILD)/..)/signoff
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 export BUILD_DIR = $(abspath $(BUILD))
@@ -349,8 +352,6 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # VERIFICATION
-SIGNOFF_CONFIG = signoff/omolon_tpr.toml
-SIGNOFF_OUT = $(abspath $(BUILD)/..)/signoff
 
 .PHONY: bench early model ci signoff
 
