@@ -649,3 +649,14 @@ the flow's parasitic estimate unless the row says otherwise. Area is standard-ce
      - n/a
      - 21,257.9 placed
      - 129,311 placed instances; 1,312 builder delay buffers
+   * - R21
+     - 5adce27 (the RTL of R20b)
+     - the whole flow from synthesis, detailed route (one pass), whole sign-off of final.odb (no post-route repair)
+     - 909 ps
+     - -50.8 ps placed; -422.9 ps at global route; -391.0 ps extracted (typical -15.6 ps, fast met)
+     - -0.5 ns placed; -163.9 ns at global route; -61.0 ns extracted (1,378 endpoints)
+     - -101.8 ps slow, -66.6 ps fast extracted; 7,239 scan input delay cells and 16,144 hold cells
+     - 467 after hold (five iterations)
+     - 7,824 deck markers; 133,270 router markers, 30,703 shorts; 4,438 LVS shorts
+     - 25,276.0
+     - 146,583 placed instances; SIGNOFF FAIL

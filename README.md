@@ -6,47 +6,48 @@ and acknowledgment numbers, and recomputes the checksums, at one 64-byte beat pe
 SRAM macros. The base revision targets 1.10 GHz (909 ps), and the ECO revision raises it to 1.14 GHz (877 ps) by a
 timing ECO on the routed base database.
 
-![Placed base, run R20: units in colour, macros outlined](doc/placed_r20.png)
+![Routed base, run R21: units in colour, macros outlined](doc/routed_r21.png)
 
-**Neither revision is signed off.** The latest routed base is run R9 (one detailed-route pass): its whole sign-off
-gives SIGNOFF FAIL, and every failing item stands in signoff/pending with its figure and cause. The RTL with
-the AXI4-Lite strobe hold taken through a two-flop synchronizer has been laid out to global route as run R20
-(flow and RTL of 26a7711): setup -34.7 ps after placement and -191.7 ps after the tree's repair, 24,894 hold and
-scan input delay cells with 2 fast-corner misses left, and a global route with 350 overflows and setup at
--304.8 ps. Those figures miss the entry figures for a detailed route (no overflow, setup no worse than -30 ps at
-global route, no fast hold miss), so the batch was not routed in detail and has no sign-off figure. The current
-RTL, whose assertion changes the synthesized netlist, gives 467 overflows and -422.9 ps at global route (R20b,
-record R20).
+**Neither revision is signed off.** The current RTL (the AXI4-Lite strobe hold through a two-flop synchronizer,
+with its assertion) has been laid out and routed in detail as run R21 (flow of 5adce27), and its whole sign-off on
+the route alone, without the post-route repair, gives SIGNOFF FAIL: setup -391.0 ps and hold -101.8 ps at the slow
+corner, 761 slew misses, clock port skew and slew, 3.52% static drop, and the shorts and rule markers of one
+detailed-route pass (30,703 routing shorts, 4,438 LVS shorts, 7,824 deck markers). Every failing item stands in
+signoff/pending with its figure and cause. The detailed route was started from a global route with 467 overflows
+and setup at -422.9 ps, short of the entry figures (no overflow, setup near met), so that the batch has a routed
+database and a sign-off record. The gate-level tests of the final netlist, the output budget of rev_in_ready and the
+removal path of the AXI4-Lite reset now pass.
 The ECO revision has scripts, a sign-off configuration and a dry run on R9 (ECO0), but no routed ECO database.
 
 ## Targets and measured results
 
-Figures of the base come from run R9 (flow of a71950e, sign-off configuration of e40fa93, whole sign-off recorded at
-57c99c9) unless the row names another run. Placement and tree figures are the flow's estimates at the slow corner.
-The run table in runs/table.rst has every run, with a record of each.
+Figures of the base come from run R21 (the whole flow and sign-off configuration of 5adce27; the whole sign-off of
+the route alone, without the post-route repair, recorded in runs/signoff.csv with record R21) unless the row names
+another run. Placement and tree figures are the flow's estimates at the slow corner. The run table in
+runs/table.rst has every run, with a record of each.
 
 | Target | Specification | Base (909 ps) | Run | ECO (877 ps) | State |
 |---|---|---|---|---|---|
-| Throughput, workload, fwd_out always ready | 563.0 Gb/s base, 583.6 Gb/s ECO | 563.26 Gb/s | `make bench` at dac6cbc | not run at 877 ps | base met |
-| One beat per cycle for any mix of segments | 160-beat rewritten segment then 200 one-beat segments | 0.958 beats a cycle in, fwd_in_tready low 15 cycles (the growth allows 16), fwd_out without a gap | `make bench` at dac6cbc (`+test=mixed_segments`, run E6) | same RTL | met |
-| Testbench, mutants, coverage | all runs pass; 85% / 70% of mutants; 90% lines and branches | 15 runs pass; mutants 27 of 30 and 20 of 20; 100% of lines and branches; 563.26 Gb/s | `signoff run --only design,bench,mutants,coverage` on 2687331 (CI clone) and mutants again on fcffc65 | same RTL | met, 3 survivors listed |
-| Synthesized cells | at most 144,000 | 115,802 | synthesis of R14 (dac6cbc) | frozen | met |
-| Outline | die at most 68,300 um2, aspect 1.58 to 1.62 | 68,259.6 um2, 329.184 x 207.36 um (1.5875), fixed in flow/floorplan.tcl; 52.1% starting utilization | R14 | frozen | met |
-| Setup slack at placement (estimate) | at least 0 | -34.7 ps, TNS -2.4 ns (u_egress to u_egress -34.7 ps, 33 endpoints; fwd_out_tready to u_egress -32.7 ps; u_tracker to u_tracker -21.8 ps); with the current RTL -50.8 ps, TNS -0.5 ns (R20b) | R20 (26a7711), R20b (4a30fd4) | | open |
-| Setup slack, extracted, slow corner | at least 0 | -425.4 ps (3,767 of 52,886 endpoints, TNS -264.9 ns) | R9 | -457.4 ps at 877 ps on R9; -340.8 ps after round 1 (estimate) | open |
-| Hold slack, extracted | at least 0 | -49.6 ps slow, -35.3 ps fast (about 900 scan inputs) | R9 | not run | open |
-| Hold and scan input delay cells | below 8,000 | 24,894 (7,577 scan input delay cells and 17,317 hold cells, 7,708 of them in u_egress and 394 on its SRAM inputs, none in the tracker loop); 2 fast-corner misses left. The capturing registers' clocks in sibling gated branches come 60 to 150 ps after the launching ones at the fast corner (record R20). With the current RTL 23,383 (7,239 and 16,144), 17 misses left (R20b) | R20, R20b | frozen | open |
-| Output budget, rev_in_ready | 48% of the period | -143.9 ps | R9 | not run | open (RTL fixed in A2, not routed) |
-| Slew, capacitance | Liberty's and the SDC's limits | 1,322 slew misses, worst 0.515 ns | R9 | 59 after round 1 (estimate) | open |
-| Clock port skew, clock slew | 45.45 ps; 60 ps | 59.1 ps (149 registers); 758 pins over 60 ps | R9 | not run | open |
-| Clock tree, clk_core, slow corner | insertion at most 400 ps, spread at most 40 ps | register mean 715.4 ps after the balance step (715.1 ps before it), 5 gates outside 40 ps (84 before); 1,353 builder delay buffers, 2,922 leaf and 420 middle buffers under 388 gates; R9 571 to 703 ps with sign-off's parasitics | R20 (estimate); `make clock-figures` on R9 | frozen | open |
-| Global route | no overflow | 350 overflows after five iterations (M6 169), 246 of them in the column x = 160 to 200 um over egress buffer 0; setup at global route -304.8 ps, TNS -143.7 ns, and -303.4 ps after the route stage's repair. With 30 iterations the router removes every overflow, by detours that take setup to -977.6 ps. With the current RTL: 467 overflows, setup -422.9 ps (R20b) | R20 (26a7711), R20b (4a30fd4); records R16 to R20 for the earlier floorplans | | open |
-| Routing, DRC, LVS | no marker, no short | 90,208 router violations after one pass; 13,467 shorts; 3,275 deck markers; 3,931 LVS shorts | R9 | not run | open |
-| Static IR drop, fed at the M9 edge pins | at most 3.0% per rail | 4.09% VDD, 3.68% VSS | R9 | not run | open |
-| Power on the workload | reported | 167.59 mW | R9 | not run | reported |
+| Throughput, workload, fwd_out always ready | 563.0 Gb/s base, 583.6 Gb/s ECO | 563.26 Gb/s | R21 sign-off (bench) | not run at 877 ps | base met |
+| One beat per cycle for any mix of segments | 160-beat rewritten segment then 200 one-beat segments | 0.958 beats a cycle in, fwd_in_tready low 15 cycles (the growth allows 16), fwd_out without a gap | R21 sign-off (`+test=mixed_segments`) | same RTL | met |
+| Testbench, mutants, coverage | all runs pass; 85% / 70% of mutants; 90% lines and branches | 15 runs pass; mutants 90% (27 of 30) and 100% (20 of 20); 100% of lines and branches | R21 sign-off | same RTL | met, 3 survivors listed |
+| Synthesized cells | at most 144,000 | 116,320 | R21 sign-off (size) | frozen | met |
+| Outline | die at most 68,300 um2, aspect 1.58 to 1.62 | 68,259.6 um2, 329.184 x 207.36 um (1.5875), fixed in flow/floorplan.tcl; 63.7% of the core after routing | R21 sign-off | frozen | met |
+| Setup slack at placement (estimate) | at least 0 | -50.8 ps, TNS -0.5 ns (u_egress to u_egress, fwd_out_tready to u_egress) | R21 (equal to R20b) | | open |
+| Setup slack, extracted, slow corner | at least 0 | -391.0 ps (1,378 of 67,305 endpoints, TNS -61.0 ns), from u_egress/take_select_reg[82] to patch_offset_reg[14]; typical -15.6 ps (2 endpoints); fast met | R21 sign-off | -457.4 ps at 877 ps on R9 | open |
+| Hold slack, extracted | at least 0 | -101.8 ps slow (832 endpoints), -72.5 ps typical (976), -66.6 ps fast (1,966) | R21 sign-off | not run | open |
+| Hold and scan input delay cells | below 8,000 | 23,383 (7,239 scan input delay cells and 16,144 hold cells, 6,358 of them in u_egress, none in the tracker loop); 17 fast-corner misses left. The capturing registers' clocks in sibling gated branches come 60 to 150 ps after the launching ones at the fast corner (record R20) | R21 (equal to R20b) | frozen | open |
+| Output budget, rev_in_ready | 48% of the period | met (nothing fails under the output budget) | R21 sign-off | not run | met |
+| Slew, capacitance | Liberty's and the SDC's limits | 761 slew misses at the slow corner, worst 0.674 ns (u_egress/u_buffer3/wire21531/A); capacitance met | R21 sign-off | 59 after round 1 on R9 (estimate) | open |
+| Clock port skew, clock slew | 45.45 ps; 60 ps | 105.8 ps at the slow corner (287 of 2,140 port registers over); 248 of 32,097 clock pins over 60 ps at the typical corner, worst 89.2 ps | R21 sign-off | not run | open |
+| Clock tree, clk_core, slow corner | insertion at most 400 ps, spread at most 40 ps | register mean 733.8 ps after the balance step (734.6 ps before it), 5 gates outside 40 ps (103 before); with sign-off's parasitics the mean arrival is 625.2 ps and the skew 253.6 ps | R21 (estimate and sign-off) | frozen | open |
+| Global route | no overflow | 467 overflows after five iterations (M6 188), most over egress buffer 0 and the band above it; setup at global route -422.9 ps, TNS -163.9 ns. With 30 iterations the router removes every overflow of R20, by detours that take setup to -977.6 ps | R21 (equal to R20b); records R16 to R20 for the earlier floorplans | | open |
+| Routing, DRC, LVS | no marker, no short | 159,729 router violations after its one pass; in sign-off 133,270 router rule markers, 30,703 shorts, no open; 7,824 deck markers over 22 rules; 4,438 LVS shorts | R21 sign-off | not run | open |
+| Static IR drop, fed at the M9 edge pins | at most 3.0% per rail | 3.52% VDD, 3.40% VSS | R21 sign-off | not run | open |
+| Power on the workload | reported | 177.34 mW | R21 sign-off | not run | reported |
 | SLVT share of cells | at most 32% | 17.89% | `make slvt-share` on R9 | 20.09% after round 1 | met |
-| Function of the final netlist (equiv, rtl, structure, crossings, constrained) | pass | pass | R9 | frozen check passes after the repair stage | met |
-| Gate-level tests, four seeds | all pass | seed3 fails (AXI4-Lite B valid after power-up reset) | R9 | not run | open (RTL fixed in A1, not routed) |
+| Function of the final netlist (equiv, rtl, structure, crossings, constrained) | pass | pass | R21 sign-off | frozen check passes after the repair stage | met |
+| Gate-level tests, four seeds | all pass | all pass | R21 sign-off | not run | met |
 | Scan chains, scan shift | 16 chains within 5%, all shift | 16 of 1,562 to 1,563 flops, all shift | `make scan-shift` on R9 | not run | met |
 | Four-state reset check | no control output unknown | 18 control outputs known in all 1,003 samples, AXI4-Lite handshakes low in reset, in both runs | `make xprop` at dac6cbc | same RTL | met |
 | Reverse latency without contention | at most 6 cycles | 5 cycles | `make reverse-latency` at dac6cbc | same RTL | met |
@@ -54,7 +55,7 @@ The run table in runs/table.rst has every run, with a record of each.
 | Hand-off views | GDS, LEF, Liberty of three corners, netlist, SPEF, SDC | all eleven written, `make views-check` passes | `make views` on R9 (V1) | not written (no routed ECO database) | base written |
 | ECO instance budget | at most 4,000 over all rounds | | | 3,067 in round 1 before hold and routing (ECO0) | open |
 | Endpoints failing at 877 ps | reported | 4,178, WNS -457.4 ps | `make endpoints-877` on R9 | | reported |
-| CI time | about 20 minutes | 19 min 0 s and 22 min 38 s with the bench and the flow side by side, each beside other flow runs | clean clones of 4a30fd4 and 79aeac9, `.ci/run` with an empty HOME | | not timed alone |
+| CI time | about 20 minutes | 13 min 38 s with the bench and the flow side by side, beside run R21's placement | clean clone of 5adce27, `.ci/run` with an empty HOME | | not timed alone |
 
 ## Closed and open
 
@@ -62,7 +63,8 @@ Closed:
 
 - Specification, ports description, review table and integration notes (doc/), full RTL at MERGE_UNITS = 1 with a
   reference model, a self-checking testbench and the two Murphi models (`make model`).
-- The flow from synthesis to GDS with a floorplan and scan check, the whole sign-off run on the routed base R9, and
+- The flow from synthesis to GDS with a floorplan and scan check, the whole sign-off run on the routed base R21 of
+  the current RTL (route alone), and
   the own scripts with their `-broken` twins (scan shift, four-state reset, reverse latency, SLVT share, pin order,
   877 ps endpoints, clock figures, ECO instance count, views check, pin order file).
 - Scan chains stitched again by clock leaf after the tree (flow/scan_order.tcl): on R9's tree the leaf-to-leaf hops
@@ -81,31 +83,34 @@ Closed:
   bench run on the single-flop RTL of eeadea8.
 - The supply count (flow/supply.tcl) before CI's exit after global placement and in every stage that adds cells,
   with a twin database that it must refuse; the ECO design file written from design.json (designs/eco_design.py),
-  checked in CI; `make signoff` building and judging the handed-off database with the post-route repair (not yet
-  run, since no routed database of the current RTL exists).
+  checked in CI; `make signoff` building and judging the handed-off database with the post-route repair (run R21
+  ran it with `HANDOFF_FROM=route`, on the route alone).
+- On the routed netlist of the current RTL (R21): the gate-level tests pass at all four seeds, the output budget of
+  rev_in_ready is met and the removal path of the AXI4-Lite reset meets; their pending rows are removed.
 - Placement in 41 minutes instead of 126: the scan enable loads are off their net during global placement (R13).
 - Post-route repair stage (`make postroute`) and ECO round 1 with its configuration (signoff/omolon_tpr_eco.toml),
   tried as a dry run on R9 (ECO0). The base's hand-off views (`make views`, run V1).
 
 Open:
 
-- Everything in signoff/pending. No routed database has been built with the current RTL, so the sign-off figures
-  above are R9's. The batch of the two-flop strobe hold, the supply count, the ECO design file and the sign-off of
-  the handed-off database was laid out to global route only (R20), and `make signoff` has not been run on a
-  handed-off database.
-- Global route: R20 overflows 350 times after hold, 246 of them in the column over egress buffer 0 (x = 160 to
-  200 um), where nets from the egress band, the checksum and the merge meet the pins of the egress row. Thirty
+- Everything in signoff/pending, with R21's figures. R21's sign-off judged the route alone: the post-route repair
+  (`make postroute`) has not yet reached a signed-off database.
+- The detailed route of R21 was started short of its entry figures (467 overflows and setup at -422.9 ps at global
+  route, 17 fast hold misses), so that the batch has a routed database and a sign-off record. Its one router pass
+  left 159,729 violations; sign-off counts 30,703 routing shorts and 4,438 LVS shorts.
+- Global route: R21 overflows 467 times after hold (R20 350 times, 246 of them in the column over egress buffer 0,
+  x = 160 to 200 um), where nets from the egress band, the checksum and the merge meet the pins of the egress row. Thirty
   congestion iterations remove them all, but by detours that take setup at global route from -304.8 to -977.6 ps. The egress
   band is a fence for global placement sized for 50% fill, and the row is turned so that buffer 0's pins face west
   (3ac8046). Earlier arrangements are in records R16 to R19: a denser band overflowed about 15,000 times, egress
   logic in wide pair channels 11,945 times before any tree or hold cell.
-- Setup: -34.7 ps after placement, -191.7 ps after the tree's repair (worst on the egress SRAM enables,
-  u_egress/u_buffer0/u_macro/ce_in) and -304.8 ps at global route (R20). The placed worst paths run from the egress
+- Setup: -50.8 ps after placement, -228.8 ps after the tree's repair (worst on the egress SRAM enables,
+  u_egress/u_buffer0/u_macro/ce_in), -422.9 ps at global route and -391.0 ps extracted on the route (R21). The placed worst paths run from the egress
   take select through the 169-entry record multiplexer to patch_length_reg, with most of their delay in wire.
-- Clock tree: register mean 715.4 ps against 400 ps (R20). The builder pads the ungated registers with a chain of
-  eleven BUFx24 delay buffers (about 190 ps at the fast corner) to match the gated branches, and inserts 1,353 delay
-  buffers in all. The designed tree of run C3 met none of the targets.
-- Hold: 24,894 hold and scan input delay cells against 8,000 (R20). At the fast corner, registers of sibling gated
+- Clock tree: register mean 733.8 ps against 400 ps (R21's estimate; 625.2 ps with sign-off's parasitics, skew
+  253.6 ps). In R20 the builder padded the ungated registers with a chain of eleven BUFx24 delay buffers (about
+  190 ps at the fast corner) to match the gated branches, and inserted 1,353 delay buffers in all (1,312 in R20b). The designed tree of run C3 met none of the targets.
+- Hold: 23,383 hold and scan input delay cells against 8,000 (R21), and -66.6 ps at the fast corner extracted. At the fast corner, registers of sibling gated
   branches see their clocks 60 to 150 ps apart before repair, while the data paths between them are a
   clock-to-output and one gate; the balance step measures and moves the gates at the slow corner only (record R20).
 - The inverters after QN-only flops (15,642 in R9's netlist) are still there: flat synthesis (`FLAT_SYNTHESIS = 1`,
@@ -117,13 +122,15 @@ Open:
   The ports and registers description lets such a write take effect or not, so no testbench check within it can
   catch the mutant; a directed scratch simulation showed the difference only on the internal strobes. The RTL
   assertion on the hold catches it in every bench run, but mutants are drawn without assertions.
-- Detailed routing converges nowhere near a session: one pass of the router takes 70 to 100 minutes and up to 48 GB
-  on 12 threads. The post-route stage's incremental route on R9 stopped on DRT-1231 at 14.5 GB (ECO0).
+- Detailed routing: the base's flow stops after one router pass (`DROUTE_END_ITER = 0`). On R21 that pass took
+  32 minutes after 10 minutes of pin access on 12 threads (peak 30.8 GB), where R9's took 1 h 40 min; more passes
+  have not been tried. The post-route stage's incremental route on R9 stopped on DRT-1231 at 14.5 GB (ECO0); the
+  stage now destroys the wire of each net whose pin has no access point and starts the router again.
 - The ECO's instance budget: round 1 alone takes 3,067 of the 4,000 instances before any hold repair. The ECO's
   views are not written, since no routed ECO database exists.
 - Global placement's timing-driven passes report a worst slack of exactly -909 ps in every run, which matches no
   path of the placed database; the cause is not found.
-- The block is about 2.6 times the planned 48,000 placed instances (126,679 in R13).
+- The block is about three times the planned 48,000 placed instances (146,583 in R21's sign-off).
 
 ## RTL freeze
 
@@ -137,7 +144,7 @@ synchronizer output could go metastable and tear a commit, and adds the assertio
 laid out from 26a7711's RTL. The assertion is removed in synthesis, but the synthesized netlist of ade419a has
 103,350 cell instances against 102,820 for 26a7711 (CI clones of 4a30fd4 and 2687331), so R20's netlist is not
 the current RTL's. Run R20b takes the current RTL through placement, the tree, hold and global route (record
-R20). No netlist freeze for the ECO revision is declared.
+R20), and run R21 through detailed route and the whole sign-off (record R21). No netlist freeze for the ECO revision is declared.
 
 ## Tools
 
