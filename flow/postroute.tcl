@@ -56,7 +56,7 @@ close $file
 # The start database keeps the violations of the base's one router pass, and the router works on them too, so its
 # passes are limited by POSTROUTE_DROUTE_END_ITER (0 is one pass).
 # The router can stop at its start with DRT-1231 on a pin of a net that was not changed, next to a legalized cell
-# (run ECO0). That net's wire is destroyed too, and the router started again from its guides, at most
+# (run ECO0). The wires of those nets are destroyed too, and the router started again from its guides, at most
 # POSTROUTE_ACCESS_RETRIES times; any other error, or one more stop, ends the stage.
 set start [clock seconds]
 set retries 0
@@ -71,30 +71,43 @@ while {1} {
   if {!$failed} {
     break
   }
-  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
+  # The router lists every pin without access point that it meets before it stops, so each listed pin's net loses
+  # its wire before the next start (run R21: one pin a start took three starts of 22 minutes for four pins).
+  set pins [lsort -unique [lmap {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {set pin}]]
+  if {[llength $pins] == 0} {
     error $message
   }
-  set message "DRT-1231 at $pin"
+  set message "DRT-1231 at [join $pins {, }]"
   if {[incr retries] > $::env(POSTROUTE_ACCESS_RETRIES)} {
     error "detailed route: still no access point after $::env(POSTROUTE_ACCESS_RETRIES) retries: $message"
   }
-  # The router prints the database's name, whose brackets may or may not carry escapes.
-  set cut [string last / $pin]
-  set inst_name [string range $pin 0 [expr {$cut - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    error "detailed route: no instance for the pin in '$message'"
-  }
-  set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-    error "detailed route: the pin in '$message' has no routed net to destroy"
-  }
-  odb::dbWire_destroy [$net getWire]
   set file [open $report a]
-  puts $file "no access point at $pin: wire of [$net getName] destroyed, router started again"
+  foreach pin $pins {
+    # The router prints the database's name, whose brackets may or may not carry escapes.
+    set cut [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$cut - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      close $file
+      error "detailed route: no instance for the pin $pin in '$message'"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+    if {$net eq "NULL"} {
+      close $file
+      error "detailed route: the pin $pin in '$message' is on no net"
+    }
+    # Two listed pins can share a net, whose wire is then destroyed once.
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts $file "no access point at $pin: wire of [$net getName] destroyed"
+    } else {
+      puts $file "no access point at $pin: [$net getName] has no wire left"
+    }
+  }
+  puts $file "router started again after [llength $pins] pins without access point (start $retries)"
   close $file
 }
 set file [open $report a]
