@@ -104,3 +104,29 @@ are removed; the other rows now carry R21's figures. lock passed against the loc
 The route has as many shorts as it has because the detailed route started from a global route with 467
 overflows and stopped after one pass, as the base's flow does (``DROUTE_END_ITER = 0``). The pass took 32 minutes
 here, so more passes now fit in a run; they are not tried in this batch.
+
+Own checks after the sign-off
+-----------------------------
+
+``make signoff`` then ran the own checks on handoff.odb with sign-off's parasitics (reports in
+build/flow/reports/own/); it ended at 13:20 UTC with status 1, as the sign-off fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on R21
+   * - scan-shift
+     - pass: 32,093 scan flops on 16 chains of 2,005 to 2,006, all shifted 256 bits each over 2,262 edges
+   * - xprop, reverse-latency
+     - pass: 18 control outputs known in all 1,003 sampled cycles, in both runs; worst reverse latency 5 cycles,
+       limit 6
+   * - slvt-share, pin-order
+     - pass: 13.76% of 146,583 standard cells; 1,450 north pins, in the order of doc/north_pin_order.txt
+   * - endpoints-877, with sign-off's SPEF
+     - 2,077 endpoints fail at 877 ps, WNS -423.0 ps, TNS -110.6 ns; at 909 ps 1,402, WNS -391.0 ps, which agrees
+       with sign-off's -391.0 ps (1,378 endpoints in sign-off's count)
+   * - clock-figures, with sign-off's SPEF
+     - clk_core registers at the slow corner: insertion 568.1 to 835.1 ps (mean 667.7, spread 267.1 ps); fast 379.4
+       to 567.0 ps (187.6 ps); clk_axil 638.6 to 663.5 ps slow; SRAM clock pins 375.0 to 736.9 ps slow; cells and
+       macros over the core 63.4%

@@ -45,16 +45,16 @@ runs/table.rst has every run, with a record of each.
 | Routing, DRC, LVS | no marker, no short | 159,729 router violations after its one pass; in sign-off 133,270 router rule markers, 30,703 shorts, no open; 7,824 deck markers over 22 rules; 4,438 LVS shorts | R21 sign-off | not run | open |
 | Static IR drop, fed at the M9 edge pins | at most 3.0% per rail | 3.52% VDD, 3.40% VSS | R21 sign-off | not run | open |
 | Power on the workload | reported | 177.34 mW | R21 sign-off | not run | reported |
-| SLVT share of cells | at most 32% | 17.89% | `make slvt-share` on R9 | 20.09% after round 1 | met |
+| SLVT share of cells | at most 32% | 13.76% of 146,583 standard cells | `make slvt-share` on R21 | 20.09% after round 1 on R9 | met |
 | Function of the final netlist (equiv, rtl, structure, crossings, constrained) | pass | pass | R21 sign-off | frozen check passes after the repair stage | met |
 | Gate-level tests, four seeds | all pass | all pass | R21 sign-off | not run | met |
-| Scan chains, scan shift | 16 chains within 5%, all shift | 16 of 1,562 to 1,563 flops, all shift | `make scan-shift` on R9 | not run | met |
-| Four-state reset check | no control output unknown | 18 control outputs known in all 1,003 samples, AXI4-Lite handshakes low in reset, in both runs | `make xprop` at dac6cbc | same RTL | met |
-| Reverse latency without contention | at most 6 cycles | 5 cycles | `make reverse-latency` at dac6cbc | same RTL | met |
-| North pin order | generated from layout | doc/north_pin_order.txt, 1,450 pins | `make pin-order` on R9 | not checked | met |
-| Hand-off views | GDS, LEF, Liberty of three corners, netlist, SPEF, SDC | all eleven written, `make views-check` passes | `make views` on R9 (V1) | not written (no routed ECO database) | base written |
+| Scan chains, scan shift | 16 chains within 5%, all shift | 16 of 2,005 to 2,006 flops (32,093 scan flops), all shift 256 bits | `make scan-shift` on R21 | not run | met |
+| Four-state reset check | no control output unknown | 18 control outputs known in all 1,003 samples, AXI4-Lite handshakes low in reset, in both runs | `make xprop` at 5adce27 (R21) | same RTL | met |
+| Reverse latency without contention | at most 6 cycles | 5 cycles | `make reverse-latency` at 5adce27 (R21) | same RTL | met |
+| North pin order | generated from layout | doc/north_pin_order.txt, 1,450 pins, the same order on R21 | `make pin-order` on R21 | not checked | met |
+| Hand-off views | GDS, LEF, Liberty of three corners, netlist, SPEF, SDC | all eleven written, `make views-check` passes | `make views` on R9 (V1); not written for R21 | not written (no routed ECO database) | written for R9 only |
 | ECO instance budget | at most 4,000 over all rounds | | | 3,067 in round 1 before hold and routing (ECO0) | open |
-| Endpoints failing at 877 ps | reported | 4,178, WNS -457.4 ps | `make endpoints-877` on R9 | | reported |
+| Endpoints failing at 877 ps | reported | 2,077, WNS -423.0 ps, TNS -110.6 ns (at 909 ps 1,402, WNS -391.0 ps) | `make endpoints-877` on R21 | | reported |
 | CI time | about 20 minutes | 13 min 38 s with the bench and the flow side by side, beside run R21's placement | clean clone of 5adce27, `.ci/run` with an empty HOME | | not timed alone |
 
 ## Closed and open
