@@ -130,3 +130,37 @@ build/flow/reports/own/); it ended at 13:20 UTC with status 1, as the sign-off f
      - clk_core registers at the slow corner: insertion 568.1 to 835.1 ps (mean 667.7, spread 267.1 ps); fast 379.4
        to 567.0 ps (187.6 ps); clk_axil 638.6 to 663.5 ps slow; SRAM clock pins 375.0 to 736.9 ps slow; cells and
        macros over the core 63.4%
+
+Post-route repair (not signed off)
+----------------------------------
+
+``make postroute SIGNOFF_CORES=4`` ran beside the sign-off from 11:13 UTC. Its extraction run of final.odb passed
+(parasitics 3 of 3) in 1,364 s, but the stage then stopped: the extraction rule's target read
+/routed/parasitics/SS.spef, as SIGNOFF_OUT was defined further down the Makefile than the rule, which make expands
+as it reads. 11b51ee defines it ahead of the rules, and the stage then ran on from the parasitics already written.
+Its figures are the flow's, with sign-off's parasitics on unchanged nets and none on changed ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - R21
+   * - setup, slow corner
+     - start -391.0 ps, 1,378 endpoints, 761 slew misses; repair_design left 36 slew misses (311 buffers in 242
+       nets); repair_timing: -186.7 ps, 44 endpoints, TNS -2.0 ns (2,547 cells resized, 18 cloned, 3 buffers);
+       332 cells added in all, 11:50 to 11:59
+   * - hold, fast corner
+     - start -66.6 ps, 2,042 endpoints; 3,378 hold buffers; -10.5 ps and 4 endpoints left; 76 slew misses at the
+       fast corner; 11:59 to 12:04
+   * - route (incremental global route of 22,978 changed nets, 19,449 old wires destroyed; detailed route)
+     - the router stopped 5 minutes into its pass with DRT-1231 (no access point) on four pins. The stage destroyed
+       the wire of the first listed pin only and started again, and each later start, 22 minutes apiece, stopped
+       again on the pins left; after three starts the run was stopped at 13:27
+
+ff29263 makes the stage destroy the wire of every pin that the router lists. Its route session alone was run on
+R21's hold database (postroute_hold.odb, copied to a scratch folder, eight threads) from 13:28 UTC: the first start
+stopped on the same four pins, whose four nets lost their wires; the second start (pin access 13 to 17 minutes
+each) stopped again on one new pin, u_egress/entries[28].offset[11]/D (net u_egress/write_offset_reg[11]), at
+14:12, and the run was stopped there. So the stage does not reach a routed database in a few starts on this
+block; destroying every wire and keeping the guides was not tried. No postroute.odb of R21 exists, and the
+hand-off and sign-off of R21 are of final.odb.

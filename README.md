@@ -55,7 +55,7 @@ runs/table.rst has every run, with a record of each.
 | Hand-off views | GDS, LEF, Liberty of three corners, netlist, SPEF, SDC | all eleven written, `make views-check` passes | `make views` on R9 (V1); not written for R21 | not written (no routed ECO database) | written for R9 only |
 | ECO instance budget | at most 4,000 over all rounds | | | 3,067 in round 1 before hold and routing (ECO0) | open |
 | Endpoints failing at 877 ps | reported | 2,077, WNS -423.0 ps, TNS -110.6 ns (at 909 ps 1,402, WNS -391.0 ps) | `make endpoints-877` on R21 | | reported |
-| CI time | about 20 minutes | 13 min 38 s with the bench and the flow side by side, beside run R21's placement | clean clone of 5adce27, `.ci/run` with an empty HOME | | not timed alone |
+| CI time | about 20 minutes | 13 min 59 s with the bench and the flow side by side, beside a post-route route run; 13 min 38 s at 5adce27 beside run R21's placement | clean clones of 8ed1aa9 and 5adce27, `.ci/run` with an empty HOME | | not timed alone |
 
 ## Closed and open
 
@@ -94,7 +94,13 @@ Closed:
 Open:
 
 - Everything in signoff/pending, with R21's figures. R21's sign-off judged the route alone: the post-route repair
-  (`make postroute`) has not yet reached a signed-off database.
+  (`make postroute`) has not reached a signed-off or handed-off database. On R21 its setup and hold sessions took
+  the flow's setup from -391.0 to -186.7 ps and fast hold from -66.6 to -10.5 ps (changed nets without
+  parasitics), but its detailed route stopped on four pins without access point and, restarting for one pin at a
+  time, was stopped after three starts (record R21). The stage now clears every listed pin's net at once (ff29263);
+  its route session alone on R21's database stopped again on one new pin in its second start and was stopped
+  (record R21). `make signoff` as committed hands off postroute.odb, so it does not complete on this block until
+  the stage routes; `HANDOFF_FROM=route` hands off and judges final.odb, as R21 did.
 - The detailed route of R21 was started short of its entry figures (467 overflows and setup at -422.9 ps at global
   route, 17 fast hold misses), so that the batch has a routed database and a sign-off record. Its one router pass
   left 159,729 violations; sign-off counts 30,703 routing shorts and 4,438 LVS shorts.
