@@ -83,13 +83,14 @@ Closed:
   bench run on the single-flop RTL of eeadea8.
 - The supply count (flow/supply.tcl) before CI's exit after global placement and in every stage that adds cells,
   with a twin database that it must refuse; the ECO design file written from design.json (designs/eco_design.py),
-  checked in CI; `make signoff` building and judging the handed-off database with the post-route repair (run R21
-  ran it with `HANDOFF_FROM=route`, on the route alone).
+  checked in CI; `make signoff` judging the handed-off database (run R21 ran it with `HANDOFF_FROM=route`, on the
+  route alone; with the default, postroute.odb, it waits on the post-route repair, which is open).
 - On the routed netlist of the current RTL (R21): the gate-level tests pass at all four seeds, the output budget of
   rev_in_ready is met and the removal path of the AXI4-Lite reset meets; their pending rows are removed.
 - Placement in 41 minutes instead of 126: the scan enable loads are off their net during global placement (R13).
-- Post-route repair stage (`make postroute`) and ECO round 1 with its configuration (signoff/omolon_tpr_eco.toml),
-  tried as a dry run on R9 (ECO0). The base's hand-off views (`make views`, run V1).
+- ECO round 1 with its configuration (signoff/omolon_tpr_eco.toml), tried as a dry run on R9 (ECO0), and the
+  base's hand-off views of R9 (`make views`, run V1). The post-route repair stage (`make postroute`) is written
+  but has not routed on this block (open list).
 
 Open:
 
