@@ -346,7 +346,8 @@ check-supply-broken: $(BUILD)/$(CHECK_STAGE).odb
 	  echo "break_supply.tcl failed before the supply count"; exit 1; \
 	fi
 
-ci-flow: check-floorplan check-floorplan-broken check-supply-broken eco-design-check eco-design-check-broken
+ci-flow: check-floorplan check-floorplan-broken check-supply-broken eco-design-check eco-design-check-broken scan-shift-stage \
+	scan-shift-stage-broken
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -54,6 +54,20 @@ SCAN_DB = $(HANDOFF_DB)
 scan-shift:
 	verify/scan_shift.sh $(SCAN_DB) $(VERIFY_BUILD)/scan
 
+# CI shifts the chains of the database that it places (CHECK_STAGE, with CI's gplaced), whose netlist has the
+# stitched chains and no clock tree yet. The shift runs every flop, so a register clock gate that stays shut while
+# scan_en is 1 leaves its flops out of the shift there, and scan_out shows it.
+.PHONY: scan-shift-stage scan-shift-stage-broken
+scan-shift-stage: $(BUILD)/$(CHECK_STAGE).odb
+	verify/scan_shift.sh $< $(VERIFY_BUILD)/scan_$(CHECK_STAGE)
+
+scan-shift-stage-broken: $(BUILD)/$(CHECK_STAGE).odb
+	if verify/scan_shift.sh $< $(VERIFY_BUILD)/scan_$(CHECK_STAGE)_broken broken; then \
+	  echo "FAIL scan-shift-stage-broken: scan-shift passed a netlist with a link cut"; exit 1; \
+	else \
+	  echo "PASS scan-shift-stage-broken: scan-shift refused a netlist with a link cut"; \
+	fi
+
 # The bad netlist has the scan input of its middle scan flop tied back to that flop's own output.
 scan-shift-broken:
 	if verify/scan_shift.sh $(SCAN_DB) $(VERIFY_BUILD)/scan_broken broken; then \

@@ -81,6 +81,10 @@ Closed:
 - The AXI4-Lite strobe hold through a two-flop core synchronizer (tpr_sync_level), with an assertion in
   tpr_clock_reset that the hold equals the synchronizer output two core edges earlier; the assertion fails every
   bench run on the single-flop RTL of eeadea8.
+- The scan shift simulation in CI, on the netlist of the globally placed database: RTL that leaves the register
+  clock gates' test enable undriven (the scan_en assignment in tpr_clock_reset removed) passes the bench, its
+  mutants, synthesis and the early sign-off, and fails this shift on all 16 chains, 256 of 256 bits wrong each
+  (scratch run on a copy of e6e9ff4 with that line removed, 6 minutes of simulation).
 - The supply count (flow/supply.tcl) before CI's exit after global placement and in every stage that adds cells,
   with a twin database that it must refuse; the ECO design file written from design.json (designs/eco_design.py),
   checked in CI; `make signoff` judging the handed-off database (run R21 ran it with `HANDOFF_FROM=route`, on the
@@ -167,8 +171,10 @@ and, beside it (`make -j3`, output kept per target), the flow from synthesis thr
 or an open supply pin (counted on that database after the scan enable tree and the port buffers), then the floorplan
 and scan check on that database and on a copy with a rotated macro that it must refuse, the supply count on a copy
 with one buffer outside the connection rules that it must refuse, the check that the ECO design file is the one
-written from design.json (and its refusal of a copy without one testbench run), and `signoff run --early` on the
-database.
+written from design.json (and its refusal of a copy without one testbench run), the scan shift simulation through
+all 16 chains of that database's netlist (`make scan-shift-stage`, no clock tree yet) and on a copy with one link
+cut that it must refuse, and `signoff run --early` on the database. The shift is the only CI check that drives
+scan_en to 1: the bench and its mutants run with scan_en and scan_mode at 0.
 
 ## Building
 
