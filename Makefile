@@ -219,43 +219,45 @@ $(BUILD)/reports/handoff.png: $(HANDOFF_DB) $(STAMPS)/image.sha256
 
 # REPAIR ON THE ROUTED DATABASE
 # Three sessions on the routed database before fill, each with sign-off's parasitics of one corner: slew and setup
-# at the slow corner, hold at the fast corner, then the changed nets routed again and fill. Only changed cells are
-# legalized. The same sessions run the ECO rounds below, with a round's edits in place of the stock repair.
+# at the slow corner, hold at the fast corner, then the changed nets routed again globally, the whole block routed
+# again in detail from the guides, and fill. Only changed cells are legalized. The same sessions run the ECO rounds
+# below, with a round's edits in place of the stock repair.
 # The parasitics come from sign-off's extraction of the routed database (final.odb), in a run of its own.
 POSTROUTE_CORES = 8
 POSTROUTE_SPEF ?= $(SIGNOFF_OUT)/routed/parasitics
 POSTROUTE_SETUP_MARGIN = 5
 POSTROUTE_HOLD_MARGIN = 5
 POSTROUTE_SETUP_PASSES = 4
-# The start database keeps the violations of the base's one router pass, and the router works on all of them, so
-# it runs one pass (0) here too.
+# The route session routes every net again in detail, so it stops after one pass (0), as the base's route does.
 POSTROUTE_DROUTE_END_ITER = 0
-POSTROUTE_ACCESS_RETRIES = 20
-POSTROUTE_SOURCES = flow/postroute_setup.tcl flow/postroute_hold.tcl flow/postroute.tcl flow/postroute_common.tcl \
-	flow/setup.tcl $(FLOW_SDC) constraints/scan_ports.sdc
+POSTROUTE_SOURCES = flow/postroute_common.tcl flow/setup.tcl $(FLOW_SDC) constraints/scan_ports.sdc
 OPENROAD_POSTROUTE = openroad -no_init -threads $(POSTROUTE_CORES) -exit
+# The route session routes the whole block again from its guides, as the base's detailed route does, on as many
+# threads.
+POSTROUTE_ROUTE_CORES = $(ROUTE_CORES)
+OPENROAD_POSTROUTE_ROUTE = openroad -no_init -threads $(POSTROUTE_ROUTE_CORES) -exit
 COUNT_OPENROAD = openroad -no_init -threads 1 -exit
 
 # $(call postroute_env,folder,name,start database,parasitics folder,edits,core period in ps)
 postroute_env = POSTROUTE_DIR=$(1) POSTROUTE_NAME=$(2) POSTROUTE_START=$(3) POSTROUTE_SPEF=$(4) POSTROUTE_EDITS=$(5) \
 	CORE_PERIOD_PS=$(6) POSTROUTE_SETUP_MARGIN=$(POSTROUTE_SETUP_MARGIN) POSTROUTE_HOLD_MARGIN=$(POSTROUTE_HOLD_MARGIN) \
-	POSTROUTE_SETUP_PASSES=$(POSTROUTE_SETUP_PASSES) POSTROUTE_DROUTE_END_ITER=$(POSTROUTE_DROUTE_END_ITER) POSTROUTE_ACCESS_RETRIES=$(POSTROUTE_ACCESS_RETRIES) \
+	POSTROUTE_SETUP_PASSES=$(POSTROUTE_SETUP_PASSES) POSTROUTE_DROUTE_END_ITER=$(POSTROUTE_DROUTE_END_ITER) \
 	ROUTE_ADJUSTMENT='$(ROUTE_ADJUSTMENT)' REPAIR_THREADS=$(POSTROUTE_CORES)
 
 # $(call postroute_sessions,folder,name,start database,parasitics folder,edits,core period in ps)
 define postroute_sessions
-$(1)/$(2)_setup.odb: $(3) $(POSTROUTE_SOURCES) $(5)
+$(1)/$(2)_setup.odb: $(3) flow/postroute_setup.tcl $(POSTROUTE_SOURCES) $(5)
 	mkdir -p $(1)/logs
 	$$(call postroute_env,$(1),$(2),$(3),$(4),$(5),$(6)) FLOW_CORNERS=slow \
 	  $$(OPENROAD_POSTROUTE) -log $(1)/logs/$(2)_setup.log flow/postroute_setup.tcl
 
-$(1)/$(2)_hold.odb: $(1)/$(2)_setup.odb
+$(1)/$(2)_hold.odb: $(1)/$(2)_setup.odb flow/postroute_hold.tcl $(POSTROUTE_SOURCES)
 	$$(call postroute_env,$(1),$(2),$(3),$(4),$(5),$(6)) FLOW_CORNERS=fast \
 	  $$(OPENROAD_POSTROUTE) -log $(1)/logs/$(2)_hold.log flow/postroute_hold.tcl
 
-$(1)/$(2).odb: $(1)/$(2)_hold.odb
+$(1)/$(2).odb: $(1)/$(2)_hold.odb flow/postroute.tcl
 	$$(call postroute_env,$(1),$(2),$(3),$(4),$(5),$(6)) \
-	  $$(OPENROAD_POSTROUTE) -log $(1)/logs/$(2)_route.log flow/postroute.tcl
+	  $$(OPENROAD_POSTROUTE_ROUTE) -log $(1)/logs/$(2)_route.log flow/postroute.tcl
 endef
 
 .PHONY: postroute
