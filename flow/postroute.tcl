@@ -1,30 +1,20 @@
 read_db $::env(POSTROUTE_DIR)/$::env(POSTROUTE_NAME)_hold.odb
+source $::env(FLOW_DIR)/setup.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+source $::env(FLOW_DIR)/../constraints/scan_ports.sdc
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set out_dir $::env(POSTROUTE_DIR)
 set stage $::env(POSTROUTE_NAME)
 set report $out_dir/reports/${stage}_route.txt
 close [open $report w]
 
-# CHANGED NETS
-# The repair sessions list the nets whose cells were added, resized, moved or reconnected.
-set dirty {}
-foreach session {setup hold} {
-  set file [open $out_dir/reports/${stage}_${session}_changes.txt]
-  foreach line [split [read $file] "\n"] {
-    if {[lindex $line 0] eq "net"} {
-      set net [$block findNet [lindex $line 1]]
-      if {$net ne "NULL"} {
-        dict set dirty [lindex $line 1] $net
-      }
-    }
-  }
-  close $file
-}
-
-# INCREMENTAL GLOBAL ROUTE
-# The router follows database callbacks, and the edits were made in earlier sessions, so each changed net is
-# disconnected from one pin and connected again after the start: that marks it for the incremental route. A signal
-# or clock net without guides is marked the same way, since the detailed router below routes from guides alone.
+# GLOBAL ROUTE
+# The whole block is routed again globally, with the base's route settings (flow/route.tcl), and the guides of every
+# net are written anew. The repair sessions' changed nets have no guides: an incremental global route in this
+# session (global_route -start_incremental and -end_incremental) left all 3,936 nets without guides that way (run
+# R22), and a net without guides gets no detailed route.
 set adjustment $::env(ROUTE_ADJUSTMENT)
 if {[llength $adjustment] == 1} {
   set adjustment [list M2-M7 $adjustment]
@@ -33,36 +23,13 @@ foreach {layers value} $adjustment {
   set_global_routing_layer_adjustment $layers $value
 }
 set_routing_layers -signal M2-M7 -clock M2-M7
-set unguided 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    continue
-  }
-  if {![dict exists $dirty [$net getName]] && [llength [$net getGuides]] == 0} {
-    dict set dirty [$net getName] $net
-    incr unguided
-  }
-}
-global_route -start_incremental
-dict for {name net} $dirty {
-  set iterms [$net getITerms]
-  if {[llength $iterms]} {
-    set iterm [lindex $iterms 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/reports/${stage}_congestion.rpt
-set file [open $report a]
-puts $file "nets routed again globally: [dict size $dirty], of which $unguided had no guides"
-close $file
+global_route -congestion_report_file $out_dir/reports/${stage}_congestion.rpt -allow_congestion -verbose \
+  -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS)
 
 # DETAILED ROUTE FROM THE GUIDES
-# Every signal and clock wire is destroyed and the router routes the whole block again from the guides: the
-# unchanged nets from the base's global route, the changed ones from the incremental route above. A detailed route
-# over the kept wires of the unchanged nets stopped on pins without access point next to legalized cells, a new pin
-# on each start (run R21). The router's passes are limited by POSTROUTE_DROUTE_END_ITER (0 is one pass), as in the
-# base's route.
+# Every signal and clock wire is destroyed and the router routes the whole block again from the new guides, in one
+# pass (POSTROUTE_DROUTE_END_ITER = 0), as the base's route does. A detailed route over the kept wires of the
+# unchanged nets stopped on pins without access point next to legalized cells, a new pin on each start (run R21).
 set wires 0
 set missing {}
 foreach net [$block getNets] {
@@ -78,10 +45,10 @@ foreach net [$block getNets] {
   }
 }
 set file [open $report a]
-puts $file "signal and clock wires destroyed: $wires"
+puts $file "signal and clock wires destroyed: $wires; nets of two or more pins without guides: [llength $missing]"
 close $file
 if {[llength $missing]} {
-  error "detailed route: [llength $missing] nets have no guides after the incremental global route, first [lrange $missing 0 9]"
+  error "detailed route: [llength $missing] nets have no guides after the global route, first [lrange $missing 0 9]"
 }
 set start [clock seconds]
 detailed_route -output_drc $out_dir/reports/${stage}_route_drc.rpt -save_guide_updates -verbose 1 \
