@@ -10,11 +10,26 @@ set stage $::env(POSTROUTE_NAME)
 set report $out_dir/reports/${stage}_route.txt
 close [open $report w]
 
+# WIRES AND GUIDES
+# Every signal and clock wire and guide is removed first. With the wires and guides of the base in place the global
+# router routed only the 3,936 nets that had neither (52,497 um of 2.7 m, run R22), and kept the old guides of nets
+# whose pins the repair sessions had moved.
+set wires 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr wires
+    }
+    $net clearGuides
+  }
+}
+
 # GLOBAL ROUTE
 # The whole block is routed again globally, with the base's route settings (flow/route.tcl), and the guides of every
-# net are written anew. The repair sessions' changed nets have no guides: an incremental global route in this
-# session (global_route -start_incremental and -end_incremental) left all 3,936 nets without guides that way (run
-# R22), and a net without guides gets no detailed route.
+# net are written anew. An incremental global route in this session (global_route -start_incremental and
+# -end_incremental on the changed nets) left all 3,936 nets without guides as they were (run R22), and a net
+# without guides gets no detailed route.
 set adjustment $::env(ROUTE_ADJUSTMENT)
 if {[llength $adjustment] == 1} {
   set adjustment [list M2-M7 $adjustment]
@@ -27,20 +42,13 @@ global_route -congestion_report_file $out_dir/reports/${stage}_congestion.rpt -a
   -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS)
 
 # DETAILED ROUTE FROM THE GUIDES
-# Every signal and clock wire is destroyed and the router routes the whole block again from the new guides, in one
-# pass (POSTROUTE_DROUTE_END_ITER = 0), as the base's route does. A detailed route over the kept wires of the
-# unchanged nets stopped on pins without access point next to legalized cells, a new pin on each start (run R21).
-set wires 0
+# The router routes the whole block again from the new guides, in one pass (POSTROUTE_DROUTE_END_ITER = 0), as the
+# base's route does. A detailed route over the kept wires of the unchanged nets stopped on pins without access
+# point next to legalized cells, a new pin on each start (run R21).
 set missing {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK}} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr wires
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [llength [$net getGuides]] == 0} {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 &&
+      [llength [$net getGuides]] == 0} {
     lappend missing [$net getName]
   }
 }
