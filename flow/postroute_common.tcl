@@ -54,8 +54,9 @@ proc postroute_snapshot {block} {
   return $snapshot
 }
 
-# Writes the changed instances and the nets that must be routed again, and returns the counts. A net is dirty when
-# one of its instances was added, removed, resized or moved, or when its pins changed.
+# Writes the changed instances and the nets whose pins changed, as a record of the session (the route session
+# routes every net again, flow/postroute.tcl), and returns the counts. A net is listed when one of its instances was
+# added, removed, resized or moved, or when its pins changed.
 proc postroute_changes {block before after file_name} {
   set counts [dict create added 0 removed 0 resized 0 moved 0 reconnected 0]
   set nets {}

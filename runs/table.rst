@@ -660,3 +660,15 @@ the flow's parasitic estimate unless the row says otherwise. Area is standard-ce
      - 7,824 deck markers; 133,270 router markers, 30,703 shorts; 4,438 LVS shorts
      - 25,276.0
      - 146,583 placed instances; SIGNOFF FAIL
+   * - R22
+     - 10a78cd (the RTL of R20b)
+     - the whole flow from synthesis, post-route repair with a new global and detailed route of the whole block,
+       whole sign-off of postroute.odb (``make signoff`` as committed)
+     - 909 ps
+     - -50.8 ps placed; -422.9 ps at global route; -403.8 ps extracted after the repair (typical -16.0 ps, fast met)
+     - -0.5 ns placed; -163.9 ns at global route; -24.2 ns extracted (556 endpoints)
+     - -94.4 ps slow, -38.2 ps fast extracted; 23,383 delay and hold cells and 3,378 post-route hold buffers
+     - 467 after hold, 478 in the repair's global route (five iterations each)
+     - 7,939 deck markers; 135,149 router markers, 31,312 shorts; 4,528 LVS shorts
+     - 25,692.9
+     - 150,519 standard cells; SIGNOFF FAIL
