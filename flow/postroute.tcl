@@ -11,9 +11,8 @@ set report $out_dir/reports/${stage}_route.txt
 close [open $report w]
 
 # WIRES AND GUIDES
-# Every signal and clock wire and guide is removed first. With the wires and guides of the base in place the global
-# router routed only the 3,936 nets that had neither (52,497 um of 2.7 m, run R22), and kept the old guides of nets
-# whose pins the repair sessions had moved.
+# The global router takes a net that has a wire or guides as routed, and the repair sessions have moved the pins of
+# many such nets, so every signal and clock wire and guide is removed first.
 set wires 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK}} {
@@ -27,9 +26,8 @@ foreach net [$block getNets] {
 
 # GLOBAL ROUTE
 # The whole block is routed again globally, with the base's route settings (flow/route.tcl), and the guides of every
-# net are written anew. An incremental global route in this session (global_route -start_incremental and
-# -end_incremental on the changed nets) left all 3,936 nets without guides as they were (run R22), and a net
-# without guides gets no detailed route.
+# net are written anew. An incremental global route in a session that has not routed globally writes no guides for
+# the nets that lack them, and a net without guides gets no detailed route.
 set adjustment $::env(ROUTE_ADJUSTMENT)
 if {[llength $adjustment] == 1} {
   set adjustment [list M2-M7 $adjustment]
@@ -43,8 +41,7 @@ global_route -congestion_report_file $out_dir/reports/${stage}_congestion.rpt -a
 
 # DETAILED ROUTE FROM THE GUIDES
 # The router routes the whole block again from the new guides, in one pass (POSTROUTE_DROUTE_END_ITER = 0), as the
-# base's route does. A detailed route over the kept wires of the unchanged nets stopped on pins without access
-# point next to legalized cells, a new pin on each start (run R21).
+# base's route does. Every net of two or more pins must have guides by now; the stage stops if one has none.
 set missing {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 &&

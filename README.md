@@ -97,9 +97,7 @@ Closed:
   base's hand-off views of R9 (`make views`, run V1).
 - The post-route repair writes postroute.odb on this block (R22): its route session removes every signal and
   clock wire and guide, runs the base's global route and routes the whole block in detail in one pass (10a78cd),
-  in 31 minutes on 12 threads. The incremental route of the changed nets that it replaces read the sessions' change
-  lists with a reader that dropped every name with brackets (4,795 of 27,773 nets) and never reached a routed
-  database (records R21, R22).
+  in 31 minutes on 12 threads (record R22).
 
 Open:
 
