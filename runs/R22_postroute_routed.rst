@@ -94,7 +94,9 @@ line::
 
 electrical failed on one pin over its capacitance limit, which no pending row covered: a hold buffer of the hold
 session, u_egress/u_buffer2/hold40888/Y, drives 24.94 fF against 23.04 at every corner on the new route. It now
-has a row of its own; the other rows carry R22's figures.
+has a row of its own; the other rows carry R22's figures. With that row, ``signoff run --only electrical`` on the
+same handoff.odb (3 cores, 19:00 to 19:20 UTC, its own output folder) reads ``open: electrical``: all 12 failing
+items fall under the slew and capacitance rows.
 
 .. list-table::
    :header-rows: 1
